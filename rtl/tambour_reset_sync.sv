@@ -1,0 +1,30 @@
+// Reset synchronizer with a fully synchronous output.
+// The first two flops are cleared asynchronously and released on the clock.
+// Two more flops without a reset follow, so that the reset reaches the logic
+// and the clock-gate enables only on a clock edge, on assertion as well as on
+// release. In scan mode the port drives the reset directly.
+module tambour_reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  input  logic scan_mode,
+  output logic rst
+);
+
+  logic [1:0] release_stage;
+  logic [1:0] align_stage;
+
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      release_stage <= 2'b00;
+    end else begin
+      release_stage <= {release_stage[0], 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    align_stage <= {align_stage[0], release_stage[1]};
+  end
+
+  assign rst = scan_mode ? !rst_n_async : !align_stage[1];
+
+endmodule
