@@ -1,0 +1,357 @@
+TAMBOUR-PMD interface
+=====================
+
+This is what an integrator and a testbench see at the ports and registers of
+``tambour_pmd``. Times are in rising edges of the named clock. Data formats
+and the arithmetic are in :doc:`specification`.
+
+Ports
+-----
+
+.. list-table:: Clocks and resets (north edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 1105.92 MHz datapath and soft-buffer clock
+   * - ``ring_clk``
+     - in
+     - 1
+     - 100 MHz register-ring clock, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - Active-low reset of the ``core_clk`` domain, asynchronous
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - Active-low reset of the ``ring_clk`` domain, asynchronous
+
+.. list-table:: Sample stream (west edge, ``core_clk``, 360 ps in and out)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``rx_valid``
+     - in
+     - 1
+     - Beat present
+   * - ``rx_ready``
+     - out
+     - 1
+     - Beat accepted at an edge where ``rx_valid`` and ``rx_ready`` are 1
+   * - ``rx_first``
+     - in
+     - 1
+     - Beat is subcarrier ``k = 0`` of a symbol
+   * - ``rx_symbol``
+     - in
+     - 4
+     - Symbol ``l`` of the subframe, 0 to 11, read on first beats
+   * - ``rx_subframe``
+     - in
+     - 4
+     - Subframe number, 0 to 9, read on first beats
+   * - ``rx_y_re``, ``rx_y_im``
+     - in
+     - 48 each
+     - Received sample of antenna ``a`` in bits ``12a+11`` to ``12a``,
+       two's complement
+   * - ``rx_h_re``, ``rx_h_im``
+     - in
+     - 48 each
+     - Channel estimate of antenna ``a``, same layout
+   * - ``rx_noise_var``
+     - in
+     - 16
+     - Unsigned noise variance of the symbol, read on first beats
+
+.. list-table:: Decoder port (east edge, ``core_clk``, 450 ps in and out)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dec_rd_valid``
+     - in
+     - 1
+     - Read request
+   * - ``dec_rd_addr``
+     - in
+     - 12
+     - Word address of the read, 0 to 2559
+   * - ``dec_rd_data``
+     - out
+     - 128
+     - Read data, valid with ``dec_rd_data_valid``; holds its last value
+       otherwise
+   * - ``dec_rd_data_valid``
+     - out
+     - 1
+     - Read data present, five edges after the request
+   * - ``dec_wr_ptr``
+     - out
+     - 12
+     - Next word to be written; 4095 during the pointer start-up
+   * - ``dec_release_ptr``
+     - in
+     - 12
+     - First word that the decoder has not released
+
+.. list-table:: Register ring (north edge, ``ring_clk``, 4.5 ns in and out)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ring_in_valid``, ``ring_out_valid``
+     - in, out
+     - 1
+     - Packet present
+   * - ``ring_in_write``, ``ring_out_write``
+     - in, out
+     - 1
+     - 1 for a write, 0 for a read
+   * - ``ring_in_done``, ``ring_out_done``
+     - in, out
+     - 1
+     - Set by the node that served the access
+   * - ``ring_in_addr``, ``ring_out_addr``
+     - in, out
+     - 16
+     - Register word address
+   * - ``ring_in_data``, ``ring_out_data``
+     - in, out
+     - 32
+     - Write data, or read data once served
+
+.. list-table:: Test (north edge)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``scan_en``
+     - in
+     - 1
+     - Shift enable; also opens every clock gate. 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - Test mode; hands both resets to their ports. 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 12
+     - Chain inputs; chains 0 to 10 on ``core_clk``, chain 11 on ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 12
+     - Chain outputs
+
+Every port except the two resets is registered right at its edge, so each
+input is sampled by a flop and each output comes from a flop.
+
+Sample stream
+-------------
+
+The stream carries every subcarrier of every symbol, ``12 * N_RB`` beats per
+symbol, symbol after symbol. ``rx_first`` marks the first beat of a symbol,
+and ``rx_symbol``, ``rx_subframe`` and ``rx_noise_var`` are read only with it.
+Beats may come with gaps of any length. Which beats are data, and what is
+done with errors, is in :doc:`specification` (Input stage).
+
+``rx_ready`` is 0 while the core is in reset, during the pointer start-up,
+and while ``ENABLE`` is 0. It is 1 otherwise, unless the ring or the write
+FIFO has no room for a new word, in which case it falls after the skid buffer
+fills. After a reset or a rise of enable, beats are accepted and discarded
+until a first beat with ``rx_symbol = 0``. In the sustained workload at 100 RB
+with a decoder that keeps pace, ``rx_ready`` stays 1 and one beat is accepted
+per cycle.
+
+Decoder port
+------------
+
+Reads
+~~~~~
+
+A read is accepted at every edge at which ``dec_rd_valid`` is 1, outside the
+core reset; there is no handshake. A read accepted at edge ``t`` gives
+``dec_rd_data_valid = 1`` with the word's data for the decoder to sample at
+edge ``t + 5``. Reads may come every cycle. A read of an address of 2560 or
+more returns zeros with ``dec_rd_data_valid = 1`` and sets ``READ_RANGE``.
+
+Writes and pointers
+~~~~~~~~~~~~~~~~~~~
+
+``dec_wr_ptr`` counts words 0 to 2559 and wraps. It moves from ``w`` to
+``w + 1`` only after word ``w`` is written, so the decoder may read any word
+from ``dec_release_ptr`` up to ``dec_wr_ptr - 1`` in ring order and get its
+final data. The decoder raises ``dec_release_ptr`` when it has finished with
+words; the block never writes the word at ``dec_release_ptr - 1`` or any word
+from ``dec_release_ptr`` to ``dec_wr_ptr - 1``. ``dec_release_ptr`` must only
+move forward in ring order, never past ``dec_wr_ptr``.
+
+Pointer start-up
+~~~~~~~~~~~~~~~~
+
+After every core reset, the power-on reset included:
+
+#. ``dec_wr_ptr`` is 4095 from the edge at which the reset takes effect. The
+   decoder discards every word it holds and drives ``dec_release_ptr = 4095``.
+#. Once the block has seen 4095 on ``dec_release_ptr`` (at the earliest two
+   edges after it is driven), ``dec_wr_ptr`` becomes 0. The decoder then
+   drives ``dec_release_ptr = 0``.
+#. Once the block has seen 0, the ring is empty and the input stage may
+   accept beats.
+
+A release that was in flight when the reset came is harmless: it cannot
+complete the handshake, because only 4095 does.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A read and a write for the same bank in one cycle
+     - The read goes first. The write waits at the head of the FIFO and is
+       done in the next cycle in which its bank is free. ``dec_wr_ptr`` moves
+       later accordingly.
+   * - A read and a write for the two banks of one pair in one cycle
+     - Both are done in that cycle; each bank has its own address register.
+   * - A read of the word at ``dec_wr_ptr`` or beyond
+     - The data is whatever the SRAM holds at that moment: the old word or
+       the new one. The order is free, and the decoder must not rely on it.
+   * - ``dec_release_ptr`` moves while the ring is full
+     - Writing resumes once the new value has been sampled; credits come back
+       one per word and ``rx_ready`` rises a few cycles later. No word at or
+       after the new ``dec_release_ptr - 1`` is written.
+   * - ``dec_release_ptr`` of 2560 to 4094 outside the start-up
+     - Taken as a full ring and ``RELEASE_RANGE`` is set; writing resumes when
+       it returns to a valid address.
+   * - A read during a core reset
+     - Ignored; ``dec_rd_data_valid`` stays 0, also for reads accepted in the
+       five edges before the reset took effect.
+   * - A read at the first edge after a core reset
+     - Served normally (fifth rising edge after ``core_rst_n`` rises, or the
+       sixth when the synchronizer resolves late). SRAM contents survive the
+       reset, but every unreleased word is void.
+   * - Void words after a core reset
+     - No void word is rewritten before the pointer start-up has finished.
+       Word 0 is the first to be written, at the earliest some 25 cycles
+       after the block has seen ``dec_release_ptr = 0`` and a subframe has
+       started.
+   * - A configuration write while ``ENABLE`` is 1
+     - Refused: the register keeps its value, ``done`` stays 0 and
+       ``CONFIG_REFUSED`` is set.
+   * - A ring access during a ring reset
+     - The packet is dropped; ``ring_out_valid`` is 0.
+   * - A ring access during a core reset
+     - Served normally. ``STATUS`` shows the last mirrored core state until
+       the core is out of reset.
+   * - A write to ``CONTROL`` and a write to ``CONFIG`` in one packet stream
+     - Served in ring order; a ``CONFIG`` write after ``ENABLE`` was set is
+       refused.
+
+Register ring
+-------------
+
+A packet is sampled from ``ring_in_*`` at an edge of ``ring_clk`` and leaves
+on ``ring_out_*`` two edges later, changed if this node served it. A packet
+with ``ring_in_valid = 1``, ``ring_in_done = 0`` and ``ring_in_addr[15:4] =
+0x500`` is addressed to this block: register ``ring_in_addr[3:0]`` is read
+(``ring_out_data`` becomes the value) or written, and ``ring_out_done`` is 1.
+Addresses in the window with no register read as 0 and ignore writes, with
+``done`` set. A packet with ``done`` already 1 passes unchanged. Packets with
+``valid = 0`` pass as idle.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x5000
+     - ``CAPABILITY``
+     - RO
+     - 0x0A00_0A54
+     - [3:0] combiner lanes (4), [7:4] read latency (5), [15:8] banks (10),
+       [31:16] ring words (2560)
+   * - 0x5001
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ENABLE``
+   * - 0x5002
+     - ``CONFIG``
+     - RW, refused while ``ENABLE`` is 1
+     - 0x0002_6400
+     - [7:0] ``MBSFN_AREA_ID``, [14:8] ``N_RB`` (6 to 100),
+       [17:16] ``NON_MBSFN_SYMBOLS`` (1 or 2)
+   * - 0x5003
+     - ``STATUS``
+     - RO
+     - 0
+     - [11:0] write pointer, [16] core enabled, [17] input active,
+       [18] pointers ready (start-up done), mirrored from the core
+   * - 0x5004
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - Sticky events, cleared by writing 1
+
+A ``CONFIG`` write with ``N_RB`` outside 6 to 100 or ``NON_MBSFN_SYMBOLS``
+outside 1 to 2 is refused like one made while enabled.
+
+.. list-table:: ``ERRORS`` bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by
+   * - 0
+     - ``READ_RANGE``
+     - A read of an address of 2560 or more
+   * - 1
+     - ``SHORT_SYMBOL``
+     - A first beat before the symbol had ``12 * N_RB`` beats
+   * - 2
+     - ``LONG_SYMBOL``
+     - A beat after ``12 * N_RB`` beats without a first beat
+   * - 3
+     - ``INDEX_RANGE``
+     - A first beat with ``rx_symbol`` above 11 or ``rx_subframe`` above 9
+   * - 4
+     - ``RELEASE_RANGE``
+     - ``dec_release_ptr`` of 2560 or more outside the pointer start-up
+   * - 5
+     - ``CORE_RESET``
+     - The core came out of reset
+   * - 6
+     - ``CONFIG_REFUSED``
+     - A refused ``CONFIG`` write
+
+Core events reach ``ERRORS`` through the status handshake, some tens of ring
+cycles after they happen. ``STATUS`` is renewed at the same rate.
+
+Resets
+------
+
+Both resets may be asserted and released at any time, independently, while
+their clocks run. A reset takes effect at the third rising edge of its clock
+after the port falls and ends at the fifth after it rises. What each does
+alone is in :doc:`specification` (Resets, enable and modes).

@@ -1,0 +1,484 @@
+TAMBOUR-PMD specification
+=========================
+
+TAMBOUR-PMD demodulates the PMCH of extended-CP MBSFN subframes in the LTE
+broadcast path of the modem. It takes one subcarrier per cycle from the FFT
+and channel-estimate buffer on the west edge, combines four receive antennas
+with an MMSE weight, demaps 64QAM into six 4-bit LLRs, descrambles them and
+writes them into a ring of ten 256x128 SRAMs that the turbo decoder reads
+from the east edge. Configuration and status travel on the register ring
+along the north edge. The block is hardened as one flat ASAP7 macro,
+``tambour_pmd``, at 1105.92 MHz.
+
+What is seen at the ports and registers, cycle by cycle, is in
+:doc:`interface`. This document says how the block works and why its sizes
+are what they are.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   rx_* --> u_input --> u_combiner --> u_demapper --> u_descrambler --> u_softbuf --> dec_*
+   (west)   skid,       conj(h)*y,     xhat, mu,      Gold sequence      packer, FIFO,  (east)
+            sequencer   |h|^2, 1/d,    LLRs           6 bits/subcarrier  10 SRAMs,
+                        1/noise                                          read path
+   ring_in_* --> u_regring --> ring_out_*     (north, ring_clk)
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Job
+   * - Input stage and subframe sequencer
+     - ``u_input``
+     - Two-entry skid buffer, symbol and subcarrier counting, dropping of
+       non-MBSFN symbols and MBSFN reference-signal positions, noise variance
+       per symbol, length and index checks, subframe start and flush,
+       credits toward the soft buffer.
+   * - MMSE combiner
+     - ``u_combiner``
+     - Four lanes of ``conj(h)*y`` and ``|h|^2``, their sums, ``d = p + n``,
+       the reciprocal ``r = 1/d``, and a second reciprocal ``q = 1/n`` once
+       per symbol.
+   * - Soft demapper
+     - ``u_demapper``
+     - ``xhat = z*r``, ``mu = p*r``, max-log distance terms, LLR scale
+       ``s = d*q``, rounding and saturation.
+   * - Descrambler
+     - ``u_descrambler``
+     - LTE Gold sequence, six bits per subcarrier.
+   * - Soft buffer
+     - ``u_softbuf``
+     - Packer, 8-word write FIFO with credits, bank arbitration, five
+       bank-pair slices, read pipeline, write and release pointers.
+   * - Register ring
+     - ``u_regring``
+     - Ring node, registers, clock-domain crossings.
+
+The datapath never stalls. Back-pressure acts only at ``rx_ready``: a data
+subcarrier that opens a new ring word enters the datapath only when a FIFO
+slot and a ring word are reserved for that word, counting every word still in
+the pipeline. Each pipeline stage's data registers sit behind a clock gate
+whose enable is the valid bit of the stage before it, and the valid bits run
+on the free clock.
+
+Frame structure
+---------------
+
+An extended-CP MBSFN subframe at 15 kHz has 12 OFDM symbols, ``l`` = 0 to 11.
+The first one or two symbols (``NON_MBSFN_SYMBOLS``) form the non-MBSFN region
+and carry no PMCH, so they are dropped whole. A symbol carries
+``12 * N_RB`` subcarriers, ``k`` = 0 to ``12 * N_RB - 1``, with ``N_RB``
+from 6 to 100.
+
+MBSFN reference signals are placed as 3GPP TS 36.211 gives them (Physical
+channels and modulation, section 6.10.2.2, MBSFN reference signals, mapping
+to resource elements) for 15 kHz spacing: in slot 0 at ``l = 2``, in slot 1
+at ``l = 0`` and ``l = 4``, with ``k = 2m`` for ``l != 0`` and
+``k = 2m + 1`` for ``l = 0``. Counted in the subframe this is:
+
+.. list-table:: Reference-signal positions
+   :header-rows: 1
+
+   * - Symbol in subframe
+     - Reference signals on
+   * - 2
+     - even ``k``
+   * - 6
+     - odd ``k``
+   * - 10
+     - even ``k``
+
+Every other subcarrier of symbols ``NON_MBSFN_SYMBOLS`` to 11 is a data
+subcarrier. At 100 RB with one non-MBSFN symbol a subframe has
+``11 * 1200 - 3 * 600 = 11,400`` data subcarriers, and with two, 10,200. At
+6 RB the counts are 684 and 612.
+
+Data subcarriers are numbered ``j`` = 0, 1, ... in the order in which they
+arrive within the subframe, which is the standard's order of mapping (first
+``k``, then ``l``, section 6.3.5).
+
+Input stage
+-----------
+
+A beat is accepted when ``rx_valid`` and ``rx_ready`` are both 1 at a rising
+edge of ``core_clk``. ``rx_first`` marks ``k = 0`` of a symbol, and
+``rx_symbol``, ``rx_subframe`` and ``rx_noise_var`` are taken on that beat
+only. A subframe starts with a first beat whose ``rx_symbol`` is 0.
+
+The sequencer counts beats within the symbol and classifies each one:
+
+- a beat of a symbol below ``NON_MBSFN_SYMBOLS``, or at a reference-signal
+  position, is dropped;
+- the beat ``k = 12 * N_RB - 1`` of symbol 11 is the last data subcarrier of
+  the subframe, after which the packer closes its word;
+- every other beat of symbols ``NON_MBSFN_SYMBOLS`` to 11 is a data
+  subcarrier.
+
+After a core reset, and whenever enable rises, the input stage accepts and
+discards beats until a subframe starts, and writes nothing to the ring before
+then. An upstream buffer that was stopped in the middle of a subframe can
+therefore always drain. The same holds after any error that leaves no symbol
+open.
+
+Errors do not stop the stream. Each sets an event bit (see
+:doc:`interface`) and is handled as follows.
+
+.. list-table:: Stream errors
+   :header-rows: 1
+
+   * - Case
+     - Handling
+   * - First beat with ``rx_symbol`` above 11 or ``rx_subframe`` above 9
+     - The whole symbol is accepted and dropped (index range).
+   * - First beat before ``12 * N_RB`` beats of the symbol have arrived
+     - The short symbol ends there; what arrived of it stands, and the new
+       symbol starts normally (short symbol).
+   * - Beat without ``rx_first`` after ``12 * N_RB`` beats
+     - Accepted and dropped (long symbol).
+   * - Subframe start while the previous subframe has an open word
+     - The open word is closed and written first, then the new subframe
+       starts a new word.
+
+Symbols are taken in the order they come. The sequencer does not check that
+``rx_symbol`` increases, and it applies the reference-signal pattern of the
+symbol index given.
+
+The noise variance of a symbol travels with the symbol's first data
+subcarrier into the combiner, where its reciprocal is formed once.
+
+Arithmetic
+----------
+
+The reference model (``model/tambour_pmd_model_pkg.sv``) fixes every width
+and rounding below, and the RTL matches it bit for bit. Two helpers recur:
+
+- ``rha(v, s)``, rounding half away from zero of ``v / 2^s`` for ``s >= 1``:
+  ``sign(v) * ((|v| + 2^(s-1)) >> s)``.
+- ``sat(v, lo, hi)``, clamping to ``[lo, hi]``.
+
+Combiner
+~~~~~~~~
+
+For antenna ``a`` (bits ``12a+11`` to ``12a`` of each 48-bit port), with
+12-bit two's-complement ``hr, hi, yr, yi``:
+
+.. code-block:: text
+
+   zr_a = hr*yr + hi*yi          25 bits signed
+   zi_a = hr*yi - hi*yr          25 bits signed
+   p_a  = hr*hr + hi*hi          24 bits unsigned
+   z    = sum over a of (zr_a, zi_a)   27 bits signed each
+   p    = sum over a of p_a      26 bits unsigned
+   n    = noise_var * 2^8        noise aligned to p
+   d    = p + n                  26 bits unsigned
+
+Every product is 24 bits signed. Full-scale inputs of ``-2048-2048j`` on all
+four antennas give ``Re(z) = 2^25`` and ``p = 2^25``, which is why ``z`` has
+27 bits and ``p`` 26. The largest ``d`` is ``2^25 + 65535 * 2^8``, below
+``2^26``.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(x)`` takes an unsigned ``x > 0`` of up to 26 bits and returns a
+12-bit mantissa ``R`` in 2048 to 4095 and an exponent ``e`` such that
+``1/x`` is close to ``R * 2^-(12+e)``:
+
+.. code-block:: text
+
+   e    = floor(log2 x)                         0 to 25
+   m    = x << (25 - e)                         26 bits, bit 25 set
+   i    = m[24:17]                              table index
+   t    = m[16:9]                               interpolation fraction
+   T[k] = min(65535, floor((2^25 + 256 + k) / (2 * (256 + k))))   k = 0 to 256
+   Ri   = T[i] - (((T[i] - T[i+1]) * t + 128) >> 8)
+   R    = min(4095, (Ri + 8) >> 4)
+
+``T`` is ``2^24 / (256 + k)`` rounded to the nearest integer, with its first
+entry clipped to 16 bits. The RTL builds the 257 entries with a constant
+function of this formula, so there is no table file to keep in step.
+
+Per subcarrier the combiner forms ``recip(d)`` (mantissa ``R``, exponent
+``e``) and keeps the top 12 bits of the normalized value, ``dm = m[25:14]``.
+Per symbol it forms ``recip(noise_var)`` (mantissa ``Rq``, exponent ``eq``,
+0 to 15) and the gain
+
+.. code-block:: text
+
+   G = (Rq * 2528 + 2048) >> 12                  1264 to 2527
+
+where 2528 is ``4/sqrt(42)`` in 12 fractional bits. ``G / 2^(12+eq)`` is
+close to ``(4/sqrt(42)) / noise_var``.
+
+Demapper
+~~~~~~~~
+
+The equalized symbol and the MMSE gain carry 10 fractional bits:
+
+.. code-block:: text
+
+   XI = sat(rha(Re(z) * R, e + 2), -32768, 32767)
+   XQ = sat(rha(Im(z) * R, e + 2), -32768, 32767)
+   MU = min(2047, (p * R + 2^(e+1)) >> (e + 2))
+   T2 = (MU * 1264 + 2048) >> 12                 2/sqrt(42) times mu
+   T4 = 2 * T2
+
+1264 is ``2/sqrt(42)`` in 12 fractional bits. The standard's 64QAM mapping
+(section 7.1.4) puts bits ``b0, b2, b4`` on the I axis and ``b1, b3, b5`` on
+the Q axis. The max-log distance terms are, for the I axis with
+``A = |XI|``:
+
+.. code-block:: text
+
+   D0 = XI
+   D2 = T4 - A
+   D4 = T2 - |T4 - A|
+
+and likewise ``D1, D3, D5`` from ``XQ``. A positive term favours a 0 bit.
+
+The LLR scale is ``s = d * q = 1 + SINR`` times the constant ``4/sqrt(42)``
+held in ``G``. It is never formed as ``1 - mu``, because a rounded ``R`` can
+push ``mu`` to or past 1 at high SINR, and ``1 - mu`` would then vanish or
+change sign. With ``SM = (dm * G) >> 12`` (632 to 2527) and
+``sh = 29 + eq - e``:
+
+.. code-block:: text
+
+   LLRb = sat(rha(Db * SM, sh), -7, 7)           b = 0 to 5
+
+``sh`` lies between 4 and 36, and for ``sh`` of 28 or more the result is 0.
+Two special cases come first:
+
+- ``d = 0`` gives all six LLRs 0;
+- ``noise_var = 0`` (with ``d > 0``) gives +7 or -7 by the sign of ``Db``,
+  and 0 where ``Db = 0``.
+
+An LLR is 4-bit two's complement in -7 to +7; -8 is never produced. It is the
+log-likelihood ratio of a 0 over a 1 in natural-log units, so at an SINR of
+20 dB the inner points already saturate.
+
+Descrambler
+~~~~~~~~~~~
+
+The scrambling sequence is the length-31 Gold sequence of 3GPP TS 36.211,
+section 7.2, ``c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2``, initialized at the
+start of each subframe with ``c_init = floor(ns/2) * 2^9 + N_ID_MBSFN``
+(section 6.3.1), where ``ns/2`` is the subframe number (``rx_subframe``) and
+``N_ID_MBSFN`` the configured MBSFN area ID. Bit ``6j + b`` of the sequence
+belongs to LLR ``b`` of data subcarrier ``j``. Where that bit is 1 the LLR is
+negated, which is exact because LLRs lie in -7 to +7.
+
+Because ``x1`` starts from a fixed state, its state 1600 steps on is a
+constant. The state of ``x2`` 1600 steps on is a fixed GF(2) matrix times
+``c_init``, so the descrambler loads both at each subframe start and then
+steps six positions per subcarrier.
+
+Soft buffer
+-----------
+
+The ring holds 2,560 words of 128 bits, 12,800 subcarriers.
+
+.. list-table:: Word format
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``24s+23`` to ``24s`` (``s`` = 0 to 4)
+     - Subcarrier ``s`` of the word, LLR ``b`` in bits ``4b+3`` to ``4b``
+       of the field
+   * - 122 to 120
+     - Number of valid subcarriers, 1 to 5
+   * - 123
+     - Subframe start: the word holds data subcarrier 0 of a subframe
+   * - 127 to 124
+     - Subframe number, 0 to 9
+
+Packing is continuous within a subframe: data subcarrier ``j`` goes to slot
+``j mod 5`` of the subframe's word ``floor(j / 5)``. The last word of a
+subframe is padded with zeros, tagged and written as soon as the subframe's
+last data subcarrier is packed, and the next subframe starts a new word. When
+enable falls the open word is closed the same way.
+
+Word address ``a`` (0 to 2559) lives in pair ``a[11:9]``, bank
+``2 * a[11:9] + a[0]``, row ``a[8:1]``. Consecutive words alternate between
+the two banks of a pair, so a decoder reading a code block one word per
+cycle right behind the writer leaves the writer's bank free every other
+cycle.
+
+Pointers
+~~~~~~~~
+
+``dec_wr_ptr`` is the address of the next word to be written, and moves only
+after that word's SRAM write has completed. Every word from
+``dec_release_ptr`` up to but not including ``dec_wr_ptr``, in ring order,
+holds its final data. ``dec_release_ptr`` is the first word that the decoder
+has not released. The ring is full when one more word would make the write
+pointer equal to the release pointer, so one word always stays unused and
+equal pointers mean an empty ring.
+
+After a core reset the block and the decoder agree on an empty ring before
+anything is written. Moving the write pointer back to the release pointer
+would not do, because a release that the decoder sends after the reset would
+then pass the write pointer, and the decoder would take stale words as new.
+
+.. list-table:: Pointer start-up after a core reset
+   :header-rows: 1
+
+   * - Step
+     - ``dec_wr_ptr``
+     - Block waits for
+     - Decoder does
+   * - 1
+     - 4095
+     - ``dec_release_ptr = 4095``
+     - discards every word it holds, then drives 4095
+   * - 2
+     - 0
+     - ``dec_release_ptr = 0``
+     - drives 0
+   * - 3
+     - 0 and counting
+     - nothing: the ring is empty and input may start
+     - normal operation
+
+The block accepts no sample beat before step 3. A ``dec_release_ptr`` of 2560
+or more during normal operation sets the release-range event and is taken as
+a full ring, so nothing is written until it returns to a valid address.
+
+Write path and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+The packer hands each finished word to an 8-word flop FIFO. Words leave the
+FIFO in order, one per cycle at most, and the head waits while a read is
+using its bank. The input stage opens a word (takes one credit) when it issues
+the first data subcarrier of a word; a credit stands for one FIFO slot and one
+free ring word, and returns when the word's write completes and the pointer
+moves. With ``W`` words opened and not yet written, a new word may be opened
+only while ``free - W >= 1`` and ``FIFO_WORDS - W >= 1``, where
+``free = (release - wr_ptr - 1) mod 2560``. The first data subcarrier of a
+word waits at the head of the input stage until then, and ``rx_ready`` falls
+once the skid buffer fills.
+
+Read path
+~~~~~~~~~
+
+A read accepted at edge ``t`` returns at edge ``t + 5``. Its stages are the
+east input flop (edge ``t``), the bank's own address register (``t + 1``), the
+SRAM (``t + 2``), the bank-pair data register with its 2:1 mux (``t + 3``),
+and the east output flop behind a 5:1 mux (``t + 4``), which the decoder
+samples at ``t + 5``. A read has priority at its bank. A read of an address
+of 2560 or more returns zeros and sets the read-range event.
+
+Each bank has its own address, enable and write-enable register, so a read of
+one bank and a write of the other bank of the same pair can share a cycle.
+Only the write-data register is shared in a pair.
+
+Register ring and crossings
+---------------------------
+
+The ring node in the ``ring_clk`` domain registers each packet at its input
+and again at its output. A packet whose address falls in the block's window
+(``addr[15:4] = 0x500``) and whose ``done`` is 0 is served in passing: a
+write updates the register, a read replaces the data, and ``done`` is set.
+Other packets pass unchanged. The registers are listed in :doc:`interface`.
+
+Configuration (MBSFN area ID, ``N_RB``, ``NON_MBSFN_SYMBOLS``) crosses to the
+core as held data, with ``ENABLE`` through a two-flop synchronizer. The core
+copies the configuration on the rising edge of its synchronized enable. The
+ring side refuses configuration writes while ``ENABLE`` is 1, so the held data
+is stable whenever the core samples it.
+
+Status goes the other way through a free-running four-phase request and
+acknowledge, both through two-flop synchronizers. The core latches a status
+word (write pointer, state bits and the events collected since the last
+transfer) and raises the request; the ring side copies it, ORs the events
+into ``ERRORS`` and acknowledges. The core clears the events it sent once the
+acknowledge arrives, so no event is lost or counted twice, and the ring side
+never has to reach into the core domain to clear them. The mirror is renewed
+every few ring cycles. Both handshakes return to idle when either side is
+reset.
+
+Resets, enable and modes
+------------------------
+
+Each domain has its own active-low reset port, ``core_rst_n`` and
+``ring_rst_n``. Each goes through a reset synchronizer of two flops with an
+asynchronous clear, followed by two flops without a reset, so that the
+internal reset asserts and releases only on clock edges. Every other register
+resets synchronously or not at all, because no ASAP7 scan flop has an
+asynchronous reset. The clock must run while a reset is held. A reset takes
+effect at the third rising edge after the port falls, and the logic runs
+normally from the fifth rising edge after it rises (one more when the
+synchronizer resolves late).
+
+.. list-table:: Resets and enable
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - Core reset alone
+     - Clears the datapath, FIFO and packer; ``rx_ready`` is 0 and reads are
+       ignored. ``dec_wr_ptr`` shows 4095 and the pointer start-up follows.
+       Every unreleased word is void. The core-reset event is reported.
+       With ``ENABLE`` still 1, the core takes the configuration again.
+   * - Ring reset alone
+     - Clears the registers, so ``ENABLE`` falls. ``ring_out_valid`` is 0 and
+       arriving packets are dropped. The core sees enable fall.
+   * - Enable falls
+     - Acceptance stops at once. The datapath drains, the open word is
+       closed and written, and ``rx_ready`` stays 0. The read port goes on
+       serving.
+   * - Enable rises
+     - The core copies the configuration and accepts and discards beats
+       until a subframe starts.
+
+There are two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+100 MHz from the tester, ``scan_en`` and ``scan_mode`` are 1, every clock gate
+is open through its test enable, and ``scan_mode`` hands both resets to their
+ports. Twelve chains: chains 0 to 10 hold only ``core_clk`` registers and
+chain 11 the ``ring_clk`` registers, so that no shift path crosses domains.
+SRAMs and the reset synchronizers are not scanned.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Uncertainty (setup / hold)
+   * - ``core_clk``
+     - 1105.92 MHz, 36 times 30.72 MHz, period 904.2 ps
+     - 27 / 8 ps
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - 300 / 8 ps
+
+Timing is signed off at SS (0.63 V, 100 C) and FF with 5% on-chip variation.
+Synthesis at SS should leave no stage with more than 600 ps of logic, so that
+wires, scan muxes, clock gates and the derate still fit in 904.2 ps. Each
+12x12 product takes two stages (partial products and compression, then the
+final adder).
+
+The SRAMs' clock pins are fed from the register tree about 50 ps early, so
+that the 50 ps hold time at their inputs is met without delay buffers and the
+read data gains the same time.
+
+Throughput and lanes
+--------------------
+
+With ``COMBINER_LANES = M`` complex multipliers per term the combiner accepts
+one subcarrier every ``4/M`` cycles. The block uses ``M = 4``, one lane per
+antenna, and so accepts one subcarrier per cycle. Partial load is one
+subcarrier in four cycles whatever ``M`` is, so with ``M = 2`` the datapath
+would run at half its full-load rate at partial load and the partial-load
+power ratio could not be met. The lane count, the read latency and the bank
+count are readable in the capability register.
+
+A 1,200-subcarrier symbol takes 1,200 cycles, about 1.1 us of each 83 us
+symbol period, so the block is idle about 99% of the time and idle power
+dominates.
