@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row is a fault that a case showed, with the fix that went
+into the specification and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Reference-signal positions inverted: symbol 2 kept ``k = 0`` (a
+       reference signal) and dropped ``k = 1`` (data). At 100 RB, 1,800 of
+       11,400 subcarriers per subframe were reference signals demapped as
+       data, and the counts still matched.
+     - high
+     - Reference signals on even ``k`` of symbols 2 and 10 and odd ``k`` of
+       symbol 6, cited from 3GPP TS 36.211, section 6.10.2.2.
+     - Model check of the pattern against positions typed in from the
+       standard; ``rs_patterns`` with a marker on every dropped position, at
+       6 and 100 RB, with 1 and 2 non-MBSFN symbols.
+   * - 2
+     - Decoder bursts starve the writer: with whole banks of consecutive
+       words, a decoder reading a code block of about 175 words one per cycle
+       right behind the writer holds the writer's bank, and throughput falls
+       to about 0.9.
+     - high
+     - Consecutive words alternate between the two banks of a pair: bank
+       ``2*a[11:9] + a[0]``, row ``a[8:1]``.
+     - ``workload``, whose decoder reads each code block in a burst as soon as
+       it is published; ``subcarriers_per_cycle`` must be 1.0.
+   * - 3
+     - ``1 - mu`` reaches zero or turns negative: zero noise gives
+       ``mu = 1`` exactly, a rounded reciprocal gives ``mu`` just above 1 at
+       high SINR, and neighbouring inputs get LLRs of opposite sign above
+       about 36 dB.
+     - high
+     - LLR scale ``s = d*q`` from a second reciprocal of the noise once per
+       symbol, never ``1/(1 - mu)``; zero noise saturates to +-7 by sign.
+     - ``extremes`` (zero noise, SINR stepped past 40 dB, full scale)
+       bit-exact to the model; model check that every LLR's sign matches its
+       distance term and the noiseless hard decision.
+   * - 4
+     - Clock gates block valid bits and resets: an isolated subcarrier sets
+       a stage valid whose gate never opens again, so the last subcarrier
+       repeats into the packer; during a core reset the gated write pointer,
+       credits and FIFO pointers never see their synchronous reset.
+     - high
+     - Valid bits run on the free clock; every register with a reset has an
+       enable that includes the reset; a data stage's gate enable is the
+       previous stage's valid bit.
+     - ``isolated`` (exactly one LLR set written); ``core_reset``; the
+       four-state reset simulation; the gating-share script.
+   * - 5
+     - ``z`` overflows at full scale: ``-2048-2048j`` on all four antennas
+       gives ``Re(z) = 2^25``, which wraps a 26-bit signed ``z``.
+     - high
+     - Per-antenna sums of 25 bits, ``z`` of 27 bits signed.
+     - ``extremes`` at full scale bit-exact to the model; range assertions
+       in the model.
+   * - 6
+     - A core reset alone lets unreleased words be overwritten: with release
+       1000 and write 2000, a write pointer that retreats to 1000 rewrites
+       word 1000 soon after the reset, while the decoder may still use it.
+     - high
+     - Superseded by row 9: the pointer start-up after a core reset, which
+       voids every unreleased word with the decoder's agreement before any
+       word is written. A sticky ``CORE_RESET`` bit records the reset.
+     - ``core_reset`` with a decoder that holds unreleased words, and the
+       bench's assertion that no unreleased word is written; the pointer
+       protocol model.
+   * - 7
+     - One address register per pair with arbitration per bank: a read of
+       bank 0 row 10 and a write of bank 1 row 44 in one cycle share pair
+       0's register, and the write lands on row 10.
+     - high
+     - Each bank has its own address and enable registers; only the write
+       data register is shared in a pair.
+     - ``bank_conflict`` with reads and writes in the two banks of one pair
+       in the same cycle; the write-pipeline model with two banks in one
+       pair.
+   * - 8
+     - Two combiner lanes miss the partial-load ratio: partial load is one
+       subcarrier in four cycles whatever the lane count, so with two lanes
+       it costs at least 50% of full load, against the 40% limit.
+     - medium
+     - Four lanes, with the combiner's depth met by pipeline stages.
+     - The power-ratio script on the routed netlist, with the lane count
+       read from the capability register in ``workload``.
+   * - 9
+     - After a core reset alone the decoder's next release passes the write
+       pointer: with write 200 and release 100, a reset moves the write
+       pointer to 100, the decoder then releases up to 110, and
+       ``(100 - 110) mod 2560 = 2550`` words look unread and valid while the
+       block sees 9 free words.
+     - high
+     - Pointer start-up: ``dec_wr_ptr`` shows 4095 from the reset until the
+       decoder answers 4095 on ``dec_release_ptr``, then 0 until it answers
+       0; no sample is accepted before then.
+     - ``core_reset`` with a release in flight at the reset and a short
+       reset; the pointer protocol model.
+   * - 10
+     - Asynchronously asserted resets reach synchronous logic and gate
+       enables: a reset that falls just before a clock edge is seen by some
+       flops and not others, so ``dec_wr_ptr`` can show a mix of two values
+       (0x7FF between 0x400 and 0x3FF) and a clock gate can emit a runt
+       pulse.
+     - high
+     - Two flops without a reset follow each reset synchronizer, so the
+       internal reset asserts and releases only on clock edges.
+     - Crossing check in sign-off (reset scheme); ``core_reset`` and
+       ``ring_reset``.
+   * - 11
+     - Nothing said where processing resumes after a core reset or an enable
+       rise in mid-subframe: resuming at the next symbol descrambles the
+       rest of the subframe with the wrong sequence, and waiting with
+       ``rx_ready`` low for a subframe start hangs the upstream buffer.
+     - medium
+     - After a core reset or an enable rise, beats are accepted and
+       discarded until a first beat with ``rx_symbol = 0``.
+     - ``core_reset`` and ``enable``, both restarting in mid-subframe.
