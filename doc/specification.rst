@@ -120,8 +120,9 @@ The sequencer counts beats within the symbol and classifies each one:
 After a core reset, and whenever enable rises, the input stage accepts and
 discards beats until a subframe starts, and writes nothing to the ring before
 then. An upstream buffer that was stopped in the middle of a subframe can
-therefore always drain. The same holds after any error that leaves no symbol
-open.
+therefore always drain. While discarding, nothing is checked or counted, and
+a first beat with ``rx_symbol = 0`` but ``rx_subframe`` above 9 does not start
+a subframe.
 
 Errors do not stop the stream. Each sets an event bit (see
 :doc:`interface`) and is handled as follows.
@@ -144,7 +145,13 @@ Errors do not stop the stream. Each sets an event bit (see
 
 Symbols are taken in the order they come. The sequencer does not check that
 ``rx_symbol`` increases, and it applies the reference-signal pattern of the
-symbol index given.
+symbol index given. Only the first beat of symbol 0 starts a subframe and
+gives its number to the word tags and to ``c_init``; the subframe field of
+later symbols is only range-checked. Data that follows the last subcarrier of
+symbol 11 without a new subframe start continues the subframe's numbering and
+scrambling, and opens a word without the subframe-start flag. An error in a
+dropped, out-of-range symbol is still counted, and a long symbol is counted at
+every extra beat (the event bit is sticky either way).
 
 The noise variance of a symbol travels with the symbol's first data
 subcarrier into the combiner, where its reciprocal is formed once.

@@ -1,0 +1,19 @@
+#!/usr/bin/env bash
+# Builds and runs the reference model checks in Verilator
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/model_checks
+mkdir -p "$build"
+
+verilator --binary --timing -j 4 --assert -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
+  --top-module model_checks --Mdir "$build" -o model_checks \
+  "$root/model/tambour_pmd_model_pkg.sv" "$root/model/tests/model_checks.sv"
+
+"$build/model_checks" | tee "$build/model_checks.log"
+
+# a run that stops early has no closing line
+if ! grep -Eq '^[0-9]+ passed, 0 failed$' "$build/model_checks.log"; then
+  echo "model checks did not complete" >&2
+  exit 1
+fi
