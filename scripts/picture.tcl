@@ -1,0 +1,19 @@
+# Picture of the placed layout, drawn by OpenROAD's viewer
+
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_lef $sram_lef
+read_def $::env(FLOW_DIR)/detail_place.def
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+
+# The supply grid would hide the cells, and under about 1,000 pixels across
+# the viewer leaves cells of one row height out.
+foreach control {"Nets/Power" "Nets/Ground" "Tracks/Pref" "Tracks/Non Pref" "Misc/Instances/Names"} {
+  gui::set_display_controls $control visible false
+}
+save_image -area $area -width 1000 $::env(PICTURE)
