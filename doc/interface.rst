@@ -214,8 +214,14 @@ After every core reset, the power-on reset included:
 #. Once the block has seen 0, the ring is empty and the input stage may
    accept beats.
 
-A release that was in flight when the reset came is harmless: it cannot
-complete the handshake, because only 4095 does.
+Two timing rules make the start-up safe. ``core_rst_n`` must stay low for
+at least 16 rising edges of ``core_clk``, and during the start-up the decoder
+must answer each new value of ``dec_wr_ptr`` within 8 edges, in the order the
+values came. The decoder has then answered 4095, after any older answer,
+before the reset ends, and the block, which looks at ``dec_release_ptr`` only
+once it is out of reset, never mistakes a late answer to an earlier start-up
+for a new one. A release that was in flight when the reset came is harmless,
+because only 4095 ends the first step.
 
 Requests that meet
 ------------------
@@ -243,7 +249,8 @@ Requests that meet
        it returns to a valid address.
    * - A read during a core reset
      - Ignored; ``dec_rd_data_valid`` stays 0, also for reads accepted in the
-       five edges before the reset took effect.
+       four edges before the reset took effect. A read accepted five edges
+       before returns normally at that edge.
    * - A read at the first edge after a core reset
      - Served normally (fifth rising edge after ``core_rst_n`` rises, or the
        sixth when the synchronizer resolves late). SRAM contents survive the
@@ -352,6 +359,8 @@ Resets
 ------
 
 Both resets may be asserted and released at any time, independently, while
-their clocks run. A reset takes effect at the third rising edge of its clock
+their clocks run. ``core_rst_n`` must stay low for at least 16 edges of
+``core_clk`` (see Pointer start-up); ``ring_rst_n`` for at least 3 edges of
+``ring_clk``. A reset takes effect at the third rising edge of its clock
 after the port falls and ends at the fifth after it rises. What each does
 alone is in :doc:`specification` (Resets, enable and modes).

@@ -351,7 +351,14 @@ then pass the write pointer, and the decoder would take stale words as new.
      - nothing: the ring is empty and input may start
      - normal operation
 
-The block accepts no sample beat before step 3. A ``dec_release_ptr`` of 2560
+The block accepts no sample beat before step 3. A late answer to an earlier
+start-up must not be taken for an answer to a new one: a short second reset
+just after step 1 would otherwise let the block see the decoder's old 4095,
+move on, and then accept the decoder's late 0 while the decoder has not yet
+seen the new reset. The pointer protocol model found this case. The
+interface therefore holds ``core_rst_n`` low for at least 16 edges and the
+decoder to answer within 8, so the decoder's last answer before the reset
+ends is always 4095. A ``dec_release_ptr`` of 2560
 or more during normal operation sets the release-range event and is taken as
 a full ring, so nothing is written until it returns to a valid address.
 
