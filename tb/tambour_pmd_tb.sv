@@ -1,0 +1,2107 @@
+// Self-checking top-level testbench of tambour_pmd
+`timescale 1ns/1ps
+
+module tambour_pmd_tb;
+  import tambour_pmd_model_pkg::*;
+  import tambour_pmd_tb_pkg::*;
+
+  // ports
+  logic          core_clk = 1'b0;
+  logic          ring_clk = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          ring_rst_n = 1'b0;
+
+  logic          rx_valid = 1'b0;
+  logic          rx_ready;
+  logic          rx_first = 1'b0;
+  logic [3:0]    rx_symbol = '0;
+  logic [3:0]    rx_subframe = '0;
+  logic [47:0]   rx_y_re = '0;
+  logic [47:0]   rx_y_im = '0;
+  logic [47:0]   rx_h_re = '0;
+  logic [47:0]   rx_h_im = '0;
+  logic [15:0]   rx_noise_var = '0;
+
+  logic          dec_rd_valid = 1'b0;
+  logic [11:0]   dec_rd_addr = '0;
+  logic [127:0]  dec_rd_data;
+  logic          dec_rd_data_valid;
+  logic [11:0]   dec_wr_ptr;
+  logic [11:0]   dec_release_ptr = '0;
+
+  logic          ring_in_valid = 1'b0;
+  logic          ring_in_write = 1'b0;
+  logic          ring_in_done = 1'b0;
+  logic [15:0]   ring_in_addr = '0;
+  logic [31:0]   ring_in_data = '0;
+  logic          ring_out_valid;
+  logic          ring_out_write;
+  logic          ring_out_done;
+  logic [15:0]   ring_out_addr;
+  logic [31:0]   ring_out_data;
+
+  logic          scan_en = 1'b0;
+  logic          scan_mode = 1'b0;
+  logic [11:0]   scan_in = '0;
+  logic [11:0]   scan_out;
+
+  tambour_pmd dut (
+    .core_clk          (core_clk),
+    .ring_clk          (ring_clk),
+    .core_rst_n        (core_rst_n),
+    .ring_rst_n        (ring_rst_n),
+    .rx_valid          (rx_valid),
+    .rx_ready          (rx_ready),
+    .rx_first          (rx_first),
+    .rx_symbol         (rx_symbol),
+    .rx_subframe       (rx_subframe),
+    .rx_y_re           (rx_y_re),
+    .rx_y_im           (rx_y_im),
+    .rx_h_re           (rx_h_re),
+    .rx_h_im           (rx_h_im),
+    .rx_noise_var      (rx_noise_var),
+    .dec_rd_valid      (dec_rd_valid),
+    .dec_rd_addr       (dec_rd_addr),
+    .dec_rd_data       (dec_rd_data),
+    .dec_rd_data_valid (dec_rd_data_valid),
+    .dec_wr_ptr        (dec_wr_ptr),
+    .dec_release_ptr   (dec_release_ptr),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_write     (ring_in_write),
+    .ring_in_done      (ring_in_done),
+    .ring_in_addr      (ring_in_addr),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_write    (ring_out_write),
+    .ring_out_done     (ring_out_done),
+    .ring_out_addr     (ring_out_addr),
+    .ring_out_data     (ring_out_data),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  // run options
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period_ns = 0.9042;
+  random_source rng;
+  random_source aux_rng;
+
+  // clocks; the ring clock is offset so that its edges never meet the core's
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.303;
+    forever begin
+      ring_clk = ~ring_clk;
+      #5.0;
+    end
+  end
+
+  // failure reporting
+  int failures = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 25) begin
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("note %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // bench state shared by the core-clock process and the sequencer
+
+  longint core_edge = 0;
+
+  // core reset timing, in core edges
+  int     core_low_edges = 0;
+  int     core_high_edges = 0;
+  longint core_reset_effect = 5;
+  longint core_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit     core_power_on_done = 1'b0;
+
+  // configuration and enable as the bench believes them
+  typedef enum int {
+    ENABLE_OFF,
+    ENABLE_CHANGING,
+    ENABLE_ON
+  } enable_state_t;
+
+  config_t       cfg = '{area_id: 0, n_rb: 100, non_mbsfn: 2};
+  enable_state_t enable_state = ENABLE_OFF;
+  model_stream   model;
+  bit            model_running = 1'b0;
+
+  // sample stream
+  typedef enum int {
+    VALID_ALWAYS,
+    VALID_ONE_IN_FOUR,
+    VALID_RANDOM
+  } valid_mode_t;
+
+  segment_t    stimulus[$];
+  segment_t    segment;
+  bit          segment_open = 1'b0;
+  int          segment_beat = 0;
+  int          spacing_left = 0;
+  int          gap_left = 0;
+  bit          presenting = 1'b0;
+  valid_mode_t valid_mode = VALID_ALWAYS;
+  bit          stream_hold = 1'b0;
+  int          valid_percent = 50;
+  bit          idle_garbage = 1'b1;
+  int          channel_re[4];
+  int          channel_im[4];
+  real         noise_sigma = 0.0;
+  int          segment_noise = 0;
+  int          extreme_case = 0;
+  logic        beat_first = 1'b0;
+  logic [3:0]  beat_symbol = '0;
+  logic [3:0]  beat_subframe = '0;
+  logic [15:0] beat_noise = '0;
+  logic [47:0] beat_y_re = '0;
+  logic [47:0] beat_y_im = '0;
+  logic [47:0] beat_h_re = '0;
+  logic [47:0] beat_h_im = '0;
+  longint      accepted_beats = 0;
+
+  // sustained-window figures
+  bit          window_armed = 1'b0;
+  bit          window_open = 1'b0;
+  longint      window_start_edge = 0;
+  longint      window_end_edge = 0;
+  real         window_start_ns = 0.0;
+  real         window_end_ns = 0.0;
+  longint      window_beats = 0;
+  longint      window_valid_cycles = 0;
+  longint      window_valid_at_end = 0;
+
+  // decoder model
+  typedef enum int {
+    DECODER_POWER_ON,
+    DECODER_SAW_RESYNC,
+    DECODER_DROVE_RESYNC,
+    DECODER_SAW_ZERO,
+    DECODER_RUN
+  } decoder_state_t;
+
+  typedef enum int {
+    READ_NONE,
+    READ_EVERY,
+    READ_BURST,
+    READ_CONFLICT
+  } read_mode_t;
+
+  typedef enum int {
+    RELEASE_IMMEDIATE,
+    RELEASE_CHUNK,
+    RELEASE_STEP,
+    RELEASE_HOLD
+  } release_mode_t;
+
+  typedef enum int {
+    EXPECT_WORD,
+    EXPECT_ZERO,
+    EXPECT_OLD
+  } expect_kind_t;
+
+  typedef struct {
+    int           address;
+    longint       return_edge;
+    expect_kind_t kind;
+    logic [127:0] expected;
+  } read_t;
+
+  typedef struct {
+    int           address;
+    expect_kind_t kind;
+  } special_read_t;
+
+  decoder_state_t decoder_state = DECODER_POWER_ON;
+  read_mode_t     read_mode = READ_EVERY;
+  int             read_every = 1;
+  int             burst_words = 175;
+  int             burst_left = 0;
+  release_mode_t  release_mode = RELEASE_IMMEDIATE;
+  int             release_chunk = 1;
+  int             release_lag = 0;
+  int             release_period = 1;
+  bit             release_burst_request = 1'b0;
+  int             release_override = -1;
+  bit             drain = 1'b0;
+  bit             reads_during_reset = 1'b0;
+  int             resync_delay = 0;
+  int             zero_delay = 0;
+  longint         zero_seen_edge = 0;
+  int             stale_release = -1;
+  bit             conflict_long = 1'b0;
+  int             conflict_period = 300;
+  int             conflict_burst_cycles = 48;
+  int             conflict_burst_left = 0;
+  int             conflict_rotor = 0;
+  longint         conflict_reads = 0;
+
+  read_t          pending[$];
+  special_read_t  special_reads[$];
+  int             release_history[8];
+  longint         resync_drive_edge = 0;
+  longint         zero_drive_edge = 0;
+  int             wr_seen = 0;
+  int             release_ptr = 0;
+  int             release_drive = 0;
+  int             cons_ptr = 0;
+  int             rd_next = 0;
+  int             map_ptr = 0;
+  int             next_map = 0;
+  longint         words_written = 0;
+  longint         words_consumed = 0;
+  longint         reads_checked = 0;
+  longint         startups = 0;
+  logic [127:0]   shadow_word[RING_WORDS];
+  bit             read_ok[RING_WORDS];
+  group_t         groups[$];
+  int             group_last_count = 5;
+  bit             first_word_after_startup = 1'b0;
+  logic [127:0]   last_rd_data = '0;
+  longint         hold_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  logic           drive_rd_valid = 1'b0;
+  int             drive_rd_address = 0;
+
+  // register ring
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    bit          done;
+  } packet_t;
+
+  typedef struct {
+    bit          lost;
+    bit          done;
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } ring_result_t;
+
+  longint       ring_edge = 0;
+  int           ring_low_edges = 0;
+  int           ring_high_edges = 0;
+  longint       ring_reset_effect = 5;
+  longint       ring_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
+  bit           ring_power_on_done = 1'b0;
+  int           ring_request_at_high = -1;
+  packet_t      ring_requests[$];
+  packet_t      ring_in_flight[$];
+  longint       ring_sample_edges[$];
+  ring_result_t ring_results[$];
+
+  // sample stream
+
+  function automatic int draw_noise(int power, real sinr_db);
+    real noise;
+    noise = real'(power) / (256.0 * (10.0 ** (sinr_db / 10.0)));
+    if (noise > 65535.0) begin
+      return 65535;
+    end
+    return $rtoi(noise + 0.5);
+  endfunction
+
+  // channel and noise for one symbol; a strong channel keeps the noise variance
+  // above 0 up to 44 dB SINR
+  function automatic void open_segment();
+    int power;
+    int amplitude;
+    power = 0;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (segment.noise == NOISE_STRONG) begin
+        channel_re[antenna] = rng.range(850, 900) * (rng.range(0, 1) != 0 ? 1 : -1);
+        channel_im[antenna] = rng.range(850, 900) * (rng.range(0, 1) != 0 ? 1 : -1);
+      end else begin
+        amplitude = rng.range(40, 900);
+        channel_re[antenna] = rng.range(-amplitude, amplitude);
+        channel_im[antenna] = rng.range(-amplitude, amplitude);
+      end
+      power += channel_re[antenna] * channel_re[antenna] + channel_im[antenna] * channel_im[antenna];
+    end
+    if (segment.noise >= 0) begin
+      segment_noise = segment.noise;
+    end else begin
+      segment_noise = draw_noise(power, segment.sinr_db);
+      if (segment.noise == NOISE_STRONG && segment_noise == 0) begin
+        segment_noise = 1;
+      end
+    end
+    noise_sigma = $sqrt(real'(segment_noise) * 128.0);
+    segment_beat = 0;
+    segment_open = 1'b1;
+  endfunction
+
+  // one received subcarrier: a 64QAM point through the symbol's channel
+  function automatic void qam_beat(real sigma);
+    real x_re;
+    real x_im;
+    x_re = real'(2 * rng.range(0, 7) - 7) / 6.4807407;
+    x_im = real'(2 * rng.range(0, 7) - 7) / 6.4807407;
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      beat_h_re[12*antenna +: 12] = channel_re[antenna][11:0];
+      beat_h_im[12*antenna +: 12] = channel_im[antenna][11:0];
+      beat_y_re[12*antenna +: 12] = clamp12(channel_re[antenna] * x_re - channel_im[antenna] * x_im + sigma * rng.gauss());
+      beat_y_im[12*antenna +: 12] = clamp12(channel_re[antenna] * x_im + channel_im[antenna] * x_re + sigma * rng.gauss());
+    end
+  endfunction
+
+  function automatic logic [11:0] corner_value();
+    case (rng.range(0, 5))
+      0: return 12'h800;
+      1: return 12'h801;
+      2: return 12'hFFF;
+      3: return 12'h000;
+      4: return 12'h001;
+      default: return 12'h7FF;
+    endcase
+  endfunction
+
+  // directed corner subcarriers, one case after another
+  function automatic void extreme_beat();
+    int which;
+    which = extreme_case % 10;
+    extreme_case++;
+    case (which)
+      0: begin
+        beat_y_re = MARKER;
+        beat_y_im = MARKER;
+        beat_h_re = MARKER;
+        beat_h_im = MARKER;
+      end
+      1: begin
+        beat_y_re = {4{12'h7FF}};
+        beat_y_im = {4{12'h7FF}};
+        beat_h_re = {4{12'h7FF}};
+        beat_h_im = {4{12'h7FF}};
+      end
+      2: begin
+        beat_y_re = MARKER;
+        beat_y_im = MARKER;
+        beat_h_re = {4{12'h7FF}};
+        beat_h_im = {4{12'h7FF}};
+      end
+      3: begin
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          beat_y_re[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+          beat_y_im[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+        end
+        beat_h_re = '0;
+        beat_h_im = '0;
+      end
+      4: begin
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          beat_h_re[12*antenna +: 12] = 12'(rng.range(-1, 1));
+          beat_h_im[12*antenna +: 12] = 12'(rng.range(-1, 1));
+          beat_y_re[12*antenna +: 12] = rng.range(0, 1) != 0 ? 12'h7FF : 12'h801;
+          beat_y_im[12*antenna +: 12] = rng.range(0, 1) != 0 ? 12'h7FF : 12'h801;
+        end
+        beat_h_re[11:0] = 12'h001;
+      end
+      5: begin
+        beat_y_re = {36'd0, 12'd1040};
+        beat_y_im = '0;
+        beat_h_re = {36'd0, 12'd1040};
+        beat_h_im = '0;
+      end
+      6: begin
+        qam_beat(0.0);
+      end
+      7: begin
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          beat_y_re[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+          beat_y_im[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+          beat_h_re[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+          beat_h_im[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+        end
+      end
+      8: begin
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          beat_y_re[12*antenna +: 12] = corner_value();
+          beat_y_im[12*antenna +: 12] = corner_value();
+          beat_h_re[12*antenna +: 12] = corner_value();
+          beat_h_im[12*antenna +: 12] = corner_value();
+        end
+      end
+      default: begin
+        qam_beat(0.0);
+        beat_y_re = '0;
+        beat_y_im = '0;
+      end
+    endcase
+  endfunction
+
+  function automatic void garbage_fields();
+    beat_y_re = 48'({rng.next(), rng.next()});
+    beat_y_im = 48'({rng.next(), rng.next()});
+    beat_h_re = 48'({rng.next(), rng.next()});
+    beat_h_im = 48'({rng.next(), rng.next()});
+  endfunction
+
+  // fields of the next beat of the open segment
+  function automatic void make_beat();
+    int k;
+    k = segment_beat;
+    beat_first = k == 0;
+    if (beat_first) begin
+      beat_symbol = 4'(segment.symbol);
+      beat_subframe = 4'(segment.subframe);
+      beat_noise = 16'(segment_noise);
+    end else begin
+      beat_symbol = 4'(rng.next());
+      beat_subframe = 4'(rng.next());
+      beat_noise = 16'(rng.next());
+    end
+    case (segment.profile)
+      PROFILE_EXTREME: begin
+        extreme_beat();
+      end
+      PROFILE_UNIFORM: begin
+        garbage_fields();
+      end
+      default: begin
+        qam_beat(noise_sigma);
+        if (segment.profile == PROFILE_MARKER && is_dropped(segment.layout_symbol, k, segment.non_mbsfn)) begin
+          beat_y_re = MARKER;
+          beat_y_im = MARKER;
+          beat_h_re = MARKER;
+          beat_h_im = MARKER;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic bit valid_slot();
+    case (valid_mode)
+      VALID_ONE_IN_FOUR: return (core_edge % 4) == 0;
+      VALID_RANDOM: return rng.range(0, 99) < valid_percent;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic bit stream_idle();
+    return !segment_open && stimulus.size() == 0 && !presenting && gap_left == 0 && spacing_left == 0;
+  endfunction
+
+  // an accepted beat goes to the model
+  function automatic void accept_beat();
+    accepted_beats++;
+    if (!model_running) begin
+      fail("a beat was accepted while the block should refuse input");
+    end else begin
+      model.beat(beat_first, int'(beat_symbol), int'(beat_subframe), beat_noise,
+                 beat_y_re, beat_y_im, beat_h_re, beat_h_im);
+    end
+    if (window_armed && !window_open) begin
+      window_open = 1'b1;
+      window_start_edge = core_edge;
+      window_start_ns = $realtime;
+      window_valid_cycles = 0;
+      window_beats = 0;
+    end
+    if (window_open) begin
+      window_beats++;
+      window_end_edge = core_edge;
+      window_end_ns = $realtime;
+    end
+  endfunction
+
+  function automatic void stream_step();
+    if (window_open && presenting) begin
+      window_valid_cycles++;
+    end
+    if (presenting && rx_ready === 1'b1) begin
+      accept_beat();
+      if (window_open) begin
+        window_valid_at_end = window_valid_cycles;
+      end
+      presenting = 1'b0;
+      segment_beat++;
+      spacing_left = segment.spacing;
+      if (segment_beat == segment.beats) begin
+        segment_open = 1'b0;
+      end
+    end
+    if (!presenting) begin
+      if (spacing_left > 0) begin
+        spacing_left--;
+      end else if (gap_left > 0) begin
+        gap_left--;
+      end else begin
+        if (!segment_open && stimulus.size() > 0) begin
+          segment = stimulus.pop_front();
+          if (segment.kind == SEGMENT_GAP) begin
+            gap_left = segment.beats - 1;
+          end else begin
+            open_segment();
+          end
+        end
+        if (segment_open && gap_left == 0 && !stream_hold && valid_slot()) begin
+          make_beat();
+          presenting = 1'b1;
+        end
+      end
+    end
+    if (!presenting && idle_garbage) begin
+      beat_y_re = 48'({aux_rng.next(), aux_rng.next()});
+      beat_y_im = 48'({aux_rng.next(), aux_rng.next()});
+      beat_h_re = 48'({aux_rng.next(), aux_rng.next()});
+      beat_h_im = 48'({aux_rng.next(), aux_rng.next()});
+      beat_first = 1'(aux_rng.next());
+      beat_symbol = 4'(aux_rng.next());
+      beat_subframe = 4'(aux_rng.next());
+      beat_noise = 16'(aux_rng.next());
+    end
+  endfunction
+
+  // decoder model
+
+  function automatic bit core_reset_active(longint edge_number);
+    return edge_number >= core_reset_effect && edge_number <= core_reset_end;
+  endfunction
+
+  // published and checked against the model: release_ptr up to map_ptr
+  function automatic bit published(int address);
+    return ring_distance(release_ptr, address) < ring_distance(release_ptr, map_ptr);
+  endfunction
+
+  function automatic void void_ring();
+    pending = {};
+    burst_left = 0;
+    conflict_burst_left = 0;
+    for (int address = 0; address < RING_WORDS; address++) begin
+      read_ok[address] = 1'b0;
+    end
+    release_ptr = 0;
+    cons_ptr = 0;
+    rd_next = 0;
+    map_ptr = 0;
+    group_last_count = 5;
+    if (model != null) begin
+      next_map = model.words.size();
+    end else begin
+      next_map = 0;
+    end
+  endfunction
+
+  // the reset has acted: every unreleased word is void
+  function automatic void reset_observed();
+    if (!$isunknown(dec_wr_ptr) && dec_wr_ptr != 12'(POINTER_RESYNC) && core_power_on_done) begin
+      fail($sformatf("dec_wr_ptr is %0d one edge after the core reset took effect, expected 4095", dec_wr_ptr));
+    end
+    if (model_running) begin
+      model.restart(cfg.n_rb, cfg.non_mbsfn, cfg.area_id);
+    end
+    stale_release = release_drive;
+    void_ring();
+    decoder_state = DECODER_SAW_RESYNC;
+    wr_seen = POINTER_RESYNC;
+  endfunction
+
+  function automatic string word_differences(logic [127:0] expected, logic [127:0] seen);
+    string text;
+    text = "";
+    for (int slot = 0; slot < 5; slot++) begin
+      if (expected[24*slot +: 24] != seen[24*slot +: 24]) begin
+        text = {text, $sformatf(" slot %0d %h/%h", slot, expected[24*slot +: 24], seen[24*slot +: 24])};
+      end
+    end
+    if (expected[127:120] != seen[127:120]) begin
+      text = {text, $sformatf(" tag %h/%h", expected[127:120], seen[127:120])};
+    end
+    return text;
+  endfunction
+
+  // per-subframe groups in consumption order
+  function automatic void consume_word(int address);
+    logic [127:0] word;
+    int count;
+    word = shadow_word[address];
+    count = int'(word[122:120]);
+    words_consumed++;
+    if (count < 1 || count > 5) begin
+      fail($sformatf("word %0d has count %0d", address, count));
+    end
+    if (first_word_after_startup && !word[123]) begin
+      fail($sformatf("first word %0d after a start-up is not a subframe start", address));
+    end
+    first_word_after_startup = 1'b0;
+    if (word[123] || groups.size() == 0) begin
+      groups.push_back('{group_subframe: int'(word[127:124]), words: 1, subcarriers: count});
+    end else begin
+      if (group_last_count != 5) begin
+        fail($sformatf("word %0d follows a word of count %0d inside one subframe", address, group_last_count));
+      end
+      if (groups[$].group_subframe != int'(word[127:124])) begin
+        fail($sformatf("word %0d has subframe %0d inside subframe %0d", address, word[127:124], groups[$].group_subframe));
+      end
+      groups[$].words++;
+      groups[$].subcarriers += count;
+    end
+    group_last_count = count;
+  endfunction
+
+  function automatic void check_return();
+    read_t head;
+    bit due;
+    due = pending.size() > 0 && pending[0].return_edge == core_edge;
+    if (!core_power_on_done) begin
+      last_rd_data = dec_rd_data;
+      return;
+    end
+    if ($isunknown(dec_rd_data_valid)) begin
+      fail("dec_rd_data_valid is unknown");
+    end
+    if (dec_rd_data_valid === 1'b1) begin
+      if (!due) begin
+        fail("dec_rd_data_valid without a read five edges before");
+      end else begin
+        head = pending.pop_front();
+        reads_checked++;
+        if (dec_rd_data !== head.expected) begin
+          fail($sformatf("read of word %0d: expected %h, seen %h (expected/seen:%s)", head.address,
+                         head.expected, dec_rd_data, word_differences(head.expected, dec_rd_data)));
+        end
+
+        // a mismatch is reported once, and the decoder goes on
+        if (head.kind == EXPECT_WORD) begin
+          read_ok[head.address] = 1'b1;
+        end
+      end
+    end else begin
+      if (due) begin
+        head = pending.pop_front();
+        fail($sformatf("no dec_rd_data_valid five edges after the read of word %0d", head.address));
+      end
+      if (core_edge >= hold_check_from && dec_rd_data !== last_rd_data) begin
+        fail("dec_rd_data changed without dec_rd_data_valid");
+      end
+    end
+    last_rd_data = dec_rd_data;
+    while (cons_ptr != map_ptr && read_ok[cons_ptr]) begin
+      consume_word(cons_ptr);
+      cons_ptr = ring_next(cons_ptr, 1);
+    end
+  endfunction
+
+  function automatic bit write_allowed(int new_pointer);
+    for (int index = 0; index < 8; index++) begin
+      if (release_history[index] < RING_WORDS && release_history[index] != new_pointer) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void observe_pointer();
+    int pointer;
+    if (!core_power_on_done) begin
+      return;
+    end
+    if ($isunknown(dec_wr_ptr)) begin
+      fail("dec_wr_ptr is unknown");
+      return;
+    end
+    pointer = int'(dec_wr_ptr);
+    case (decoder_state)
+      DECODER_SAW_RESYNC: begin
+        if (pointer != POINTER_RESYNC) begin
+          fail($sformatf("dec_wr_ptr left 4095 for %0d before dec_release_ptr was 4095", pointer));
+        end
+      end
+      DECODER_DROVE_RESYNC: begin
+        if (pointer == 0) begin
+          if (core_edge < resync_drive_edge + 3) begin
+            fail("dec_wr_ptr went to 0 before dec_release_ptr = 4095 could have been sampled");
+          end
+          decoder_state = DECODER_SAW_ZERO;
+          zero_seen_edge = core_edge;
+          wr_seen = 0;
+        end else if (pointer != POINTER_RESYNC) begin
+          fail($sformatf("dec_wr_ptr moved from 4095 to %0d", pointer));
+        end
+      end
+      DECODER_SAW_ZERO: begin
+        if (pointer != 0) begin
+          fail($sformatf("dec_wr_ptr moved from 0 to %0d before dec_release_ptr was 0", pointer));
+        end
+      end
+      DECODER_RUN: begin
+        if (pointer == wr_seen) begin
+          return;
+        end
+        if (pointer == ring_next(wr_seen, 1)) begin
+          if (core_edge < zero_drive_edge + 3) begin
+            fail("a word was written before dec_release_ptr = 0 could have been sampled");
+          end
+          if (!write_allowed(pointer)) begin
+            fail($sformatf("word %0d was written over an unreleased word (dec_release_ptr %0d)", wr_seen, release_drive));
+          end
+          read_ok[wr_seen] = 1'b0;
+          words_written++;
+          wr_seen = pointer;
+        end else if (pointer == POINTER_RESYNC) begin
+          fail("dec_wr_ptr went to 4095 without a core reset");
+          wr_seen = pointer;
+        end else begin
+          fail($sformatf("dec_wr_ptr jumped from %0d to %0d", wr_seen, pointer));
+          wr_seen = pointer;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // written words take the model's words in order
+  function automatic void map_words();
+    if (decoder_state != DECODER_RUN || model == null) begin
+      return;
+    end
+    while (map_ptr != wr_seen && wr_seen < RING_WORDS && next_map < model.words.size()) begin
+      shadow_word[map_ptr] = model.words[next_map];
+      read_ok[map_ptr] = 1'b0;
+      next_map++;
+      map_ptr = ring_next(map_ptr, 1);
+    end
+  endfunction
+
+  function automatic void release_step();
+    int held;
+    held = ring_distance(release_ptr, cons_ptr);
+    if (drain || release_burst_request) begin
+      release_ptr = cons_ptr;
+      release_burst_request = 1'b0;
+      return;
+    end
+    case (release_mode)
+      RELEASE_IMMEDIATE: begin
+        release_ptr = cons_ptr;
+      end
+      RELEASE_CHUNK: begin
+        if (held >= release_chunk + release_lag) begin
+          release_ptr = ring_next(release_ptr, release_chunk);
+        end
+      end
+      RELEASE_STEP: begin
+        if (held > 0 && (core_edge % longint'(release_period)) == 0) begin
+          release_ptr = ring_next(release_ptr, 1);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // a published word in the bank of the next write, or in the other bank of its pair
+  function automatic int conflict_target(bit same_bank);
+    int candidate;
+    int step;
+    step = 1 + conflict_rotor % 12;
+    conflict_rotor++;
+    candidate = same_bank ? ring_back(wr_seen, 2 * step) : ring_back(wr_seen, 2 * step - 1);
+    if (wr_seen < RING_WORDS && published(candidate)) begin
+      return candidate;
+    end
+    return -1;
+  endfunction
+
+  function automatic int next_in_order();
+    int address;
+    if (rd_next == map_ptr) begin
+      return -1;
+    end
+    address = rd_next;
+    rd_next = ring_next(rd_next, 1);
+    return address;
+  endfunction
+
+  function automatic int choose_read();
+    int address;
+    address = -1;
+    if (decoder_state != DECODER_RUN) begin
+      return -1;
+    end
+    if (drain) begin
+      return next_in_order();
+    end
+    case (read_mode)
+      READ_EVERY: begin
+        if ((core_edge % longint'(read_every)) == 0) begin
+          address = next_in_order();
+        end
+      end
+      READ_BURST: begin
+        if (burst_left == 0 && ring_distance(rd_next, map_ptr) >= burst_words) begin
+          burst_left = burst_words;
+        end
+        if (burst_left > 0 && rd_next != map_ptr) begin
+          burst_left--;
+          address = next_in_order();
+        end
+      end
+      READ_CONFLICT: begin
+        if (conflict_long && conflict_burst_left == 0 && (core_edge % longint'(conflict_period)) == 0) begin
+          conflict_burst_left = conflict_burst_cycles;
+        end
+        if (conflict_burst_left > 0) begin
+          conflict_burst_left--;
+          address = conflict_target(1'b1);
+        end else begin
+          case (core_edge % 4)
+            0: address = conflict_target(1'b1);
+            1: address = conflict_target(1'b0);
+            default: address = -1;
+          endcase
+        end
+        if (address >= 0) begin
+          conflict_reads++;
+        end else begin
+          address = next_in_order();
+        end
+      end
+      default: begin
+      end
+    endcase
+    return address;
+  endfunction
+
+  function automatic void issue_read(int address, expect_kind_t kind);
+    read_t request;
+    drive_rd_valid = 1'b1;
+    drive_rd_address = address;
+    // served only when the read is accepted after the reset's fifth edge
+    if (core_rst_n !== 1'b1 || core_high_edges < 4) begin
+      return;
+    end
+    request.address = address;
+    request.return_edge = core_edge + 6;
+    request.kind = kind;
+    case (kind)
+      EXPECT_ZERO: request.expected = '0;
+      default: request.expected = shadow_word[address];
+    endcase
+    pending.push_back(request);
+  endfunction
+
+  function automatic void decoder_step();
+    int address;
+    special_read_t special;
+
+    // reads accepted in the five edges before the reset took effect are dropped
+    if (core_edge == core_reset_effect + 1) begin
+      while (pending.size() > 0 && pending[$].return_edge >= core_edge) begin
+        void'(pending.pop_back());
+      end
+      reset_observed();
+    end
+
+    check_return();
+    observe_pointer();
+    map_words();
+
+    // pointer start-up
+    case (decoder_state)
+      DECODER_SAW_RESYNC: begin
+        // a slow decoder keeps its stale release pointer until well after the reset
+        if (resync_delay > 0 && (core_rst_n !== 1'b1 || core_high_edges < 5 + resync_delay)) begin
+          release_drive = stale_release;
+        end else begin
+          release_drive = POINTER_RESYNC;
+          resync_drive_edge = core_edge;
+          decoder_state = DECODER_DROVE_RESYNC;
+        end
+      end
+      DECODER_DROVE_RESYNC: begin
+        release_drive = POINTER_RESYNC;
+      end
+      DECODER_SAW_ZERO: begin
+        release_drive = POINTER_RESYNC;
+        if (core_edge >= zero_seen_edge + zero_delay) begin
+          decoder_state = DECODER_RUN;
+          zero_drive_edge = core_edge;
+          first_word_after_startup = 1'b1;
+          startups++;
+          release_step();
+          release_drive = release_override >= 0 ? release_override : release_ptr;
+        end
+      end
+      DECODER_RUN: begin
+        release_step();
+        release_drive = release_override >= 0 ? release_override : release_ptr;
+      end
+      default: begin
+      end
+    endcase
+    for (int index = 7; index > 0; index--) begin
+      release_history[index] = release_history[index - 1];
+    end
+    release_history[0] = release_drive;
+
+    // reads
+    drive_rd_valid = 1'b0;
+    drive_rd_address = int'(aux_rng.next() % 4096);
+    if (special_reads.size() > 0 && (special_reads[0].kind != EXPECT_OLD || core_high_edges == 4)) begin
+      special = special_reads.pop_front();
+      issue_read(special.address, special.kind);
+    end else if (core_rst_n !== 1'b1 || core_high_edges < 4) begin
+      if (reads_during_reset && core_power_on_done) begin
+        issue_read(int'(core_edge % longint'(RING_WORDS)), EXPECT_WORD);
+      end
+    end else begin
+      address = choose_read();
+      if (address >= 0) begin
+        issue_read(address, EXPECT_WORD);
+      end
+    end
+  endfunction
+
+  // port checks and the core-clock process
+
+  function automatic bit ready_must_be_low();
+    if (core_reset_active(core_edge - 1)) begin
+      return 1'b1;
+    end
+    if (core_rst_n !== 1'b1 && core_edge > core_reset_effect) begin
+      return 1'b1;
+    end
+    if (decoder_state != DECODER_RUN || core_edge <= zero_drive_edge + 2) begin
+      return 1'b1;
+    end
+    return enable_state == ENABLE_OFF;
+  endfunction
+
+  function automatic void port_checks();
+    if (!core_power_on_done) begin
+      return;
+    end
+    if ($isunknown(rx_ready)) begin
+      fail("rx_ready is unknown");
+    end else if (rx_ready && ready_must_be_low()) begin
+      fail("rx_ready is 1 in reset, during the pointer start-up or while disabled");
+    end
+  endfunction
+
+  function automatic void core_reset_timing();
+    if (core_rst_n !== 1'b1) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      hold_check_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      if (core_low_edges == 1 && core_power_on_done) begin
+        core_reset_effect = core_edge + 2;
+        core_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    end else begin
+      if (core_high_edges == 0) begin
+        core_reset_end = core_edge + 3;
+      end
+      core_low_edges = 0;
+      if (core_high_edges < 1000000) begin
+        core_high_edges++;
+      end
+      if (core_high_edges == 11) begin
+        hold_check_from = core_edge;
+      end
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_reset_timing();
+    if (core_edge == core_reset_effect + 1 && !core_power_on_done) begin
+      core_power_on_done = 1'b1;
+    end
+    port_checks();
+    decoder_step();
+    stream_step();
+    dec_release_ptr <= 12'(release_drive);
+    dec_rd_valid <= drive_rd_valid;
+    dec_rd_addr <= 12'(drive_rd_address);
+    rx_valid <= presenting;
+    rx_first <= beat_first;
+    rx_symbol <= beat_symbol;
+    rx_subframe <= beat_subframe;
+    rx_noise_var <= beat_noise;
+    rx_y_re <= beat_y_re;
+    rx_y_im <= beat_y_im;
+    rx_h_re <= beat_h_re;
+    rx_h_im <= beat_h_im;
+  end
+
+  // register ring
+
+  function automatic bit ring_reset_active(longint edge_number);
+    return edge_number >= ring_reset_effect && edge_number <= ring_reset_end;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_edge++;
+    if (ring_rst_n !== 1'b1) begin
+      ring_low_edges++;
+      ring_high_edges = 0;
+      if (ring_low_edges == 1 && ring_power_on_done) begin
+        ring_reset_effect = ring_edge + 2;
+        ring_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
+      end
+    end else begin
+      if (ring_high_edges == 0) begin
+        ring_reset_end = ring_edge + 3;
+      end
+      ring_low_edges = 0;
+      if (ring_high_edges < 1000000) begin
+        ring_high_edges++;
+      end
+    end
+    if (ring_edge == ring_reset_effect + 1) begin
+      ring_power_on_done = 1'b1;
+    end
+
+    // returning packet
+    if (ring_power_on_done) begin
+      // write and done are packet fields, known once a packet or an idle beat has passed
+      if ($isunknown(ring_out_valid)
+          || ((ring_out_valid === 1'b1 || ring_edge - 2 > ring_reset_end) && $isunknown({ring_out_write, ring_out_done}))) begin
+        fail($sformatf("ring_out_valid %b, ring_out_write %b, ring_out_done %b: unknown after the ring reset",
+                       ring_out_valid, ring_out_write, ring_out_done));
+      end
+      if (ring_in_flight.size() > 0 && ring_edge == ring_sample_edges[0] + 2) begin
+        packet_t sent;
+        ring_result_t result;
+        longint sampled;
+        sent = ring_in_flight.pop_front();
+        sampled = ring_sample_edges.pop_front();
+        result.lost = ring_reset_active(sampled) || ring_reset_active(sampled + 1);
+        result.done = ring_out_done;
+        result.write = ring_out_write;
+        result.address = ring_out_addr;
+        result.data = ring_out_data;
+        if (result.lost && ring_out_valid === 1'b1) begin
+          fail($sformatf("packet for %h sampled in a ring reset came out", sent.address));
+        end
+        if (!result.lost) begin
+          if (ring_out_valid !== 1'b1) begin
+            fail($sformatf("packet for %h did not come out two ring edges later", sent.address));
+          end else if (ring_out_addr !== sent.address || ring_out_write !== sent.write || $isunknown(ring_out_data)) begin
+            fail($sformatf("packet for %h came out as address %h write %b data %h", sent.address, ring_out_addr,
+                           ring_out_write, ring_out_data));
+          end
+        end
+        ring_results.push_back(result);
+      end else if (ring_out_valid === 1'b1) begin
+        fail("ring_out_valid without a packet two ring edges before");
+      end
+    end
+
+    // next packet, one per ring cycle
+    ring_in_valid <= 1'b0;
+    ring_in_write <= 1'(aux_rng.next());
+    ring_in_done <= 1'(aux_rng.next());
+    ring_in_addr <= 16'(aux_rng.next());
+    ring_in_data <= aux_rng.next();
+    if (ring_requests.size() > 0 && (ring_request_at_high < 0 || ring_high_edges == ring_request_at_high)) begin
+      packet_t next;
+      next = ring_requests.pop_front();
+      ring_request_at_high = -1;
+      ring_in_valid <= 1'b1;
+      ring_in_write <= next.write;
+      ring_in_done <= next.done;
+      ring_in_addr <= next.address;
+      ring_in_data <= next.data;
+      ring_in_flight.push_back(next);
+      ring_sample_edges.push_back(ring_edge + 1);
+    end
+  end
+
+  // a stream of packets on consecutive ring cycles, and their results in order
+  task automatic ring_stream(input packet_t packets[$], output ring_result_t results[$]);
+    ring_results = {};
+    foreach (packets[index]) begin
+      ring_requests.push_back(packets[index]);
+    end
+    while (ring_results.size() < packets.size()) begin
+      @(posedge ring_clk);
+    end
+    results = ring_results;
+    ring_results = {};
+  endtask
+
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input bit done_in, output ring_result_t result);
+    packet_t packets[$];
+    ring_result_t results[$];
+    packets.push_back('{write: write, address: address, data: data, done: done_in});
+    ring_stream(packets, results);
+    result = results[0];
+  endtask
+
+  task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+    ring_result_t result;
+    ring_access(1'b0, address, aux_rng.next(), 1'b0, result);
+    if (result.lost || !result.done) begin
+      fail($sformatf("read of register %h not served", address));
+    end
+    data = result.data;
+  endtask
+
+  task automatic ring_write(input logic [15:0] address, input logic [31:0] data, input bit expect_done = 1'b1);
+    ring_result_t result;
+    ring_access(1'b1, address, data, 1'b0, result);
+    if (result.lost || result.done != expect_done) begin
+      fail($sformatf("write of %h to register %h: done %b, expected %b", data, address, result.done, expect_done));
+    end
+    if (result.data !== data) begin
+      fail($sformatf("write of %h to register %h came back with data %h", data, address, result.data));
+    end
+  endtask
+
+  task automatic ring_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    logic [31:0] data;
+    ring_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  // sequencer helpers
+
+  task automatic core_cycles(input int count);
+    repeat (count) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_stream_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (!stream_idle()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("the sample stream did not finish in time");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_started(input int limit);
+    int waited;
+    waited = 0;
+    while (decoder_state != DECODER_RUN || core_edge <= zero_drive_edge + 3) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("the pointer start-up did not finish");
+        return;
+      end
+    end
+  endtask
+
+  // every word the model expects is written and read back
+  task automatic wait_drained(input int limit);
+    int waited;
+    drain = 1'b1;
+    waited = 0;
+    @(negedge core_clk);
+    while (!(decoder_state == DECODER_RUN && next_map == model.words.size() && map_ptr == wr_seen
+             && cons_ptr == map_ptr && release_ptr == cons_ptr && pending.size() == 0)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("drain incomplete: %0d words expected, %0d written, %0d mapped, %0d consumed",
+                       model.words.size(), words_written, next_map, words_consumed));
+        break;
+      end
+    end
+    core_cycles(8);
+    drain = 1'b0;
+  endtask
+
+  // events reach ERRORS through the status handshake some tens of ring cycles later
+  task automatic wait_errors(input logic [31:0] expected, input int ring_limit = 120);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    ring_read(ADDR_ERRORS, data);
+    while (data !== expected && waited < ring_limit) begin
+      repeat (4) @(posedge ring_clk);
+      waited += 7;
+      ring_read(ADDR_ERRORS, data);
+    end
+    if (data !== expected) begin
+      fail($sformatf("ERRORS reads %h, expected %h", data, expected));
+    end
+  endtask
+
+  task automatic clear_errors(input logic [31:0] bits);
+    ring_write(ADDR_ERRORS, bits);
+  endtask
+
+  // events that must stay absent: wait long enough for them to arrive first
+  task automatic check_errors_settled(input logic [31:0] expected);
+    repeat (60) @(posedge ring_clk);
+    ring_expect(ADDR_ERRORS, expected);
+  endtask
+
+  task automatic wait_status(input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    ring_read(ADDR_STATUS, data);
+    while ((data & mask) !== (expected & mask) && tries < 40) begin
+      repeat (3) @(posedge ring_clk);
+      tries++;
+      ring_read(ADDR_STATUS, data);
+    end
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("STATUS reads %h, expected %h under mask %h", data, expected, mask));
+    end
+  endtask
+
+  task automatic configure(input config_t new_config);
+    cfg = new_config;
+    ring_write(ADDR_CONFIG, config_word(new_config));
+    ring_expect(ADDR_CONFIG, config_word(new_config));
+  endtask
+
+  // the model starts over before the block can accept a beat
+  task automatic prepare_enable();
+    @(negedge core_clk);
+    if (model == null) begin
+      model = new(cfg.n_rb, cfg.non_mbsfn, cfg.area_id);
+    end else begin
+      model.restart(cfg.n_rb, cfg.non_mbsfn, cfg.area_id);
+    end
+    model_running = 1'b1;
+    enable_state = ENABLE_CHANGING;
+  endtask
+
+  task automatic enable_block();
+    prepare_enable();
+    ring_write(ADDR_CONTROL, 32'd1);
+    @(negedge core_clk);
+    enable_state = ENABLE_ON;
+  endtask
+
+  // the core has seen enable fall well before the write comes back
+  task automatic settle_disabled();
+    core_cycles(12);
+    enable_state = ENABLE_OFF;
+    model.stop();
+    model_running = 1'b0;
+  endtask
+
+  task automatic disable_block();
+    @(negedge core_clk);
+    enable_state = ENABLE_CHANGING;
+    ring_write(ADDR_CONTROL, 32'd0);
+    @(negedge core_clk);
+    settle_disabled();
+  endtask
+
+  // the stream pauses where the open word holds one to four subcarriers
+  task automatic hold_with_open_word();
+    forever begin
+      stream_hold = 1'b1;
+      while (presenting) begin
+        @(negedge core_clk);
+      end
+      if (model.data_subcarriers % 5 != 0) begin
+        break;
+      end
+      stream_hold = 1'b0;
+      core_cycles(2);
+    end
+  endtask
+
+  task automatic queue_gap(input int cycles);
+    segment_t gap;
+    gap = '{kind: SEGMENT_GAP, symbol: 0, subframe: 0, layout_symbol: 0, beats: cycles, n_rb: cfg.n_rb,
+            non_mbsfn: cfg.non_mbsfn, profile: PROFILE_RANDOM, noise: 0, sinr_db: 0.0, spacing: 0};
+    stimulus.push_back(gap);
+  endtask
+
+  task automatic queue_symbol(input int symbol, input int subframe, input int beats, input profile_t profile,
+                              input int noise = -1, input real sinr_db = -100.0, input int spacing = 0,
+                              input int layout_symbol = -1);
+    segment_t item;
+    item.kind = SEGMENT_SYMBOL;
+    item.symbol = symbol;
+    item.subframe = subframe;
+    item.layout_symbol = layout_symbol >= 0 ? layout_symbol : symbol;
+    item.beats = beats;
+    item.n_rb = cfg.n_rb;
+    item.non_mbsfn = cfg.non_mbsfn;
+    item.profile = profile;
+    item.spacing = spacing;
+    item.sinr_db = sinr_db > -99.0 ? sinr_db : real'(rng.range(-4, 34));
+    if (profile == PROFILE_UNIFORM && noise < 0) begin
+      item.noise = rng.range(0, 65535);
+    end else begin
+      item.noise = noise;
+    end
+    stimulus.push_back(item);
+  endtask
+
+  task automatic queue_subframe(input int subframe, input profile_t profile);
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, subframe, 12 * cfg.n_rb, profile);
+    end
+  endtask
+
+  // resets held from time zero; the ring leaves reset first
+  task automatic bring_up(input config_t first_config);
+    logic [31:0] data;
+    repeat (8) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_started(400);
+    ring_read(ADDR_CAPABILITY, data);
+    if (data !== CAPABILITY_VALUE) begin
+      fail($sformatf("CAPABILITY reads %h, expected %h", data, CAPABILITY_VALUE));
+    end
+    if (test_name == "workload") begin
+      $display("FIGURE combiner_lanes %0d", data[3:0]);
+    end
+    ring_expect(ADDR_CONTROL, 32'd0);
+    ring_expect(ADDR_CONFIG, CONFIG_RESET);
+    wait_status(32'h0004_0000, 32'h0005_0FFF);
+    wait_errors(32'h1 << ERR_CORE_RESET);
+    clear_errors(32'hFF);
+    ring_expect(ADDR_ERRORS, 32'd0);
+    configure(first_config);
+    enable_block();
+    wait_status(32'h0005_0000, 32'h0005_0000);
+  endtask
+
+  task automatic complete_stream();
+    wait_stream_idle(400000);
+    core_cycles(60);
+    wait_drained(40000);
+    if (model.words.size() != next_map) begin
+      fail($sformatf("%0d words expected, %0d written", model.words.size(), next_map));
+    end
+  endtask
+
+  task automatic conclude(input logic [31:0] expected_errors = '0);
+    check_errors_settled(expected_errors);
+    @(negedge core_clk);
+    note($sformatf("%0d beats accepted, %0d words written, %0d words checked, %0d reads checked, %0d start-ups",
+                   accepted_beats, words_written, words_consumed, reads_checked, startups));
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d failures", failures);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // words and subcarriers of each subframe read back, against the frame structure
+  task automatic check_groups(input int first_group, input int n_rb, input int non_mbsfn, input int count);
+    int expected_subcarriers;
+    int expected_words;
+    expected_subcarriers = data_per_subframe(n_rb, non_mbsfn);
+    expected_words = (expected_subcarriers + 4) / 5;
+    if (model_data_per_subframe(n_rb, non_mbsfn) != expected_subcarriers) begin
+      fail($sformatf("model gives %0d data subcarriers at %0d RB and %0d non-MBSFN symbols, expected %0d",
+                     model_data_per_subframe(n_rb, non_mbsfn), n_rb, non_mbsfn, expected_subcarriers));
+    end
+    for (int index = first_group; index < first_group + count; index++) begin
+      if (index >= groups.size()) begin
+        fail($sformatf("subframe %0d of the run was not read back", index));
+      end else if (groups[index].words != expected_words || groups[index].subcarriers != expected_subcarriers) begin
+        fail($sformatf("subframe %0d at %0d RB, %0d non-MBSFN: %0d words and %0d subcarriers, expected %0d and %0d",
+                       index, n_rb, non_mbsfn, groups[index].words, groups[index].subcarriers,
+                       expected_words, expected_subcarriers));
+      end
+    end
+  endtask
+
+  task automatic wait_beats(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (accepted_beats < count) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d beats accepted", accepted_beats, count));
+        return;
+      end
+    end
+  endtask
+
+  // runs
+
+  // two subframes at 100 RB back to back, the decoder reading code blocks in bursts
+  task automatic test_workload();
+    real rate;
+    bring_up('{area_id: 42, n_rb: 100, non_mbsfn: 1});
+    read_mode = READ_BURST;
+    burst_words = 175;
+    release_mode = RELEASE_CHUNK;
+    release_chunk = 175;
+    release_lag = 0;
+    window_armed = 1'b1;
+    queue_subframe(4, PROFILE_RANDOM);
+    queue_subframe(5, PROFILE_RANDOM);
+    wait_stream_idle(40000);
+    window_armed = 1'b0;
+    window_open = 1'b0;
+    rate = real'(window_beats) / real'(window_valid_at_end);
+    $display("FIGURE workload_start_ns %0.3f", window_start_ns);
+    $display("FIGURE workload_end_ns %0.3f", window_end_ns);
+    $display("FIGURE cycles %0d", window_end_edge - window_start_edge + 1);
+    $display("FIGURE subcarriers_per_cycle %0.4f", rate);
+    if (window_beats != 2 * 14400) begin
+      fail($sformatf("%0d beats accepted in the sustained window, expected 28800", window_beats));
+    end
+    if (rate < 0.99) begin
+      fail($sformatf("sustained rate %0.4f subcarriers per cycle, below 0.99", rate));
+    end
+    complete_stream();
+    check_groups(0, 100, 1, 2);
+    conclude();
+  endtask
+
+  // one beat and one read in four cycles
+  task automatic test_partial();
+    bring_up('{area_id: 7, n_rb: 12, non_mbsfn: 2});
+    valid_mode = VALID_ONE_IN_FOUR;
+    read_mode = READ_EVERY;
+    read_every = 4;
+    release_mode = RELEASE_IMMEDIATE;
+    queue_subframe(0, PROFILE_RANDOM);
+    queue_subframe(1, PROFILE_UNIFORM);
+    wait_stream_idle(60000);
+    if (real'(accepted_beats) < 0.99 * real'(2 * 12 * 144)) begin
+      fail("beats missing at partial load");
+    end
+    complete_stream();
+    conclude();
+  endtask
+
+  // no input and no reads: nothing moves
+  task automatic test_idle();
+    logic         ready_before;
+    logic [11:0]  pointer_before;
+    logic [127:0] data_before;
+    logic [31:0]  status;
+    bring_up('{area_id: 255, n_rb: 6, non_mbsfn: 1});
+    queue_subframe(9, PROFILE_RANDOM);
+    wait_stream_idle(4000);
+    core_cycles(60);
+    wait_drained(4000);
+    @(negedge core_clk);
+    ready_before = rx_ready;
+    pointer_before = dec_wr_ptr;
+    data_before = dec_rd_data;
+    read_mode = READ_NONE;
+    if (ready_before !== 1'b1) begin
+      fail("rx_ready is not 1 while enabled with an empty ring");
+    end
+    for (int cycle = 0; cycle < 5000; cycle++) begin
+      @(negedge core_clk);
+      if (rx_ready !== ready_before || dec_wr_ptr !== pointer_before || dec_rd_data !== data_before
+          || dec_rd_data_valid !== 1'b0 || ring_out_valid !== 1'b0) begin
+        fail($sformatf("outputs moved at idle cycle %0d", cycle));
+        break;
+      end
+    end
+    ring_read(ADDR_STATUS, status);
+    if (status[11:0] !== pointer_before || status[16] !== 1'b1 || status[18] !== 1'b1) begin
+      fail($sformatf("STATUS reads %h with dec_wr_ptr %0d", status, pointer_before));
+    end
+    read_mode = READ_EVERY;
+    read_every = 1;
+    queue_subframe(0, PROFILE_RANDOM);
+    complete_stream();
+    conclude();
+  endtask
+
+  // markers on every dropped position at 6 and 100 RB, one and two non-MBSFN symbols
+  task automatic test_rs_patterns();
+    config_t plan[4];
+    int first_group;
+    plan[0] = '{area_id: 1, n_rb: 6, non_mbsfn: 1};
+    plan[1] = '{area_id: 2, n_rb: 6, non_mbsfn: 2};
+    plan[2] = '{area_id: 3, n_rb: 100, non_mbsfn: 1};
+    plan[3] = '{area_id: 4, n_rb: 100, non_mbsfn: 2};
+    bring_up(plan[0]);
+    read_mode = READ_EVERY;
+    read_every = 1;
+    release_mode = RELEASE_IMMEDIATE;
+    first_group = 0;
+    for (int step = 0; step < 4; step++) begin
+      if (step > 0) begin
+        disable_block();
+        configure(plan[step]);
+        enable_block();
+      end
+      for (int subframe = 0; subframe < (plan[step].n_rb == 6 ? 2 : 1); subframe++) begin
+        queue_subframe(subframe + 2 * step, PROFILE_MARKER);
+      end
+      wait_stream_idle(40000);
+      core_cycles(60);
+      wait_drained(20000);
+      check_groups(first_group, plan[step].n_rb, plan[step].non_mbsfn, plan[step].n_rb == 6 ? 2 : 1);
+      first_group = groups.size();
+    end
+    complete_stream();
+    conclude();
+  endtask
+
+  // the ring fills behind a slow decoder
+  task automatic test_backpressure();
+    int pointer_full;
+    int waited;
+    bit saw_low;
+    bring_up('{area_id: 99, n_rb: 50, non_mbsfn: 1});
+    read_mode = READ_EVERY;
+    read_every = 8;
+    release_mode = RELEASE_HOLD;
+    for (int subframe = 0; subframe < 3; subframe++) begin
+      queue_subframe(subframe, PROFILE_RANDOM);
+    end
+
+    // ring full: the write pointer stops one word short of the release pointer
+    waited = 0;
+    while (!(decoder_state == DECODER_RUN && wr_seen == ring_back(release_drive, 1))) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 30000) begin
+        fail("the ring never filled");
+        break;
+      end
+    end
+    pointer_full = wr_seen;
+    note($sformatf("ring full at word %0d after %0d cycles", pointer_full, waited));
+    saw_low = 1'b0;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(negedge core_clk);
+      saw_low |= rx_ready === 1'b0;
+      if (wr_seen != pointer_full) begin
+        fail("dec_wr_ptr moved while the ring was full");
+        break;
+      end
+    end
+    if (!saw_low || rx_ready !== 1'b0) begin
+      fail("rx_ready did not fall with the ring full");
+    end
+
+    // releases one by one, then in a burst
+    release_mode = RELEASE_STEP;
+    release_period = 6;
+    core_cycles(600);
+    if (ring_distance(pointer_full, wr_seen) < 80) begin
+      fail($sformatf("%0d words written after 100 single releases", ring_distance(pointer_full, wr_seen)));
+    end
+    release_mode = RELEASE_HOLD;
+    core_cycles(100);
+    release_burst_request = 1'b1;
+    core_cycles(60);
+    if (rx_ready !== 1'b1) begin
+      fail("rx_ready did not rise after a burst of releases");
+    end
+
+    // a slow decoder that releases late
+    read_mode = READ_EVERY;
+    read_every = 3;
+    release_mode = RELEASE_CHUNK;
+    release_chunk = 32;
+    release_lag = 64;
+    complete_stream();
+    conclude();
+  endtask
+
+  // reads aimed at the bank of the next write and at its pair
+  task automatic test_bank_conflict();
+    longint beats_before;
+    longint cycles_before;
+    real rate;
+    bring_up('{area_id: 128, n_rb: 50, non_mbsfn: 1});
+    read_mode = READ_CONFLICT;
+    release_mode = RELEASE_CHUNK;
+    release_chunk = 16;
+    release_lag = 96;
+    queue_subframe(0, PROFILE_RANDOM);
+    wait_beats(1200, 4000);
+    beats_before = accepted_beats;
+    cycles_before = core_edge;
+    wait_beats(7200, 12000);
+    rate = real'(accepted_beats - beats_before) / real'(core_edge - cycles_before);
+    note($sformatf("alternating reads: %0.4f subcarriers per cycle, %0d aimed reads", rate, conflict_reads));
+    if (rate < 0.99) begin
+      fail($sformatf("rate %0.4f with reads aimed at the pair being written", rate));
+    end
+    conflict_long = 1'b1;
+    queue_subframe(1, PROFILE_RANDOM);
+    beats_before = accepted_beats;
+    cycles_before = core_edge;
+    wait_beats(14400, 20000);
+    rate = real'(accepted_beats - beats_before) / real'(core_edge - cycles_before);
+    note($sformatf("long bursts on one bank: %0.4f subcarriers per cycle, %0d aimed reads", rate, conflict_reads));
+    if (rate < 0.75) begin
+      fail($sformatf("rate %0.4f with long read bursts on the bank being written", rate));
+    end
+    conflict_long = 1'b0;
+    complete_stream();
+    conclude();
+  endtask
+
+  // arithmetic corners, bit-exact to the model
+  task automatic test_extremes();
+    int noises[12];
+    bring_up('{area_id: 200, n_rb: 6, non_mbsfn: 1});
+    read_mode = READ_EVERY;
+    read_every = 1;
+    noises = '{0, 0, 1, 2, 65535, 32768, 0, 255, 3, 65535, 1000, 0};
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 0, 72, PROFILE_EXTREME, noises[symbol]);
+    end
+    noises = '{65535, 7, 0, 1, 60000, 0, 4, 0, 1, 65535, 0, 2};
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 1, 72, PROFILE_EXTREME, noises[symbol]);
+    end
+
+    // SINR from 0 to 50 dB in 5 dB steps over one subframe, then noise-free
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 2, 72, PROFILE_RANDOM, symbol == 11 ? 0 : NOISE_STRONG, 5.0 * (symbol - 1));
+    end
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 3, 72, PROFILE_UNIFORM, symbol % 3 == 0 ? 0 : -1);
+    end
+    complete_stream();
+    conclude();
+  endtask
+
+  // one data subcarrier, then idle
+  task automatic test_isolated();
+    int pointer_before;
+    bring_up('{area_id: 33, n_rb: 6, non_mbsfn: 1});
+    read_mode = READ_EVERY;
+    read_every = 1;
+
+    // closed by enable falling
+    queue_symbol(0, 0, 72, PROFILE_RANDOM);
+    queue_symbol(1, 0, 1, PROFILE_RANDOM);
+    wait_stream_idle(2000);
+    pointer_before = wr_seen;
+    core_cycles(400);
+    if (wr_seen != pointer_before || model.words.size() != 0) begin
+      fail("a word was written before the lone subcarrier's word was closed");
+    end
+    disable_block();
+    core_cycles(100);
+    wait_drained(2000);
+    if (words_written != 1 || groups.size() != 1 || groups[0].subcarriers != 1) begin
+      fail($sformatf("%0d words written after one subcarrier and enable falling", words_written));
+    end
+
+    // closed by the next subframe start
+    enable_block();
+    queue_symbol(0, 3, 72, PROFILE_RANDOM);
+    queue_symbol(1, 3, 1, PROFILE_RANDOM);
+    queue_gap(400);
+    queue_symbol(0, 4, 1, PROFILE_RANDOM);
+    wait_stream_idle(2000);
+    core_cycles(300);
+    if (words_written != 2) begin
+      fail($sformatf("300 cycles after subframe 4 started, %0d words are written; the open word of subframe 3 is missing",
+                     words_written));
+    end else begin
+      wait_drained(2000);
+      if (groups.size() != 2 || groups[1].subcarriers != 1) begin
+        fail("the lone subcarrier of subframe 3 did not come back alone in its word");
+      end
+    end
+    wait_errors(32'h1 << ERR_SHORT_SYMBOL);
+    clear_errors(32'h1 << ERR_SHORT_SYMBOL);
+
+    // the last symbol of a subframe with every subcarrier alone in the datapath
+    disable_block();
+    enable_block();
+    for (int symbol = 0; symbol < 11; symbol++) begin
+      queue_symbol(symbol, 5, 72, PROFILE_RANDOM);
+    end
+    queue_symbol(11, 5, 72, PROFILE_RANDOM, -1, 20.0, 37);
+    complete_stream();
+    check_groups(2, 6, 1, 1);
+    conclude();
+  endtask
+
+  // a core reset in mid-traffic, and a short one
+  task automatic test_core_reset();
+    int old_address;
+    longint words_before;
+    bring_up('{area_id: 90, n_rb: 25, non_mbsfn: 2});
+    read_mode = READ_EVERY;
+    read_every = 2;
+    release_mode = RELEASE_CHUNK;
+    release_chunk = 24;
+    release_lag = 80;
+    reads_during_reset = 1'b1;
+    for (int subframe = 0; subframe < 3; subframe++) begin
+      queue_subframe(subframe, PROFILE_RANDOM);
+    end
+    wait_beats(3600 + 1700, 8000);
+
+    // a release in flight as the reset comes, and a read of a word written before it
+    if (ring_distance(release_ptr, cons_ptr) < 8) begin
+      fail("the decoder holds too few words for the core reset");
+    end
+    old_address = ring_back(map_ptr, 1);
+    @(negedge core_clk);
+    resync_delay = 30;
+    zero_delay = 25;
+    release_burst_request = 1'b1;
+    core_rst_n = 1'b0;
+    special_reads.push_back('{address: old_address, kind: EXPECT_OLD});
+    core_cycles(20);
+    if (dec_wr_ptr !== 12'hFFF || rx_ready !== 1'b0) begin
+      fail("dec_wr_ptr is not 4095 or rx_ready not 0 during the core reset");
+    end
+    ring_expect(ADDR_CONTROL, 32'd1);
+    ring_expect(ADDR_CONFIG, config_word(cfg));
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_started(400);
+    wait_errors(32'h1 << ERR_CORE_RESET);
+    clear_errors(32'h1 << ERR_CORE_RESET);
+    wait_status(32'h0005_0000, 32'h0005_0000);
+
+    // a short reset of three cycles; the decoder answers 4095 late again
+    words_before = words_written;
+    queue_subframe(3, PROFILE_RANDOM);
+    queue_subframe(4, PROFILE_RANDOM);
+    wait_beats(accepted_beats + 3600, 10000);
+    if (words_written == words_before) begin
+      fail("nothing written after the core reset");
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(3);
+    core_rst_n = 1'b1;
+    wait_started(400);
+    wait_errors(32'h1 << ERR_CORE_RESET);
+    clear_errors(32'h1 << ERR_CORE_RESET);
+    queue_subframe(5, PROFILE_RANDOM);
+    complete_stream();
+    conclude();
+  endtask
+
+  // a ring reset in mid-traffic
+  task automatic test_ring_reset();
+    ring_result_t result;
+    config_t run_config;
+    run_config = '{area_id: 17, n_rb: 12, non_mbsfn: 1};
+    bring_up(run_config);
+    read_mode = READ_EVERY;
+    read_every = 2;
+    release_mode = RELEASE_IMMEDIATE;
+    for (int subframe = 0; subframe < 4; subframe++) begin
+      queue_subframe(subframe, PROFILE_RANDOM);
+    end
+    wait_beats(1728 + 900, 6000);
+
+    // a packet sampled in the reset is dropped; one in the first cycle after it is served
+    @(negedge ring_clk);
+    enable_state = ENABLE_CHANGING;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    ring_access(1'b0, ADDR_CAPABILITY, 32'd0, 1'b0, result);
+    if (!result.lost) begin
+      fail("a packet sampled in the ring reset was not dropped");
+    end
+    @(negedge core_clk);
+    settle_disabled();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_request_at_high = 4;
+    ring_access(1'b0, ADDR_CONTROL, 32'h5555_5555, 1'b0, result);
+    if (result.lost || !result.done || result.data !== 32'd0) begin
+      fail($sformatf("read of CONTROL in the first ring cycle after the reset: lost %b done %b data %h",
+                     result.lost, result.done, result.data));
+    end
+    ring_expect(ADDR_CONFIG, CONFIG_RESET);
+    ring_expect(ADDR_CAPABILITY, CAPABILITY_VALUE);
+
+    // the block stays stopped and the decoder is still served
+    for (int cycle = 0; cycle < 600; cycle++) begin
+      @(negedge core_clk);
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready rose after the ring reset");
+        break;
+      end
+    end
+    if (next_map != model.words.size() || map_ptr != wr_seen) begin
+      fail("the open word was not closed after the ring reset");
+    end
+    configure(run_config);
+    enable_block();
+    complete_stream();
+    conclude();
+  endtask
+
+  // stream, pointer and register errors one after another
+  task automatic test_errors();
+    int pointer_before;
+    config_t refused;
+    bring_up('{area_id: 61, n_rb: 6, non_mbsfn: 1});
+    read_mode = READ_EVERY;
+    read_every = 1;
+    queue_subframe(0, PROFILE_RANDOM);
+    wait_stream_idle(3000);
+
+    // reads beyond the ring
+    special_reads.push_back('{address: 2560, kind: EXPECT_ZERO});
+    special_reads.push_back('{address: 3333, kind: EXPECT_ZERO});
+    special_reads.push_back('{address: 4095, kind: EXPECT_ZERO});
+    wait_errors(32'h1 << ERR_READ_RANGE);
+    clear_errors(32'h1 << ERR_READ_RANGE);
+
+    // short symbol
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 1, symbol == 4 ? 31 : 72, PROFILE_RANDOM);
+    end
+    wait_stream_idle(3000);
+    wait_errors(32'h1 << ERR_SHORT_SYMBOL);
+    clear_errors(32'h1 << ERR_SHORT_SYMBOL);
+
+    // long symbol
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 2, symbol == 7 ? 81 : 72, PROFILE_RANDOM);
+    end
+    wait_stream_idle(3000);
+    wait_errors(32'h1 << ERR_LONG_SYMBOL);
+    clear_errors(32'h1 << ERR_LONG_SYMBOL);
+
+    // symbol and subframe indices out of range
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol == 5 ? 12 : symbol, 3, 72, PROFILE_RANDOM, -1, -100.0, 0, symbol);
+    end
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, symbol == 8 ? 11 : 4, 72, PROFILE_RANDOM);
+    end
+    queue_subframe(5, PROFILE_RANDOM);
+    wait_stream_idle(6000);
+    wait_errors(32'h1 << ERR_INDEX_RANGE);
+    clear_errors(32'h1 << ERR_INDEX_RANGE);
+    if (model.short_symbols != 1 || model.long_symbols != 9 || model.index_errors != 2) begin
+      fail($sformatf("model counted %0d short symbols, %0d long-symbol beats, %0d index errors; the stream had 1, 9 and 2",
+                     model.short_symbols, model.long_symbols, model.index_errors));
+    end
+
+    // a release pointer beyond the ring stops writing until it returns
+    core_cycles(60);
+    wait_drained(3000);
+    @(negedge core_clk);
+    release_override = 3000;
+    queue_subframe(6, PROFILE_RANDOM);
+    core_cycles(20);
+    pointer_before = wr_seen;
+    core_cycles(500);
+    if (wr_seen != pointer_before) begin
+      fail("words written while dec_release_ptr was beyond the ring");
+    end
+    if (rx_ready !== 1'b0) begin
+      fail("rx_ready stayed 1 while dec_release_ptr was beyond the ring");
+    end
+    release_override = -1;
+    wait_errors(32'h1 << ERR_RELEASE_RANGE);
+    clear_errors(32'h1 << ERR_RELEASE_RANGE);
+    wait_stream_idle(3000);
+
+    // configuration writes refused while enabled and out of range
+    ring_write(ADDR_CONFIG, config_word('{area_id: 5, n_rb: 50, non_mbsfn: 2}), 1'b0);
+    ring_expect(ADDR_CONFIG, config_word(cfg));
+    wait_errors(32'h1 << ERR_CONFIG_REFUSED);
+    clear_errors(32'h1 << ERR_CONFIG_REFUSED);
+    disable_block();
+    refused = cfg;
+    for (int attempt = 0; attempt < 5; attempt++) begin
+      refused = cfg;
+      case (attempt)
+        0: refused.n_rb = 5;
+        1: refused.n_rb = 101;
+        2: refused.n_rb = 0;
+        3: refused.non_mbsfn = 0;
+        default: refused.non_mbsfn = 3;
+      endcase
+      ring_write(ADDR_CONFIG, config_word(refused), 1'b0);
+      ring_expect(ADDR_CONFIG, config_word(cfg));
+    end
+    wait_errors(32'h1 << ERR_CONFIG_REFUSED);
+
+    // write-1-to-clear touches only the bits written
+    special_reads.push_back('{address: 2600, kind: EXPECT_ZERO});
+    wait_errors((32'h1 << ERR_CONFIG_REFUSED) | (32'h1 << ERR_READ_RANGE));
+    clear_errors(32'h1 << ERR_READ_RANGE);
+    ring_expect(ADDR_ERRORS, 32'h1 << ERR_CONFIG_REFUSED);
+    clear_errors(32'h0);
+    ring_expect(ADDR_ERRORS, 32'h1 << ERR_CONFIG_REFUSED);
+    clear_errors(32'h1 << ERR_CONFIG_REFUSED);
+    ring_expect(ADDR_ERRORS, 32'h0);
+
+    // read-only registers, empty window addresses, foreign and served packets
+    ring_write(ADDR_CAPABILITY, 32'h0);
+    ring_expect(ADDR_CAPABILITY, CAPABILITY_VALUE);
+    ring_write(16'h500F, 32'hDEAD_BEEF);
+    ring_expect(16'h500F, 32'h0);
+    ring_expect(16'h5007, 32'h0);
+    begin
+      ring_result_t result;
+      ring_access(1'b0, 16'h4FF3, 32'h1234_5678, 1'b0, result);
+      if (result.done || result.data !== 32'h1234_5678 || result.address !== 16'h4FF3) begin
+        fail("a packet outside the window was changed");
+      end
+      ring_access(1'b1, ADDR_CONTROL, 32'h1, 1'b1, result);
+      if (!result.done || result.data !== 32'h1) begin
+        fail("a packet already served was changed");
+      end
+      ring_expect(ADDR_CONTROL, 32'h0);
+      ring_access(1'b0, 16'h5104, 32'h0, 1'b0, result);
+      if (result.done || result.data !== 32'h0) begin
+        fail("a packet for the next window was served");
+      end
+    end
+    configure('{area_id: 62, n_rb: 7, non_mbsfn: 2});
+    enable_block();
+    queue_subframe(7, PROFILE_RANDOM);
+    complete_stream();
+    conclude();
+  endtask
+
+  // enable falls and rises in mid-subframe, and a new configuration while disabled
+  task automatic test_enable();
+    int words_before;
+    packet_t packets[$];
+    ring_result_t results[$];
+    bring_up('{area_id: 150, n_rb: 12, non_mbsfn: 1});
+    read_mode = READ_EVERY;
+    read_every = 3;
+    release_mode = RELEASE_IMMEDIATE;
+    for (int subframe = 0; subframe < 3; subframe++) begin
+      queue_subframe(subframe, PROFILE_RANDOM);
+    end
+    wait_beats(1728 + 1000, 6000);
+    hold_with_open_word();
+    words_before = model.words.size();
+    disable_block();
+    stream_hold = 1'b0;
+    core_cycles(100);
+    if (model.words.size() != words_before + 1) begin
+      fail("the model closed no word when enable fell");
+    end
+    if (next_map != model.words.size() || map_ptr != wr_seen) begin
+      fail("the open word was not closed when enable fell");
+    end
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(negedge core_clk);
+      if (rx_ready !== 1'b0) begin
+        fail("rx_ready rose while disabled");
+        break;
+      end
+    end
+    if (cons_ptr != wr_seen) begin
+      fail("reads were not served while disabled");
+    end
+
+    // the rest of subframe 1 is accepted and discarded
+    enable_block();
+    wait_beats(3 * 1728, 6000);
+    wait_stream_idle(4000);
+    core_cycles(60);
+    wait_drained(4000);
+    if (groups.size() != 3 || groups[1].subcarriers >= data_per_subframe(12, 1)) begin
+      fail($sformatf("%0d subframes read back around the enable toggle", groups.size()));
+    end
+    check_groups(2, 12, 1, 1);
+
+    // a new configuration and the enable in one packet stream; the write after the enable is refused
+    disable_block();
+    wait_status(32'h0, 32'h0001_0000);
+    cfg = '{area_id: 3, n_rb: 6, non_mbsfn: 2};
+    prepare_enable();
+    packets.push_back('{write: 1'b1, address: ADDR_CONFIG, data: config_word(cfg), done: 1'b0});
+    packets.push_back('{write: 1'b1, address: ADDR_CONTROL, data: 32'd1, done: 1'b0});
+    packets.push_back('{write: 1'b1, address: ADDR_CONFIG, data: config_word('{area_id: 4, n_rb: 7, non_mbsfn: 1}), done: 1'b0});
+    packets.push_back('{write: 1'b0, address: ADDR_CONFIG, data: 32'd0, done: 1'b0});
+    packets.push_back('{write: 1'b0, address: ADDR_CONTROL, data: 32'd0, done: 1'b0});
+    ring_stream(packets, results);
+    if (results[0].done !== 1'b1 || results[1].done !== 1'b1 || results[2].done !== 1'b0
+        || results[3].data !== config_word(cfg) || results[4].data !== 32'd1) begin
+      fail($sformatf("packet stream: done %b%b%b, CONFIG %h, CONTROL %h", results[0].done, results[1].done,
+                     results[2].done, results[3].data, results[4].data));
+    end
+    @(negedge core_clk);
+    enable_state = ENABLE_ON;
+    wait_errors(32'h1 << ERR_CONFIG_REFUSED);
+    clear_errors(32'h1 << ERR_CONFIG_REFUSED);
+    queue_subframe(8, PROFILE_RANDOM);
+    queue_subframe(9, PROFILE_RANDOM);
+    complete_stream();
+    check_groups(3, 6, 2, 2);
+    conclude();
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    aux_rng = new(seed + 1000);
+    for (int index = 0; index < 8; index++) begin
+      release_history[index] = 0;
+    end
+    for (int address = 0; address < RING_WORDS; address++) begin
+      shadow_word[address] = '0;
+      read_ok[address] = 1'b0;
+    end
+    note($sformatf("run %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "partial": test_partial();
+      "idle": test_idle();
+      "rs_patterns": test_rs_patterns();
+      "backpressure": test_backpressure();
+      "bank_conflict": test_bank_conflict();
+      "extremes": test_extremes();
+      "isolated": test_isolated();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "errors": test_errors();
+      "enable": test_enable();
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+  // watchdog
+  initial begin
+    #200us;
+    fail("watchdog: the run did not finish in 200 us");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
