@@ -28,7 +28,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # Clock gates stay as instantiated, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages [file join [file dirname $netlist] stages]
 report_results
 write_netlist $netlist
 

@@ -10,13 +10,34 @@ synth_command = $(SYNTH_TOOL) tools/synth.tcl $(NETLIST) $(SYNTH_DIR)/cells.rpt 
   || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # A layout stage: flow/STAGE.tcl reads the database of the stage before it.
-stage_command = FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
+# Steps that need the layout tool's own commands are hooks.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+stage_command = FLOW_DIR=$(FLOW_DIR) SYNTH_NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit flow/$(1).tcl \
   > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }
 
 # The layout tool draws no pictures, and the checker reads the DEF files.
-picture_command = QT_QPA_PLATFORM=offscreen FLOW_DIR=$(FLOW_DIR) PICTURE=$(PICTURE) \
+# A picture: the DEF, the PNG and the log, with more settings before them.
+picture_of = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE=$(2) \
   $(VIEWER) -no_init -no_splash -threads $(THREADS) -gui -exit scripts/picture.tcl \
-  > $(FLOW_DIR)/picture.log 2>&1 || { tail -30 $(FLOW_DIR)/picture.log; exit 1; }
+  > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+picture_command = $(call picture_of,$(FLOW_DIR)/detail_place.def,$(PICTURE),$(FLOW_DIR)/picture.log)
 
 check_command = $(VIEWER) -no_init -no_splash -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# Checks of a layout stage: scripts/NAME.tcl in the layout tool, which reads
+# its own databases. The first word is the script, the second its log.
+check_stage_command = LAYOUT_HOOKS=$(LAYOUT_HOOKS) tools/check.sh $(1) $(2) $(THREADS)
+
+# Stream out of the routed DEF by KLayout's Python module
+GDS_PYTHON ?= $(PYTHON_EXE)
+gds_command = $(GDS_PYTHON) scripts/gds.py $(FLOW_DIR)/final.def $(GDS) tambour_pmd \
+  > $(FLOW_DIR)/gds.log 2>&1 || { tail -30 $(FLOW_DIR)/gds.log; exit 1; }
+
+# Equivalence of a layout stage with the RTL: the hook writes the reference,
+# the stage's netlist and the job, and runs the check in the resolved folder.
+EQUIV_DIR = $(BUILD)/equivalence
+equivalence_command = tools/eqcheck.sh $(1) $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR)/$(1) $(THREADS) $(RTL_FILES)
+
+.PHONY: eqcheck
+eqcheck: equivalence
