@@ -1,4 +1,4 @@
-# tambour_pmd: synthesis and layout through detailed placement
+# tambour_pmd: synthesis, layout and stream out
 
 THREADS ?= 8
 BUILD ?= build
@@ -7,14 +7,19 @@ FLOW_DIR := $(BUILD)/flow
 
 RTL_FILES ?= rtl/tambour_pmd_pkg.sv $(filter-out rtl/tambour_pmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.tcl
 NETLIST := $(SYNTH_DIR)/tambour_pmd.v
 PICTURE := doc/images/placed.png
+ROUTED_PICTURE := doc/images/routed.png
+GDS := $(FLOW_DIR)/final.gds
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 
+.DEFAULT_GOAL := all
 include tools/tools.mk
 
-.PHONY: all synth floorplan place picture check-floorplan clean FORCE
+.PHONY: all synth floorplan place picture check-floorplan cts route gds layout routed-picture \
+  clock-report equivalence ci-flow ci-early clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes. Each stage
@@ -36,7 +41,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sum
 
 # layout stages, each with the output of the one before
 define layout_stage
-$(FLOW_DIR)/$(1).sum: $(2) flow/$(1).tcl $(FLOW_COMMON) tools/tools.mk FORCE
+$(FLOW_DIR)/$(1).sum: $(2) flow/$(1).tcl $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
 	$$(content_sum)
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
@@ -52,16 +57,42 @@ $(eval $(call layout_stage,pdn,$(FLOW_DIR)/taps.odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/pdn.odb))
 $(eval $(call layout_stage,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call layout_stage,detail_place,$(FLOW_DIR)/scan_stitch.odb))
+$(eval $(call layout_stage,cts,$(FLOW_DIR)/detail_place.odb))
+$(eval $(call layout_stage,global_route,$(FLOW_DIR)/cts.odb))
+$(eval $(call layout_stage,detail_route,$(FLOW_DIR)/global_route.odb))
 
 floorplan: $(FLOW_DIR)/pdn.odb
 
 place: $(FLOW_DIR)/reports/summary.txt
 
-$(FLOW_DIR)/report.sum: $(FLOW_DIR)/detail_place.odb flow/report.tcl $(FLOW_COMMON) tools/tools.mk FORCE
+$(FLOW_DIR)/report.sum: $(FLOW_DIR)/detail_place.odb flow/report.tcl $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
 	$(content_sum)
 
 $(FLOW_DIR)/reports/summary.txt: $(FLOW_DIR)/report.sum
 	$(call stage_command,report)
+
+# clock trees and routing; the routed stage also writes final.def and final.v
+cts: $(FLOW_DIR)/cts.odb
+
+route: $(FLOW_DIR)/detail_route.odb
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/detail_route.odb
+
+# stream out of the routed layout
+gds: $(GDS)
+
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def scripts/gds.py flow/settings.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(GDS): $(FLOW_DIR)/gds.sum
+	$(gds_command)
+
+layout: $(GDS)
+
+# skew and insertion delay at SS and FF, SRAMs and clock gates included
+clock-report: $(FLOW_DIR)/detail_route.odb
+	FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) $(call check_stage_command,clock_report,$(FLOW_DIR)/clock_report.log)
+	@cat $(FLOW_DIR)/reports/clock_report.txt
 
 # picture of the placed layout
 picture: $(PICTURE)
@@ -70,10 +101,41 @@ $(PICTURE): $(FLOW_DIR)/detail_place.odb scripts/picture.tcl
 	@mkdir -p $(@D)
 	$(picture_command)
 
+# picture of the routed layout
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FLOW_DIR)/detail_route.odb scripts/picture.tcl
+	@mkdir -p $(@D)
+	$(call picture_of,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
+
 # floorplan and scan plan held against the placed design
 CHECK_SETTINGS ?= flow/settings.tcl
 check-floorplan: $(FLOW_DIR)/detail_place.odb
 	FLOW_DIR=$(FLOW_DIR) CHECK_SETTINGS=$(CHECK_SETTINGS) $(check_command)
+
+# equivalence of a layout stage's netlist with the RTL
+EQUIV_STAGE ?= detail_place
+equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb
+	$(call equivalence_command,$(EQUIV_STAGE))
+
+# CI: the stitched global placement against the constraints of both modes,
+# with legal macros and connected supplies
+CI_STAGE := scan_stitch
+CI_DIR := $(FLOW_DIR)/ci
+ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
+	@status=0; \
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  CHECK_DB=$(FLOW_DIR)/$(CI_STAGE).odb CHECK_SDC=$$sdc \
+	    $(call check_stage_command,check_constraints,$(CI_DIR)/constraints_$$(basename $$sdc .sdc).log) || status=1; \
+	done; \
+	CHECK_DB=$(FLOW_DIR)/$(CI_STAGE).odb CHECK_PLACEMENT=global \
+	  $(call check_stage_command,check_layout,$(CI_DIR)/layout.log) || status=1; \
+	if [ $$status -ne 0 ]; then echo "ci-flow: FAILED, see the lines marked FAIL above"; fi; \
+	exit $$status
+
+# The early sign-off run reads the same stage as DEF.
+ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
+	signoff run signoff/tambour_pmd.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff/early
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -14,8 +14,8 @@ set_case_analysis 0 [get_ports scan_mode]
 source [file join [file dirname [info script]] common.tcl]
 
 # scan data
-# Scan data moves in shift mode alone, where its budgets are timed. Here the
-# scan flops take D, scan_in reaches only their scan inputs and nothing
-# samples scan_out.
-set_false_path -from [get_ports {scan_in[*]}]
+# Scan data moves in shift mode alone, where its budgets are timed. Outside
+# shift the tester holds scan_in low, as the interface requires, so the scan
+# inputs of the chain heads are constant here. Nothing samples scan_out.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

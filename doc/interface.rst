@@ -152,7 +152,8 @@ Ports
    * - ``scan_in``
      - in
      - 12
-     - Chain inputs; chains 0 to 10 on ``core_clk``, chain 11 on ``ring_clk``
+     - Chain inputs; chains 0 to 10 on ``core_clk``, chain 11 on ``ring_clk``.
+       0 in functional mode
    * - ``scan_out``
      - out
      - 12

@@ -194,4 +194,4 @@ foreach line $records { puts $record $line }
 close $record
 file rename -force $flow_dir/scan_chains.tsv.part $flow_dir/scan_chains.tsv
 
-save_stage scan_stitch
+save_stage scan_stitch 1

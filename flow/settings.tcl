@@ -16,6 +16,7 @@ set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $lib_dir/$sram_master.lib
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # Slow corner libraries, LVT first. The RVT buffers are read only for the
 # port driver that the constraints name, and are never used in the block.
@@ -29,6 +30,18 @@ foreach flavor {LVT SLVT} {
     $lib_dir/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
 }
 lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# fast corner libraries, for hold from the clock tree on
+set fast_libs {}
+foreach flavor {LVT SLVT} {
+  lappend fast_libs \
+    $lib_dir/asap7sc7p5t_SEQ_${flavor}_FF_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_INVBUF_${flavor}_FF_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_AO_${flavor}_FF_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${flavor}_FF_nldm_211120.lib.gz
+}
+lappend fast_libs $lib_dir/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # cells
 set tap_master TAPCELL_ASAP7_75t_L
@@ -89,3 +102,21 @@ set port_slew 320
 
 # congestion estimate
 set routing_adjustment 0.25
+
+# ports and scan shift
+set port_buffer BUFx2_ASAP7_75t_L
+set shift_sdc constraints/shift.sdc
+
+# clock trees
+set clock_max_skew 30
+set sram_clock_lead 50
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 5
+
+# routing and fill
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# stream out: the cells' layouts, and the SRAM, which has none
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_empty_cells [list $sram_master]

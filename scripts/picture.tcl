@@ -1,10 +1,10 @@
-# Picture of the placed layout, drawn by OpenROAD's viewer
+# Picture of a layout from its DEF, drawn by OpenROAD's viewer
 
 source flow/settings.tcl
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $sram_lef
-read_def $::env(FLOW_DIR)/detail_place.def
+read_def $::env(PICTURE_DEF)
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

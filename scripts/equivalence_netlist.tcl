@@ -1,0 +1,22 @@
+# Netlist of a layout stage for the equivalence check, without the scan outputs
+
+source flow/settings.tcl
+foreach lib [concat $slow_libs [list $sram_lib]] { read_liberty $lib }
+read_db $::env(EQUIV_STAGE_DB)
+
+# The reference drives scan_out low and the layout drives it from the chains,
+# so both sides lose the port. Its nets stay, now without a port.
+set block [ord::get_db_block]
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_out\[*\]} [$bterm getName]]} {
+    odb::dbBTerm_destroy $bterm
+    incr removed
+  }
+}
+if {$removed != $scan_chains} {
+  error "expected $scan_chains scan_out bits, found $removed"
+}
+
+# Taps and fill have no function.
+write_verilog -remove_cells [list $tap_master TAPCELL* FILLER* DECAP*] $::env(EQUIV_NETLIST)
