@@ -28,6 +28,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # Clock gates stay as instantiated, also where an enable is constant.
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
+# The reset selects of the reset synchronizers stay one cell each, so that
+# case analysis on scan_mode blocks the port's path in functional mode.
+set_dont_touch [get_cells -hierarchical *.u_reset_select]
+
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -stages [file join [file dirname $netlist] stages]
 report_results
