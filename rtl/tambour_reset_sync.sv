@@ -12,6 +12,9 @@ module tambour_reset_sync (
 
   logic [1:0] release_stage;
   logic [1:0] align_stage;
+  logic       port_reset;
+  logic       sync_reset;
+  logic       functional_mode;
 
   always_ff @(posedge clk or negedge rst_n_async) begin
     if (!rst_n_async) begin
@@ -25,6 +28,19 @@ module tambour_reset_sync (
     align_stage <= {align_stage[0], release_stage[1]};
   end
 
-  assign rst = scan_mode ? !rst_n_async : !align_stage[1];
+  assign port_reset = !rst_n_async;
+  assign sync_reset = !align_stage[1];
+  assign functional_mode = !scan_mode;
+
+  // The select is a kept kit cell. Left to synthesis, it was merged into the
+  // reset's loads with a consensus term that lets the raw port through even
+  // with scan_mode held at 0.
+  AO22x2_ASAP7_75t_L u_reset_select (
+    .A1 (scan_mode),
+    .A2 (port_reset),
+    .B1 (functional_mode),
+    .B2 (sync_reset),
+    .Y  (rst)
+  );
 
 endmodule
