@@ -23,6 +23,9 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   source $::rc_script
   set_dont_use $::place_dont_use
+  # The reset selects stay single cells, so that case analysis on scan_mode
+  # keeps blocking the reset ports' paths in functional mode.
+  set_dont_touch [get_cells -hierarchical *u_reset_select]
 }
 
 proc load_stage {stage} {

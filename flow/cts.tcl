@@ -8,9 +8,10 @@ set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Input ports that meet logic, inverters included, get a buffer of their
-# own. Those that meet only flops, which stand at the edge, or buffers need
-# none. The buffers are kept from the repairs, which would take them out
-# again where they cost time.
+# own. Those that meet only the data pins of flops, which stand at the edge,
+# or buffers need none. A scan input counts as logic, since it enters the
+# flop's scan mux. The buffers are kept from the repairs, which would take
+# them out again where they cost time.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk ring_clk}} continue
@@ -20,6 +21,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$inst findITerm CLK] eq "NULL" && ![string match BUF* [[$inst getMaster] getName]]} { set logic 1 }
+    if {[[$iterm getMTerm] getName] eq "SI"} { set logic 1 }
   }
   if {!$logic} continue
   set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
@@ -196,10 +198,10 @@ report_corners $out "setup repaired"
 repair_timing -hold -hold_margin $hold_margin
 report_corners $out "hold repaired"
 
-# The functional mode sets scan_in and scan_out aside, so the ends of the
-# chains get their hold repaired under the shift constraints. The
+# The functional mode holds scan_in low and sets scan_out aside, so the ends
+# of the chains get their hold repaired under the shift constraints. The
 # functional constraints come back after.
-unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_case_analysis [get_ports {scan_in[*]}]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc $shift_sdc
 estimate_parasitics -placement

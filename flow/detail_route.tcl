@@ -19,6 +19,14 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Hold that the extracted wires still miss is mended in the hook, without
 # buffers against crosstalk, which no limit asks for.
 hook after_detail_route $bottom_layer $top_layer
+
+# The chain heads are timed in shift mode alone, so they get a round of
+# their own under the shift constraints.
+unset_case_analysis [get_ports {scan_in[*]}]
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+read_sdc $shift_sdc
+hook after_detail_route $bottom_layer $top_layer
+read_sdc $::env(SDC_FILE)
 set violations [detailed_route_num_drvs]
 
 # Every gap in the rows gets a filler, beside the taps that stand.

@@ -1,4 +1,4 @@
-include = "signoff/tambour_pmd.limits.toml"
+include = ["signoff/tambour_pmd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -24,3 +24,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.release_stage"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.release_stage"]
+modes = ["func"]
+reason = "ring_rst_n is asserted asynchronously and released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regring.u_node.control_enable", "u_regring.u_core_link.status_request", "u_regring.u_node.status_acknowledge"]
+reason = "the configuration enable and the status request and acknowledge are levels that pass two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regring.u_node.config_area_id", "u_regring.u_node.config_n_rb", "u_regring.u_node.config_non_mbsfn"]
+to = ["u_regring.u_core_link.cfg_area_id", "u_regring.u_core_link.cfg_n_rb", "u_regring.u_core_link.cfg_non_mbsfn"]
+reason = "held configuration, copied by the core on the rising edge of the synchronized enable; the ring side refuses writes while enable is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regring.u_core_link.held_status", "u_regring.u_core_link.held_events"]
+to = ["u_regring.u_node.status", "u_regring.u_node.errors"]
+reason = "held status word, copied by the ring side on the synchronized request of the four-phase handshake and changed by the core only after the acknowledge"
