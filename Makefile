@@ -137,7 +137,65 @@ ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 	signoff run signoff/tambour_pmd.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff/early
 
+# Figures of the routed netlist that sign-off does not measure: standard-cell
+# power at three loads, the gated share of core_clk flops and the SLVT share.
+# They read the layout as it stands and rebuild none of it.
+.PHONY: power gating-share slvt-share
+REPORT_DIR := $(BUILD)/reports
+ROUTED_NETLIST := $(FLOW_DIR)/final.v
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(KIT_DIR)/lef/fakeram_256x128.lef
+POWER_THREADS ?= 4
+POWER_SPEF ?= $(BUILD)/signoff/full1/parasitics/TT.spef
+POWER_SIMULATOR := tools/power_sim.sh
+
+power:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/power_report.py --netlist $(ROUTED_NETLIST) --def $(FLOW_DIR)/final.def \
+	  --spef $(POWER_SPEF) --sdc $(FUNC_SDC) --macro-model tb/models/fakeram_256x128.sv \
+	  --kit-models $(KIT_DIR)/verilog/stdcell --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) \
+	  $(POWER_OPTIONS) --out $(BUILD)/power --report $(REPORT_DIR)/power.txt
+
+gating-share:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/gating_share.py $(ROUTED_NETLIST) $(CELL_LEFS) $(GATING_OPTIONS) \
+	  --report $(REPORT_DIR)/gating_share.txt
+
+slvt-share:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/slvt_share.py $(ROUTED_NETLIST) $(SLVT_OPTIONS) --report $(REPORT_DIR)/slvt_share.txt
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 FORCE:
+
+# CI: the test command that the README gives
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/ci.sh
+
+# scan shift of the routed netlist through every chain, and the damaged
+# copies of tests/cases, each of which must fail
+SCAN_THREADS ?= 4
+SCAN_CASES := $(sort $(wildcard tests/cases/scan_shift_*.txt))
+SCAN_SHIFT := tools/scan_shift.sh --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv \
+  --threads $(SCAN_THREADS)
+
+.PHONY: scan-shift scan-shift-cases
+scan-shift:
+	$(SCAN_SHIFT) --out $(BUILD)/scan_shift
+
+scan-shift-cases:
+	@mkdir -p $(BUILD)/scan_shift_cases; passed=0; failed=0; \
+	for case in $(SCAN_CASES); do \
+	  name=$$(basename $$case .txt); log=$(BUILD)/scan_shift_cases/$$name.log; \
+	  $(SCAN_SHIFT) --case $$case --out $(BUILD)/scan_shift_cases/$$name > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q -E '^[1-9][0-9]* passed, [1-9][0-9]* failed$$' $$log; then \
+	    echo "$$name: PASS, the test failed on it: $$(tail -n 1 $$log)"; passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: FAIL, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]

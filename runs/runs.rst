@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slacks are in ps at
+SS in functional mode unless marked; hold after the clock tree is the worse
+of SS and FF. Area is standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area um2
+     - Record
+   * - R1
+     - c6a1a0f
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,140
+     - :doc:`r1_first_count`
+   * - R2
+     - 6d065e9
+     - detailed placement, ideal clocks
+     - +40.8
+     - 0
+     - -6.9 (ideal)
+     - none (8 edges over)
+     - n/a
+     - 4,700
+     - :doc:`r2_placement`
+   * - R3
+     - 6d065e9
+     - detailed route, extracted
+     - +39.6
+     - 0
+     - +5.2 (FF)
+     - none
+     - 0 router
+     - 4,925
+     - :doc:`r3_routed`
+   * - R4
+     - 6d065e9
+     - full sign-off
+     - +44.8
+     - 0
+     - -25.6 (shift, SS)
+     - none
+     - 0
+     - 4,925
+     - :doc:`r4_first_signoff`
+   * - R5
+     - 1f17c58
+     - full sign-off, clean checkout
+     - +48.3
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 4,940
+     - :doc:`r5_signoff_pass`

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Runs the CI steps in order, one line each, and a closing count
+set -u
+
+cd "$(dirname "$0")/.."
+threads="${THREADS:-8}"
+log_dir="${BUILD:-build}/ci"
+mkdir -p "$log_dir"
+
+steps=(
+  "model checks|bash model/tests/run.sh"
+  "function sign-off|signoff run signoff/tambour_pmd.toml --only lock,design,bench,mutants -j $threads --out ${BUILD:-build}/signoff/ci_function"
+  "flow through global placement|make ci-flow THREADS=$threads"
+  "equivalence of that netlist|make equivalence EQUIV_STAGE=scan_stitch THREADS=$threads"
+  "early sign-off|make ci-early THREADS=$threads"
+  "floorplan and scan plan|make check-floorplan THREADS=$threads"
+)
+
+passed=0
+failed=0
+for step in "${steps[@]}"; do
+  name="${step%%|*}"
+  command="${step#*|}"
+  log="$log_dir/$(echo "$name" | tr ' ' '_').log"
+  start=$(date +%s)
+  if bash -c "$command" > "$log" 2>&1; then
+    status=PASS
+    passed=$((passed + 1))
+  else
+    status=FAIL
+    failed=$((failed + 1))
+  fi
+  printf '%-32s %s  %4d s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$log"
+  if [ "$status" = FAIL ]; then
+    tail -25 "$log" | sed 's/^/    /'
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
