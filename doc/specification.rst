@@ -496,3 +496,124 @@ count are readable in the capability register.
 A 1,200-subcarrier symbol takes 1,200 cycles, about 1.1 us of each 83 us
 symbol period, so the block is idle about 99% of the time and idle power
 dominates.
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.6:1, long side east-west, sized for
+53% utilization, counted as standard cells (with scan flops) and SRAMs over
+the core area after synthesis. The floorplan script derives it from the
+synthesized netlist each time, so the figures below are those of the run
+named in ``runs/``.
+
+.. code-block:: text
+
+   standard cells, flops counted as scan flops     4,541 um2
+   SRAMs, 10 x 16.72 x 84.0 um                    14,045 um2
+   core area at 53%                               35,068 um2
+   core, 545 rows of 0.270 um                     238.3 x 147.2 um
+   die, with a 2.16 um margin                     242.6 x 151.5 um, aspect 1.60
+
+The plan had estimated about 7,000 um2 of cells (about 50,000 placed cells)
+and a core of 252 by 157 um. The first synthesis gave 28,099 cells and
+4,140 um2, which is 44% below the estimate but not off by more than half, so
+the plan stands with the corrected size and four combiner lanes.
+
+Only one SRAM height (84 um) fits in the core height, so the ten SRAMs stand
+in one row along the south edge, unrotated, in five pairs. All SRAM pins are
+on the macro's left edge (M4), so the left SRAM of each pair is mirrored and
+both pin edges face a shared channel. The backs of neighbouring pairs abut.
+Pair 0 (banks 0 and 1) is at the west end and pair 4 (banks 8 and 9) at the
+east. Ten macros of 16.72 um leave ``238.3 - 167.2 = 71.1 um`` for five
+channels, so each channel is about 14.2 um wide, inside the 12 to 16 um that
+the channel registers need. The channel holds each bank's own address and
+enable registers and the pair's write-data register next to the pins
+(address and control in the top 8 um of the macro, write data in the middle,
+read data in the bottom 37 um), and the pair's read-data register beside the
+read pins. Taps in the channel rows are placed by our own script, because
+rows under 14 um get none from the stock step.
+
+The logic strip of about 63 um above the SRAM row follows the data flow from
+west to east: the input stage at the west pins, the combiner in the west
+half, the reciprocal and demapper in the middle, the descrambler, packer and
+FIFO above the middle of the row, and the read address and output registers
+at the east pins. The register ring sits under the north ring pins.
+
+.. list-table:: Pins
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+   * - West
+     - ``rx_*``
+     - 219
+   * - East
+     - ``dec_*``
+     - 166
+   * - North
+     - ``ring_in_*``, ``ring_out_*``, ``scan_*``, clocks and resets
+     - 132
+
+No pin lies on the south edge, and the west and east pins lie above the SRAM
+row. Signals route on M2 to M7; M8 and M9 are left to the top's grid.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps, which are the
+block's supply pins. The top's M8 and M9 straps land on the M7 straps, and
+sign-off feeds each rail at those crossings. Over the SRAMs, M5 straps reach
+their M4 supply pins. The strap pitches are in ``flow/pdn.tcl``, with the
+static drop they gave. Each SRAM is counted at 4 mW for the drop. The static
+drop limit is 2.5% per rail, the whole share, because the block is flat.
+
+Design for test
+---------------
+
+Every flop except those of the two reset synchronizers is swapped for a scan
+flop after the floorplan and stitched into one of twelve chains by location
+after a first global placement. Chains 0 to 10 hold only ``core_clk`` flops
+and have equal lengths to within one flop. Chain 11 holds the ``ring_clk``
+flops. No chain ends on a synchronizer's first stage. The ASAP7 scan flop has
+only an inverted output, so the chains invert at every flop; the chain file
+written by the stitch step records the order and the polarity. In shift mode
+``scan_en`` opens every clock gate through its test enable and ``scan_mode``
+hands both resets to their ports.
+
+Power and clock gating
+----------------------
+
+The block is idle about 99% of the time, so idle power rules. Every data
+register group sits behind a clock gate whose enable is the valid bit of the
+stage before it, so that no gating logic lies on a datapath. Valid bits stay
+on the free-running clock, and every register with a reset has an enable that
+includes the reset, or a gated register would keep its value through a reset
+and a valid bit would never clear. The SRAMs are enabled only on an access.
+Our own scripts report the share of ``core_clk`` flops behind a gate (at
+least 95%), the SLVT share of cells (at most 32%), and standard-cell power at
+full load, partial load and idle, with idle at most 15% and partial at most
+40% of full load.
+
+Verification
+------------
+
+The reference model, ``model/tambour_pmd_model_pkg.sv``, came first, with
+known-answer checks in ``model/tests``. The soft buffer's ordering rules were
+model-checked in Murphi before its RTL was written (``model/murphi``, run by
+``make model``): the pointer protocol between writer and decoder, and the
+write pipeline cycle by cycle with a ring of four words, two banks in one
+pair and a FIFO of two. The pointer model found that a second short core
+reset right after the first step of the start-up lets a late answer end it;
+the minimum reset width and the decoder's answer time in :doc:`interface`
+close that case. The write-pipeline model leaves out resets, the other
+pairs, range reads, the slots inside a word and the real datapath latency,
+and drives an out-of-range release only while no read is in flight, to stay
+under five minutes.
+
+The self-checking top-level testbench (``tb/``) was written from this
+document and :doc:`interface` alone, with the model as its scoreboard. Its
+runs cover the sustained workload (which prints the throughput and the lane
+count), partial load, idle, the reference-signal patterns, back-pressure, bank
+conflicts, arithmetic extremes, an isolated subcarrier, each reset alone in
+mid-traffic, the error cases and enable changes.

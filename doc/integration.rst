@@ -1,0 +1,124 @@
+TAMBOUR-PMD integration notes
+=============================
+
+These notes are for the chip team that places ``tambour_pmd`` in the modem.
+The block is a flat ASAP7 macro. Its behaviour at the ports is in
+:doc:`interface`, and the views come from ``make views``.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 242.622 x 151.470 um, origin at the south-west corner
+   * - Core
+     - 238.302 x 147.150 um, 2.16 um inside the die on every side
+   * - SRAMs
+     - ten fakeram_256x128 in one row along the south edge
+   * - West edge
+     - ``rx_*`` (219 pins), above the SRAM row
+   * - East edge
+     - ``dec_*`` (166 pins), above the SRAM row
+   * - North edge
+     - ``ring_in_*``, ``ring_out_*``, ``scan_*``, ``core_clk``, ``ring_clk``,
+       ``core_rst_n``, ``ring_rst_n`` (132 pins)
+   * - South edge
+     - no pins
+   * - Signal layers
+     - M1 to M7 inside the block; M8 and M9 are free for the top
+
+The west pins face the FFT and channel-estimate buffer, which abuts. The east
+pins face the decoder across a channel. Every port except the two resets is
+registered right at its edge, so a port's timing does not depend on the
+block's placement inside.
+
+Power grid
+----------
+
+The block's supply pins are its M7 straps, VDD and VSS, running north-south
+at a pitch of 10.8 um. The top's M8 straps run east-west over the block and
+land on them with vias. The block was analysed with the top's M8 straps at
+one VDD and one VSS strap in every 21.6 um, VDD at ``y = 10.8 + 21.6k`` um
+and VSS at ``y = 21.6 + 21.6k`` um in block coordinates, each crossing with
+an M7 strap of its own net taken as an ideal feed point. With each SRAM at
+its stated 4 mW and the workload's activity, the static drop was 0.49% of
+the supply on the worse rail (run R5), against the block's limit of 2.5%.
+The block takes the whole limit, since it has no levels of its own; the
+top's drop down to M8 comes on top and is the top's to budget.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Requirement
+   * - ``core_clk``
+     - 1105.92 MHz (904.2 ps), setup uncertainty 27 ps, hold 8 ps; 100 MHz
+       in scan shift
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk``, setup uncertainty 300 ps,
+       hold 8 ps
+   * - ``core_rst_n``
+     - asynchronous, active low, held for at least 16 ``core_clk`` edges
+       with the clock running
+   * - ``ring_rst_n``
+     - asynchronous, active low, held for at least 3 ``ring_clk`` edges with
+       the clock running
+
+The insertion delay of ``core_clk`` to the registers was 127 ps at SS and
+75 ps at FF, with 32 ps and 19 ps of skew (run R3, ``make clock-report``).
+Port budgets count from the mean register arrival, so the top sees the
+budgets below at the pins.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output budget
+   * - ``rx_*``
+     - ``core_clk``
+     - 360 ps
+   * - ``dec_*``
+     - ``core_clk``
+     - 450 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 4.5 ns
+   * - ``scan_*``
+     - ``core_clk`` (chain 11: ``ring_clk``), shift mode only
+     - 4.5 ns
+
+Decoder
+-------
+
+The decoder must follow the pointer start-up after every core reset
+(:doc:`interface`, Pointer start-up): it answers 4095 on ``dec_release_ptr``
+after discarding its words, then 0, each within 8 ``core_clk`` edges of the
+change of ``dec_wr_ptr``. A read returns five edges after its request, with
+no handshake.
+
+Test
+----
+
+Twelve scan chains, shifted at 100 MHz with ``scan_en`` and ``scan_mode``
+at 1. Chains 0 to 10 are clocked by ``core_clk`` and chain 11 by
+``ring_clk``, so the tester must pulse both clocks. The ASAP7 scan flop has
+an inverted output, so a chain of odd length inverts: the chain file of the
+layout (``build/flow/scan_chains.tsv``) gives each chain's length, order and
+polarity. Outside shift, ``scan_en``, ``scan_mode`` and ``scan_in`` must be
+held at 0.
+
+Power
+-----
+
+Standard-cell power at TT on the routed netlist with extracted parasitics
+(``make power``, run R5's layout) was 12.73 mW at full load, with the SRAMs
+left out. The SRAMs count at 4 mW each, 40 mW for the ten. The figures are
+estimates, because the SRAMs have a typical view only.
