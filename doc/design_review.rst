@@ -126,3 +126,16 @@ named by their ``+test=`` argument.
      - After a core reset or an enable rise, beats are accepted and
        discarded until a first beat with ``rx_symbol = 0``.
      - ``core_reset`` and ``enable``, both restarting in mid-subframe.
+   * - 12
+     - A late answer ends a new pointer start-up: the block has just shown 0
+       after the decoder's 4095 when a second short core reset comes; the
+       block still holds 4095 in its release register, moves on, and then
+       takes the decoder's late 0 as the answer to the new start-up, while
+       the decoder has not seen the new reset. With two such resets a word
+       that the decoder holds is overwritten.
+     - high
+     - ``core_rst_n`` is held low for at least 16 edges and the decoder
+       answers within 8, so its last answer before a reset ends is always
+       4095. Found by the pointer protocol model.
+     - ``core_reset`` with a second reset of 16 edges right after the first
+       step; the pointer protocol model with a slow decoder.
