@@ -41,3 +41,9 @@ equivalence_command = tools/eqcheck.sh $(1) $(FLOW_DIR) $(SYNTH_DIR) $(EQUIV_DIR
 
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# A view of the routed block: scripts/views.tcl in the layout tool, one
+# session for each view (layout, func, shift, SS, TT or FF)
+view_command = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit scripts/views.tcl \
+  > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -30 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
