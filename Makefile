@@ -199,3 +199,33 @@ scan-shift-cases:
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF,
+# the SDC of each mode and a timing model for each corner
+.PHONY: views
+VIEWS_DIR := $(BUILD)/views
+VIEWS := layout func shift SS TT FF
+
+views: $(GDS)
+	@rm -rf $(VIEWS_DIR)/tambour_pmd* $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	@mkdir -p $(VIEWS_DIR)/logs
+	@for view in $(VIEWS); do \
+	  echo "view $$view"; \
+	  $(call view_command,$$view); \
+	done
+	cp $(GDS) $(VIEWS_DIR)/tambour_pmd.gds
+	cp $(ROUTED_NETLIST) $(VIEWS_DIR)/tambour_pmd.v
+	python3 scripts/views.py $(VIEWS_DIR) tambour_pmd
+
+# Sign-off of the layout, then the figures that sign-off does not measure
+# and the views; SIGNOFF_STEPS names some steps alone
+.PHONY: signoff
+SIGNOFF_STEPS ?=
+signoff: layout
+	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
+
+# model checks of the soft buffer in Murphi
+.PHONY: model
+model:
+	@command -v rumur > /dev/null || { apt-get update && DEBIAN_FRONTEND=noninteractive apt-get install -y rumur; }
+	MURPHI_WORK=$(BUILD)/murphi bash model/murphi/run.sh

@@ -14,9 +14,9 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 242.622 x 151.470 um, origin at the south-west corner
+     - 242.460 x 151.470 um, origin at the south-west corner
    * - Core
-     - 238.302 x 147.150 um, 2.16 um inside the die on every side
+     - 238.140 x 147.150 um, 2.16 um inside the die on every side
    * - SRAMs
      - ten fakeram_256x128 in one row along the south edge
    * - West edge

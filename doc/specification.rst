@@ -502,17 +502,20 @@ Floorplan
 
 The outline is a rectangle of aspect 1.6:1, long side east-west, sized for
 53% utilization, counted as standard cells (with scan flops) and SRAMs over
-the core area after synthesis. The floorplan script derives it from the
-synthesized netlist each time, so the figures below are those of the run
-named in ``runs/``.
+the core area after synthesis. The derivation below is that of run R5 (the
+synthesis of commit 1f17c58), and the outline it gave is frozen in
+``flow/settings.tcl``. The floorplan script still derives it from each new
+netlist and stops when the frozen outline would leave the utilization
+outside 50 to 56%.
 
 .. code-block:: text
 
-   standard cells, flops counted as scan flops     4,541 um2
+   standard cells, flops counted as scan flops     4,528 um2
    SRAMs, 10 x 16.72 x 84.0 um                    14,045 um2
-   core area at 53%                               35,068 um2
-   core, 545 rows of 0.270 um                     238.3 x 147.2 um
-   die, with a 2.16 um margin                     242.6 x 151.5 um, aspect 1.60
+   core area at 53%                               35,043 um2
+   core, 545 rows of 0.270 um, 4410 sites          238.140 x 147.150 um
+   die, with a 2.16 um margin                      242.460 x 151.470 um, aspect 1.60
+   die area                                        36,725 um2
 
 The plan had estimated about 7,000 um2 of cells (about 50,000 placed cells)
 and a core of 252 by 157 um. The first synthesis gave 28,099 cells and
@@ -524,7 +527,7 @@ in one row along the south edge, unrotated, in five pairs. All SRAM pins are
 on the macro's left edge (M4), so the left SRAM of each pair is mirrored and
 both pin edges face a shared channel. The backs of neighbouring pairs abut.
 Pair 0 (banks 0 and 1) is at the west end and pair 4 (banks 8 and 9) at the
-east. Ten macros of 16.72 um leave ``238.3 - 167.2 = 71.1 um`` for five
+east. Ten macros of 16.72 um leave ``238.1 - 167.2 = 70.9 um`` for five
 channels, so each channel is about 14.2 um wide, inside the 12 to 16 um that
 the channel registers need. The channel holds each bank's own address and
 enable registers and the pair's write-data register next to the pins

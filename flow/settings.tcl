@@ -59,6 +59,14 @@ set target_utilization 0.53
 set aspect_ratio 1.6
 set core_margin 2.16
 
+# The outline is frozen at the rows and sites below, which the netlist of
+# the signed-off layout gave at the target utilization. Without them it is
+# derived from the netlist on every run. The netlist must fill the frozen
+# core within utilization_range, or the floorplan stops.
+set core_rows 545
+set core_sites 4410
+set utilization_range {0.50 0.56}
+
 # scan swap and stitch
 set scan_chains 12
 set core_chains 11
