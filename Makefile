@@ -229,3 +229,17 @@ signoff: layout
 model:
 	@command -v rumur > /dev/null || { apt-get update && DEBIAN_FRONTEND=noninteractive apt-get install -y rumur; }
 	MURPHI_WORK=$(BUILD)/murphi bash model/murphi/run.sh
+
+# four-state check that no control output is unknown after reset, and the
+# planted fault of tests/faults that it must catch
+.PHONY: reset-check reset-check-fault
+reset-check:
+	bash tools/reset_check.sh $(BUILD)/reset_check rtl
+
+reset-check-fault:
+	rm -rf $(BUILD)/reset_check_fault/rtl && mkdir -p $(BUILD)/reset_check_fault
+	cp -r rtl $(BUILD)/reset_check_fault/rtl
+	cd $(BUILD)/reset_check_fault && patch -p1 -s < $(CURDIR)/tests/faults/reset_check_unknown_done.patch
+	@if bash tools/reset_check.sh $(BUILD)/reset_check_fault/runs $(BUILD)/reset_check_fault/rtl; then \
+	  echo "reset-check-fault: FAIL, the check passed on the planted fault"; exit 1; \
+	else echo "reset-check-fault: PASS, the check caught the planted fault"; fi

@@ -113,19 +113,23 @@ module tambour_ring_node
   );
 
   always_ff @(posedge output_clk) begin
-    ring_out_write <= in_write;
-    ring_out_done <= in_done | (addressed & !config_refused);
     ring_out_addr <= in_addr;
     ring_out_data <= (addressed & !in_write) ? read_data : in_data;
   end
 
+  // The packet's flags run on the free clock and read 0 between packets, so
+  // that no control output is unknown after a reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
       ring_out_valid <= 1'b0;
+      ring_out_write <= 1'b0;
+      ring_out_done <= 1'b0;
     end else begin
       in_valid <= ring_in_valid;
       ring_out_valid <= in_valid;
+      ring_out_write <= in_valid & in_write;
+      ring_out_done <= in_valid & (in_done | (addressed & !config_refused));
     end
   end
 

@@ -14,6 +14,7 @@ steps=(
   "equivalence of that netlist|make equivalence EQUIV_STAGE=scan_stitch THREADS=$threads"
   "early sign-off|make ci-early THREADS=$threads"
   "floorplan and scan plan|make check-floorplan THREADS=$threads"
+  "four-state reset check|make reset-check"
 )
 
 passed=0

@@ -56,3 +56,9 @@ scheme = "qualified"
 from = ["u_regring.u_core_link.held_status", "u_regring.u_core_link.held_events"]
 to = ["u_regring.u_node.status", "u_regring.u_node.errors"]
 reason = "held status word, copied by the ring side on the synchronized request of the four-phase handshake and changed by the core only after the acknowledge"
+
+# our own checks, each shown failing on a planted fault
+[[fault]]
+patch = "tests/faults/reset_check_unknown_done.patch"
+command = "bash tools/reset_check.sh build/reset_check_fault"
+says = "ring_out_done is unknown after reset"
