@@ -2,9 +2,9 @@
 // Both generators are kept 1600 steps ahead, as the sequence's offset, in
 // 31-bit windows whose low six bits are the scrambling bits of the current
 // subcarrier. At each subframe start x1 restarts from a constant and x2 from
-// a GF(2) matrix times c_init, loaded when the sequencer announces the
-// subframe. Each subcarrier negates its LLRs where the bit is 1 and advances
-// both windows by six steps.
+// a GF(2) matrix times c_init, formed from the subframe number that travels
+// with the subframe's first data subcarrier. Each subcarrier negates its LLRs
+// where the bit is 1 and advances both windows by six steps.
 module tambour_descrambler
   import tambour_pmd_pkg::*;
 (
@@ -12,8 +12,6 @@ module tambour_descrambler
   input  logic        rst,
   input  logic        scan_en,
   input  logic [7:0]  cfg_area_id,
-  input  logic        seq_load,
-  input  logic [3:0]  seq_subframe,
   input  logic        in_valid,
   input  logic [23:0] in_llr,
   input  logic        in_sf_start,
@@ -70,7 +68,6 @@ module tambour_descrambler
   localparam logic [INIT_BITS-1:0][STATE_BITS-1:0] X2_START = x2_start_matrix();
 
   logic [INIT_BITS-1:0] c_init;
-  state_t               x2_start_next;
   state_t               x2_start;
   state_t               x1_window;
   state_t               x2_window;
@@ -80,28 +77,19 @@ module tambour_descrambler
   state_t               x2_advanced;
   logic [5:0]           scramble;
   logic [23:0]          llr_next;
-  logic                 load_clk;
   logic                 data_clk;
 
-  // x2 start state for the announced subframe
-  assign c_init = {seq_subframe, 1'b0, cfg_area_id};
+  // x2 start state of the subframe that starts with this subcarrier
+  // The subframe number comes with the subcarrier rather than ahead of it, so
+  // that a second subframe start soon after the first cannot replace the
+  // first one's seed before its first data subcarrier gets here.
+  assign c_init = {in_subframe, 1'b0, cfg_area_id};
 
   always_comb begin
-    x2_start_next = '0;
+    x2_start = '0;
     for (int k = 0; k < INIT_BITS; k++) begin
-      x2_start_next = x2_start_next ^ ({STATE_BITS{c_init[k]}} & X2_START[k]);
+      x2_start = x2_start ^ ({STATE_BITS{c_init[k]}} & X2_START[k]);
     end
-  end
-
-  tambour_clock_gate u_load_gate (
-    .clk         (clk),
-    .enable      (seq_load),
-    .test_enable (scan_en),
-    .gated_clk   (load_clk)
-  );
-
-  always_ff @(posedge load_clk) begin
-    x2_start <= x2_start_next;
   end
 
   // windows for this subcarrier and six steps on

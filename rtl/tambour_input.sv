@@ -40,8 +40,6 @@ module tambour_input
   output logic [3:0]  out_subframe,
 
   // to the descrambler
-  output logic        seq_load,
-  output logic [3:0]  seq_subframe,
 
   // status and events
   output logic        active,
@@ -106,7 +104,6 @@ module tambour_input
     .out_sf_last        (out_sf_last),
     .out_flush          (out_flush),
     .subframe           (subframe),
-    .seq_load           (seq_load),
     .active             (active),
     .event_short_symbol (event_short_symbol),
     .event_long_symbol  (event_long_symbol),
@@ -114,7 +111,6 @@ module tambour_input
   );
 
   assign out_subframe = subframe;
-  assign seq_subframe = subframe;
 
   // samples follow the head, and out_valid marks the issued ones
   tambour_clock_gate u_sample_gate (

@@ -92,8 +92,6 @@ module tambour_pmd
   logic        in_sf_last;
   logic        in_flush;
   logic [3:0]  in_subframe;
-  logic        seq_load;
-  logic [3:0]  seq_subframe;
   logic        word_open;
   logic        space_ok;
 
@@ -161,8 +159,6 @@ module tambour_pmd
     .out_sf_last    (in_sf_last),
     .out_flush      (in_flush),
     .out_subframe   (in_subframe),
-    .seq_load       (seq_load),
-    .seq_subframe   (seq_subframe),
     .active         (input_active),
     .event_short_symbol (event_short_symbol),
     .event_long_symbol  (event_long_symbol),
@@ -233,8 +229,6 @@ module tambour_pmd
     .rst            (core_rst),
     .scan_en        (scan_en),
     .cfg_area_id    (cfg_area_id),
-    .seq_load       (seq_load),
-    .seq_subframe   (seq_subframe),
     .in_valid       (dem_valid),
     .in_llr         (dem_llr),
     .in_sf_start    (dem_sf_start),

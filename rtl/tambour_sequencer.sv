@@ -38,7 +38,6 @@ module tambour_sequencer
   output logic        out_sf_last,
   output logic        out_flush,
   output logic [3:0]  subframe,
-  output logic        seq_load,
 
   // status and events
   output logic        active,
@@ -222,7 +221,6 @@ module tambour_sequencer
       out_sf_start <= 1'b0;
       out_sf_last <= 1'b0;
       out_flush <= 1'b0;
-      seq_load <= 1'b0;
       event_short_symbol <= 1'b0;
       event_long_symbol <= 1'b0;
       event_index_range <= 1'b0;
@@ -232,7 +230,6 @@ module tambour_sequencer
       out_sf_start <= issue & start_pending;
       out_sf_last <= issue & last;
       out_flush <= flush_now | close_word;
-      seq_load <= pop & subframe_begin;
       event_short_symbol <= pop & head_first & counting & !symbol_full;
       event_long_symbol <= pop & !head_first & counting & symbol_full;
       event_index_range <= pop & head_first & !index_ok;
