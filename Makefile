@@ -147,7 +147,8 @@ KIT_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(KIT_DIR)/lef/fakeram_256x128.lef
 POWER_THREADS ?= 4
-POWER_SPEF ?= $(BUILD)/signoff/full1/parasitics/TT.spef
+# sign-off's extraction when it is newer than the layout, else our own
+POWER_SPEF ?= $(BUILD)/signoff/tambour_pmd/parasitics/TT.spef
 POWER_SIMULATOR := tools/power_sim.sh
 
 power:

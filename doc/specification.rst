@@ -497,6 +497,14 @@ A 1,200-subcarrier symbol takes 1,200 cycles, about 1.1 us of each 83 us
 symbol period, so the block is idle about 99% of the time and idle power
 dominates.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 02e0a5b, together with the outline: a core of
+238.140 by 147.150 um (545 rows of 4410 sites) inside a die of 242.460 by
+151.470 um, 36,725 um2, at 53% utilization. From here on an RTL change needs
+a reason from a report, a review or a failing test.
+
 Floorplan
 ---------
 

@@ -9,7 +9,7 @@ mkdir -p "$log_dir"
 
 steps=(
   "model checks|bash model/tests/run.sh"
-  "function sign-off|signoff run signoff/tambour_pmd.toml --only lock,design,bench,mutants -j $threads --out ${BUILD:-build}/signoff/ci_function"
+  "function sign-off|signoff run signoff/tambour_pmd.toml --only lock,design,bench,mutants,coverage -j $threads --out ${BUILD:-build}/signoff/ci_function"
   "flow through global placement|make ci-flow THREADS=$threads"
   "equivalence of that netlist|make equivalence EQUIV_STAGE=scan_stitch THREADS=$threads"
   "early sign-off|make ci-early THREADS=$threads"
