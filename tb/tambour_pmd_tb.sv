@@ -213,7 +213,8 @@ module tambour_pmd_tb;
   typedef enum int {
     EXPECT_WORD,
     EXPECT_ZERO,
-    EXPECT_OLD
+    EXPECT_OLD,
+    EXPECT_ANY
   } expect_kind_t;
 
   typedef struct {
@@ -243,8 +244,16 @@ module tambour_pmd_tb;
   bit             reads_during_reset = 1'b0;
   int             resync_delay = 0;
   int             zero_delay = 0;
+  longint         resync_seen_edge = 0;
   longint         zero_seen_edge = 0;
   int             stale_release = -1;
+  int             late_release = -1;
+  int             late_release_offset = 0;
+  int             read_stop = -1;
+  int             release_stop = -1;
+  int             blocked_bank = -1;
+  bit             block_follow = 1'b0;
+  longint         blocking_reads = 0;
   bit             conflict_long = 1'b0;
   int             conflict_period = 300;
   int             conflict_burst_cycles = 48;
@@ -252,8 +261,29 @@ module tambour_pmd_tb;
   int             conflict_rotor = 0;
   longint         conflict_reads = 0;
 
+  // write latency: edges from the beat that closes a word to the pointer move
+  typedef struct {
+    int offset;   // edges after the closing beat at which one read is aimed, or -1
+    bit partner;  // the read goes to the other bank of the pair
+  } aim_t;
+
+  bit             latency_armed = 1'b0;
+  aim_t           aim_plan[$];
+  aim_t           aims_open[$];
+  aim_t           latency_aims[$];
+  longint         close_edges[$];
+  int             latencies[$];
+  longint         aim_edge = -1;
+  bit             aim_partner = 1'b0;
+  int             recent_closes[2];
+
+  // after a reset or an enable rise nothing is written before a subframe starts
+  bit             awaiting_start = 1'b0;
+  int             writes_before_start = 0;
+
   read_t          pending[$];
   special_read_t  special_reads[$];
+  expect_kind_t   chosen_kind = EXPECT_WORD;
   int             release_history[8];
   longint         resync_drive_edge = 0;
   longint         zero_drive_edge = 0;
@@ -271,6 +301,7 @@ module tambour_pmd_tb;
   logic [127:0]   shadow_word[RING_WORDS];
   bit             read_ok[RING_WORDS];
   group_t         groups[$];
+  bit             continued_subframes = 1'b0;
   int             group_last_count = 5;
   bit             first_word_after_startup = 1'b0;
   logic [127:0]   last_rd_data = '0;
@@ -375,7 +406,11 @@ module tambour_pmd_tb;
   // directed corner subcarriers, one case after another
   function automatic void extreme_beat();
     int which;
-    which = extreme_case % 10;
+    int gain;
+    int gains[12];
+    gains = '{1, 8, 2, 16, 3, 32, 4, 56, 60, 63, 64, 72};
+    which = extreme_case % 15;
+    gain = gains[(extreme_case / 15) % 12];
     extreme_case++;
     case (which)
       0: begin
@@ -438,10 +473,35 @@ module tambour_pmd_tb;
           beat_h_im[12*antenna +: 12] = corner_value();
         end
       end
-      default: begin
+      9: begin
         qam_beat(0.0);
         beat_y_re = '0;
         beat_y_im = '0;
+      end
+
+      // one antenna of gain 1, where xhat reaches 2048 without noise, or a random weak channel
+      14: begin
+        if ((extreme_case / 15) % 2 == 0) begin
+          beat_h_re = {36'd0, 12'd1};
+          beat_h_im = '0;
+          beat_y_re = {4{12'h7FF}};
+          beat_y_im = {4{12'h801}};
+        end else begin
+          for (int antenna = 0; antenna < 4; antenna++) begin
+            beat_h_re[12*antenna +: 12] = 12'(rng.range(-40, 40));
+            beat_h_im[12*antenna +: 12] = 12'(rng.range(-40, 40));
+            beat_y_re[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+            beat_y_im[12*antenna +: 12] = 12'(rng.range(-2048, 2047));
+          end
+        end
+      end
+
+      // a weak real channel under a full-scale sample: xhat of up to 128 saturates XI and XQ
+      default: begin
+        beat_h_re = {4{12'(gain)}};
+        beat_h_im = '0;
+        beat_y_re = {4{which == 10 || which == 12 ? 12'h7FF : 12'h801}};
+        beat_y_im = {4{which == 10 || which == 13 ? 12'h7FF : 12'h801}};
       end
     endcase
   endfunction
@@ -500,12 +560,34 @@ module tambour_pmd_tb;
 
   // an accepted beat goes to the model
   function automatic void accept_beat();
+    int words_before;
+    int closed;
+    aim_t aim;
     accepted_beats++;
+    closed = 0;
     if (!model_running) begin
       fail("a beat was accepted while the block should refuse input");
     end else begin
+      words_before = model.words.size();
       model.beat(beat_first, int'(beat_symbol), int'(beat_subframe), beat_noise,
                  beat_y_re, beat_y_im, beat_h_re, beat_h_im);
+      closed = model.words.size() - words_before;
+    end
+    recent_closes[1] = recent_closes[0];
+    recent_closes[0] = closed;
+    if (beat_first && beat_symbol == 4'd0 && beat_subframe <= 4'd9) begin
+      awaiting_start = 1'b0;
+    end
+
+    // a read aimed at the bank of the word this beat closed
+    if (latency_armed && closed > 0) begin
+      aim = aim_plan.size() > 0 ? aim_plan.pop_front() : '{offset: -1, partner: 1'b0};
+      close_edges.push_back(core_edge);
+      aims_open.push_back(aim);
+      if (aim.offset >= 0) begin
+        aim_edge = core_edge + longint'(aim.offset);
+        aim_partner = aim.partner;
+      end
     end
     if (window_armed && !window_open) begin
       window_open = 1'b1;
@@ -610,7 +692,16 @@ module tambour_pmd_tb;
     stale_release = release_drive;
     void_ring();
     decoder_state = DECODER_SAW_RESYNC;
+    resync_seen_edge = core_edge;
     wr_seen = POINTER_RESYNC;
+    awaiting_start = 1'b1;
+    writes_before_start = 0;
+    close_edges = {};
+    aims_open = {};
+    if (resync_delay > 7 || zero_delay > 7) begin
+      fail($sformatf("bench: the decoder answers after %0d and %0d edges, more than the 8 the interface allows",
+                     resync_delay + 1, zero_delay + 1));
+    end
   endfunction
 
   function automatic string word_differences(logic [127:0] expected, logic [127:0] seen);
@@ -641,7 +732,8 @@ module tambour_pmd_tb;
       fail($sformatf("first word %0d after a start-up is not a subframe start", address));
     end
     first_word_after_startup = 1'b0;
-    if (word[123] || groups.size() == 0) begin
+    // data after the end of symbol 11 without a subframe start is counted as a group of its own
+    if (word[123] || groups.size() == 0 || (group_last_count != 5 && continued_subframes)) begin
       groups.push_back('{group_subframe: int'(word[127:124]), words: 1, subcarriers: count});
     end else begin
       if (group_last_count != 5) begin
@@ -673,7 +765,7 @@ module tambour_pmd_tb;
       end else begin
         head = pending.pop_front();
         reads_checked++;
-        if (dec_rd_data !== head.expected) begin
+        if (head.kind != EXPECT_ANY && dec_rd_data !== head.expected) begin
           fail($sformatf("read of word %0d: expected %h, seen %h (expected/seen:%s)", head.address,
                          head.expected, dec_rd_data, word_differences(head.expected, dec_rd_data)));
         end
@@ -752,6 +844,17 @@ module tambour_pmd_tb;
           if (!write_allowed(pointer)) begin
             fail($sformatf("word %0d was written over an unreleased word (dec_release_ptr %0d)", wr_seen, release_drive));
           end
+          if (awaiting_start) begin
+            if (writes_before_start == 0) begin
+              fail($sformatf("word %0d was written before a subframe started", wr_seen));
+            end else begin
+              writes_before_start--;
+            end
+          end
+          if (latency_armed && close_edges.size() > 0) begin
+            latencies.push_back(int'(core_edge - close_edges.pop_front()));
+            latency_aims.push_back(aims_open.pop_front());
+          end
           read_ok[wr_seen] = 1'b0;
           words_written++;
           wr_seen = pointer;
@@ -783,15 +886,22 @@ module tambour_pmd_tb;
 
   function automatic void release_step();
     int held;
-    held = ring_distance(release_ptr, cons_ptr);
+    int limit;
+
+    // a decoder still decoding keeps the words from release_stop on
+    limit = cons_ptr;
+    if (release_stop >= 0 && !drain && ring_distance(release_ptr, release_stop) < ring_distance(release_ptr, cons_ptr)) begin
+      limit = release_stop;
+    end
+    held = ring_distance(release_ptr, limit);
     if (drain || release_burst_request) begin
-      release_ptr = cons_ptr;
+      release_ptr = limit;
       release_burst_request = 1'b0;
       return;
     end
     case (release_mode)
       RELEASE_IMMEDIATE: begin
-        release_ptr = cons_ptr;
+        release_ptr = limit;
       end
       RELEASE_CHUNK: begin
         if (held >= release_chunk + release_lag) begin
@@ -821,9 +931,31 @@ module tambour_pmd_tb;
     return -1;
   endfunction
 
+  // the published word of a bank nearest below the write pointer, else any word of it unchecked
+  function automatic int word_in_bank(int bank);
+    int base;
+    int address;
+    chosen_kind = EXPECT_WORD;
+    base = 512 * (bank >> 1) + (bank & 1);
+    address = base + 510;
+    if (map_ptr > base) begin
+      address = base + 2 * ((map_ptr - 1 - base) / 2);
+      if (address > base + 510) begin
+        address = base + 510;
+      end
+    end
+    if (!published(address)) begin
+      address = base + 510;
+    end
+    if (!published(address)) begin
+      chosen_kind = EXPECT_ANY;
+    end
+    return address;
+  endfunction
+
   function automatic int next_in_order();
     int address;
-    if (rd_next == map_ptr) begin
+    if (rd_next == map_ptr || (rd_next == read_stop && !drain)) begin
       return -1;
     end
     address = rd_next;
@@ -834,11 +966,18 @@ module tambour_pmd_tb;
   function automatic int choose_read();
     int address;
     address = -1;
+    chosen_kind = EXPECT_WORD;
     if (decoder_state != DECODER_RUN) begin
       return -1;
     end
     if (drain) begin
       return next_in_order();
+    end
+
+    // one bank read every cycle holds back the writes to it
+    if (block_follow || blocked_bank >= 0) begin
+      blocking_reads++;
+      return word_in_bank(block_follow ? bank_of(wr_seen) : blocked_bank);
     end
     case (read_mode)
       READ_EVERY: begin
@@ -918,9 +1057,12 @@ module tambour_pmd_tb;
     // pointer start-up
     case (decoder_state)
       DECODER_SAW_RESYNC: begin
-        // a slow decoder keeps its stale release pointer until well after the reset
-        if (resync_delay > 0 && (core_rst_n !== 1'b1 || core_high_edges < 5 + resync_delay)) begin
+        // a slow decoder still drives what it had in flight, or finishes a release, before it answers
+        if (core_edge < resync_seen_edge + longint'(resync_delay)) begin
           release_drive = stale_release;
+          if (late_release >= 0 && core_edge >= resync_seen_edge + longint'(late_release_offset)) begin
+            release_drive = late_release;
+          end
         end else begin
           release_drive = POINTER_RESYNC;
           resync_drive_edge = core_edge;
@@ -959,6 +1101,9 @@ module tambour_pmd_tb;
     if (special_reads.size() > 0 && (special_reads[0].kind != EXPECT_OLD || core_high_edges == 4)) begin
       special = special_reads.pop_front();
       issue_read(special.address, special.kind);
+    end else if (core_edge == aim_edge && decoder_state == DECODER_RUN) begin
+      address = word_in_bank(aim_partner ? bank_of(wr_seen) ^ 1 : bank_of(wr_seen));
+      issue_read(address, chosen_kind);
     end else if (core_rst_n !== 1'b1 || core_high_edges < 4) begin
       if (reads_during_reset && core_power_on_done) begin
         issue_read(int'(core_edge % longint'(RING_WORDS)), EXPECT_WORD);
@@ -966,7 +1111,7 @@ module tambour_pmd_tb;
     end else begin
       address = choose_read();
       if (address >= 0) begin
-        issue_read(address, EXPECT_WORD);
+        issue_read(address, chosen_kind);
       end
     end
   endfunction
@@ -986,14 +1131,36 @@ module tambour_pmd_tb;
     return enable_state == ENABLE_OFF;
   endfunction
 
+  // a few words in flight and the ring far from full: there is room for the next word
+  int room_cycles = 0;
+  int enabled_cycles = 0;
+  longint room_checks = 0;
+
+  function automatic bit ample_room();
+    if (model == null || !model_running || decoder_state != DECODER_RUN || release_override >= 0) begin
+      return 1'b0;
+    end
+    if (core_rst_n !== 1'b1 || core_high_edges < 60 || core_edge < zero_drive_edge + 20) begin
+      return 1'b0;
+    end
+    return model.words.size() - next_map <= 4 && ring_distance(wr_seen, ring_back(release_drive, 1)) > 24;
+  endfunction
+
   function automatic void port_checks();
     if (!core_power_on_done) begin
       return;
     end
+    enabled_cycles = enable_state == ENABLE_ON ? enabled_cycles + 1 : 0;
+    room_cycles = ample_room() ? room_cycles + 1 : 0;
     if ($isunknown(rx_ready)) begin
       fail("rx_ready is unknown");
     end else if (rx_ready && ready_must_be_low()) begin
       fail("rx_ready is 1 in reset, during the pointer start-up or while disabled");
+    end else if (enabled_cycles > 40 && room_cycles > 12 && presenting) begin
+      room_checks++;
+      if (!rx_ready) begin
+        fail("rx_ready is 0 with room in the ring and the FIFO");
+      end
     end
   endfunction
 
@@ -1020,12 +1187,40 @@ module tambour_pmd_tb;
     end
   endfunction
 
+  // dec_wr_ptr steps by one in ring order, goes to 4095 only in a core reset and leaves 4095 only for 0
+  logic [11:0] last_wr_ptr = '0;
+  bit          last_wr_ptr_known = 1'b0;
+
+  function automatic bit pointer_step_legal(int old_pointer, int new_pointer);
+    if (new_pointer == POINTER_RESYNC) begin
+      return core_reset_active(core_edge - 1);
+    end
+    if (old_pointer == POINTER_RESYNC) begin
+      return new_pointer == 0 && !core_reset_active(core_edge - 1);
+    end
+    return new_pointer == ring_next(old_pointer, 1);
+  endfunction
+
+  function automatic void pointer_assertion();
+    if (!core_power_on_done || $isunknown(dec_wr_ptr)) begin
+      last_wr_ptr_known = 1'b0;
+      return;
+    end
+    if (last_wr_ptr_known && dec_wr_ptr != last_wr_ptr) begin
+      assert (pointer_step_legal(int'(last_wr_ptr), int'(dec_wr_ptr)))
+      else fail($sformatf("dec_wr_ptr changed from %0d to %0d", last_wr_ptr, dec_wr_ptr));
+    end
+    last_wr_ptr = dec_wr_ptr;
+    last_wr_ptr_known = 1'b1;
+  endfunction
+
   always @(posedge core_clk) begin
     core_edge++;
     core_reset_timing();
     if (core_edge == core_reset_effect + 1 && !core_power_on_done) begin
       core_power_on_done = 1'b1;
     end
+    pointer_assertion();
     port_checks();
     decoder_step();
     stream_step();
@@ -1281,6 +1476,8 @@ module tambour_pmd_tb;
   // the model starts over before the block can accept a beat
   task automatic prepare_enable();
     @(negedge core_clk);
+    awaiting_start = 1'b1;
+    writes_before_start = model == null ? 0 : model.words.size() - next_map;
     if (model == null) begin
       model = new(cfg.n_rb, cfg.non_mbsfn, cfg.area_id);
     end else begin
@@ -1448,6 +1645,133 @@ module tambour_pmd_tb;
     end
   endtask
 
+  // core_rst_n low for exactly this many rising edges
+  task automatic pulse_core_reset(input int edges);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(edges);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_words(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (words_written < count) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("only %0d of %0d words written", words_written, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_pointer(input int pointer, input int limit);
+    int waited;
+    waited = 0;
+    while (!(decoder_state == DECODER_RUN && wr_seen == pointer)) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("dec_wr_ptr did not reach %0d, it is %0d", pointer, wr_seen));
+        return;
+      end
+    end
+  endtask
+
+  // no pointer move for this many cycles
+  task automatic wait_pointer_still(input int quiet_cycles, input int limit);
+    int quiet;
+    int waited;
+    int pointer;
+    quiet = 0;
+    waited = 0;
+    pointer = wr_seen;
+    while (quiet < quiet_cycles) begin
+      @(negedge core_clk);
+      waited++;
+      if (wr_seen == pointer) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+        pointer = wr_seen;
+      end
+      if (waited > limit) begin
+        fail("dec_wr_ptr did not settle");
+        return;
+      end
+    end
+  endtask
+
+  // input waits at an opening beat and the pointer stands still
+  task automatic wait_stalled(input int limit);
+    int quiet;
+    int waited;
+    int pointer;
+    quiet = 0;
+    waited = 0;
+    pointer = wr_seen;
+    while (quiet < 40) begin
+      @(negedge core_clk);
+      waited++;
+      if (rx_ready === 1'b0 && presenting && wr_seen == pointer) begin
+        quiet++;
+      end else begin
+        quiet = 0;
+        pointer = wr_seen;
+      end
+      if (waited > limit) begin
+        fail("the input did not stall behind the blocked bank");
+        return;
+      end
+    end
+  endtask
+
+  // every credit is taken: eight words wait, plus those the skid buffer's beats closed in the model
+  function automatic void check_fifo_full(string where);
+    int unwritten;
+    unwritten = model.words.size() - next_map;
+    if (unwritten < 8 || unwritten > 8 + recent_closes[0] + recent_closes[1]) begin
+      fail($sformatf("%s: %0d words closed and not written with the input stalled, expected 8", where, unwritten));
+    end
+  endfunction
+
+  // a switch of the blocking reads to the next word's bank lets exactly the head out
+  task automatic release_one_fifo_word(output int moved);
+    int pointer;
+    pointer = wr_seen;
+    block_follow = 1'b0;
+    blocked_bank = bank_of(ring_next(wr_seen, 1));
+    wait_pointer_still(30, 400);
+    moved = ring_distance(pointer, wr_seen);
+  endtask
+
+  // subframes of 2 to 11 symbols, and every third one full; after a full one the stream goes on
+  // without a subframe start
+  task automatic queue_short_subframes(input int count, input int first_subframe);
+    int symbols;
+    int subframe;
+    int continuation[8];
+    continuation = '{1, 3, 4, 5, 6, 7, 8, 9};
+    for (int index = 0; index < count; index++) begin
+      symbols = index % 3 == 2 ? 12 : rng.range(2, 11);
+      subframe = (first_subframe + index) % 10;
+      for (int symbol = 0; symbol < symbols; symbol++) begin
+        queue_symbol(symbol, subframe, 12 * cfg.n_rb, PROFILE_RANDOM);
+      end
+      if (symbols == 12) begin
+        queue_symbol(continuation[rng.range(0, 7)], subframe, 12 * cfg.n_rb, PROFILE_RANDOM);
+      end
+    end
+  endtask
+
+  // after a reset the core reports it once, and the mirror shows the empty ring
+  task automatic check_reset_reported();
+    wait_errors(32'h1 << ERR_CORE_RESET);
+    clear_errors(32'h1 << ERR_CORE_RESET);
+    wait_status(32'h0005_0000 | 32'(wr_seen), 32'h0005_0FFF);
+  endtask
+
   // runs
 
   // two subframes at 100 RB back to back, the decoder reading code blocks in bursts
@@ -1495,6 +1819,25 @@ module tambour_pmd_tb;
       fail("beats missing at partial load");
     end
     complete_stream();
+
+    // full load where each subframe ends in a one-subcarrier word and the data after it opens the
+    // next word at once; with the ring nearly empty, rx_ready must not fall
+    disable_block();
+    configure('{area_id: 8, n_rb: 9, non_mbsfn: 1});
+    enable_block();
+    valid_mode = VALID_ALWAYS;
+    read_every = 1;
+    continued_subframes = 1'b1;
+    room_checks = 0;
+    for (int subframe = 2; subframe < 6; subframe++) begin
+      queue_subframe(subframe, PROFILE_RANDOM);
+      queue_symbol(1 + 2 * (subframe % 4), subframe, 108, PROFILE_RANDOM);
+    end
+    queue_subframe(6, PROFILE_RANDOM);
+    complete_stream();
+    if (room_checks < 4000) begin
+      fail($sformatf("rx_ready was checked against room in only %0d cycles", room_checks));
+    end
     conclude();
   endtask
 
@@ -1573,6 +1916,8 @@ module tambour_pmd_tb;
     int pointer_full;
     int waited;
     bit saw_low;
+    int catch_up_most;
+    int steps;
     bring_up('{area_id: 99, n_rb: 50, non_mbsfn: 1});
     read_mode = READ_EVERY;
     read_every = 8;
@@ -1628,7 +1973,60 @@ module tambour_pmd_tb;
     release_chunk = 32;
     release_lag = 64;
     complete_stream();
+
+    // short subframes against a full ring freed one word at a time, or by two words and a third a
+    // few cycles later; every time the ring fills again up to one word short of the release pointer
+    disable_block();
+    configure('{area_id: 98, n_rb: 9, non_mbsfn: 1});
+    enable_block();
+    continued_subframes = 1'b1;
+    read_mode = READ_EVERY;
+    read_every = 1;
+    release_mode = RELEASE_HOLD;
+    queue_short_subframes(36, 3);
+    waited = 0;
+    while (!(decoder_state == DECODER_RUN && wr_seen == ring_back(release_ptr, 1))) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 60000) begin
+        fail("the ring never filled behind the short subframes");
+        break;
+      end
+    end
+    catch_up_most = 0;
+    steps = 0;
+    for (int step = 0; step < 300 && stimulus.size() > 4; step++) begin
+      steps++;
+      wait_pointer_still(10, 2000);
+      release_words(step % 3 == 1 ? 2 : 1);
+      if (step % 3 != 0) begin
+        core_cycles(rng.range(0, 12));
+        release_words(1);
+      end
+      waited = 0;
+      while (wr_seen != ring_back(release_ptr, 1) && waited < 600) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (wr_seen != ring_back(release_ptr, 1)) begin
+        fail($sformatf("with the release pointer at %0d the writes stopped at %0d", release_ptr, wr_seen));
+        break;
+      end
+      catch_up_most = waited > catch_up_most ? waited : catch_up_most;
+      core_cycles(rng.range(0, 20));
+    end
+    note($sformatf("ring refilled after %0d releases, each at most %0d cycles later", steps, catch_up_most));
+    release_mode = RELEASE_IMMEDIATE;
+    complete_stream();
     conclude();
+  endtask
+
+  // releases words the decoder has read, as long as it holds any
+  task automatic release_words(input int count);
+    @(negedge core_clk);
+    if (ring_distance(release_ptr, cons_ptr) >= count) begin
+      release_ptr = ring_next(release_ptr, count);
+    end
   endtask
 
   // reads aimed at the bank of the next write and at its pair
@@ -1636,6 +2034,11 @@ module tambour_pmd_tb;
     longint beats_before;
     longint cycles_before;
     real rate;
+    int waited;
+    int base_latency;
+    int steps;
+    int moved;
+    int first_group;
     bring_up('{area_id: 128, n_rb: 50, non_mbsfn: 1});
     read_mode = READ_CONFLICT;
     release_mode = RELEASE_CHUNK;
@@ -1663,8 +2066,101 @@ module tambour_pmd_tb;
     end
     conflict_long = 1'b0;
     complete_stream();
+
+    // one word at a time, each with one read aimed at its bank or at the other bank of its pair
+    read_mode = READ_NONE;
+    release_mode = RELEASE_HOLD;
+    latency_armed = 1'b1;
+    queue_symbol(0, 2, 600, PROFILE_RANDOM);
+    queue_symbol(1, 2, 600, PROFILE_RANDOM, -1, -100.0, 9);
+    waited = 0;
+    while (latencies.size() < 4 && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    base_latency = latencies.size() > 0 ? latencies[0] : 0;
+    for (int offset = 0; offset <= base_latency + 2; offset++) begin
+      aim_plan.push_back('{offset: offset, partner: 1'b0});
+      aim_plan.push_back('{offset: offset, partner: 1'b1});
+    end
+    wait_stream_idle(20000);
+    core_cycles(100);
+    latency_armed = 1'b0;
+    check_write_latencies(base_latency);
+
+    // the head's bank held busy until the FIFO is full, then one word let out at a time
+    read_mode = READ_EVERY;
+    release_mode = RELEASE_IMMEDIATE;
+    for (int symbol = 2; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 2, 600, PROFILE_RANDOM);
+    end
+    complete_stream();
+    disable_block();
+    configure('{area_id: 129, n_rb: 9, non_mbsfn: 1});
+    enable_block();
+    read_mode = READ_NONE;
+    release_mode = RELEASE_HOLD;
+    block_follow = 1'b1;
+    continued_subframes = 1'b1;
+    first_group = groups.size();
+    queue_subframe(3, PROFILE_RANDOM);
+    queue_symbol(4, 3, 108, PROFILE_RANDOM);
+    queue_subframe(4, PROFILE_RANDOM);
+    wait_stalled(4000);
+    check_fifo_full("the head's bank held busy");
+    steps = 0;
+    while (!(stream_idle() && next_map == model.words.size()) && steps < 1000) begin
+      release_one_fifo_word(moved);
+      steps++;
+      if (moved != 1) begin
+        fail($sformatf("one bank switch let %0d words out of the FIFO", moved));
+      end
+      if (presenting && rx_ready === 1'b0) begin
+        check_fifo_full("one word let out of the FIFO");
+      end
+    end
+    note($sformatf("%0d words let out one at a time, %0d blocking reads", steps, blocking_reads));
+    blocked_bank = -1;
+    read_mode = READ_EVERY;
+    release_mode = RELEASE_IMMEDIATE;
+    complete_stream();
+    check_groups(first_group, 9, 1, 1);
+    check_groups(first_group + 2, 9, 1, 1);
+    if (groups.size() != first_group + 3 || groups[first_group + 1].subcarriers != 108) begin
+      fail("the data after symbol 11 did not come back as 108 subcarriers between the two subframes");
+    end
     conclude();
   endtask
+
+  // the same bank delays the write by one cycle at exactly one offset, the pair's other bank never
+  function automatic void check_write_latencies(int base_latency);
+    int delayed;
+    int aimed;
+    delayed = 0;
+    aimed = 0;
+    foreach (latencies[index]) begin
+      if (latency_aims[index].offset >= 0) begin
+        aimed++;
+      end
+      if (latency_aims[index].offset < 0 || latency_aims[index].partner) begin
+        if (latencies[index] != base_latency) begin
+          fail($sformatf("write latency %0d with a read at offset %0d of the %s, expected %0d", latencies[index],
+                         latency_aims[index].offset, latency_aims[index].partner ? "pair's other bank" : "word's bank",
+                         base_latency));
+        end
+      end else if (latencies[index] == base_latency + 1) begin
+        delayed++;
+      end else if (latencies[index] != base_latency) begin
+        fail($sformatf("write latency %0d with a read of its bank at offset %0d, expected %0d or %0d", latencies[index],
+                       latency_aims[index].offset, base_latency, base_latency + 1));
+      end
+    end
+    note($sformatf("write latency %0d edges; %0d aimed reads, %0d delayed the write", base_latency, aimed, delayed));
+    if (aimed != 2 * (base_latency + 3) || delayed != 1) begin
+      fail($sformatf("%0d aimed reads, %0d of them delayed the write by one cycle; expected %0d and 1",
+                     aimed, delayed, 2 * (base_latency + 3)));
+    end
+  endfunction
 
   // arithmetic corners, bit-exact to the model
   task automatic test_extremes();
@@ -1688,6 +2184,12 @@ module tambour_pmd_tb;
     for (int symbol = 0; symbol < 12; symbol++) begin
       queue_symbol(symbol, 3, 72, PROFILE_UNIFORM, symbol % 3 == 0 ? 0 : -1);
     end
+
+    // low noise, so that saturated XI and XQ still give graded LLRs next to the corners
+    noises = '{1, 1, 2, 1, 3, 1, 4, 1, 2, 1, 8, 1};
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 4, 72, PROFILE_EXTREME, noises[symbol]);
+    end
     complete_stream();
     conclude();
   endtask
@@ -1695,6 +2197,11 @@ module tambour_pmd_tb;
   // one data subcarrier, then idle
   task automatic test_isolated();
     int pointer_before;
+    int first_group;
+    int symbols[40];
+    int short_lengths[6];
+    int expected;
+    short_lengths = '{2, 3, 5, 6, 8, 9};
     bring_up('{area_id: 33, n_rb: 6, non_mbsfn: 1});
     read_mode = READ_EVERY;
     read_every = 1;
@@ -1744,33 +2251,119 @@ module tambour_pmd_tb;
     queue_symbol(11, 5, 72, PROFILE_RANDOM, -1, 20.0, 37);
     complete_stream();
     check_groups(2, 6, 1, 1);
+
+    // short subframes whose last word is partial, each closed by the next subframe start, while
+    // reads on the bank being written keep words waiting in the FIFO
+    read_mode = READ_CONFLICT;
+    conflict_long = 1'b1;
+    conflict_period = 97;
+    conflict_burst_cycles = 40;
+    release_mode = RELEASE_CHUNK;
+    release_chunk = 8;
+    release_lag = 24;
+    first_group = groups.size();
+    for (int index = 0; index < 40; index++) begin
+      symbols[index] = short_lengths[index % 6];
+      for (int symbol = 0; symbol < symbols[index]; symbol++) begin
+        queue_symbol(symbol, index % 10, 72, PROFILE_RANDOM);
+      end
+    end
+    queue_subframe(6, PROFILE_RANDOM);
+    complete_stream();
+    for (int index = 0; index < 40; index++) begin
+      expected = 0;
+      for (int symbol = 0; symbol < symbols[index]; symbol++) begin
+        for (int k = 0; k < 72; k++) begin
+          expected += is_dropped(symbol, k, 1) ? 0 : 1;
+        end
+      end
+      if (first_group + index >= groups.size() || groups[first_group + index].subcarriers != expected
+          || groups[first_group + index].words != (expected + 4) / 5) begin
+        fail($sformatf("short subframe %0d of %0d symbols did not come back as %0d subcarriers", index,
+                       symbols[index], expected));
+      end
+    end
+    check_groups(first_group + 40, 6, 1, 1);
     conclude();
   endtask
 
-  // a core reset in mid-traffic, and a short one
+  // core resets: a release in flight, mid-traffic, a full FIFO, right after step 1, in mid-subframe,
+  // and across the phases of the status handshake
   task automatic test_core_reset();
     int old_address;
     longint words_before;
+    longint beats_before;
+    int first_group;
     bring_up('{area_id: 90, n_rb: 25, non_mbsfn: 2});
     read_mode = READ_EVERY;
+    read_every = 1;
+    release_mode = RELEASE_IMMEDIATE;
+    reads_during_reset = 1'b1;
+
+    // words 0 to 199 written, 100 released, 100 to 109 read and still being decoded
+    queue_symbol(0, 0, 300, PROFILE_RANDOM);
+    queue_symbol(1, 0, 300, PROFILE_RANDOM);
+    queue_symbol(2, 0, 300, PROFILE_RANDOM);
+    queue_symbol(3, 0, 300, PROFILE_RANDOM);
+    queue_symbol(4, 0, 300, PROFILE_RANDOM);
+    queue_symbol(5, 0, 250, PROFILE_RANDOM);
+    read_stop = 110;
+    release_stop = 100;
+    wait_stream_idle(6000);
+    wait_pointer(200, 400);
+    core_cycles(40);
+    if (cons_ptr != 110 || release_drive != 100 || pending.size() != 0) begin
+      fail($sformatf("before the reset: %0d words read, release pointer %0d", cons_ptr, release_drive));
+    end
+
+    // the decoder finishes and releases 110 after the reset took effect, then answers 4095
+    resync_delay = 7;
+    zero_delay = 7;
+    late_release = 110;
+    late_release_offset = 3;
+    pulse_core_reset(16);
+    if (decoder_state == DECODER_RUN) begin
+      fail("the core reset was not observed");
+    end
+    read_stop = -1;
+    release_stop = -1;
+    wait_started(400);
+    late_release = -1;
+    check_reset_reported();
+
+    // the ring came out empty: with nothing released, all but one word fill
+    release_mode = RELEASE_HOLD;
+    core_cycles(100);
+    if (wr_seen != 0) begin
+      fail($sformatf("dec_wr_ptr is %0d after the start-up with no input", wr_seen));
+    end
+    for (int subframe = 1; subframe < 7; subframe++) begin
+      queue_subframe(subframe, PROFILE_RANDOM);
+    end
+    wait_pointer(RING_WORDS - 1, 30000);
+    wait_pointer_still(200, 1000);
+    if (wr_seen != RING_WORDS - 1 || rx_ready !== 1'b0) begin
+      fail($sformatf("after the start-up the ring filled to %0d words", wr_seen));
+    end
+    release_mode = RELEASE_IMMEDIATE;
+    wait_stream_idle(20000);
+    core_cycles(60);
+    wait_drained(20000);
+
+    // a release in flight as the reset comes, and a read of a word written before it
     read_every = 2;
     release_mode = RELEASE_CHUNK;
     release_chunk = 24;
     release_lag = 80;
-    reads_during_reset = 1'b1;
-    for (int subframe = 0; subframe < 3; subframe++) begin
+    for (int subframe = 7; subframe < 10; subframe++) begin
       queue_subframe(subframe, PROFILE_RANDOM);
     end
-    wait_beats(3600 + 1700, 8000);
-
-    // a release in flight as the reset comes, and a read of a word written before it
+    wait_beats(accepted_beats + 3600 + 1700, 8000);
     if (ring_distance(release_ptr, cons_ptr) < 8) begin
       fail("the decoder holds too few words for the core reset");
     end
     old_address = ring_back(map_ptr, 1);
     @(negedge core_clk);
-    resync_delay = 30;
-    zero_delay = 25;
     release_burst_request = 1'b1;
     core_rst_n = 1'b0;
     special_reads.push_back('{address: old_address, kind: EXPECT_OLD});
@@ -1783,26 +2376,94 @@ module tambour_pmd_tb;
     @(negedge core_clk);
     core_rst_n = 1'b1;
     wait_started(400);
-    wait_errors(32'h1 << ERR_CORE_RESET);
-    clear_errors(32'h1 << ERR_CORE_RESET);
-    wait_status(32'h0005_0000, 32'h0005_0000);
+    check_reset_reported();
 
-    // a short reset of three cycles; the decoder answers 4095 late again
+    // the shortest reset, with the decoder answering 4095 as late as it may
     words_before = words_written;
-    queue_subframe(3, PROFILE_RANDOM);
-    queue_subframe(4, PROFILE_RANDOM);
+    queue_subframe(0, PROFILE_RANDOM);
+    queue_subframe(1, PROFILE_RANDOM);
     wait_beats(accepted_beats + 3600, 10000);
     if (words_written == words_before) begin
       fail("nothing written after the core reset");
     end
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    core_cycles(3);
-    core_rst_n = 1'b1;
+    pulse_core_reset(16);
     wait_started(400);
-    wait_errors(32'h1 << ERR_CORE_RESET);
-    clear_errors(32'h1 << ERR_CORE_RESET);
-    queue_subframe(5, PROFILE_RANDOM);
+    check_reset_reported();
+
+    // a full FIFO and reads in flight; the writes start draining as the reset comes
+    read_every = 1;
+    release_mode = RELEASE_IMMEDIATE;
+    queue_subframe(2, PROFILE_RANDOM);
+    words_before = words_written;
+    wait_words(words_before + 60, 8000);
+    release_mode = RELEASE_HOLD;
+    block_follow = 1'b1;
+    wait_stalled(2000);
+    check_fifo_full("before the core reset");
+    @(negedge core_clk);
+    block_follow = 1'b0;
+    core_rst_n = 1'b0;
+    core_cycles(16);
+    core_rst_n = 1'b1;
+    release_mode = RELEASE_IMMEDIATE;
+    wait_started(400);
+    check_reset_reported();
+    wait_stream_idle(20000);
+    core_cycles(60);
+    wait_drained(20000);
+
+    // a second reset right after step 1, before the decoder's answer of 0, with a registered decoder
+    // and then with a slower one
+    for (int trial = 0; trial < 2; trial++) begin
+      resync_delay = 1;
+      zero_delay = trial == 0 ? 1 : 6;
+      pulse_core_reset(16);
+      while (decoder_state != DECODER_SAW_ZERO) begin
+        @(negedge core_clk);
+      end
+      core_rst_n = 1'b0;
+      core_cycles(16);
+      core_rst_n = 1'b1;
+      wait_started(400);
+      check_reset_reported();
+      queue_subframe(3 + trial, PROFILE_RANDOM);
+      wait_stream_idle(20000);
+      core_cycles(60);
+      wait_drained(20000);
+    end
+
+    // a reset that ends in symbol 5 of a 100 RB subframe: the rest of it is discarded
+    disable_block();
+    configure('{area_id: 91, n_rb: 100, non_mbsfn: 1});
+    enable_block();
+    resync_delay = 3;
+    zero_delay = 2;
+    queue_subframe(6, PROFILE_RANDOM);
+    queue_subframe(7, PROFILE_RANDOM);
+    beats_before = accepted_beats;
+    wait_beats(beats_before + 5 * 1200 + 300, 12000);
+    pulse_core_reset(16);
+    wait_started(400);
+    first_group = groups.size();
+    complete_stream();
+    check_groups(first_group, 100, 1, 1);
+    if (groups.size() != first_group + 1) begin
+      fail($sformatf("%0d subframes read back after the reset in symbol 5, expected 1", groups.size() - first_group));
+    end
+    check_reset_reported();
+    check_errors_settled(32'h0);
+
+    // resets of 16 edges at every phase of the status handshake: the reset is reported once
+    for (int trial = 0; trial < 16; trial++) begin
+      @(posedge ring_clk);
+      repeat (trial % 8) @(posedge ring_clk);
+      core_cycles(1 + 3 * (trial / 2));
+      pulse_core_reset(16);
+      wait_started(400);
+      check_reset_reported();
+      check_errors_settled(32'h0);
+    end
+    queue_subframe(8, PROFILE_RANDOM);
     complete_stream();
     conclude();
   endtask
@@ -1863,6 +2524,11 @@ module tambour_pmd_tb;
   // stream, pointer and register errors one after another
   task automatic test_errors();
     int pointer_before;
+    int first_group;
+    int random_symbol;
+    int random_beats;
+    int stream_subframe;
+    int subframe_field;
     config_t refused;
     bring_up('{area_id: 61, n_rb: 6, non_mbsfn: 1});
     read_mode = READ_EVERY;
@@ -1986,12 +2652,59 @@ module tambour_pmd_tb;
     enable_block();
     queue_subframe(7, PROFILE_RANDOM);
     complete_stream();
-    conclude();
+
+    // symbol 11 one beat short, then the first beat of a data symbol that starts no subframe: that
+    // subcarrier goes on filling the open word and is not the subframe's last
+    continued_subframes = 1'b1;
+    first_group = groups.size();
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 8, symbol == 11 ? 83 : 84, PROFILE_RANDOM);
+    end
+    queue_symbol(3, 8, 84, PROFILE_RANDOM);
+    queue_subframe(9, PROFILE_RANDOM);
+    complete_stream();
+    if (groups.size() != first_group + 2 || groups[first_group].subcarriers != data_per_subframe(7, 2) - 1 + 84) begin
+      fail("symbol 11 short by one beat and the data after it did not come back as one subframe");
+    end
+    check_groups(first_group + 1, 7, 2, 1);
+    wait_errors(32'h1 << ERR_SHORT_SYMBOL);
+    clear_errors(32'h1 << ERR_SHORT_SYMBOL);
+
+    // short, long, reordered and out-of-range symbols in a random mix
+    for (int index = 0; index < 400; index++) begin
+      random_symbol = rng.range(0, 3) == 0 ? 0 : rng.range(0, 13);
+      random_beats = rng.range(0, 3) == 0 ? rng.range(1, 6) : (rng.range(0, 1) == 0 ? 84 : rng.range(70, 90));
+      if (random_symbol == 0) begin
+        stream_subframe = rng.range(0, 10);
+      end
+      subframe_field = rng.range(0, 8) == 0 ? rng.range(10, 15) : stream_subframe;
+      queue_symbol(random_symbol, subframe_field, random_beats, PROFILE_RANDOM, -1, -100.0,
+                   rng.range(0, 4) == 0 ? rng.range(1, 3) : 0, random_symbol);
+      if (rng.range(0, 20) == 0) begin
+        queue_gap(rng.range(1, 40));
+      end
+    end
+    queue_subframe(0, PROFILE_RANDOM);
+    complete_stream();
+    wait_errors((32'h1 << ERR_SHORT_SYMBOL) | (32'h1 << ERR_LONG_SYMBOL) | (32'h1 << ERR_INDEX_RANGE));
+    clear_errors(32'hFF);
+
+    // subframes of one to five data subcarriers, each ended by the next subframe start right after
+    // its data: their words carry their own subframe's scrambling
+    for (int count = 1; count <= 5; count++) begin
+      queue_symbol(0, count, 84, PROFILE_RANDOM);
+      queue_symbol(3, count, count, PROFILE_RANDOM);
+    end
+    queue_subframe(7, PROFILE_RANDOM);
+    complete_stream();
+    conclude(32'h1 << ERR_SHORT_SYMBOL);
   endtask
 
   // enable falls and rises in mid-subframe, and a new configuration while disabled
   task automatic test_enable();
     int words_before;
+    longint beats_before;
+    int first_group;
     packet_t packets[$];
     ring_result_t results[$];
     bring_up('{area_id: 150, n_rb: 12, non_mbsfn: 1});
@@ -2059,6 +2772,26 @@ module tambour_pmd_tb;
     queue_subframe(9, PROFILE_RANDOM);
     complete_stream();
     check_groups(3, 6, 2, 2);
+
+    // stopped in symbol 5 of a 100 RB subframe with the stream still presenting: after enable rises
+    // again the rest of that subframe is accepted and discarded, and nothing is written before the next
+    disable_block();
+    configure('{area_id: 151, n_rb: 100, non_mbsfn: 1});
+    enable_block();
+    read_every = 1;
+    queue_subframe(0, PROFILE_RANDOM);
+    queue_subframe(1, PROFILE_RANDOM);
+    beats_before = accepted_beats;
+    wait_beats(beats_before + 5 * 1200 + 500, 12000);
+    disable_block();
+    core_cycles(200);
+    enable_block();
+    first_group = groups.size();
+    complete_stream();
+    check_groups(first_group, 100, 1, 1);
+    if (groups.size() != first_group + 1 || groups[first_group - 1].subcarriers >= data_per_subframe(100, 1)) begin
+      fail("the subframe stopped in symbol 5 was not cut short, or more subframes came back");
+    end
     conclude();
   endtask
 
