@@ -46,7 +46,7 @@ one VDD and one VSS strap in every 21.6 um, VDD at ``y = 10.8 + 21.6k`` um
 and VSS at ``y = 21.6 + 21.6k`` um in block coordinates, each crossing with
 an M7 strap of its own net taken as an ideal feed point. With each SRAM at
 its stated 4 mW and the workload's activity, the static drop was 0.49% of
-the supply on the worse rail (run R5), against the block's limit of 2.5%.
+the supply on the worse rail (run R6), against the block's limit of 2.5%.
 The block takes the whole limit, since it has no levels of its own; the
 top's drop down to M8 comes on top and is the top's to budget.
 
@@ -71,8 +71,9 @@ Clocks and resets
      - asynchronous, active low, held for at least 3 ``ring_clk`` edges with
        the clock running
 
-The insertion delay of ``core_clk`` to the registers was 127 ps at SS and
-75 ps at FF, with 32 ps and 19 ps of skew (run R3, ``make clock-report``).
+The insertion delay of ``core_clk`` to the registers was 123 ps at SS and
+72 ps at FF, with 27 ps and 16 ps of skew (run R6's layout, ``make
+clock-report``).
 Port budgets count from the mean register arrival, so the top sees the
 budgets below at the pins.
 
@@ -119,6 +120,6 @@ Power
 -----
 
 Standard-cell power at TT on the routed netlist with extracted parasitics
-(``make power``, run R5's layout) was 12.73 mW at full load, with the SRAMs
+(``make power``, run R6's layout) was 12.44 mW at full load, with the SRAMs
 left out. The SRAMs count at 4 mW each, 40 mW for the ten. The figures are
 estimates, because the SRAMs have a typical view only.

@@ -68,3 +68,13 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,940
      - :doc:`r5_signoff_pass`
+   * - R6
+     - 7e31e74
+     - full sign-off, clean checkout, RTL frozen
+     - +41.3
+     - 0
+     - +4.6
+     - none
+     - 0
+     - 4,891
+     - :doc:`r6_signoff_frozen`
