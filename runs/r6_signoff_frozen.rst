@@ -70,6 +70,6 @@ survivors are the demapper's 16-bit saturation of the equalized value, which
 never changes an LLR; the write FIFO's path for closing a word just before a
 subframe start, which no input reaches since the input stage closes that
 word at the subframe start; and the core link's settling wait after a core
-reset, which a zero-delay simulation cannot show. The second is logic left
-without use by the sequencer change of R4's follow-up, and is for the next
-RTL change to remove. Coverage was 99.6% of lines and 98.2% of branches.
+reset, which a zero-delay simulation cannot show. The second is logic that the input stage's
+closing of the word at a subframe start left without use, and is for the
+next RTL change to remove. Coverage was 99.6% of lines and 98.2% of branches.
