@@ -100,3 +100,8 @@ max = 4
 figure = "throughput_per_planned_rate"
 value = "bench_subcarriers_per_cycle * 4 / bench_combiner_lanes"
 min = 1.0
+
+# outline frozen with the RTL: die 242.460 x 151.470 um (aspect 1.60, 53% utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 36725.5
