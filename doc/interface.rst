@@ -179,6 +179,10 @@ until a first beat with ``rx_symbol = 0``. In the sustained workload at 100 RB
 with a decoder that keeps pace, ``rx_ready`` stays 1 and one beat is accepted
 per cycle.
 
+The block ignores the data inputs of the stream while ``rx_valid`` is 0. The
+power figures assume that the FFT buffer holds them at their last values
+then, as its output register does when it does not advance.
+
 Decoder port
 ------------
 
@@ -190,6 +194,8 @@ core reset; there is no handshake. A read accepted at edge ``t`` gives
 ``dec_rd_data_valid = 1`` with the word's data for the decoder to sample at
 edge ``t + 5``. Reads may come every cycle. A read of an address of 2560 or
 more returns zeros with ``dec_rd_data_valid = 1`` and sets ``READ_RANGE``.
+``dec_rd_addr`` is ignored while ``dec_rd_valid`` is 0. The power figures
+assume that the decoder holds it at its last value then.
 
 Writes and pointers
 ~~~~~~~~~~~~~~~~~~~
@@ -285,45 +291,132 @@ Addresses in the window with no register read as 0 and ignore writes, with
 ``done`` set. A packet with ``done`` already 1 passes unchanged. Packets with
 ``valid = 0`` pass as idle.
 
-.. list-table:: Registers
+The window is ``0x5000`` to ``0x500F``. Data is 32 bits, and bits that the
+table does not list read as 0 and are ignored on a write.
+
+.. list-table:: Register map
    :header-rows: 1
 
    * - Address
      - Name
+     - Field
+     - Bits
      - Access
      - Reset
-     - Fields
+     - Meaning
    * - 0x5000
      - ``CAPABILITY``
+     - ``LANES``
+     - 3:0
      - RO
-     - 0x0A00_0A54
-     - [3:0] combiner lanes (4), [7:4] read latency (5), [15:8] banks (10),
-       [31:16] ring words (2560)
+     - 4
+     - Complex multipliers per combiner term
+   * -
+     -
+     - ``READ_LATENCY``
+     - 7:4
+     - RO
+     - 5
+     - Edges from a read to its data
+   * -
+     -
+     - ``BANKS``
+     - 15:8
+     - RO
+     - 10
+     - SRAM banks
+   * -
+     -
+     - ``RING_WORDS``
+     - 31:16
+     - RO
+     - 2560
+     - Words in the ring
    * - 0x5001
      - ``CONTROL``
+     - ``ENABLE``
+     - 0
      - RW
      - 0
-     - [0] ``ENABLE``
+     - Lets the core accept the sample stream
    * - 0x5002
      - ``CONFIG``
-     - RW, refused while ``ENABLE`` is 1
-     - 0x0002_6400
-     - [7:0] ``MBSFN_AREA_ID``, [14:8] ``N_RB`` (6 to 100),
-       [17:16] ``NON_MBSFN_SYMBOLS`` (1 or 2)
+     - ``MBSFN_AREA_ID``
+     - 7:0
+     - RW, refused while enabled
+     - 0
+     - Seeds the descrambler
+   * -
+     -
+     - ``N_RB``
+     - 14:8
+     - RW, refused while enabled
+     - 100
+     - Resource blocks per symbol, 6 to 100
+   * -
+     -
+     - ``NON_MBSFN_SYMBOLS``
+     - 17:16
+     - RW, refused while enabled
+     - 2
+     - Symbols of the non-MBSFN region, 1 or 2
    * - 0x5003
      - ``STATUS``
+     - ``WRITE_POINTER``
+     - 11:0
      - RO
      - 0
-     - [11:0] write pointer, [16] core enabled, [17] input active,
-       [18] pointers ready (start-up done), mirrored from the core
+     - ``dec_wr_ptr`` as last copied from the core
+   * -
+     -
+     - ``ENABLED``
+     - 16
+     - RO
+     - 0
+     - The core sees ``ENABLE`` at 1
+   * -
+     -
+     - ``ACTIVE``
+     - 17
+     - RO
+     - 0
+     - The core accepts beats (enabled, start-up done, no flush pending)
+   * -
+     -
+     - ``READY``
+     - 18
+     - RO
+     - 0
+     - The pointer start-up is done
    * - 0x5004
      - ``ERRORS``
+     - event bits
+     - 6:0
      - RW1C
      - 0
-     - Sticky events, cleared by writing 1
+     - Sticky events (table below), cleared by writing 1
+   * - 0x5005 to 0x500F
+     - none
+     -
+     - 31:0
+     - none
+     - 0
+     - Read as 0, writes ignored
 
-A ``CONFIG`` write with ``N_RB`` outside 6 to 100 or ``NON_MBSFN_SYMBOLS``
-outside 1 to 2 is refused like one made while enabled.
+A write to a read-only register or to an unused address is ignored and the
+packet leaves with ``done`` set. A ``CONFIG`` write while ``ENABLE`` is 1,
+or with ``N_RB`` outside 6 to 100 or ``NON_MBSFN_SYMBOLS`` outside 1 to 2,
+changes nothing, sets ``CONFIG_REFUSED`` and leaves with ``done`` at 0, so
+that the ring master sees the refusal. ``CONTROL`` can be written at any
+time. A write of 1 to an ``ERRORS`` bit in the same ring cycle as a new event
+of that bit leaves it set.
+
+``STATUS`` and the core events in ``ERRORS`` are copies that the core sends
+through the status handshake. A read of ``STATUS`` during a core reset
+returns the last word copied before the reset. After the core reset ends,
+the first new copy, which also sets ``CORE_RESET``, comes no earlier than 64
+``core_clk`` cycles later (see :doc:`specification`, Register ring and crossings). A ring
+reset clears ``STATUS`` to 0 until the next copy.
 
 .. list-table:: ``ERRORS`` bits
    :header-rows: 1

@@ -415,6 +415,15 @@ never has to reach into the core domain to clear them. The mirror is renewed
 every few ring cycles. Both handshakes return to idle when either side is
 reset.
 
+After a core reset the core waits 64 ``core_clk`` cycles before it latches
+its first status word. A core reset can drop the request while the ring
+side is still synchronizing it, and the wait of more than three ring cycles
+lets that sample end before the held word changes. The first status copy
+after a core reset, and with it the core-reset event in ``ERRORS``, can
+therefore come no earlier than 64 ``core_clk`` cycles after the core reset
+ends (the fifth rising edge after ``core_rst_n`` rises). Until then
+``STATUS`` keeps the last word copied before the reset.
+
 Resets, enable and modes
 ------------------------
 
@@ -605,6 +614,15 @@ Our own scripts report the share of ``core_clk`` flops behind a gate (at
 least 95%), the SLVT share of cells (at most 32%), and standard-cell power at
 full load, partial load and idle, with idle at most 15% and partial at most
 40% of full load.
+
+The power figures assume what the neighbours do between transfers, as
+:doc:`interface` states for each port: the FFT buffer holds the sample
+stream's data inputs while ``rx_valid`` is 0, and the decoder holds
+``dec_rd_addr`` while ``dec_rd_valid`` is 0, as registers with an enable do.
+The testbench's power runs (``workload``, ``partial`` and ``idle``) drive the
+inputs that way and mark their own measurement windows. The same runs with
+random data between transfers give the worst case, which the README also
+lists.
 
 Verification
 ------------
