@@ -41,6 +41,16 @@ module tambour_packer
   assign count_after = in_valid ? word_count : filled;
   assign close_after = (count_after != 3'd0) & ((in_valid & ((slot == LAST_SLOT) | in_sf_last)) | in_flush);
 
+`ifndef SYNTHESIS
+  // The input stage closes the open word with the last data subcarrier of a
+  // subframe, so a subframe start must find no word open.
+  always_ff @(posedge clk) begin
+    if (!rst && in_valid && in_sf_start && filled != 3'd0) begin
+      $error("tambour_packer: a subframe starts with %0d subcarriers in the open word", filled);
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (rst) begin
       filled <= 3'd0;
