@@ -1,8 +1,8 @@
 // Packer control: places each subcarrier in its slot of the open word and
 // decides when a word closes. A word closes after its fifth subcarrier, after
-// the last data subcarrier of a subframe and on a flush token, and a
-// subframe-start subcarrier first closes a word that is still open. The
-// subcarriers themselves are written straight into the write FIFO.
+// the last data subcarrier of a subframe and on a flush token, so a
+// subframe's first subcarrier always opens a new word. The subcarriers
+// themselves are written straight into the write FIFO.
 module tambour_packer
   import tambour_pmd_pkg::*;
 (
@@ -16,7 +16,6 @@ module tambour_packer
 
   output logic [SUBCARRIERS_PER_WORD-1:0] slot_write,
   output logic [2:0]                      word_count,
-  output logic                            close_before,
   output logic                            close_after
 );
 
@@ -25,25 +24,22 @@ module tambour_packer
   // subcarriers already in the open word, 0 when none is open
   logic [2:0] filled;
 
-  logic [2:0] slot;
   logic [2:0] count_after;
 
-  assign close_before = in_valid & in_sf_start & (filled != 3'd0);
-  assign slot = close_before ? 3'd0 : filled;
-  assign word_count = slot + 3'd1;
+  assign word_count = filled + 3'd1;
 
   always_comb begin
     for (int s = 0; s < SUBCARRIERS_PER_WORD; s++) begin
-      slot_write[s] = in_valid & (slot == 3'(s));
+      slot_write[s] = in_valid & (filled == 3'(s));
     end
   end
 
   assign count_after = in_valid ? word_count : filled;
-  assign close_after = (count_after != 3'd0) & ((in_valid & ((slot == LAST_SLOT) | in_sf_last)) | in_flush);
+  assign close_after = (count_after != 3'd0) & ((in_valid & ((filled == LAST_SLOT) | in_sf_last)) | in_flush);
 
 `ifndef SYNTHESIS
-  // The input stage closes the open word with the last data subcarrier of a
-  // subframe, so a subframe start must find no word open.
+  // The input stage sends a flush token ahead of a subframe start that finds
+  // a word open, so the packer must never see a subframe start with one.
   always_ff @(posedge clk) begin
     if (!rst && in_valid && in_sf_start && filled != 3'd0) begin
       $error("tambour_packer: a subframe starts with %0d subcarriers in the open word", filled);

@@ -40,7 +40,6 @@ module tambour_softbuf
   // packer and write FIFO
   logic [SUBCARRIERS_PER_WORD-1:0] slot_write;
   logic [2:0]                      word_count;
-  logic                            close_before;
   logic                            close_after;
   logic                            head_valid;
   logic [WORD_BITS-1:0]            head_word;
@@ -55,7 +54,6 @@ module tambour_softbuf
     .in_flush     (in_flush),
     .slot_write   (slot_write),
     .word_count   (word_count),
-    .close_before (close_before),
     .close_after  (close_after)
   );
 
@@ -65,7 +63,6 @@ module tambour_softbuf
     .scan_en      (scan_en),
     .slot_write   (slot_write),
     .word_count   (word_count),
-    .close_before (close_before),
     .close_after  (close_after),
     .in_llr       (in_llr),
     .in_sf_start  (in_sf_start),

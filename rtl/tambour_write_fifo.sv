@@ -13,7 +13,6 @@ module tambour_write_fifo
   // packer
   input  logic [SUBCARRIERS_PER_WORD-1:0] slot_write,
   input  logic [2:0]                      word_count,
-  input  logic                            close_before,
   input  logic                            close_after,
   input  logic [SUBCARRIER_BITS-1:0]      in_llr,
   input  logic                            in_sf_start,
@@ -33,16 +32,10 @@ module tambour_write_fifo
   // stored words
   logic [FIFO_WORDS-1:0][WORD_BITS-1:0] entry_word;
 
-  logic [FIFO_WORDS-1:0] after_tail;
-  logic [FIFO_WORDS-1:0] fill_entry;
   logic [FIFO_WORDS-1:0] closing;
   logic                  packing;
 
-  // A subframe start that closes the open word goes into the entry after
-  // the tail, so that both words can close in one cycle.
-  assign after_tail = {tail[FIFO_WORDS-2:0], tail[FIFO_WORDS-1]};
-  assign fill_entry = close_before ? after_tail : tail;
-  assign closing = (close_before ? tail : '0) | (close_after ? fill_entry : '0);
+  assign closing = close_after ? tail : '0;
   assign packing = |slot_write;
 
   always_ff @(posedge clk) begin
@@ -55,10 +48,8 @@ module tambour_write_fifo
         head <= {head[FIFO_WORDS-2:0], head[FIFO_WORDS-1]};
       end
 
-      if (close_before & close_after) begin
-        tail <= {after_tail[FIFO_WORDS-2:0], after_tail[FIFO_WORDS-1]};
-      end else if (close_before | close_after) begin
-        tail <= after_tail;
+      if (close_after) begin
+        tail <= {tail[FIFO_WORDS-2:0], tail[FIFO_WORDS-1]};
       end
 
       full <= (full & ~(pop ? head : '0)) | closing;
@@ -72,7 +63,7 @@ module tambour_write_fifo
 
     tambour_clock_gate u_count_gate (
       .clk         (clk),
-      .enable      (packing & fill_entry[e]),
+      .enable      (packing & tail[e]),
       .test_enable (scan_en),
       .gated_clk   (count_clk)
     );
@@ -89,7 +80,7 @@ module tambour_write_fifo
 
       tambour_clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (slot_write[s] & fill_entry[e]),
+        .enable      (slot_write[s] & tail[e]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
