@@ -34,19 +34,34 @@ module tambour_bank_pair
 
   assign access = read_select | write_select;
 
+  // The pair's clock stops while no access is decided or in flight. Its
+  // enable, done and hit registers then hold only zeros, so they run on it
+  // too. The SRAMs keep the free clock.
+  logic pair_busy;
+  logic unit_clk;
+
+  assign pair_busy = rst | (|access) | (|enable) | (|read_done) | pair_hit;
+
+  tambour_clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (pair_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
   // bank registers
   logic even_clk;
   logic odd_clk;
 
   tambour_clock_gate u_even_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (access[0]),
     .test_enable (scan_en),
     .gated_clk   (even_clk)
   );
 
   tambour_clock_gate u_odd_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (access[1]),
     .test_enable (scan_en),
     .gated_clk   (odd_clk)
@@ -64,7 +79,7 @@ module tambour_bank_pair
 
   // An access decided as the reset takes effect is dropped, so that no
   // write lands after the reset edge.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       enable <= '0;
     end else begin
@@ -76,7 +91,7 @@ module tambour_bank_pair
   logic write_data_clk;
 
   tambour_clock_gate u_write_data_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (|write_select),
     .test_enable (scan_en),
     .gated_clk   (write_data_clk)
@@ -107,7 +122,7 @@ module tambour_bank_pair
 
   // The SRAM output is only defined after a read, so it is taken from the
   // bank that was read and only in that cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     read_done <= enable & ~{write_odd, write_even};
     pair_hit <= |read_done;
   end
@@ -115,7 +130,7 @@ module tambour_bank_pair
   logic pair_clk;
 
   tambour_clock_gate u_pair_gate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (|read_done),
     .test_enable (scan_en),
     .gated_clk   (pair_clk)

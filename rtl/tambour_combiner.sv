@@ -62,7 +62,7 @@ module tambour_combiner
     return rounded[12] ? 12'hFFF : rounded[11:0];
   endfunction
 
-  // control on the free clock
+  // control
   logic [STAGES-1:0]   valid;
   logic [STAGES-1:0]   sf_start;
   logic [STAGES-1:0]   sf_last;
@@ -72,7 +72,23 @@ module tambour_combiner
 
   assign noise_load = in_valid & in_noise_new;
 
-  always_ff @(posedge clk) begin
+  // The unit's clock stops while no subcarrier, marker or token is inside, so
+  // that the tree below stands still at idle. The control registers then hold
+  // only zeros, so they can run on it too.
+  logic unit_busy;
+  logic unit_clk;
+
+  assign unit_busy = rst | in_valid | in_sf_start | in_sf_last | in_flush
+                   | (|valid) | (|sf_start) | (|sf_last) | (|flush) | (|noise_marker);
+
+  tambour_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       valid <= '0;
       sf_start <= '0;
@@ -104,56 +120,56 @@ module tambour_combiner
   logic clock_noise_gain;
 
   tambour_clock_gate u_gate_products (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (clock_products)
   );
 
   tambour_clock_gate u_gate_sums (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[0]),
     .test_enable (scan_en),
     .gated_clk   (clock_sums)
   );
 
   tambour_clock_gate u_gate_table (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[1]),
     .test_enable (scan_en),
     .gated_clk   (clock_table)
   );
 
   tambour_clock_gate u_gate_output (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[2]),
     .test_enable (scan_en),
     .gated_clk   (clock_output)
   );
 
   tambour_clock_gate u_gate_noise_input (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (noise_load),
     .test_enable (scan_en),
     .gated_clk   (clock_noise_input)
   );
 
   tambour_clock_gate u_gate_noise_table (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (noise_marker[0]),
     .test_enable (scan_en),
     .gated_clk   (clock_noise_table)
   );
 
   tambour_clock_gate u_gate_noise_interpolate (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (noise_marker[1]),
     .test_enable (scan_en),
     .gated_clk   (clock_noise_interpolate)
   );
 
   tambour_clock_gate u_gate_noise_gain (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (noise_marker[2]),
     .test_enable (scan_en),
     .gated_clk   (clock_noise_gain)

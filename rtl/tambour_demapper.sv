@@ -41,13 +41,28 @@ module tambour_demapper
   // 2/sqrt(42) with 12 fractional bits
   localparam logic [10:0] THRESHOLD_SCALE = 11'd1264;
 
-  // control on the free clock
+  // control
   logic [STAGES-1:0] valid;
   logic [STAGES-1:0] sf_start;
   logic [STAGES-1:0] sf_last;
   logic [STAGES-1:0] flush;
 
-  always_ff @(posedge clk) begin
+  // The unit's clock stops while no subcarrier or token is inside, and the
+  // control registers, which then hold only zeros, run on it too.
+  logic unit_busy;
+  logic unit_clk;
+
+  assign unit_busy = rst | in_valid | in_sf_start | in_sf_last | in_flush
+                   | (|valid) | (|sf_start) | (|sf_last) | (|flush);
+
+  tambour_clock_gate u_gate_unit (
+    .clk         (clk),
+    .enable      (unit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       valid <= '0;
       sf_start <= '0;
@@ -75,42 +90,42 @@ module tambour_demapper
   logic clock_output;
 
   tambour_clock_gate u_gate_products (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (clock_products)
   );
 
   tambour_clock_gate u_gate_equalize (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[0]),
     .test_enable (scan_en),
     .gated_clk   (clock_equalize)
   );
 
   tambour_clock_gate u_gate_thresholds (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[1]),
     .test_enable (scan_en),
     .gated_clk   (clock_thresholds)
   );
 
   tambour_clock_gate u_gate_distances (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[2]),
     .test_enable (scan_en),
     .gated_clk   (clock_distances)
   );
 
   tambour_clock_gate u_gate_scale (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[3]),
     .test_enable (scan_en),
     .gated_clk   (clock_scale)
   );
 
   tambour_clock_gate u_gate_output (
-    .clk         (clk),
+    .clk         (unit_clk),
     .enable      (valid[4]),
     .test_enable (scan_en),
     .gated_clk   (clock_output)

@@ -38,7 +38,18 @@ module tambour_read_path
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address loads only with a read, so that the bank decode stays still
+  // between reads.
+  logic address_clk;
+
+  tambour_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (dec_rd_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     read_address <= dec_rd_addr;
   end
 

@@ -45,8 +45,22 @@ module tambour_softbuf
   logic [WORD_BITS-1:0]            head_word;
   logic                            write_issue;
 
+  // The write side's clock stops while nothing enters and the FIFO is empty,
+  // and the gates of its 48 slots stand still with it.
+  logic write_busy;
+  logic write_clk;
+
+  assign write_busy = rst | in_valid | in_flush | head_valid;
+
+  tambour_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_busy),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   tambour_packer u_packer (
-    .clk          (clk),
+    .clk          (write_clk),
     .rst          (rst),
     .in_valid     (in_valid),
     .in_sf_start  (in_sf_start),
@@ -58,7 +72,7 @@ module tambour_softbuf
   );
 
   tambour_write_fifo u_fifo (
-    .clk          (clk),
+    .clk          (write_clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .slot_write   (slot_write),
