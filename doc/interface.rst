@@ -413,10 +413,12 @@ of that bit leaves it set.
 
 ``STATUS`` and the core events in ``ERRORS`` are copies that the core sends
 through the status handshake. A read of ``STATUS`` during a core reset
-returns the last word copied before the reset. After the core reset ends,
-the first new copy, which also sets ``CORE_RESET``, comes no earlier than 64
-``core_clk`` cycles later (see :doc:`specification`, Register ring and crossings). A ring
-reset clears ``STATUS`` to 0 until the next copy.
+returns the last word copied before the reset, or the word of a transfer
+that the core had started before the reset and that lands up to three ring
+cycles after the reset takes effect. After the core reset ends, the first
+copy of a new word, which also sets ``CORE_RESET``, comes no earlier than 64
+``core_clk`` cycles later (see :doc:`specification`, Register ring and
+crossings). A ring reset clears ``STATUS`` to 0 until the next copy.
 
 .. list-table:: ``ERRORS`` bits
    :header-rows: 1

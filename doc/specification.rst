@@ -140,7 +140,8 @@ Errors do not stop the stream. Each sets an event bit (see
    * - Beat without ``rx_first`` after ``12 * N_RB`` beats
      - Accepted and dropped (long symbol).
    * - Subframe start while the previous subframe has an open word
-     - The open word is closed and written first, then the new subframe
+     - The input stage sends a flush token with the subframe's first beat,
+       so the open word is closed and written first, then the new subframe
        starts a new word.
 
 Symbols are taken in the order they come. The sequencer does not check that
@@ -152,6 +153,16 @@ symbol 11 without a new subframe start continues the subframe's numbering and
 scrambling, and opens a word without the subframe-start flag. An error in a
 dropped, out-of-range symbol is still counted, and a long symbol is counted at
 every extra beat (the event bit is sticky either way).
+
+The sequencer keeps its own count of the slots of the open word. A word is
+left open by a short or dropped symbol 11, by a symbol after 11, or by a
+first beat with ``rx_symbol = 0`` in mid-subframe. In each case the first
+beat of the next subframe, which is always dropped because symbol 0 is a
+non-MBSFN symbol, carries a flush token down the datapath ahead of the new
+subframe's first data subcarrier. The packer therefore never sees a subframe
+start with a word open, and the rest of a short last symbol waits in the open
+word until the next subframe starts or enable falls. A flush token takes no
+credit, and a flush with no word open writes nothing.
 
 The noise variance of a symbol travels with the symbol's first data
 subcarrier into the combiner, where its reciprocal is formed once.
@@ -418,11 +429,16 @@ reset.
 After a core reset the core waits 64 ``core_clk`` cycles before it latches
 its first status word. A core reset can drop the request while the ring
 side is still synchronizing it, and the wait of more than three ring cycles
-lets that sample end before the held word changes. The first status copy
-after a core reset, and with it the core-reset event in ``ERRORS``, can
-therefore come no earlier than 64 ``core_clk`` cycles after the core reset
-ends (the fifth rising edge after ``core_rst_n`` rises). Until then
-``STATUS`` keeps the last word copied before the reset.
+lets that sample end before the held word changes. Such a transfer, started
+before the reset, can still be copied up to three ring cycles after the
+reset takes effect. It carries the word and events from before the reset,
+and an acknowledge that reaches the core while its request is 0 clears
+nothing. The first copy of a word latched after the reset, which sets the
+core-reset event in ``ERRORS``, comes no earlier than 64 ``core_clk`` cycles
+after the core reset ends (the fifth rising edge after ``core_rst_n``
+rises), and normally within four ring cycles after that. Apart from that
+one earlier transfer, ``STATUS`` keeps the last word copied before the
+reset until then.
 
 Resets, enable and modes
 ------------------------
@@ -610,12 +626,48 @@ stage before it, so that no gating logic lies on a datapath. Valid bits stay
 on the free-running clock, and every register with a reset has an enable that
 includes the reset, or a gated register would keep its value through a reset
 and a valid bit would never clear. The SRAMs are enabled only on an access.
+
+The gates sit in two levels. The combiner, the demapper, the soft buffer's
+write side (packer and FIFO) and each bank pair have a unit gate on the
+root clock, and that unit's own gates hang below it. A unit gate is open
+while anything is inside the unit or entering it:
+
+.. list-table:: Unit gates
+   :header-rows: 1
+
+   * - Unit
+     - Open while
+   * - Combiner
+     - a subcarrier, subframe mark, flush token or noise marker enters or is
+       in one of its four stages, or reset
+   * - Demapper
+     - a subcarrier, subframe mark or flush token enters or is in one of its
+       six stages, or reset
+   * - Write side
+     - a subcarrier or flush token enters from the descrambler, the FIFO
+       holds a word, or reset. A subcarrier is written into its FIFO slot,
+       and a closing word joins the queue, at the edge at which it enters,
+       so nothing waits between the packer and the FIFO
+   * - Bank pair
+     - an access to either bank is decided, a bank is enabled, read data is
+       on its way to the pair register, or reset
+
+While a unit gate is closed every valid, mark and hit register of the unit
+holds 0 and would load 0 again, so these registers run behind the unit gate
+as well. At idle only the tree to the unit gates, the read port's valid
+pipeline, the pointers, the input stage and the status handshake see the
+clock. The read address register loads only with a read, so that the bank
+decode stays still between reads.
 Our own scripts report the share of ``core_clk`` flops behind a gate (at
 least 95%), the SLVT share of cells (at most 32%), and standard-cell power at
 full load, partial load and idle, with idle at most 15% and partial at most
 40% of full load.
 
-The power figures assume what the neighbours do between transfers, as
+The sample stream's port registers (the skid buffer's entries) load only on
+an accepted beat, and the read address register only on a read, so data that
+changes between transfers reaches only the input wires, the port buffers and
+the hold buffers in front of those registers. The power figures assume what
+the neighbours do between transfers, as
 :doc:`interface` states for each port: the FFT buffer holds the sample
 stream's data inputs while ``rx_valid`` is 0, and the decoder holds
 ``dec_rd_addr`` while ``dec_rd_valid`` is 0, as registers with an enable do.
