@@ -140,7 +140,7 @@ ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 # Figures of the routed netlist that sign-off does not measure: standard-cell
 # power at three loads, the gated share of core_clk flops and the SLVT share.
 # They read the layout as it stands and rebuild none of it.
-.PHONY: power gating-share slvt-share
+.PHONY: power power-worst gating-share slvt-share
 REPORT_DIR := $(BUILD)/reports
 ROUTED_NETLIST := $(FLOW_DIR)/final.v
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -151,12 +151,21 @@ POWER_THREADS ?= 4
 POWER_SPEF ?= $(BUILD)/signoff/tambour_pmd/parasitics/TT.spef
 POWER_SIMULATOR := tools/power_sim.sh
 
+POWER_REPORT = python3 scripts/power_report.py --netlist $(ROUTED_NETLIST) --def $(FLOW_DIR)/final.def \
+  --spef $(POWER_SPEF) --sdc $(FUNC_SDC) $(addprefix --lef ,$(CELL_LEFS)) \
+  --macro-model tb/models/fakeram_256x128.sv --kit-models $(KIT_DIR)/verilog/stdcell \
+  --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) $(POWER_OPTIONS)
+
 power:
 	@mkdir -p $(REPORT_DIR)
-	python3 scripts/power_report.py --netlist $(ROUTED_NETLIST) --def $(FLOW_DIR)/final.def \
-	  --spef $(POWER_SPEF) --sdc $(FUNC_SDC) --macro-model tb/models/fakeram_256x128.sv \
-	  --kit-models $(KIT_DIR)/verilog/stdcell --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) \
-	  $(POWER_OPTIONS) --out $(BUILD)/power --report $(REPORT_DIR)/power.txt
+	$(POWER_REPORT) --out $(BUILD)/power --report $(REPORT_DIR)/power.txt
+
+# The same runs with random data on the inputs between transfers give the
+# worst case, whose ratios have no limit.
+power-worst:
+	@mkdir -p $(REPORT_DIR)
+	$(POWER_REPORT) --plusarg +between_beats=random --worst-case \
+	  --out $(BUILD)/power_worst --report $(REPORT_DIR)/power_worst.txt
 
 gating-share:
 	@mkdir -p $(REPORT_DIR)

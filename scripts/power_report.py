@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Standard-cell power of the routed netlist at full load, partial load and idle."""
 import argparse
+import csv
 import glob
 import hashlib
 import json
@@ -9,17 +10,16 @@ import re
 import shutil
 import subprocess
 import sys
+import textwrap
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-from gating_share import NetlistError, read_netlist
+from gating_share import NetlistError, read_lefs, read_netlist
+from power_groups import FLOW_UNIT, SRAM_GROUP, classify, group_names, units_of
 
 RUNS = ("workload", "partial", "idle")
-
-# The bench marks the sustained window of the workload alone. The other runs
-# get fixed windows after configuration, inside the partial stream and inside
-# the idle stretch, until the bench prints <run>_start_ns and <run>_end_ns.
-FIXED_WINDOWS_NS = {"partial": (1000.0, 12800.0), "idle": (2000.0, 5500.0)}
+TOP_RUNS = ("idle", "partial")
+TOP_COUNT = 20
 
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 CELL_GROUPS = ("Clock", "Sequential", "Combinational")
@@ -46,7 +46,8 @@ def read_design(path):
         design = json.load(file)
     clocks = {clock["port"]: clock["period_ns"] for clock in design["clocks"]}
     return {"bench_top": design["bench"]["top"], "bench_files": design["bench"]["files"],
-            "timescale": design["bench"].get("timescale", "1ns/1ps"), "core_period_ns": clocks["core_clk"]}
+            "timescale": design["bench"].get("timescale", "1ns/1ps"), "core_period_ns": clocks["core_clk"],
+            "clocks": list(clocks)}
 
 
 # run-time cell models
@@ -99,16 +100,20 @@ def bench_figures(run, log):
     return figures
 
 
-def window_of(run, figures, fixed):
+def window_of(run, figures, windows, notes):
     start = figures.get("%s_start_ns" % run)
     end = figures.get("%s_end_ns" % run)
-    if start is not None and end is not None:
+    if run in windows:
+        if start is not None and end is not None:
+            notes.append("the %s window of %.0f to %.0f ns that the bench gives is overridden by --window"
+                         % (run, start, end))
+        start, end = windows[run]
+        source = "option"
+    elif start is not None and end is not None:
         source = "bench"
-    elif run in fixed:
-        start, end = fixed[run]
-        source = "fixed"
     else:
-        raise PowerError("the %s run printed no %s_start_ns and %s_end_ns" % (run, run, run))
+        raise PowerError("the %s run printed no FIGURE %s_start_ns and %s_end_ns, so it has no window; "
+                         "a manual run can give one with --window %s=START:END" % (run, run, run, run))
     if end <= start:
         raise PowerError("the %s window ends at %.3f ns, before its start at %.3f ns" % (run, end, start))
     return start, end, source
@@ -241,19 +246,33 @@ def parse_power(path):
     return groups
 
 
-def parse_instances(path):
-    total = 0.0
-    count = 0
-    row = re.compile(r"^%s\s+%s\s+%s\s+%s\s+\S+$" % (NUMBER, NUMBER, NUMBER, NUMBER))
+def parse_instances(path, names):
+    rows = {}
+    row = re.compile(r"^%s\s+%s\s+%s\s+%s\s+(\S+)$" % (NUMBER, NUMBER, NUMBER, NUMBER))
     for line in read_report(path):
         text = line.strip()
         match = row.match(text)
-        if match:
-            total += float(match.group(4))
-            count += 1
-        elif text and not HEADER.match(text):
-            raise PowerError("%s: cannot read %r" % (path, line))
-    return count, total
+        if not match:
+            if text and not HEADER.match(text):
+                raise PowerError("%s: cannot read %r" % (path, line))
+            continue
+        name = match.group(5).replace("\\", "")
+        values = [float(value) for value in match.group(1, 2, 3, 4)]
+        if name not in names:
+            raise PowerError("%s: %s is no instance of the netlist" % (path, name))
+        if name in rows:
+            raise PowerError("%s lists %s twice" % (path, name))
+
+        # Each figure is printed to seven digits, so the three kinds can
+        # miss their printed total by a few parts in a million.
+        if abs(sum(values[:3]) - values[3]) > 2.5e-6 * max(abs(value) for value in values):
+            raise PowerError("%s: the kinds of %s do not add up to its total: %r" % (path, name, line))
+        rows[name] = values
+    if len(rows) != len(names):
+        missing = sorted(name for name in names if name not in rows)
+        raise PowerError("%s lists %d of the netlist's %d instances, and not %s"
+                         % (path, len(rows), len(names), missing[0]))
+    return rows
 
 
 def parse_activity(path):
@@ -308,20 +327,26 @@ def openroad(threads, environment, log):
         raise PowerError("OpenROAD stopped (exit %d); the end of %s:\n%s" % (result.returncode, log, log_tail(log)))
 
 
-def analyse(options, spef, saif, work, loaded, srams):
-    for name in ("power.rpt", "srams.rpt", "activity.rpt", "parasitics.rpt"):
+REPORTS = ("power.rpt", "instances.rpt", "activity.rpt", "parasitics.rpt")
+
+
+def analyse(options, spef, saif, work):
+    for name in REPORTS:
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
     openroad(1, {"POWER_NETLIST": options.netlist_copy, "POWER_SDC": options.sdc, "POWER_SPEF": spef,
                  "POWER_SAIF": saif, "POWER_SCOPE": options.scope, "POWER_OUT": work},
              os.path.join(work, "power.log"))
+
+
+def read_analysis(work, loaded, groups):
     power = parse_power(os.path.join(work, "power.rpt"))
-    count, sram_power = parse_instances(os.path.join(work, "srams.rpt"))
-    if count != srams:
-        raise PowerError("%s/srams.rpt lists %d SRAMs, and the netlist has %d" % (work, count, srams))
-    if abs(power["Macro"][3] - sram_power) > 1e-3 * max(sram_power, 1e-9):
-        raise PowerError("%s: the SRAMs are not the macro group" % work)
-    return {"power": power, "annotated": parse_activity(os.path.join(work, "activity.rpt")),
+    instances = parse_instances(os.path.join(work, "instances.rpt"), groups)
+    sram_power = sum(instances[name][3] for name, group in groups.items() if group == SRAM_GROUP)
+    if abs(power["Macro"][3] - sram_power) > 1e-5 * max(sram_power, 1e-9):
+        raise PowerError("%s: the SRAMs in instances.rpt are not the macro group of power.rpt" % work)
+    return {"power": power, "instances": instances,
+            "annotated": parse_activity(os.path.join(work, "activity.rpt")),
             "missing": parse_parasitics(os.path.join(work, "parasitics.rpt"), loaded)}
 
 
@@ -340,19 +365,73 @@ def snapshot(paths, folder):
     return copies, stamps, digest
 
 
+def read_state(path):
+    try:
+        with open(path) as file:
+            state = json.load(file)
+    except (OSError, ValueError) as error:
+        raise PowerError("cannot read %s, so there is no earlier run to report again: %s" % (path, error))
+    for key in ("netlist", "layout", "spef", "parasitics", "windows", "plusargs"):
+        if key not in state:
+            raise PowerError("%s has no %s" % (path, key))
+    return state
+
+
+# activity of one run, for its verdict, window and unknown share
+def read_run(options, netlist, design, run, windows, notes, write_pins):
+    work = os.path.join(options.out, run)
+    start, end, source = window_of(run, bench_figures(run, os.path.join(work, "bench.log")), windows, notes)
+    net_saif = os.path.join(work, "nets.saif")
+    duration, records = read_saif(net_saif)
+    if abs(duration - (end - start) * 1000) > 1000:
+        raise PowerError("%s covers %d ps of a %.0f ps window" % (net_saif, duration, (end - start) * 1000))
+    if write_pins:
+        write_pin_saif(netlist, duration, records, design["bench_top"], os.path.join(work, "pins.saif"))
+    return {"window": (start, end, source), "unknown": unknown_share(duration, records)}
+
+
 def measure(options, notes):
-    for path in (options.netlist, options.routed_def, options.sdc, options.design, *options.macro_model):
+    for path in (options.design, *options.lef):
         if not os.path.isfile(path):
             raise PowerError("%s is missing" % path)
     design = read_design(options.design)
     options.scope = design["bench_top"] + "/dut"
-    (netlist_copy, def_copy), (_, def_stamp), digest = snapshot(
-        [options.netlist, options.routed_def], os.path.join(options.out, "layout"))
-    notes.append("netlist sha256 %s, layout of %s" % (digest, time.strftime("%Y-%m-%d %H:%M:%S",
-                                                                            time.localtime(def_stamp))))
-    options.netlist_copy = netlist_copy
-    netlist = read_netlist(netlist_copy)
-    srams = sum(1 for instance in netlist.instances if "_ASAP7_75t_" not in instance.master)
+    state_path = os.path.join(options.out, "state.json")
+    if options.reuse:
+        state = read_state(state_path)
+        notes.append("reports of the earlier run in %s read again, without the simulator or the timer"
+                     % options.out)
+        options.plusarg = state["plusargs"]
+    else:
+        for path in (options.netlist, options.routed_def, options.sdc, *options.macro_model):
+            if not os.path.isfile(path):
+                raise PowerError("%s is missing" % path)
+        if os.path.exists(state_path):
+            os.remove(state_path)
+        (netlist_copy, def_copy), (_, def_stamp), digest = snapshot(
+            [options.netlist, options.routed_def], os.path.join(options.out, "layout"))
+        state = {"netlist": os.path.relpath(netlist_copy, options.out), "windows": options.windows,
+                 "plusargs": options.plusarg,
+                 "layout": "netlist sha256 %s, layout of %s" % (
+                     digest, time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(def_stamp)))}
+    notes.append(state["layout"])
+    options.netlist_copy = os.path.join(options.out, state["netlist"])
+    windows = {run: tuple(window) for run, window in state["windows"].items()}
+
+    # groups and units, before the long runs
+    netlist = read_netlist(options.netlist_copy)
+    groups, connections = classify(netlist, read_lefs(options.lef), design["clocks"])
+    units, unit_sources = units_of(netlist, connections)
+    cells = {"groups": groups, "units": units, "unit_sources": unit_sources,
+             "masters": {instance.name: instance.master for instance in netlist.instances},
+             "nets": connections.outputs, "clocks": design["clocks"]}
+    loaded = loaded_drivers(netlist)
+
+    if options.reuse:
+        runs = {run: read_run(options, netlist, design, run, windows, notes, False) for run in RUNS}
+        for run in RUNS:
+            runs[run].update(read_analysis(os.path.join(options.out, run), loaded, groups))
+        return runs, state["spef"], state["parasitics"], cells
 
     # parasitics: sign-off's when they are as new as the routed layout
     if os.path.isfile(options.spef) and os.path.getmtime(options.spef) >= def_stamp:
@@ -373,35 +452,150 @@ def measure(options, notes):
     sources = os.path.join(options.out, "sources.f")
     with open(sources, "w") as file:
         file.write("\n".join(["--timescale", design["timescale"], *models, *options.macro_model,
-                              netlist_copy, *design["bench_files"]]) + "\n")
+                              options.netlist_copy, *design["bench_files"]]) + "\n")
     runs = {}
     for run in RUNS:
         work = os.path.join(options.out, run)
         os.makedirs(work, exist_ok=True)
         simulate(options, design, sources, run, os.path.join(work, "bench.log"))
-        start, end, source = window_of(run, bench_figures(run, os.path.join(work, "bench.log")), options.windows)
-        if source == "fixed":
-            notes.append("the %s window is fixed at %.0f to %.0f ns, since the bench prints no %s_start_ns "
-                         "and %s_end_ns" % (run, start, end, run, run))
+        start, end, _ = window_of(run, bench_figures(run, os.path.join(work, "bench.log")), windows, [])
         net_saif = os.path.join(work, "nets.saif")
         if os.path.exists(net_saif):
             os.remove(net_saif)
         simulate(options, design, sources, run, os.path.join(work, "activity.log"),
                  (net_saif, int(round(start * 1000)), int(round(end * 1000))))
-        duration, records = read_saif(net_saif)
-        if abs(duration - (end - start) * 1000) > 1000:
-            raise PowerError("%s covers %d ps of a %.0f ps window" % (net_saif, duration, (end - start) * 1000))
-        write_pin_saif(netlist, duration, records, design["bench_top"], os.path.join(work, "pins.saif"))
-        runs[run] = {"window": (start, end, source), "unknown": unknown_share(duration, records)}
+        runs[run] = read_run(options, netlist, design, run, windows, notes, True)
 
     # one analysis a run, side by side on a thread each
-    loaded = loaded_drivers(netlist)
     with ThreadPoolExecutor(max_workers=max(1, min(len(RUNS), options.threads))) as pool:
-        futures = {run: pool.submit(analyse, options, spef, os.path.join(options.out, run, "pins.saif"),
-                                    os.path.join(options.out, run), loaded, srams) for run in RUNS}
+        futures = [pool.submit(analyse, options, spef, os.path.join(options.out, run, "pins.saif"),
+                               os.path.join(options.out, run)) for run in RUNS]
+        for future in futures:
+            future.result()
+    state.update(spef=spef, parasitics=parasitics)
+    with open(state_path, "w") as file:
+        json.dump(state, file, indent=1)
+    for run in RUNS:
+        runs[run].update(read_analysis(os.path.join(options.out, run), loaded, groups))
+    return runs, spef, parasitics, cells
+
+
+# breakdown of the standard cells by group and unit
+def add_to(totals, key, values):
+    row = totals.setdefault(key, [0.0, 0.0, 0.0, 0.0])
+    for index, value in enumerate(values):
+        row[index] += value
+
+
+def breakdown(run, cells, order):
+    by_group = {group: [0.0] * 4 for group in order}
+    by_unit = {}
+    for name, values in run["instances"].items():
+        group = cells["groups"][name]
+        if group != SRAM_GROUP:
+            add_to(by_group, group, values)
+            add_to(by_unit, cells["units"][name], values)
+    run["groups"] = by_group
+    run["units"] = by_unit
+    run["sum"] = [sum(values[index] for values in by_group.values()) for index in range(4)]
+    run["timer"] = [sum(run["power"][group][index] for group in CELL_GROUPS) for index in range(4)]
+    unit_sum = [sum(values[index] for values in by_unit.values()) for index in range(4)]
+    run["off"] = max(abs(total - timer) for sums in (run["sum"], unit_sum)
+                     for total, timer in zip(sums, run["timer"]))
+
+    # The timer adds up its instances in single precision, so its totals
+    # drift from the instances' sum by a few parts in a million.
+    run["tolerance"] = 1e-5 * abs(run["timer"][3])
+    run["top"] = sorted((name for name in run["instances"] if cells["groups"][name] != SRAM_GROUP),
+                        key=lambda name: (-run["instances"][name][3], name))[:TOP_COUNT]
+
+
+def microwatts(values, digits=1):
+    return ["%.*f" % (digits, value * 1e6) for value in values]
+
+
+def columns(rows, right):
+    widths = [max(len(row[index]) for row in rows) for index in range(len(rows[0]))]
+    return ["  ".join(cell.rjust(width) if index in right else cell.ljust(width)
+                      for index, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
+
+
+def group_table(run, name, cells, order):
+    counts = {group: 0 for group in order}
+    for group in cells["groups"].values():
+        if group != SRAM_GROUP:
+            counts[group] += 1
+    total = run["sum"][3]
+    rows = [["%s, uW" % name, "cells", "internal", "switching", "leakage", "total", "share %"]]
+    for group in order:
+        rows.append([group, str(counts[group]), *microwatts(run["groups"][group]),
+                     "%.1f" % (100.0 * run["groups"][group][3] / total if total else 0.0)])
+    rows.append(["standard cells", str(sum(counts.values())), *microwatts(run["sum"]), "100.0"])
+    return columns(rows, range(1, 7))
+
+
+def unit_table(runs, cells):
+    counts = {}
+    named = {}
+    for name, unit in cells["units"].items():
+        if cells["groups"][name] != SRAM_GROUP:
+            counts[unit] = counts.get(unit, 0) + 1
+            named[unit] = named.get(unit, 0) + (cells["unit_sources"][name] == "name")
+    order = sorted(counts, key=lambda unit: (-runs["workload"]["units"].get(unit, [0.0] * 4)[3], unit))
+    rows = [["unit, uW", "cells", "named", *RUNS]]
+    for unit in order:
+        rows.append([unit, str(counts[unit]), str(named[unit]),
+                     *microwatts(runs[run]["units"].get(unit, [0.0] * 4)[3] for run in RUNS)])
+    rows.append(["standard cells", str(sum(counts.values())), str(sum(named.values())),
+                 *microwatts(runs[run]["sum"][3] for run in RUNS)])
+    return columns(rows, range(1, 3 + len(RUNS)))
+
+
+def top_table(run, cells):
+    rows = [["#", "instance", "master", "group", "unit", "internal", "switching", "leakage",
+             "total", "drives"]]
+    for rank, instance in enumerate(run["top"], 1):
+        rows.append([str(rank), instance, cells["masters"][instance], cells["groups"][instance],
+                     cells["units"][instance], *microwatts(run["instances"][instance], 3),
+                     " ".join(cells["nets"][instance]) or "-"])
+    rows.append(["", "the %d together" % len(run["top"]), "", "", "",
+                 *microwatts([sum(run["instances"][instance][index] for instance in run["top"])
+                              for index in range(4)], 3), ""])
+    return columns(rows, {0, 5, 6, 7, 8})
+
+
+def write_csvs(runs, cells, order, breakdown_path, instances_path):
+    counts = {}
+    for name, group in cells["groups"].items():
+        counts[group] = counts.get(group, 0) + 1
+        if group != SRAM_GROUP:
+            counts[("unit", cells["units"][name])] = counts.get(("unit", cells["units"][name]), 0) + 1
+    with open(breakdown_path, "w", newline="") as file:
+        writer = csv.writer(file)
+        writer.writerow(["run", "split", "name", "cells", "internal_uW", "switching_uW", "leakage_uW",
+                         "total_uW"])
         for run in RUNS:
-            runs[run].update(futures[run].result())
-    return runs, spef, parasitics
+            figures = runs[run]
+            rows = [("group", group, counts.get(group, 0), figures["groups"][group]) for group in order]
+            rows.append(("total", "standard cells", sum(counts.get(group, 0) for group in order), figures["sum"]))
+            rows += [("unit", unit, counts[("unit", unit)], figures["units"][unit])
+                     for unit in sorted(figures["units"])]
+            rows += [("timer", group, "", figures["power"][group][:4]) for group in CELL_GROUPS]
+            rows.append(("timer", "standard cells", "", figures["timer"]))
+            rows.append(("sram", SRAM_GROUP, counts.get(SRAM_GROUP, 0),
+                         [sum(figures["instances"][name][index] for name, group in cells["groups"].items()
+                              if group == SRAM_GROUP) for index in range(4)]))
+            for split, name, count, values in rows:
+                writer.writerow([run, split, name, count, *("%.6f" % (value * 1e6) for value in values)])
+
+    with open(instances_path, "w", newline="") as file:
+        writer = csv.writer(file)
+        writer.writerow(["instance", "master", "group", "unit", "unit_from", "drives"]
+                        + ["%s_%s_uW" % (run, kind) for run in RUNS for kind in KINDS + ("total",)])
+        for name in sorted(cells["groups"]):
+            writer.writerow([name, cells["masters"][name], cells["groups"][name], cells["units"][name],
+                             cells["unit_sources"][name], " ".join(cells["nets"][name])]
+                            + ["%.6f" % (value * 1e6) for run in RUNS for value in runs[run]["instances"][name]])
 
 
 def main():
@@ -410,6 +604,7 @@ def main():
     parser.add_argument("--def", dest="routed_def", required=True)
     parser.add_argument("--spef", required=True, help="sign-off's typical parasitics, used when up to date")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--lef", action="append", required=True, help="cell and SRAM views, for the power groups")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--kit-models", required=True, help="folder of the kit's RVT cell models")
@@ -417,35 +612,48 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--window", action="append", default=[], help="RUN=START:END in ns, for a fixed window")
+    parser.add_argument("--window", action="append", default=[],
+                        help="RUN=START:END in ns, in place of the window that the bench marks (manual runs)")
     parser.add_argument("--plusarg", action="append", default=[], help="more for every run of the bench")
+    parser.add_argument("--worst-case", action="store_true",
+                        help="show the two ratios without a limit, as for random inputs between transfers")
+    parser.add_argument("--reuse", action="store_true",
+                        help="report again from the logs and reports of the earlier run in --out")
     parser.add_argument("--idle-max", type=float, default=15.0)
     parser.add_argument("--partial-max", type=float, default=40.0)
     parser.add_argument("--min-annotated", type=float, default=95.0)
     options = parser.parse_args()
     started = time.time()
     notes = []
+    stem = os.path.splitext(options.report)[0]
+    breakdown_path = stem + "_breakdown.csv"
+    instances_path = stem + "_instances.csv"
+    os.makedirs(os.path.dirname(options.report) or ".", exist_ok=True)
+    for path in (options.report, breakdown_path, instances_path):
+        if os.path.exists(path):
+            os.remove(path)
 
     try:
-        options.windows = dict(FIXED_WINDOWS_NS)
+        if options.reuse and (options.window or options.plusarg):
+            raise PowerError("--reuse takes the windows and plusargs of the earlier run")
+        options.windows = {}
         for text in options.window:
             match = re.match(r"^(\w+)=([0-9.]+):([0-9.]+)$", text)
             if match is None or match.group(1) not in RUNS:
                 raise PowerError("--window %s is not RUN=START:END" % text)
             options.windows[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-        runs, spef, parasitics = measure(options, notes)
+        runs, spef, parasitics, cells = measure(options, notes)
     except (PowerError, NetlistError, OSError, KeyError, ValueError) as error:
         print("power_report: %s" % error)
         print("0 passed, 1 failed")
-        os.makedirs(os.path.dirname(options.report) or ".", exist_ok=True)
         with open(options.report, "w") as file:
             file.write("power_report: %s\n0 passed, 1 failed\n" % error)
         return 2
 
-    # standard cells alone, without the macro and pad groups
+    order = group_names(cells["clocks"])
     for run in RUNS:
-        power = runs[run]["power"]
-        runs[run]["cells"] = [sum(power[group][index] for group in CELL_GROUPS) for index in range(4)]
+        breakdown(runs[run], cells, order)
+        runs[run]["cells"] = runs[run]["timer"]
     full = runs["workload"]["cells"][3]
     for run in RUNS:
         runs[run]["share"] = 100.0 * runs[run]["cells"][3] / full if full > 0 else float("inf")
@@ -456,47 +664,71 @@ def main():
     def milliwatts(values):
         return ["%.3f" % (value * 1e3) for value in values]
 
-    lines = ["Standard-cell power of %s at TT, SRAMs excluded (estimates)" % options.netlist, "",
-             "parasitics: %s, %s" % (parasitics, spef), "", row("mW", RUNS),
-             row("window ns", ["%.0f-%.0f" % runs[run]["window"][:2] for run in RUNS]),
-             row("window from", [runs[run]["window"][2] for run in RUNS])]
-    for group in CELL_GROUPS:
-        for index, kind in enumerate(KINDS + ("total",)):
-            lines.append(row("%s %s" % (group.lower(), kind),
-                             milliwatts(runs[run]["power"][group][index] for run in RUNS)))
+    title = "Standard-cell power of %s at TT, SRAMs excluded (estimates)" % options.netlist
+    if options.worst_case:
+        title += ", worst case"
+    lines = [title, "", "parasitics: %s, %s" % (parasitics, spef)]
+    if options.plusarg:
+        lines.append("bench plusargs: %s" % " ".join(options.plusarg))
+    lines += ["", row("mW", RUNS),
+              row("window ns", ["%.0f-%.0f" % runs[run]["window"][:2] for run in RUNS]),
+              row("window from", [runs[run]["window"][2] for run in RUNS])]
     for index, kind in enumerate(KINDS + ("total",)):
         lines.append(row("standard cells %s" % kind, milliwatts(runs[run]["cells"][index] for run in RUNS)))
     lines.append(row("SRAMs by Liberty (left out)", milliwatts(runs[run]["power"]["Macro"][3] for run in RUNS)))
     lines.append(row("share of full load %", ["%.1f" % runs[run]["share"] for run in RUNS]))
     lines.append(row("net time at X %", ["%.2f" % runs[run]["unknown"] for run in RUNS]))
-    lines.append("")
+    for run in RUNS:
+        lines += [""] + group_table(runs[run], run, cells, order)
+    lines += [""] + unit_table(runs, cells)
+    for run in TOP_RUNS:
+        lines += ["", "The %d standard cells of highest power at %s" % (TOP_COUNT, run)]
+        lines += top_table(runs[run], cells)
+    legend = ("Each clock tree runs from its port through buffers and inverters to the clock pins of "
+              "registers, clock gates and SRAMs, and the buffers after a gate make up the tree behind "
+              "gates. Input and output buffers are the buffers whose input is an input port or whose "
+              "output is an output port. A cell without a unit in its name takes the unit of most of the "
+              "named cells that it drives, directly or through other unnamed cells, and a cell that drives "
+              "ports alone takes that of the named cells that drive it. Cells left without a unit count as "
+              "%s. The figures of every cell are in %s, the splits in %s."
+              % (FLOW_UNIT, instances_path, breakdown_path))
+    lines += [""] + textwrap.wrap(legend, 100) + [""]
 
-    checks = [("idle / full load %", "%.2f" % runs["idle"]["share"], "<= %.1f" % options.idle_max,
-               runs["idle"]["share"] <= options.idle_max),
-              ("partial / full load %", "%.2f" % runs["partial"]["share"], "<= %.1f" % options.partial_max,
-               runs["partial"]["share"] <= options.partial_max)]
+    ratio_limits = [("idle", options.idle_max), ("partial", options.partial_max)]
+    checks = []
+    for run, limit in ratio_limits:
+        share = runs[run]["share"]
+        if options.worst_case:
+            checks.append(("%s / full load %%" % run, "%.2f" % share, "none", None))
+        else:
+            checks.append(("%s / full load %%" % run, "%.2f" % share, "<= %.1f" % limit, share <= limit))
     for run in RUNS:
         checks.append(("%s pins with activity %%" % run, "%.2f" % runs[run]["annotated"],
                        ">= %.1f" % options.min_annotated, runs[run]["annotated"] >= options.min_annotated))
         checks.append(("%s loaded nets, no parasitics" % run, "%d" % len(runs[run]["missing"]), "0",
                        not runs[run]["missing"]))
+        checks.append(("%s splits off report_power uW" % run, "%.4f" % (runs[run]["off"] * 1e6),
+                       "<= %.4f" % (runs[run]["tolerance"] * 1e6), runs[run]["off"] <= runs[run]["tolerance"]))
     lines.append("%-34s %14s %10s  %s" % ("check", "value", "limit", "result"))
+    results = {True: "PASS", False: "FAIL", None: "worst case, no limit"}
     for name, value, limit, passed in checks:
-        lines.append("%-34s %14s %10s  %s" % (name, value, limit, "PASS" if passed else "FAIL"))
+        lines.append("%-34s %14s %10s  %s" % (name, value, limit, results[passed]))
     lines.append("")
-    lines.append("The figures are estimates. The SRAMs have a typical view only, which sets the loads and "
-                 "input slews of the cells around them, and their power (stated as 4 mW each) is left out.")
+    lines += textwrap.wrap("The figures are estimates. The SRAMs have a typical view only, which sets the loads "
+                           "and input slews of the cells around them, and their power (stated as 4 mW each) is "
+                           "left out.", 100)
     lines.extend("note: %s" % note for note in notes)
     for run in RUNS:
         lines.extend("%s: no parasitics on the net of %s" % (run, pin) for pin in runs[run]["missing"][:5])
     lines.append("run time %.0f s" % (time.time() - started))
-    passed = sum(1 for check in checks if check[3])
-    lines.append("%d passed, %d failed" % (passed, len(checks) - passed))
+    judged = [check for check in checks if check[3] is not None]
+    passed = sum(1 for check in judged if check[3])
+    lines.append("%d passed, %d failed" % (passed, len(judged) - passed))
+    write_csvs(runs, cells, order, breakdown_path, instances_path)
     print("\n".join(lines))
-    os.makedirs(os.path.dirname(options.report) or ".", exist_ok=True)
     with open(options.report, "w") as file:
         file.write("\n".join(lines) + "\n")
-    return 0 if passed == len(checks) else 1
+    return 0 if passed == len(judged) else 1
 
 
 if __name__ == "__main__":

@@ -40,8 +40,8 @@ report_parasitic_annotation -report_unannotated > $out/parasitics.rpt
 read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
 report_activity_annotation > $out/activity.rpt
 
-# power by group, and the SRAMs alone
+# power by group, and of every instance
 report_power -digits 6 > $out/power.rpt
-report_power -digits 6 -instances [get_cells -filter "ref_name == $sram_master" *] > $out/srams.rpt
+report_power -digits 6 -instances [get_cells *] > $out/instances.rpt
 
 puts "POWER REPORT DONE"
