@@ -89,9 +89,12 @@ $(GDS): $(FLOW_DIR)/gds.sum
 
 layout: $(GDS)
 
-# skew and insertion delay at SS and FF, SRAMs and clock gates included
+# skew and insertion delay at SS and FF, SRAMs and clock gates included,
+# with sign-off's parasitics when CLOCK_SPEF_DIR names them
+CLOCK_SPEF_DIR ?=
 clock-report: $(FLOW_DIR)/detail_route.odb
-	FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) $(call check_stage_command,clock_report,$(FLOW_DIR)/clock_report.log)
+	FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
+	  $(call check_stage_command,clock_report,$(FLOW_DIR)/clock_report.log)
 	@cat $(FLOW_DIR)/reports/clock_report.txt
 
 # picture of the placed layout

@@ -121,6 +121,10 @@ set sram_clock_lead 50
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
 
+# limits of our own clock report, read with sign-off's parasitics
+set clock_skew_limit 45
+set clock_insertion_limit 300
+
 # routing and fill
 set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

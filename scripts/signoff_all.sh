@@ -36,10 +36,15 @@ steps=(
   "power-sources|power_sources"
   "signoff|signoff_run"
   "power|make power THREADS=$threads BUILD=$build POWER_SPEF=$build/signoff/tambour_pmd/parasitics/TT.spef"
+  "power-worst|make power-worst THREADS=$threads BUILD=$build POWER_SPEF=$build/signoff/tambour_pmd/parasitics/TT.spef"
+  "check-floorplan|make check-floorplan THREADS=$threads BUILD=$build"
+  "clock-report|make clock-report THREADS=$threads BUILD=$build CLOCK_SPEF_DIR=$build/signoff/tambour_pmd/parasitics"
   "gating-share|make gating-share THREADS=$threads BUILD=$build"
   "slvt-share|make slvt-share THREADS=$threads BUILD=$build"
   "scan-shift|make scan-shift THREADS=$threads BUILD=$build"
   "scan-shift-cases|make scan-shift-cases THREADS=$threads BUILD=$build"
+  "reset-check|make reset-check THREADS=$threads BUILD=$build"
+  "reset-check-fault|make reset-check-fault THREADS=$threads BUILD=$build"
   "views|make views THREADS=$threads BUILD=$build"
 )
 
