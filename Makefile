@@ -213,14 +213,21 @@ scan-shift-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF,
-# the SDC of each mode and a timing model for each corner
-.PHONY: views
+# Hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF and
+# a timing model for each corner, and the SDC of each mode
+.PHONY: views views-check views-cases
 VIEWS_DIR := $(BUILD)/views
 VIEWS := layout func shift SS TT FF
+VIEW_CORNERS := SS TT FF
+TIMER ?= sta
+export SIGNOFF_PARASITICS ?= $(BUILD)/signoff/tambour_pmd/parasitics
+# The models' port figures are read back and tabled at this transition (ps)
+# on the clock and data pins.
+export PORT_TRANSITION ?= 40
 
 views: $(GDS)
-	@rm -rf $(VIEWS_DIR)/tambour_pmd* $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
+	@rm -rf $(VIEWS_DIR)/tambour_pmd* $(VIEWS_DIR)/notes.txt $(VIEWS_DIR)/port_timing.txt \
+	  $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
 	@mkdir -p $(VIEWS_DIR)/logs
 	@for view in $(VIEWS); do \
 	  echo "view $$view"; \
@@ -228,7 +235,43 @@ views: $(GDS)
 	done
 	cp $(GDS) $(VIEWS_DIR)/tambour_pmd.gds
 	cp $(ROUTED_NETLIST) $(VIEWS_DIR)/tambour_pmd.v
-	python3 scripts/views.py $(VIEWS_DIR) tambour_pmd
+	@$(MAKE) --no-print-directory views-check
+
+# Read-back of the LEF in the layout tool and of each model in the timer,
+# then the checks of every view and the port timing table. A read-back that
+# fails is left to the checks, which report it.
+views-check:
+	@mkdir -p $(VIEWS_DIR)/logs
+	@echo "read-back of the LEF"
+	-@$(call view_command,read_lef)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "read-back of the $$corner model"; \
+	  log=$(VIEWS_DIR)/logs/liberty_$$corner.log; \
+	  LIBERTY=$(VIEWS_DIR)/tambour_pmd_$$corner.lib LOADS_SDC=$(VIEWS_DIR)/tambour_pmd_func.sdc \
+	    WORK_DIR=$(VIEWS_DIR)/work/read_back \
+	    $(TIMER) -no_init -no_splash -exit scripts/views_liberty.tcl > $$log 2>&1 \
+	    || echo "read-back of the $$corner model failed, see $$log"; \
+	done
+	python3 scripts/views.py $(VIEWS_DIR) tambour_pmd --flow-dir $(FLOW_DIR) \
+	  --signoff-parasitics $(SIGNOFF_PARASITICS) --transition $(PORT_TRANSITION)
+
+# Damaged copies of the views, on each of which the checks must fail
+VIEWS_CASES_DIR := $(BUILD)/views_cases
+views-cases:
+	@rm -rf $(VIEWS_CASES_DIR)
+	python3 scripts/views_cases.py $(VIEWS_DIR) $(VIEWS_CASES_DIR) tambour_pmd
+	@passed=0; failed=0; \
+	for case in $(VIEWS_CASES_DIR)/*/; do \
+	  name=$$(basename $$case); log=$$case/check.log; expected=$$(cat $$case/expected); \
+	  $(MAKE) --no-print-directory views-check VIEWS_DIR=$$case > $$log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q -F "FAIL: $$expected" $$log; then \
+	    echo "$$name: PASS, the checks failed on it: $$(grep -m 1 -F "FAIL: $$expected" $$log | cut -c1-110)"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: FAIL, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Sign-off of the layout, then the figures that sign-off does not measure
 # and the views; SIGNOFF_STEPS names some steps alone
