@@ -123,3 +123,53 @@ Standard-cell power at TT on the routed netlist with extracted parasitics
 (``make power``, run R6's layout) was 12.44 mW at full load, with the SRAMs
 left out. The SRAMs count at 4 mW each, 40 mW for the ten. The figures are
 estimates, because the SRAMs have a typical view only.
+
+Views
+-----
+
+``make views`` writes the views of the routed layout into ``build/views``
+and checks each of them against the layout, the routed netlist and the
+constraints. The views are build results and are not kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tambour_pmd.gds``
+     - The layout's own stream-out, with the standard cells and the fill
+       cells merged in. The ten SRAM instances refer to
+       ``fakeram_256x128``, which the kit has no layout of, so the top must
+       merge the memory's own GDS under that name.
+   * - ``tambour_pmd.lef``
+     - The abstract: the outline, every signal pin on the edge and layer of
+       the floorplan, and VDD and VSS as the M7 straps (USE POWER and USE
+       GROUND). M1 to M7 are obstructed over the whole block, except for a
+       gap of the wide-metal spacing (72 nm) around each pin shape, where the
+       top's wire reaches the pin. M8 and M9 hold nothing.
+   * - ``tambour_pmd_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - Timing models, each written with its corner's libraries alone. They
+       hold the arcs of both modes (``constraints/model.sdc``), so the scan
+       ports and the test controls have their arcs too, and they have no
+       port drivers.
+   * - ``tambour_pmd.v``
+     - The routed netlist, for sign-off at the top.
+   * - ``tambour_pmd_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Sign-off's extraction of each corner when it is as new as the
+       layout, otherwise the layout tool's extraction at the kit's single
+       process corner under each name. ``notes.txt`` says which.
+   * - ``tambour_pmd_func.sdc``, ``tambour_pmd_shift.sdc``
+     - The constraints of each mode, with their port budgets.
+   * - ``port_timing.txt``
+     - The models' worst setup, hold and clock-to-output figures of each
+       port class beside its budget, with the margin that is left.
+
+The port budgets count from the mean register arrival, while a model's
+arcs count from its clock pin, so ``port_timing.txt`` adds the arrival that
+the model's session reports. Note that ``scan_en`` is constant in both
+modes of the block's own constraints, so its hold was never part of the
+block's sign-off. The models give its arcs. For run R6's layout the table
+shows a hold margin of about -30 ps at SS and -21 ps at FF for
+``scan_en``, so the top must hold ``scan_en`` that much longer after the
+mean register arrival than the budget's 0 ps.
