@@ -129,6 +129,7 @@ module tambour_pmd_tb;
   int     core_high_edges = 0;
   longint core_reset_effect = 5;
   longint core_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
+  real    core_reset_end_ns = 0.0;
   bit     core_power_on_done = 1'b0;
 
   // configuration and enable as the bench believes them
@@ -160,7 +161,7 @@ module tambour_pmd_tb;
   valid_mode_t valid_mode = VALID_ALWAYS;
   bit          stream_hold = 1'b0;
   int          valid_percent = 50;
-  bit          idle_garbage = 1'b1;
+  bit          hold_between = 1'b0;
   int          channel_re[4];
   int          channel_im[4];
   real         noise_sigma = 0.0;
@@ -186,6 +187,9 @@ module tambour_pmd_tb;
   longint      window_beats = 0;
   longint      window_valid_cycles = 0;
   longint      window_valid_at_end = 0;
+  longint      window_first_beat = 1;
+  longint      window_last_beat = -1;
+  longint      window_reads = 0;
 
   // decoder model
   typedef enum int {
@@ -232,6 +236,9 @@ module tambour_pmd_tb;
   decoder_state_t decoder_state = DECODER_POWER_ON;
   read_mode_t     read_mode = READ_EVERY;
   int             read_every = 1;
+  bit             reread = 1'b0;
+  int             reread_ptr = 0;
+  longint         reads_issued = 0;
   int             burst_words = 175;
   int             burst_left = 0;
   release_mode_t  release_mode = RELEASE_IMMEDIATE;
@@ -323,9 +330,12 @@ module tambour_pmd_tb;
     bit          write;
     logic [15:0] address;
     logic [31:0] data;
+    real         served_ns;  // the node's output edge, one ring edge after sampling
   } ring_result_t;
 
   longint       ring_edge = 0;
+  real          ring_edge_ns = 0.0;
+  real          previous_ring_edge_ns = 0.0;
   int           ring_low_edges = 0;
   int           ring_high_edges = 0;
   longint       ring_reset_effect = 5;
@@ -589,17 +599,22 @@ module tambour_pmd_tb;
         aim_partner = aim.partner;
       end
     end
-    if (window_armed && !window_open) begin
+    if (window_armed && !window_open && accepted_beats >= window_first_beat) begin
       window_open = 1'b1;
       window_start_edge = core_edge;
       window_start_ns = $realtime;
       window_valid_cycles = 0;
       window_beats = 0;
+      window_reads = 0;
     end
     if (window_open) begin
       window_beats++;
       window_end_edge = core_edge;
       window_end_ns = $realtime;
+      if (accepted_beats == window_last_beat) begin
+        window_open = 1'b0;
+        window_armed = 1'b0;
+      end
     end
   endfunction
 
@@ -639,15 +654,35 @@ module tambour_pmd_tb;
         end
       end
     end
-    if (!presenting && idle_garbage) begin
-      beat_y_re = 48'({aux_rng.next(), aux_rng.next()});
-      beat_y_im = 48'({aux_rng.next(), aux_rng.next()});
-      beat_h_re = 48'({aux_rng.next(), aux_rng.next()});
-      beat_h_im = 48'({aux_rng.next(), aux_rng.next()});
-      beat_first = 1'(aux_rng.next());
-      beat_symbol = 4'(aux_rng.next());
-      beat_subframe = 4'(aux_rng.next());
-      beat_noise = 16'(aux_rng.next());
+
+    // between beats; the values are drawn in hold mode too, so that both modes see the same traffic
+    if (!presenting) begin
+      logic [47:0] fill_y_re;
+      logic [47:0] fill_y_im;
+      logic [47:0] fill_h_re;
+      logic [47:0] fill_h_im;
+      logic        fill_first;
+      logic [3:0]  fill_symbol;
+      logic [3:0]  fill_subframe;
+      logic [15:0] fill_noise;
+      fill_y_re = 48'({aux_rng.next(), aux_rng.next()});
+      fill_y_im = 48'({aux_rng.next(), aux_rng.next()});
+      fill_h_re = 48'({aux_rng.next(), aux_rng.next()});
+      fill_h_im = 48'({aux_rng.next(), aux_rng.next()});
+      fill_first = 1'(aux_rng.next());
+      fill_symbol = 4'(aux_rng.next());
+      fill_subframe = 4'(aux_rng.next());
+      fill_noise = 16'(aux_rng.next());
+      if (!hold_between) begin
+        beat_y_re = fill_y_re;
+        beat_y_im = fill_y_im;
+        beat_h_re = fill_h_re;
+        beat_h_im = fill_h_im;
+        beat_first = fill_first;
+        beat_symbol = fill_symbol;
+        beat_subframe = fill_subframe;
+        beat_noise = fill_noise;
+      end
     end
   endfunction
 
@@ -963,6 +998,20 @@ module tambour_pmd_tb;
     return address;
   endfunction
 
+  // a word already read and not yet released, in turn, as a decoder that iterates over its code block
+  function automatic int reread_target();
+    int address;
+    if (rd_next == release_ptr) begin
+      return -1;
+    end
+    if (ring_distance(release_ptr, reread_ptr) >= ring_distance(release_ptr, rd_next)) begin
+      reread_ptr = release_ptr;
+    end
+    address = reread_ptr;
+    reread_ptr = ring_next(reread_ptr, 1);
+    return address;
+  endfunction
+
   function automatic int choose_read();
     int address;
     address = -1;
@@ -983,6 +1032,9 @@ module tambour_pmd_tb;
       READ_EVERY: begin
         if ((core_edge % longint'(read_every)) == 0) begin
           address = next_in_order();
+          if (address < 0 && reread) begin
+            address = reread_target();
+          end
         end
       end
       READ_BURST: begin
@@ -1024,6 +1076,7 @@ module tambour_pmd_tb;
     read_t request;
     drive_rd_valid = 1'b1;
     drive_rd_address = address;
+    reads_issued++;
     // served only when the read is accepted after the reset's fifth edge
     if (core_rst_n !== 1'b1 || core_high_edges < 4) begin
       return;
@@ -1040,6 +1093,7 @@ module tambour_pmd_tb;
 
   function automatic void decoder_step();
     int address;
+    int fill_address;
     special_read_t special;
 
     // reads accepted in the five edges before the reset took effect are dropped
@@ -1095,9 +1149,12 @@ module tambour_pmd_tb;
     end
     release_history[0] = release_drive;
 
-    // reads
+    // reads; in hold mode the address stays that of the last read
     drive_rd_valid = 1'b0;
-    drive_rd_address = int'(aux_rng.next() % 4096);
+    fill_address = int'(aux_rng.next() % 4096);
+    if (!hold_between) begin
+      drive_rd_address = fill_address;
+    end
     if (special_reads.size() > 0 && (special_reads[0].kind != EXPECT_OLD || core_high_edges == 4)) begin
       special = special_reads.pop_front();
       issue_read(special.address, special.kind);
@@ -1181,6 +1238,9 @@ module tambour_pmd_tb;
       if (core_high_edges < 1000000) begin
         core_high_edges++;
       end
+      if (core_high_edges == 5) begin
+        core_reset_end_ns = $realtime;
+      end
       if (core_high_edges == 11) begin
         hold_check_from = core_edge;
       end
@@ -1224,6 +1284,19 @@ module tambour_pmd_tb;
     port_checks();
     decoder_step();
     stream_step();
+    if (window_open && drive_rd_valid) begin
+      window_reads++;
+    end
+
+    // hold mode drives between transfers exactly what the last transfer drove
+    if (hold_between && !presenting
+        && {beat_first, beat_symbol, beat_subframe, beat_noise, beat_y_re, beat_y_im, beat_h_re, beat_h_im}
+           !== {rx_first, rx_symbol, rx_subframe, rx_noise_var, rx_y_re, rx_y_im, rx_h_re, rx_h_im}) begin
+      fail("bench: a data input of the sample stream moved between beats in hold mode");
+    end
+    if (hold_between && !drive_rd_valid && 12'(drive_rd_address) !== dec_rd_addr) begin
+      fail("bench: dec_rd_addr moved between reads in hold mode");
+    end
     dec_release_ptr <= 12'(release_drive);
     dec_rd_valid <= drive_rd_valid;
     dec_rd_addr <= 12'(drive_rd_address);
@@ -1246,6 +1319,8 @@ module tambour_pmd_tb;
 
   always @(posedge ring_clk) begin
     ring_edge++;
+    previous_ring_edge_ns = ring_edge_ns;
+    ring_edge_ns = $realtime;
     if (ring_rst_n !== 1'b1) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -1285,6 +1360,7 @@ module tambour_pmd_tb;
         result.write = ring_out_write;
         result.address = ring_out_addr;
         result.data = ring_out_data;
+        result.served_ns = previous_ring_edge_ns;
         if (result.lost && ring_out_valid === 1'b1) begin
           fail($sformatf("packet for %h sampled in a ring reset came out", sent.address));
         end
@@ -1772,6 +1848,58 @@ module tambour_pmd_tb;
     wait_status(32'h0005_0000 | 32'(wr_seen), 32'h0005_0FFF);
   endtask
 
+  // Back-to-back reads from the end of a core reset find the first status copy, which must come no
+  // earlier than 64 core cycles after the reset ended. The upper bound of 20 ring cycles more covers
+  // two whole four-phase transfers (one to retire an acknowledge left from before the reset, one to
+  // send the word), each of four crossings through two-flop synchronizers of up to three edges and
+  // one edge to answer, which is 16 ring and 16 core cycles.
+  localparam int  COPY_POLLS = 40;
+  localparam real RING_PERIOD_NS = 10.0;
+
+  task automatic poll_first_copy(input logic [15:0] address, input logic [31:0] previous, input logic [31:0] mask,
+                                 input bit must_change);
+    packet_t packets[$];
+    ring_result_t results[$];
+    int first;
+    real delay;
+    real earliest;
+    real latest;
+    repeat (COPY_POLLS) begin
+      packets.push_back('{write: 1'b0, address: address, data: aux_rng.next(), done: 1'b0});
+    end
+    ring_stream(packets, results);
+    first = -1;
+    foreach (results[index]) begin
+      if (results[index].lost || !results[index].done) begin
+        fail($sformatf("poll %0d of register %h after the core reset not served", index, address));
+      end else if (first < 0 && (results[index].data & mask) !== (previous & mask)) begin
+        first = index;
+      end
+    end
+    if (first < 0) begin
+      if (must_change) begin
+        fail($sformatf("register %h still reads %h %0d ring cycles after the core reset", address, previous, COPY_POLLS));
+      end
+      return;
+    end
+    delay = results[first].served_ns - core_reset_end_ns;
+    earliest = 64.0 * core_period_ns;
+    latest = earliest + 20.0 * RING_PERIOD_NS;
+    note($sformatf("first copy after the core reset: register %h reads %h at poll %0d, served at %0.3f ns, %0.3f ns after the reset ended",
+                   address, results[first].data, first, results[first].served_ns, delay));
+    if (delay < earliest - 0.001) begin
+      fail($sformatf("register %h changed from %h to %h %0.3f ns after the core reset ended, before the 64 core cycles (%0.3f ns)",
+                     address, previous, results[first].data, delay, earliest));
+    end
+    if (delay > latest) begin
+      fail($sformatf("register %h changed %0.3f ns after the core reset ended, later than %0.3f ns", address, delay, latest));
+    end
+  endtask
+
+  task automatic poll_core_reset_event();
+    poll_first_copy(ADDR_ERRORS, 32'h0, 32'h1 << ERR_CORE_RESET, 1'b1);
+  endtask
+
   // runs
 
   // two subframes at 100 RB back to back, the decoder reading code blocks in bursts
@@ -1805,19 +1933,49 @@ module tambour_pmd_tb;
     conclude();
   endtask
 
-  // one beat and one read in four cycles
+  // one beat and one read in four cycles; the decoder reads each word as it comes and fills the other
+  // read slots by reading its unreleased words again
   task automatic test_partial();
+    real cycles;
+    real beat_rate;
+    real read_rate;
     bring_up('{area_id: 7, n_rb: 12, non_mbsfn: 2});
     valid_mode = VALID_ONE_IN_FOUR;
     read_mode = READ_EVERY;
     read_every = 4;
-    release_mode = RELEASE_IMMEDIATE;
+    reread = 1'b1;
+    release_mode = RELEASE_CHUNK;
+    release_chunk = 8;
+    release_lag = 24;
+
+    // measurement window from the first beat of symbol 3 of subframe 0 to the last of symbol 10 of subframe 1
+    window_first_beat = accepted_beats + 3 * 12 * cfg.n_rb + 1;
+    window_last_beat = accepted_beats + 23 * 12 * cfg.n_rb;
+    window_armed = 1'b1;
     queue_subframe(0, PROFILE_RANDOM);
     queue_subframe(1, PROFILE_UNIFORM);
     wait_stream_idle(60000);
     if (real'(accepted_beats) < 0.99 * real'(2 * 12 * 144)) begin
       fail("beats missing at partial load");
     end
+    if (window_armed || window_open) begin
+      fail("the partial-load window did not close");
+    end
+    cycles = real'(window_end_edge - window_start_edge + 1);
+    beat_rate = real'(window_beats) / cycles;
+    read_rate = real'(window_reads) / cycles;
+    $display("FIGURE partial_start_ns %0.3f", window_start_ns);
+    $display("FIGURE partial_end_ns %0.3f", window_end_ns);
+    $display("FIGURE partial_beats_per_cycle %0.4f", beat_rate);
+    $display("FIGURE partial_reads_per_cycle %0.4f", read_rate);
+    if (window_end_ns - window_start_ns < 5000.0) begin
+      fail($sformatf("partial-load window of %0.1f ns, expected at least 5 us", window_end_ns - window_start_ns));
+    end
+    if (beat_rate < 0.245 || beat_rate > 0.255 || read_rate < 0.245 || read_rate > 0.255) begin
+      fail($sformatf("%0d beats and %0d reads in %0.0f cycles of the partial-load window, expected one in four each",
+                     window_beats, window_reads, cycles));
+    end
+    reread = 1'b0;
     complete_stream();
 
     // full load where each subframe ends in a one-subcarrier word and the data after it opens the
@@ -1827,6 +1985,7 @@ module tambour_pmd_tb;
     enable_block();
     valid_mode = VALID_ALWAYS;
     read_every = 1;
+    release_mode = RELEASE_IMMEDIATE;
     continued_subframes = 1'b1;
     room_checks = 0;
     for (int subframe = 2; subframe < 6; subframe++) begin
@@ -1847,19 +2006,28 @@ module tambour_pmd_tb;
     logic [11:0]  pointer_before;
     logic [127:0] data_before;
     logic [31:0]  status;
+    longint       beats_before;
+    longint       reads_before;
+    real          start_ns;
     bring_up('{area_id: 255, n_rb: 6, non_mbsfn: 1});
     queue_subframe(9, PROFILE_RANDOM);
     wait_stream_idle(4000);
     core_cycles(60);
     wait_drained(4000);
+    read_mode = READ_NONE;
+    wait_pointer_still(400, 4000);
     @(negedge core_clk);
     ready_before = rx_ready;
     pointer_before = dec_wr_ptr;
     data_before = dec_rd_data;
-    read_mode = READ_NONE;
     if (ready_before !== 1'b1) begin
       fail("rx_ready is not 1 while enabled with an empty ring");
     end
+
+    // measurement window
+    beats_before = accepted_beats;
+    reads_before = reads_issued;
+    start_ns = $realtime;
     for (int cycle = 0; cycle < 5000; cycle++) begin
       @(negedge core_clk);
       if (rx_ready !== ready_before || dec_wr_ptr !== pointer_before || dec_rd_data !== data_before
@@ -1867,6 +2035,16 @@ module tambour_pmd_tb;
         fail($sformatf("outputs moved at idle cycle %0d", cycle));
         break;
       end
+      if (rx_valid !== 1'b0 || dec_rd_valid !== 1'b0 || ring_in_valid !== 1'b0) begin
+        fail($sformatf("an input beat, read or ring packet at idle cycle %0d", cycle));
+        break;
+      end
+    end
+    $display("FIGURE idle_start_ns %0.3f", start_ns);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+    if (accepted_beats != beats_before || reads_issued != reads_before) begin
+      fail($sformatf("%0d beats and %0d reads in the idle window", accepted_beats - beats_before,
+                     reads_issued - reads_before));
     end
     ring_read(ADDR_STATUS, status);
     if (status[11:0] !== pointer_before || status[16] !== 1'b1 || status[18] !== 1'b1) begin
@@ -2288,9 +2466,10 @@ module tambour_pmd_tb;
   endtask
 
   // core resets: a release in flight, mid-traffic, a full FIFO, right after step 1, in mid-subframe,
-  // and across the phases of the status handshake
+  // and across the phases of the status handshake; the first status copy is timed after the later ones
   task automatic test_core_reset();
     int old_address;
+    logic [31:0] status_before;
     longint words_before;
     longint beats_before;
     int first_group;
@@ -2387,6 +2566,7 @@ module tambour_pmd_tb;
       fail("nothing written after the core reset");
     end
     pulse_core_reset(16);
+    poll_core_reset_event();
     wait_started(400);
     check_reset_reported();
 
@@ -2424,6 +2604,7 @@ module tambour_pmd_tb;
       core_rst_n = 1'b0;
       core_cycles(16);
       core_rst_n = 1'b1;
+      poll_core_reset_event();
       wait_started(400);
       check_reset_reported();
       queue_subframe(3 + trial, PROFILE_RANDOM);
@@ -2453,12 +2634,30 @@ module tambour_pmd_tb;
     check_reset_reported();
     check_errors_settled(32'h0);
 
+    // STATUS keeps the last word copied before a core reset through the reset and until the first copy
+    wait_status(32'h0005_0000 | 32'(wr_seen), 32'h0005_0FFF);
+    ring_read(ADDR_STATUS, status_before);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(20);
+    repeat (3) begin
+      ring_expect(ADDR_STATUS, status_before);
+    end
+    ring_expect(ADDR_ERRORS, 32'h0);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    poll_first_copy(ADDR_STATUS, status_before, 32'hFFFF_FFFF, 1'b1);
+    wait_started(400);
+    check_reset_reported();
+    check_errors_settled(32'h0);
+
     // resets of 16 edges at every phase of the status handshake: the reset is reported once
     for (int trial = 0; trial < 16; trial++) begin
       @(posedge ring_clk);
       repeat (trial % 8) @(posedge ring_clk);
       core_cycles(1 + 3 * (trial / 2));
       pulse_core_reset(16);
+      poll_core_reset_event();
       wait_started(400);
       check_reset_reported();
       check_errors_settled(32'h0);
@@ -2468,9 +2667,12 @@ module tambour_pmd_tb;
     conclude();
   endtask
 
-  // a ring reset in mid-traffic
+  // a ring reset in mid-traffic, then the reset value of every register
   task automatic test_ring_reset();
     ring_result_t result;
+    packet_t packets[$];
+    ring_result_t results[$];
+    logic [31:0] expected;
     config_t run_config;
     run_config = '{area_id: 17, n_rb: 12, non_mbsfn: 1};
     bring_up(run_config);
@@ -2518,6 +2720,50 @@ module tambour_pmd_tb;
     configure(run_config);
     enable_block();
     complete_stream();
+
+    // every register's reset value: the core is held in reset across the ring reset, so that no status
+    // copy can come in, and ERRORS holds an event before
+    special_reads.push_back('{address: 2560, kind: EXPECT_ZERO});
+    wait_errors(32'h1 << ERR_READ_RANGE);
+    ring_expect(ADDR_CONTROL, 32'h1);
+    ring_expect(ADDR_CONFIG, config_word(run_config));
+    @(negedge core_clk);
+    enable_state = ENABLE_CHANGING;
+    core_rst_n = 1'b0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    @(negedge core_clk);
+    settle_disabled();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_request_at_high = 4;
+    packets = {};
+    for (int offset = 0; offset < 16; offset++) begin
+      packets.push_back('{write: 1'b0, address: 16'h5000 | 16'(offset), data: aux_rng.next(), done: 1'b0});
+    end
+    ring_stream(packets, results);
+    foreach (results[offset]) begin
+      case (offset)
+        0: expected = CAPABILITY_VALUE;
+        2: expected = CONFIG_RESET;
+        default: expected = 32'h0;
+      endcase
+      if (results[offset].lost || !results[offset].done || results[offset].data !== expected) begin
+        fail($sformatf("register %h after the ring reset: lost %b done %b data %h, expected %h", 16'h5000 | 16'(offset),
+                       results[offset].lost, results[offset].done, results[offset].data, expected));
+      end
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_started(400);
+    wait_errors(32'h1 << ERR_CORE_RESET);
+    clear_errors(32'h1 << ERR_CORE_RESET);
+    wait_status(32'h0004_0000, 32'h0007_0FFF);
+    configure(run_config);
+    enable_block();
+    queue_subframe(4, PROFILE_RANDOM);
+    complete_stream();
     conclude();
   endtask
 
@@ -2530,6 +2776,8 @@ module tambour_pmd_tb;
     int stream_subframe;
     int subframe_field;
     config_t refused;
+    config_t fields[4];
+    logic [31:0] status;
     bring_up('{area_id: 61, n_rb: 6, non_mbsfn: 1});
     read_mode = READ_EVERY;
     read_every = 1;
@@ -2623,15 +2871,47 @@ module tambour_pmd_tb;
     ring_expect(ADDR_ERRORS, 32'h1 << ERR_CONFIG_REFUSED);
     clear_errors(32'h0);
     ring_expect(ADDR_ERRORS, 32'h1 << ERR_CONFIG_REFUSED);
+    clear_errors(32'hFFFF_FF80);
+    ring_expect(ADDR_ERRORS, 32'h1 << ERR_CONFIG_REFUSED);
     clear_errors(32'h1 << ERR_CONFIG_REFUSED);
     ring_expect(ADDR_ERRORS, 32'h0);
 
-    // read-only registers, empty window addresses, foreign and served packets
+    // read-only registers
     ring_write(ADDR_CAPABILITY, 32'h0);
+    ring_write(ADDR_CAPABILITY, 32'hFFFF_FFFF);
     ring_expect(ADDR_CAPABILITY, CAPABILITY_VALUE);
-    ring_write(16'h500F, 32'hDEAD_BEEF);
-    ring_expect(16'h500F, 32'h0);
-    ring_expect(16'h5007, 32'h0);
+    wait_status(32'h0004_0000 | 32'(wr_seen), 32'hFFFF_FFFF);
+    ring_read(ADDR_STATUS, status);
+    ring_write(ADDR_STATUS, ~status);
+    ring_write(ADDR_STATUS, 32'h0);
+    ring_expect(ADDR_STATUS, status);
+
+    // every field of CONTROL and CONFIG read back, with the unlisted bits written as 1 and read as 0
+    ring_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    ring_expect(ADDR_CONTROL, 32'h0);
+    fields[0] = '{area_id: 255, n_rb: 100, non_mbsfn: 2};
+    fields[1] = '{area_id: 0, n_rb: 6, non_mbsfn: 1};
+    fields[2] = '{area_id: 165, n_rb: 85, non_mbsfn: 2};
+    fields[3] = '{area_id: 90, n_rb: 42, non_mbsfn: 1};
+    foreach (fields[index]) begin
+      ring_write(ADDR_CONFIG, config_word(fields[index]) | 32'hFFFC_8000);
+      ring_expect(ADDR_CONFIG, config_word(fields[index]));
+    end
+
+    // empty window addresses read 0, ignore writes and reach no register
+    special_reads.push_back('{address: 2600, kind: EXPECT_ZERO});
+    wait_errors(32'h1 << ERR_READ_RANGE);
+    for (int offset = 5; offset < 16; offset++) begin
+      ring_write(16'h5000 | 16'(offset), 32'hFFFF_FFFF);
+      ring_expect(16'h5000 | 16'(offset), 32'h0);
+    end
+    ring_expect(ADDR_CONTROL, 32'h0);
+    ring_expect(ADDR_CONFIG, config_word(fields[3]));
+    ring_expect(ADDR_ERRORS, 32'h1 << ERR_READ_RANGE);
+    clear_errors(32'h1 << ERR_READ_RANGE);
+    check_errors_settled(32'h0);
+
+    // foreign and served packets
     begin
       ring_result_t result;
       ring_access(1'b0, 16'h4FF3, 32'h1234_5678, 1'b0, result);
@@ -2650,6 +2930,8 @@ module tambour_pmd_tb;
     end
     configure('{area_id: 62, n_rb: 7, non_mbsfn: 2});
     enable_block();
+    ring_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    ring_expect(ADDR_CONTROL, 32'h1);
     queue_subframe(7, PROFILE_RANDOM);
     complete_stream();
 
@@ -2796,8 +3078,30 @@ module tambour_pmd_tb;
   endtask
 
   initial begin
+    string between_beats;
+    bit    options_ok;
+    options_ok = 1'b1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+
+    // the power runs hold the data inputs between transfers, as the neighbours do
+    if (test_name == "workload" || test_name == "partial" || test_name == "idle") begin
+      between_beats = "hold";
+    end else begin
+      between_beats = "random";
+    end
+    void'($value$plusargs("between_beats=%s", between_beats));
+    case (between_beats)
+      "hold": hold_between = 1'b1;
+      "random": hold_between = 1'b0;
+      default: begin
+        fail($sformatf("unknown +between_beats=%s, expected hold or random", between_beats));
+        options_ok = 1'b0;
+      end
+    endcase
+    if (options_ok) begin
+      $display("FIGURE between_beats_hold %0d", hold_between);
+    end
     rng = new(seed);
     aux_rng = new(seed + 1000);
     for (int index = 0; index < 8; index++) begin
@@ -2808,7 +3112,10 @@ module tambour_pmd_tb;
       read_ok[address] = 1'b0;
     end
     note($sformatf("run %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns));
-    case (test_name)
+    if (!options_ok) begin
+      $display("BENCH FAIL");
+      $finish;
+    end else case (test_name)
       "workload": test_workload();
       "partial": test_partial();
       "idle": test_idle();
