@@ -36,7 +36,8 @@ module tambour_bank_pair
 
   // The pair's clock stops while no access is decided or in flight. Its
   // enable, done and hit registers then hold only zeros, so they run on it
-  // too. The SRAMs keep the free clock.
+  // too. The SRAMs take it straight from the gate, one gate ahead of the
+  // bank registers, which gives their inputs the clock lead that hold needs.
   logic pair_busy;
   logic unit_clk;
 
@@ -103,7 +104,7 @@ module tambour_bank_pair
 
   // banks 2P and 2P+1
   tambour_sram u_sram_even (
-    .clk    (clk),
+    .clk    (unit_clk),
     .enable (enable[0]),
     .write  (write_even),
     .addr   (row_even),
@@ -112,7 +113,7 @@ module tambour_bank_pair
   );
 
   tambour_sram u_sram_odd (
-    .clk    (clk),
+    .clk    (unit_clk),
     .enable (enable[1]),
     .write  (write_odd),
     .addr   (row_odd),
