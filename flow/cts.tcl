@@ -37,14 +37,15 @@ puts "$port_buffers input ports that meet logic buffered"
 estimate_parasitics -placement
 
 # SRAM clock pins off the tree
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well apart from the registers. They are taken off now and hung on the
-# register tree once it stands.
+# The tree builder would balance the SRAMs with the bank registers one gate
+# further down their pair's clock, which leaves their inputs no clock lead.
+# They are taken off now and hung on the pair gate's own output once the
+# tree stands.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set pin [$inst findITerm clk]
-  lappend srams [list $inst $pin]
+  lappend srams [list $inst $pin [$pin getNet]]
   $pin disconnect
 }
 puts "[llength $srams] SRAM clock pins taken off the tree"
@@ -58,115 +59,42 @@ proc pin_center {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# taps of the core_clk tree: nets behind the port through buffers and
-# inverters alone, so that no clock gate stands before an SRAM
-set root [[$block findBTerm core_clk] getNet]
-set taps {}
-set queue [list $root]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm }
-  }
-  if {$driver ne "" || $net eq $root} { lappend taps [list $net $driver] }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-    }
-  }
-}
-
-# Each SRAM gets a clock buffer of its own beside its clock pin, since
-# the pin's 25 fF would slow any tree net that it joined. The buffer takes
-# the tree net whose arrival at the SRAM lies closest to sram_clock_lead
-# before the mean arrival at the registers, set at the fast corner, where
-# hold binds. Nets are ranked by the arrival at their driver and the way to
-# their nearest pin, the best few are tried, and a net feeds two SRAMs at
-# most. The port's own net is left alone, as its wire would slow every tree.
-foreach corner {ss ff} {
-  set mean_before($corner) [mean_clock_arrival core_clk $corner]
-}
-set target [expr {$mean_before(ff) - $sram_clock_lead}]
-
-set tap_arrival {}
-foreach tap $taps {
-  lassign $tap net driver
-  if {$net eq $root} continue
-  set arrival [clock_arrival [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] core_clk ff]
-  if {$arrival ne ""} { dict set tap_arrival $net $arrival }
-}
-
-proc nearest_pin {net x y} {
-  set best ""
-  foreach iterm [$net getITerms] {
-    lassign [pin_center $iterm] px py
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < $best} { set best $distance }
-  }
-  return $best
-}
-
-set fed {}
-set records {}
+# Each SRAM gets a buffer of its own on the net that its pair gate drives,
+# placed above the macro at its clock pin, since the pin's 25 fF would slow
+# that net's tree.
 set index 0
 foreach entry $srams {
-  lassign $entry inst pin
+  lassign $entry inst pin net
+  $pin connect $net
   lassign [pin_center $pin] x
   set y [expr {[[$inst getBBox] yMax] + round(($sram_halo + 0.27) * $dbu)}]
-  set load [get_pins "[$inst getName]/clk"]
-
-  set ranked {}
-  dict for {net arrival} $tap_arrival {
-    if {[dict exists $fed $net] && [dict get $fed $net] >= 2} continue
-    set distance [expr {double([nearest_pin $net $x $y]) / $dbu}]
-    lappend ranked [list [expr {abs($arrival + 30 + 0.3 * $distance - $target)}] $net $distance]
-  }
-  set ranked [lsort -real -index 0 $ranked]
-  $pin connect [lindex $ranked 0 1]
-  set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list $load] \
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins "[$inst getName]/clk"]] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index]
-  set input [[$block findInst [get_full_name $buffer]] findITerm A]
-  set best ""
-  foreach candidate [lrange $ranked 0 4] {
-    lassign $candidate estimate net distance
-    $input disconnect
-    $input connect $net
-    estimate_parasitics -placement
-    set arrival [clock_arrival $load core_clk ff]
-    if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-      set best [list $arrival $net $distance]
-    }
-  }
-  lassign $best arrival net distance
-  $input disconnect
-  $input connect $net
-  dict incr fed $net
-  lappend records [list $inst $net $distance]
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   incr index
 }
 estimate_parasitics -placement
-foreach corner {ss ff} {
-  set mean($corner) [mean_clock_arrival core_clk $corner]
-}
 
+# SRAM clocks against the bank registers of their pair, which sit one gate
+# further down the same pair clock
 set out [open $flow_dir/reports/cts_sram_clocks.txt w]
-report_line $out [format "mean register arrival of core_clk before the SRAMs: SS %.1f ps, FF %.1f ps; SRAM target at FF %.1f ps" \
-  $mean_before(ss) $mean_before(ff) $target]
-report_line $out [format "mean register arrival of core_clk with the SRAMs:   SS %.1f ps, FF %.1f ps" $mean(ss) $mean(ff)]
-report_line $out [format "%-48s %-26s %7s %7s %7s %7s %7s" SRAM tap "way um" "SS ps" "FF ps" "lead SS" "lead FF"]
-foreach record $records {
-  lassign $record inst net distance
+report_line $out [format "%-48s %8s %8s %8s %8s" SRAM "SS ps" "FF ps" "lead SS" "lead FF"]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
   set name [string map {\\ {}} [$inst getName]]
-  set pin_name "$name/clk"
-  set ss [clock_arrival [get_pins $pin_name] core_clk ss]
-  set ff [clock_arrival [get_pins $pin_name] core_clk ff]
-  report_line $out [format "%-48s %-26s %7.1f %7.1f %7.1f %7.1f %7.1f" $name [$net getName] $distance $ss $ff \
-    [expr {$mean(ss) - $ss}] [expr {$mean(ff) - $ff}]]
+  set pair [string range $name 0 [expr {[string first ".u_sram_" $name] - 1}]]
+  set bank [expr {[string match *u_sram_even* $name] ? "row_even" : "row_odd"}]
+  set registers [get_pins -quiet "${pair}.${bank}*/CLK"]
+  if {![llength $registers]} { error "no bank registers of $name found" }
+  set row {}
+  foreach corner {ss ff} {
+    set arrival [clock_arrival [get_pins "$name/clk"] core_clk $corner]
+    set sum 0.0
+    foreach pin $registers { set sum [expr {$sum + [clock_arrival $pin core_clk $corner]}] }
+    lappend row $arrival [expr {$sum / [llength $registers] - $arrival}]
+  }
+  lassign $row ss lead_ss ff lead_ff
+  report_line $out [format "%-48s %8.1f %8.1f %8.1f %8.1f" $name $ss $ff $lead_ss $lead_ff]
 }
 close $out
 

@@ -117,8 +117,7 @@ set shift_sdc constraints/shift.sdc
 
 # clock trees
 set clock_max_skew 30
-set sram_clock_lead 50
-set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 5
 
 # limits of our own clock report, read with sign-off's parasitics
