@@ -62,7 +62,7 @@ subcarrier that opens a new ring word enters the datapath only when a FIFO
 slot and a ring word are reserved for that word, counting every word still in
 the pipeline. Each pipeline stage's data registers sit behind a clock gate
 whose enable is the valid bit of the stage before it, and the valid bits run
-on the free clock.
+on the free clock or behind their unit's gate (see Power and clock gating).
 
 Frame structure
 ---------------
@@ -503,9 +503,27 @@ wires, scan muxes, clock gates and the derate still fit in 904.2 ps. Each
 12x12 product takes two stages (partial products and compression, then the
 final adder).
 
-The SRAMs' clock pins are fed from the register tree about 50 ps early, so
-that the 50 ps hold time at their inputs is met without delay buffers and the
-read data gains the same time.
+Our clock report (``make clock-report``, with sign-off's parasitics) holds
+each clock's register skew to 45 ps and its insertion delay to 300 ps at SS
+and FF. A stage of 600 ps of logic leaves about 160 ps of the period for
+wires and skew once the uncertainty, the derate, the clock-to-output and the
+setup time are taken, and 45 ps of skew, 5% of the period and the bound that
+sign-off puts on port registers, takes under a third of it. The top has to
+bring its clock to the block that much earlier than to its own flops, and
+300 ps, a third of the period, is what an ordinary top-level tree can
+balance.
+
+Each SRAM takes its clock from its bank pair's unit gate, while the bank
+registers that drive its inputs sit one gate further down, so the SRAM's
+clock leads them by a gate and its branch of the tree. The SRAM view asks
+50 ps of hold at every corner. At FF a bank register's clock-to-output is
+about 30 to 37 ps, so with the 8 ps hold uncertainty and 5% derate on both
+sides an SRAM input meets hold without a delay buffer when the SRAM clock
+leads its register by about 25 ps. At SS, where the clock-to-output is about
+70 ps, no lead is needed. The plan had asked for a lead of 50 ps from a tap
+of the free tree, which the layout did not reach at the east pairs, and 25 ps
+is what hold needs. Where the lead falls short, the flow's hold repair adds
+delay buffers.
 
 Throughput and lanes
 --------------------
@@ -654,10 +672,13 @@ while anything is inside the unit or entering it:
 
 While a unit gate is closed every valid, mark and hit register of the unit
 holds 0 and would load 0 again, so these registers run behind the unit gate
-as well. At idle only the tree to the unit gates, the read port's valid
-pipeline, the pointers, the input stage and the status handshake see the
-clock. The read address register loads only with a read, so that the bank
-decode stays still between reads.
+as well. The two SRAMs of a pair take their clock from the pair's unit gate
+too, since an SRAM acts only at an edge at which its enable register is 1.
+At idle only the tree to the unit gates, the read port's valid pipeline, the
+pointers, the input stage and the status handshake see the clock. The read
+address register loads only with a read, so that the bank decode stays still
+between reads.
+
 Our own scripts report the share of ``core_clk`` flops behind a gate (at
 least 95%), the SLVT share of cells (at most 32%), and standard-cell power at
 full load, partial load and idle, with idle at most 15% and partial at most
