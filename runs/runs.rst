@@ -78,3 +78,13 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,891
      - :doc:`r6_signoff_frozen`
+   * - R7
+     - 0e37df9
+     - detailed route, sign-off timing only (power trials)
+     - +40.1
+     - 0
+     - +4.5
+     - none
+     - 0 router
+     - 4,954
+     - :doc:`r7_power_fixes`
