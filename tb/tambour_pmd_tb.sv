@@ -86,6 +86,7 @@ module tambour_pmd_tb;
   string       test_name = "workload";
   int unsigned seed = 1;
   real         core_period_ns = 0.9042;
+  localparam real RING_PERIOD_NS = 10.0;
   random_source rng;
   random_source aux_rng;
 
@@ -102,7 +103,7 @@ module tambour_pmd_tb;
     #1.303;
     forever begin
       ring_clk = ~ring_clk;
-      #5.0;
+      #(RING_PERIOD_NS / 2.0);
     end
   end
 
@@ -128,6 +129,8 @@ module tambour_pmd_tb;
   int     core_low_edges = 0;
   int     core_high_edges = 0;
   longint core_reset_effect = 5;
+  real    core_reset_effect_ns = 0.0;
+  logic [11:0] pointer_at_effect = '0;
   longint core_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
   real    core_reset_end_ns = 0.0;
   bit     core_power_on_done = 1'b0;
@@ -330,7 +333,8 @@ module tambour_pmd_tb;
     bit          write;
     logic [15:0] address;
     logic [31:0] data;
-    real         served_ns;  // the node's output edge, one ring edge after sampling
+    real         sampled_ns;  // the node's input edge, at which a read sees the registers
+    real         served_ns;   // the node's output edge, one ring edge after sampling
   } ring_result_t;
 
   longint       ring_edge = 0;
@@ -345,6 +349,7 @@ module tambour_pmd_tb;
   packet_t      ring_requests[$];
   packet_t      ring_in_flight[$];
   longint       ring_sample_edges[$];
+  real          ring_sample_times[$];
   ring_result_t ring_results[$];
 
   // sample stream
@@ -1230,6 +1235,13 @@ module tambour_pmd_tb;
         core_reset_effect = core_edge + 2;
         core_reset_end = 64'h7FFF_FFFF_FFFF_FFFF;
       end
+      // the last pointer before the reset, as the bench sees it at the edge the reset takes effect
+      if (core_low_edges <= 3) begin
+        pointer_at_effect = dec_wr_ptr;
+      end
+      if (core_edge == core_reset_effect) begin
+        core_reset_effect_ns = $realtime;
+      end
     end else begin
       if (core_high_edges == 0) begin
         core_reset_end = core_edge + 3;
@@ -1355,6 +1367,7 @@ module tambour_pmd_tb;
         longint sampled;
         sent = ring_in_flight.pop_front();
         sampled = ring_sample_edges.pop_front();
+        result.sampled_ns = ring_sample_times.pop_front();
         result.lost = ring_reset_active(sampled) || ring_reset_active(sampled + 1);
         result.done = ring_out_done;
         result.write = ring_out_write;
@@ -1395,6 +1408,7 @@ module tambour_pmd_tb;
       ring_in_data <= next.data;
       ring_in_flight.push_back(next);
       ring_sample_edges.push_back(ring_edge + 1);
+      ring_sample_times.push_back($realtime + RING_PERIOD_NS);
     end
   end
 
@@ -1848,22 +1862,38 @@ module tambour_pmd_tb;
     wait_status(32'h0005_0000 | 32'(wr_seen), 32'h0005_0FFF);
   endtask
 
-  // Back-to-back reads from the end of a core reset find the first status copy, which must come no
-  // earlier than 64 core cycles after the reset ended. The upper bound of 20 ring cycles more covers
-  // two whole four-phase transfers (one to retire an acknowledge left from before the reset, one to
-  // send the word), each of four crossings through two-flop synchronizers of up to three edges and
-  // one edge to answer, which is 16 ring and 16 core cycles.
-  localparam int  COPY_POLLS = 40;
-  localparam real RING_PERIOD_NS = 10.0;
+  // Back-to-back reads find the ring edge at which a status copy lands, because a read sees the
+  // registers as they are at the edge at which the node samples it. The first copy of a word latched
+  // after a core reset comes no earlier than 64 core cycles after the reset ends and within four ring
+  // cycles after that. A transfer that the core started before the reset may land up to three ring
+  // cycles after the reset takes effect, with a word from before the reset.
+  localparam int COPY_POLLS = 40;
 
-  task automatic poll_first_copy(input logic [15:0] address, input logic [31:0] previous, input logic [31:0] mask,
-                                 input bit must_change);
+  function automatic real copy_earliest_ns();
+    return core_reset_end_ns + 64.0 * core_period_ns;
+  endfunction
+
+  function automatic real copy_latest_ns();
+    return copy_earliest_ns() + 4.0 * RING_PERIOD_NS;
+  endfunction
+
+  function automatic void check_copy_time(logic [15:0] address, logic [31:0] previous, ring_result_t copy);
+    note($sformatf("first copy after the core reset: register %h reads %h from the ring edge at %0.3f ns, %0.3f ns after the reset ended",
+                   address, copy.data, copy.sampled_ns, copy.sampled_ns - core_reset_end_ns));
+    if (copy.sampled_ns < copy_earliest_ns()) begin
+      fail($sformatf("register %h changed from %h to %h %0.3f ns after the core reset ended, before the 64 core cycles (%0.3f ns)",
+                     address, previous, copy.data, copy.sampled_ns - core_reset_end_ns, 64.0 * core_period_ns));
+    end
+    if (copy.sampled_ns > copy_latest_ns()) begin
+      fail($sformatf("register %h changed %0.3f ns after the core reset ended, later than 64 core and 4 ring cycles (%0.3f ns)",
+                     address, copy.sampled_ns - core_reset_end_ns, copy_latest_ns() - core_reset_end_ns));
+    end
+  endfunction
+
+  task automatic poll_first_copy(input logic [15:0] address, input logic [31:0] previous, input logic [31:0] mask);
     packet_t packets[$];
     ring_result_t results[$];
     int first;
-    real delay;
-    real earliest;
-    real latest;
     repeat (COPY_POLLS) begin
       packets.push_back('{write: 1'b0, address: address, data: aux_rng.next(), done: 1'b0});
     end
@@ -1877,27 +1907,180 @@ module tambour_pmd_tb;
       end
     end
     if (first < 0) begin
-      if (must_change) begin
-        fail($sformatf("register %h still reads %h %0d ring cycles after the core reset", address, previous, COPY_POLLS));
-      end
-      return;
-    end
-    delay = results[first].served_ns - core_reset_end_ns;
-    earliest = 64.0 * core_period_ns;
-    latest = earliest + 20.0 * RING_PERIOD_NS;
-    note($sformatf("first copy after the core reset: register %h reads %h at poll %0d, served at %0.3f ns, %0.3f ns after the reset ended",
-                   address, results[first].data, first, results[first].served_ns, delay));
-    if (delay < earliest - 0.001) begin
-      fail($sformatf("register %h changed from %h to %h %0.3f ns after the core reset ended, before the 64 core cycles (%0.3f ns)",
-                     address, previous, results[first].data, delay, earliest));
-    end
-    if (delay > latest) begin
-      fail($sformatf("register %h changed %0.3f ns after the core reset ended, later than %0.3f ns", address, delay, latest));
+      fail($sformatf("register %h still reads %h %0d ring cycles after the core reset", address, previous, COPY_POLLS));
+    end else if (first == 0) begin
+      fail($sformatf("register %h had changed to %h by the first read after the core reset", address, results[0].data));
+    end else begin
+      check_copy_time(address, previous, results[first]);
     end
   endtask
 
   task automatic poll_core_reset_event();
-    poll_first_copy(ADDR_ERRORS, 32'h0, 32'h1 << ERR_CORE_RESET, 1'b1);
+    poll_first_copy(ADDR_ERRORS, 32'h0, 32'h1 << ERR_CORE_RESET);
+  endtask
+
+  // one read of poll_address in every ring cycle while polling is set; requests go in at the falling
+  // edge, so that the node gets one at every rising edge
+  bit          polling = 1'b0;
+  logic [15:0] poll_address = ADDR_STATUS;
+
+  always @(negedge ring_clk) begin
+    if (polling) begin
+      ring_requests.push_back('{write: 1'b0, address: poll_address, data: aux_rng.next(), done: 1'b0});
+    end
+  end
+
+  // a STATUS word the core held before the reset: its write pointer lies between the last copy before
+  // the reset and dec_wr_ptr as the reset took effect
+  function automatic bit word_before_reset(logic [31:0] prior, logic [31:0] word);
+    int first;
+    int last;
+    int pointer;
+    first = int'(prior[11:0]);
+    last = int'(pointer_at_effect);
+    pointer = int'(word[11:0]);
+    if (word[31:19] != 0 || word[15:12] != 0 || word[16] != prior[16] || word[18] != prior[18]) begin
+      return 1'b0;
+    end
+    if (first >= RING_WORDS || last >= RING_WORDS) begin
+      return pointer == first || pointer == last;
+    end
+    return ring_distance(first, pointer) <= ring_distance(first, last);
+  endfunction
+
+  // a STATUS word latched after the reset: the start-up value 4095, or a pointer the ring has reached
+  // again since
+  function automatic bit word_after_reset(logic [31:0] word);
+    if (word[31:19] != 0 || word[15:12] != 0) begin
+      return 1'b0;
+    end
+    if (word[11:0] == 12'(POINTER_RESYNC)) begin
+      return word[18] == 1'b0;
+    end
+    return word[11:0] == 12'd0 || (decoder_state == DECODER_RUN && int'(word[11:0]) <= wr_seen);
+  endfunction
+
+  int reset_trials = 0;
+  int early_copies = 0;
+
+  // A core reset of low_edges edges under reads of STATUS or ERRORS in every ring cycle. With anchor
+  // set, the reset starts offset_cycles after a change of STATUS has been seen, so that it meets the
+  // status handshake at a chosen phase.
+  task automatic reset_under_polls(input bit anchor, input int offset_cycles, input int low_edges, input bit poll_errors);
+    ring_result_t seen[$];
+    logic [31:0] prior;
+    logic [31:0] current;
+    logic [15:0] address;
+    bit have_before;
+    bit copied;
+    bit early;
+    int scanned;
+    int waited;
+
+    ring_results = {};
+    poll_address = ADDR_STATUS;
+    polling = 1'b1;
+    if (anchor) begin
+      scanned = 1;
+      waited = 0;
+      while (waited < 40 * 12) begin
+        @(negedge core_clk);
+        waited++;
+        if (ring_results.size() > scanned && ring_results[scanned].data !== ring_results[scanned - 1].data) begin
+          break;
+        end
+        if (ring_results.size() > scanned) begin
+          scanned++;
+        end
+      end
+      if (waited >= 40 * 12) begin
+        fail("STATUS did not change in 40 ring cycles with words being written");
+      end
+    end
+    address = poll_errors ? ADDR_ERRORS : ADDR_STATUS;
+    poll_address = address;
+    core_cycles(offset_cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    core_cycles(low_edges);
+    core_rst_n = 1'b1;
+    while (core_high_edges < 5) begin
+      @(negedge core_clk);
+    end
+    while ($realtime < copy_latest_ns() + 6.0 * RING_PERIOD_NS) begin
+      @(negedge core_clk);
+    end
+    polling = 1'b0;
+    while (ring_requests.size() > 0 || ring_in_flight.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    seen = ring_results;
+    ring_results = {};
+    reset_trials++;
+
+    // prior: the register as the reset took effect; ERRORS was cleared and no event can come
+    have_before = poll_errors;
+    prior = 32'h0;
+    current = 32'h0;
+    copied = 1'b0;
+    early = 1'b0;
+    foreach (seen[index]) begin
+      if (seen[index].lost || !seen[index].done) begin
+        fail($sformatf("read of register %h around the core reset not served", seen[index].address));
+        continue;
+      end
+      if (seen[index].address != address) begin
+        continue;
+      end
+      if (seen[index].sampled_ns < core_reset_effect_ns) begin
+        prior = seen[index].data;
+        current = prior;
+        have_before = 1'b1;
+        continue;
+      end
+      if (!have_before) begin
+        fail($sformatf("no read of register %h before the core reset took effect", address));
+        break;
+      end
+      if (poll_errors) begin
+        if ((seen[index].data & ~(32'h1 << ERR_CORE_RESET)) != 0 || prior != 0) begin
+          fail($sformatf("ERRORS reads %h around a core reset, where only CORE_RESET may come", seen[index].data));
+        end
+        if (!copied && seen[index].data[ERR_CORE_RESET]) begin
+          check_copy_time(address, prior, seen[index]);
+          copied = 1'b1;
+        end
+        continue;
+      end
+      if (copied || seen[index].data === current) begin
+        continue;
+      end
+
+      // the one transfer from before the reset, or the first word after it
+      if (!early && seen[index].sampled_ns <= core_reset_effect_ns + 3.0 * RING_PERIOD_NS) begin
+        early = 1'b1;
+        early_copies++;
+        note($sformatf("STATUS went from %h to %h at %0.3f ns, %0.3f ns after the core reset took effect",
+                       current, seen[index].data, seen[index].sampled_ns, seen[index].sampled_ns - core_reset_effect_ns));
+        if (!word_before_reset(prior, seen[index].data)) begin
+          fail($sformatf("STATUS went from %h to %h after the core reset took effect, not a word from before it (dec_wr_ptr %0d then)",
+                         prior, seen[index].data, pointer_at_effect));
+        end
+      end else begin
+        check_copy_time(address, current, seen[index]);
+        if (!word_after_reset(seen[index].data)) begin
+          fail($sformatf("STATUS first copy after the core reset reads %h, not a word latched after it", seen[index].data));
+        end
+        copied = 1'b1;
+      end
+      current = seen[index].data;
+    end
+    if (!copied) begin
+      fail($sformatf("no copy of a word latched after the core reset reached register %h in time", address));
+    end
+    if (!poll_errors) begin
+      ring_expect(ADDR_ERRORS, 32'h1 << ERR_CORE_RESET);
+    end
   endtask
 
   // runs
@@ -2466,10 +2649,11 @@ module tambour_pmd_tb;
   endtask
 
   // core resets: a release in flight, mid-traffic, a full FIFO, right after step 1, in mid-subframe,
-  // and across the phases of the status handshake; the first status copy is timed after the later ones
+  // and across the phases of the status handshake, where STATUS and ERRORS are read in every ring cycle
   task automatic test_core_reset();
     int old_address;
-    logic [31:0] status_before;
+    int sweep_subframe;
+    int waited;
     longint words_before;
     longint beats_before;
     int first_group;
@@ -2634,22 +2818,14 @@ module tambour_pmd_tb;
     check_reset_reported();
     check_errors_settled(32'h0);
 
-    // STATUS keeps the last word copied before a core reset through the reset and until the first copy
+    // STATUS and ERRORS through a long core reset and until the first copy after it
     wait_status(32'h0005_0000 | 32'(wr_seen), 32'h0005_0FFF);
-    ring_read(ADDR_STATUS, status_before);
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    core_cycles(20);
-    repeat (3) begin
-      ring_expect(ADDR_STATUS, status_before);
+    for (int trial = 0; trial < 2; trial++) begin
+      reset_under_polls(1'b0, 40, 200, trial == 1);
+      wait_started(400);
+      check_reset_reported();
+      check_errors_settled(32'h0);
     end
-    ring_expect(ADDR_ERRORS, 32'h0);
-    @(negedge core_clk);
-    core_rst_n = 1'b1;
-    poll_first_copy(ADDR_STATUS, status_before, 32'hFFFF_FFFF, 1'b1);
-    wait_started(400);
-    check_reset_reported();
-    check_errors_settled(32'h0);
 
     // resets of 16 edges at every phase of the status handshake: the reset is reported once
     for (int trial = 0; trial < 16; trial++) begin
@@ -2662,8 +2838,49 @@ module tambour_pmd_tb;
       check_reset_reported();
       check_errors_settled(32'h0);
     end
+
+    // Twenty reset start times spread over 100 ns after a change of STATUS, with words being written,
+    // each under reads of STATUS and again under reads of ERRORS. Some of them meet a status request
+    // that the core has just raised. The stream starts a new subframe after each reset, so that the
+    // writes resume soon.
+    disable_block();
+    configure('{area_id: 92, n_rb: 6, non_mbsfn: 1});
+    enable_block();
+    resync_delay = 2;
+    zero_delay = 2;
+    reset_trials = 0;
+    early_copies = 0;
+    sweep_subframe = 0;
+    for (int trial = 0; trial < 40; trial++) begin
+      while (stimulus.size() < 24) begin
+        queue_subframe(sweep_subframe % 10, PROFILE_RANDOM);
+        sweep_subframe++;
+      end
+      wait_started(400);
+      waited = 0;
+      while (wr_seen < 8 && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (wr_seen < 8) begin
+        fail($sformatf("only %0d words written before reset trial %0d", wr_seen, trial));
+      end
+      reset_under_polls(1'b1, $rtoi(real'(trial / 2) * 5.0 / core_period_ns + 0.5), 16, trial % 2 == 1);
+      stimulus = {};
+      wait_started(400);
+      wait_errors(32'h1 << ERR_CORE_RESET);
+      clear_errors(32'h1 << ERR_CORE_RESET);
+    end
+    note($sformatf("%0d of %0d resets under reads of STATUS saw a word from before the reset copied after it took effect",
+                   early_copies, reset_trials / 2));
+    wait_stream_idle(4000);
+    core_cycles(60);
+    wait_drained(4000);
+    first_group = groups.size();
     queue_subframe(8, PROFILE_RANDOM);
     complete_stream();
+    check_groups(first_group, 6, 1, 1);
+    check_errors_settled(32'h0);
     conclude();
   endtask
 
