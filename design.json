@@ -74,7 +74,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=errors",
-      "+test=enable"
+      "+test=enable",
+      "+test=open_word"
     ],
     "timescale": "1ns/1ps"
   },

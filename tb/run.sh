@@ -37,6 +37,7 @@ runs=(
   "+test=ring_reset"
   "+test=errors"
   "+test=enable"
+  "+test=open_word"
 )
 period="+period_ns=0.9042"
 

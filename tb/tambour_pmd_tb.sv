@@ -3294,6 +3294,206 @@ module tambour_pmd_tb;
     conclude();
   endtask
 
+  task automatic check_group(input int index, input int subcarriers);
+    if (index >= groups.size()) begin
+      fail($sformatf("subframe %0d of the run was not read back", index));
+    end else if (groups[index].subcarriers != subcarriers || groups[index].words != (subcarriers + 4) / 5) begin
+      fail($sformatf("subframe %0d: %0d words and %0d subcarriers, expected %0d and %0d", index, groups[index].words,
+                     groups[index].subcarriers, (subcarriers + 4) / 5, subcarriers));
+    end
+  endtask
+
+  // A subframe cut short after beat number beats, then optionally quiet_cycles without input, then the
+  // next subframe. Until that subframe starts, the open word waits and nothing is written. Its first beat
+  // closes the open word in the model, and 60 cycles later, before any data of the new subframe can
+  // reach the ring, exactly the closed words are written.
+  task automatic check_cut_subframe(input longint beats, input int quiet_cycles, input bit word_open);
+    int closed;
+    int pointer;
+    wait_beats(beats, 200000);
+    closed = model.words.size();
+    if (quiet_cycles > 0) begin
+      core_cycles(100);
+      if (next_map != model.words.size() || map_ptr != wr_seen) begin
+        fail("the words closed before the cut were not all written 100 cycles later");
+      end
+      pointer = wr_seen;
+      core_cycles(quiet_cycles);
+      if (wr_seen != pointer) begin
+        fail($sformatf("%0d words written with no input after a cut subframe", ring_distance(pointer, wr_seen)));
+      end
+      if (rx_ready !== 1'b1) begin
+        fail("rx_ready is 0 with an open word and an empty ring");
+      end
+    end
+    wait_beats(beats + 1, quiet_cycles + 20000);
+    if (model.words.size() - closed != int'(word_open)) begin
+      fail($sformatf("the model closed %0d words at the next subframe's first beat, expected %0d",
+                     model.words.size() - closed, int'(word_open)));
+    end
+    core_cycles(60);
+    if (next_map != model.words.size() || map_ptr != wr_seen) begin
+      fail($sformatf("60 cycles after the next subframe's first beat, %0d of %0d closed words are written and the pointer is %0d words past them",
+                     next_map, model.words.size(), ring_distance(map_ptr, wr_seen)));
+    end
+  endtask
+
+  // words that a cut subframe leaves open, closed by the next subframe start or by enable falling
+  task automatic test_open_word();
+    int first_group;
+    int pointer;
+    int waited;
+    longint beats;
+    longint start_edge;
+    longint start_beats;
+    real rate;
+    bring_up('{area_id: 71, n_rb: 100, non_mbsfn: 1});
+    read_mode = READ_EVERY;
+    read_every = 1;
+    release_mode = RELEASE_IMMEDIATE;
+
+    // symbol 11 two beats short: three of its 11,398 subcarriers wait in the open word through a gap.
+    // Subframe 1 then ends after symbol 5, where 5,400 subcarriers fill whole words, and the next
+    // subframe follows at once, so its flush finds no word open.
+    first_group = groups.size();
+    beats = accepted_beats;
+    for (int symbol = 0; symbol < 12; symbol++) begin
+      queue_symbol(symbol, 0, symbol == 11 ? 1198 : 1200, PROFILE_RANDOM);
+    end
+    queue_gap(3000);
+    for (int symbol = 0; symbol < 6; symbol++) begin
+      queue_symbol(symbol, 1, 1200, PROFILE_RANDOM);
+    end
+    queue_subframe(2, PROFILE_RANDOM);
+    check_cut_subframe(beats + 11 * 1200 + 1198, 2000, 1'b1);
+    check_cut_subframe(beats + 12 * 1200 - 2 + 6 * 1200, 0, 1'b0);
+    complete_stream();
+    check_group(first_group, 11398);
+    check_group(first_group + 1, 5400);
+    check_groups(first_group + 2, 100, 1, 1);
+    wait_errors(32'h1 << ERR_SHORT_SYMBOL);
+    clear_errors(32'h1 << ERR_SHORT_SYMBOL);
+
+    // at 6 RB: a subframe start right after symbol 5 with four subcarriers open (324), then a symbol 11
+    // with subframe 12, dropped, which leaves two of 612 open through a gap
+    disable_block();
+    configure('{area_id: 72, n_rb: 6, non_mbsfn: 1});
+    enable_block();
+    first_group = groups.size();
+    beats = accepted_beats;
+    for (int symbol = 0; symbol < 6; symbol++) begin
+      queue_symbol(symbol, 3, 72, PROFILE_RANDOM);
+    end
+    for (int symbol = 0; symbol < 11; symbol++) begin
+      queue_symbol(symbol, 4, 72, PROFILE_RANDOM);
+    end
+    queue_symbol(11, 12, 72, PROFILE_RANDOM, -1, -100.0, 0, 11);
+    queue_gap(800);
+    queue_subframe(5, PROFILE_RANDOM);
+    check_cut_subframe(beats + 6 * 72, 0, 1'b1);
+    check_cut_subframe(beats + 18 * 72, 400, 1'b1);
+    complete_stream();
+    check_group(first_group, 324);
+    check_group(first_group + 1, 612);
+    check_groups(first_group + 2, 6, 1, 1);
+    wait_errors(32'h1 << ERR_INDEX_RANGE);
+    clear_errors(32'h1 << ERR_INDEX_RANGE);
+
+    // N_RB of 7 over a stream of 6 RB symbols: every symbol is short and every subframe leaves two of its
+    // 612 subcarriers open until the next starts. The stream goes on at one beat per cycle.
+    disable_block();
+    configure('{area_id: 73, n_rb: 7, non_mbsfn: 2});
+    enable_block();
+    first_group = groups.size();
+    beats = accepted_beats;
+    for (int subframe = 0; subframe < 12; subframe++) begin
+      for (int symbol = 0; symbol < 12; symbol++) begin
+        queue_symbol(symbol, subframe % 10, 72, PROFILE_RANDOM);
+      end
+    end
+    queue_subframe(2, PROFILE_RANDOM);
+    queue_subframe(3, PROFILE_RANDOM);
+    wait_beats(beats + 1, 4000);
+    start_edge = core_edge;
+    start_beats = accepted_beats;
+    wait_beats(beats + 12 * 12 * 72, 40000);
+    rate = real'(accepted_beats - start_beats) / real'(core_edge - start_edge);
+    note($sformatf("12 subframes of short symbols: %0.4f beats per cycle", rate));
+    if (rate < 0.99) begin
+      fail($sformatf("%0.4f beats per cycle over subframes of short symbols with the ring empty", rate));
+    end
+    complete_stream();
+    check_groups(first_group, 6, 2, 12);
+    check_groups(first_group + 12, 7, 2, 2);
+    wait_errors(32'h1 << ERR_SHORT_SYMBOL);
+    clear_errors(32'h1 << ERR_SHORT_SYMBOL);
+
+    // the last data subcarrier of a 9 RB subframe alone in the datapath and in its word (1,026 = 205 * 5
+    // + 1), then 5 us without input: its word is written all the same
+    disable_block();
+    configure('{area_id: 74, n_rb: 9, non_mbsfn: 1});
+    enable_block();
+    first_group = groups.size();
+    beats = accepted_beats;
+    for (int symbol = 0; symbol < 11; symbol++) begin
+      queue_symbol(symbol, 6, 108, PROFILE_RANDOM);
+    end
+    queue_symbol(11, 6, 108, PROFILE_RANDOM, -1, -100.0, 40);
+    wait_beats(beats + 12 * 108, 20000);
+    waited = 0;
+    while (!(next_map == model.words.size() && map_ptr == wr_seen) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 200) begin
+      fail("the word closed by the subframe's last subcarrier was not written 200 cycles later");
+    end
+    note($sformatf("the last word of the subframe was written %0d cycles after its last subcarrier", waited));
+    pointer = wr_seen;
+    core_cycles(5530);
+    if (wr_seen != pointer || !stream_idle()) begin
+      fail("a word was written in 5 us without input after the subframe's last subcarrier");
+    end
+    queue_subframe(7, PROFILE_RANDOM);
+    complete_stream();
+    check_groups(first_group, 9, 1, 2);
+
+    // enable falls in symbol 3 after the stream has stopped, with four subcarriers open (108 + 54 + 12 =
+    // 174): the open word is written, and nothing after it
+    first_group = groups.size();
+    beats = accepted_beats;
+    for (int symbol = 0; symbol < 3; symbol++) begin
+      queue_symbol(symbol, 8, 108, PROFILE_RANDOM);
+    end
+    queue_symbol(3, 8, 12, PROFILE_RANDOM);
+    wait_stream_idle(4000);
+    core_cycles(1000);
+    if (next_map != model.words.size() || map_ptr != wr_seen) begin
+      fail("the words closed before the stream stopped were not all written");
+    end
+    pointer = wr_seen;
+    disable_block();
+    waited = 0;
+    while (!(next_map == model.words.size() && map_ptr == wr_seen) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (ring_distance(pointer, wr_seen) != 1) begin
+      fail($sformatf("%0d words written after enable fell with a word open, expected 1", ring_distance(pointer, wr_seen)));
+    end
+    pointer = wr_seen;
+    core_cycles(5530);
+    if (wr_seen != pointer) begin
+      fail("a word was written in 5 us after enable fell");
+    end
+    enable_block();
+    queue_subframe(9, PROFILE_RANDOM);
+    complete_stream();
+    check_group(first_group, 174);
+    check_groups(first_group + 1, 9, 1, 1);
+    conclude();
+  endtask
+
   initial begin
     string between_beats;
     bit    options_ok;
@@ -3345,6 +3545,7 @@ module tambour_pmd_tb;
       "ring_reset": test_ring_reset();
       "errors": test_errors();
       "enable": test_enable();
+      "open_word": test_open_word();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $display("BENCH FAIL");
