@@ -139,3 +139,64 @@ named by their ``+test=`` argument.
        4095. Found by the pointer protocol model.
      - ``core_reset`` with a second reset of 16 edges right after the first
        step; the pointer protocol model with a slow decoder.
+   * - 13
+     - A subframe start with a word open, once the packer's own path for it
+       was removed: the plan gave no unit that job. At 100 RB with one
+       non-MBSFN symbol, a symbol 11 two beats short would leave three
+       subcarriers open and shift every word of the next subframe by three
+       slots; ``N_RB = 7`` over 6-RB symbols would lose a credit a subframe
+       until ``rx_ready`` stayed 0.
+     - high
+     - The specification states the sequencer's own count of the open word's
+       slots and the flush token that the next subframe's first beat
+       carries; a flush takes no credit and writes nothing with no word
+       open. The packer asserts that no subframe start finds a word open.
+     - The packer's assertion on every bench run; ``open_word`` (short
+       symbol 11, ``N_RB = 7`` over 6-RB symbols for 12 subframes, a
+       subframe start after symbol 5, a dropped symbol 11, a lone last
+       subcarrier, enable falling with a word open).
+   * - 14
+     - A status transfer in flight at a core reset: a request raised just
+       before ``core_rst_n`` falls is copied about two core cycles after the
+       reset ends, against the plan's "no copy before 64 cycles" and
+       "``STATUS`` keeps the last word".
+     - medium
+     - The specification allows that one transfer, with the word from before
+       the reset, up to three ring cycles after the reset takes effect, and
+       bounds the first copy of a new word to 64 ``core_clk`` cycles after
+       the reset ends and four ring cycles more.
+     - ``core_reset``: 40 resets swept over the handshake with back-to-back
+       reads of ``STATUS`` and ``ERRORS``; an RTL copy without the 64-cycle
+       wait fails it.
+   * - 15
+     - SRAM hold at FF with the bank registers behind two gates and the SRAMs
+       on the free tree: about -1 ps by the plan's own figures, and the free
+       SRAM clock branch (about 0.29 pF) runs at idle.
+     - medium
+     - The SRAMs take their pair gate's clock, hung on the gate's output
+       after tree building; the specification derives the lead that hold
+       needs (about 25 ps at FF) and lets the flow's hold repair cover a
+       shortfall.
+     - The clock report's SRAM input hold at SS and FF and sign-off's hold
+       (run R8); the tree step's report of each SRAM's lead.
+   * - 16
+     - The idle and partial limits depend on the FFT buffer holding its data
+       between beats, which a valid/ready stream leaves free.
+     - medium
+     - None in the design beyond what it had: the stream's port registers
+       load only on accepted beats and the read address only on reads (now
+       stated). The condition is stated in the interface as one of the power
+       figures, and the worst case with random data between transfers is
+       reported beside them.
+     - ``make power`` and ``make power-worst`` (run R8).
+   * - 17
+     - The write side's unit gate row has no term for a word between the
+       packer and the FIFO: a closing word pushed a cycle later would wait
+       with the gate closed.
+     - low
+     - No register stands between them: a subcarrier is written into its
+       FIFO slot, and a closing word joins the queue, at the edge at which
+       it enters (now stated).
+     - ``isolated``; ``open_word`` (a lone last subcarrier and an enable fall
+       with a word open, each written with no further input).
+
