@@ -235,6 +235,7 @@ views: $(GDS)
 	done
 	cp $(GDS) $(VIEWS_DIR)/tambour_pmd.gds
 	cp $(ROUTED_NETLIST) $(VIEWS_DIR)/tambour_pmd.v
+	cp $(FLOW_DIR)/scan_chains.tsv $(VIEWS_DIR)/tambour_pmd_scan_chains.tsv
 	@$(MAKE) --no-print-directory views-check
 
 # Read-back of the LEF in the layout tool and of each model in the timer,

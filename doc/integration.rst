@@ -14,18 +14,22 @@ Outline and pins
    * - Item
      - Value
    * - Die
-     - 242.460 x 151.470 um, origin at the south-west corner
+     - 242.460 x 151.470 um, origin at the south-west corner, placed
+       unrotated (R0) with the long side east-west
    * - Core
      - 238.140 x 147.150 um, 2.16 um inside the die on every side
    * - SRAMs
      - ten fakeram_256x128 in one row along the south edge
    * - West edge
-     - ``rx_*`` (219 pins), above the SRAM row
+     - ``rx_*`` (219 pins) on M4 and M6, above the SRAM row; budget 360 ps
+       each way on ``core_clk``
    * - East edge
-     - ``dec_*`` (166 pins), above the SRAM row
+     - ``dec_*`` (166 pins) on M4 and M6, above the SRAM row; budget 450 ps
+       each way on ``core_clk``
    * - North edge
      - ``ring_in_*``, ``ring_out_*``, ``scan_*``, ``core_clk``, ``ring_clk``,
-       ``core_rst_n``, ``ring_rst_n`` (132 pins)
+       ``core_rst_n``, ``ring_rst_n`` (132 pins) on M5; ring budget 4.5 ns
+       each way on ``ring_clk``, scan 4.5 ns in shift mode
    * - South edge
      - no pins
    * - Signal layers
@@ -35,6 +39,12 @@ The west pins face the FFT and channel-estimate buffer, which abuts. The east
 pins face the decoder across a channel. Every port except the two resets is
 registered right at its edge, so a port's timing does not depend on the
 block's placement inside.
+
+The abstract obstructs M1 to M7 over the whole outline, except for a gap of
+the wide-metal spacing around each pin shape, so the top routes to the pins
+from outside the outline and crosses the block on M8 and M9 only. The top
+places no cells inside the outline. The pins of each bus stay together and in
+bit order along their edge.
 
 Power grid
 ----------
@@ -71,9 +81,42 @@ Clocks and resets
      - asynchronous, active low, held for at least 3 ``ring_clk`` edges with
        the clock running
 
-The insertion delay of ``core_clk`` to the registers was 123 ps at SS and
-72 ps at FF, with 27 ps and 16 ps of skew (run R6's layout, ``make
-clock-report``).
+Our clock report (``make clock-report`` with sign-off's parasitics, run R8)
+gives the clock arrival at the block's registers, counted from the clock
+pin:
+
+.. list-table:: Insertion delay and skew at the registers
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Latest
+     - Skew
+   * - ``core_clk``
+     - SS
+     - 195.2 ps
+     - 204.9 ps
+     - 17.9 ps
+   * - ``core_clk``
+     - FF
+     - 115.6 ps
+     - 123.5 ps
+     - 15.7 ps
+   * - ``ring_clk``
+     - SS
+     - 84.0 ps
+     - 84.7 ps
+     - 2.4 ps
+   * - ``ring_clk``
+     - FF
+     - 47.4 ps
+     - 48.6 ps
+     - 4.1 ps
+
+The top balances its own tree against the mean. The Liberty models of
+``make views`` carry the same latency in their arcs.
+
 Port budgets count from the mean register arrival, so the top sees the
 budgets below at the pins.
 
@@ -96,6 +139,27 @@ budgets below at the pins.
      - ``core_clk`` (chain 11: ``ring_clk``), shift mode only
      - 4.5 ns
 
+Reset sequences
+---------------
+
+Each domain resets alone, and neither reset needs the other clock.
+
+- ``core_rst_n``: hold it low for at least 16 rising edges of ``core_clk``
+  with the clock running. It takes effect at the third edge after it falls
+  and ends at the fifth edge after it rises (one more when the synchronizer
+  resolves late). ``rx_ready`` is 0 and reads are ignored from then until the
+  pointer start-up is done. The decoder must answer each new value of
+  ``dec_wr_ptr`` during the start-up within 8 ``core_clk`` edges (first
+  4095, then 0), so the start-up takes at most about 20 edges after the
+  reset ends. ``STATUS.READY`` shows when it is done.
+- ``ring_rst_n``: hold it low for at least 3 rising edges of ``ring_clk``
+  with the clock running. It clears the registers, so ``ENABLE`` falls and
+  the core drains and stops accepting; ``ring_out_valid`` is 0 and arriving
+  packets are dropped while it lasts.
+- After both resets, write ``CONFIG`` and then ``CONTROL.ENABLE = 1``. The
+  core takes the configuration on the rise of enable and discards beats
+  until a subframe starts.
+
 Decoder
 -------
 
@@ -105,6 +169,17 @@ after discarding its words, then 0, each within 8 ``core_clk`` edges of the
 change of ``dec_wr_ptr``. A read returns five edges after its request, with
 no handshake.
 
+Register ring
+-------------
+
+The block is one node of the register ring, in the ``ring_clk`` domain, with
+the window ``0x5000`` to ``0x500F``. A packet enters on ``ring_in_*`` at a
+rising edge of ``ring_clk`` and leaves on ``ring_out_*`` two edges later;
+the node reads or writes a register when the packet is valid, addressed to
+the window and not yet done, and sets ``done``. A refused ``CONFIG`` write
+leaves with ``done`` at 0. The register map and the rules for each access
+are in :doc:`interface` (Register ring).
+
 Test
 ----
 
@@ -112,9 +187,12 @@ Twelve scan chains, shifted at 100 MHz with ``scan_en`` and ``scan_mode``
 at 1. Chains 0 to 10 are clocked by ``core_clk`` and chain 11 by
 ``ring_clk``, so the tester must pulse both clocks. The ASAP7 scan flop has
 an inverted output, so a chain of odd length inverts: the chain file of the
-layout (``build/flow/scan_chains.tsv``) gives each chain's length, order and
-polarity. Outside shift, ``scan_en``, ``scan_mode`` and ``scan_in`` must be
-held at 0.
+layout (``tambour_pmd_scan_chains.tsv`` among the views) gives each chain's
+length, order and polarity, and ``make scan-shift`` shifts a pattern through
+every chain of the routed netlist. Outside shift, ``scan_en``, ``scan_mode``
+and ``scan_in`` must be held at 0. ``scan_en`` is constant in both modes of
+the block's own constraints, so the tester must change it well away from the
+clock edges (see Views).
 
 Power
 -----
