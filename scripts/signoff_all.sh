@@ -29,7 +29,8 @@ signoff_run() {
     echo "signoff/tambour_pmd.toml reads build/, not $build"
     return 1
   fi
-  signoff run signoff/tambour_pmd.toml -j "$threads" --out "$build/signoff/tambour_pmd"
+  # SIGNOFF_ARGS adds options such as --record or --release.
+  signoff run signoff/tambour_pmd.toml -j "$threads" --out "$build/signoff/tambour_pmd" ${SIGNOFF_ARGS:-}
 }
 
 steps=(
