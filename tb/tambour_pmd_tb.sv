@@ -2116,13 +2116,17 @@ module tambour_pmd_tb;
     conclude();
   endtask
 
-  // one beat and one read in four cycles; the decoder reads each word as it comes and fills the other
-  // read slots by reading its unreleased words again
+  // the workload's traffic at one beat and one read in four cycles; the decoder reads each word as it
+  // comes and fills the other read slots by reading its unreleased words again
   task automatic test_partial();
     real cycles;
     real beat_rate;
     real read_rate;
-    bring_up('{area_id: 7, n_rb: 12, non_mbsfn: 2});
+    profile_t profile;
+    profile = PROFILE_RANDOM;
+    bring_up('{area_id: 42, n_rb: 100, non_mbsfn: 1});
+    note($sformatf("partial load: area %0d, %0d RB, %0d non-MBSFN symbol, %s samples, beats and reads one in four",
+                   cfg.area_id, cfg.n_rb, cfg.non_mbsfn, profile.name()));
     valid_mode = VALID_ONE_IN_FOUR;
     read_mode = READ_EVERY;
     read_every = 4;
@@ -2131,14 +2135,14 @@ module tambour_pmd_tb;
     release_chunk = 8;
     release_lag = 24;
 
-    // measurement window from the first beat of symbol 3 of subframe 0 to the last of symbol 10 of subframe 1
-    window_first_beat = accepted_beats + 3 * 12 * cfg.n_rb + 1;
-    window_last_beat = accepted_beats + 23 * 12 * cfg.n_rb;
+    // The window runs from the first beat of symbol 2 to the last of symbol 6. Its five symbols hold
+    // two with reference signals, so 80% of its beats carry data, as 79% of the workload's do.
+    window_first_beat = accepted_beats + 2 * 12 * cfg.n_rb + 1;
+    window_last_beat = accepted_beats + 7 * 12 * cfg.n_rb;
     window_armed = 1'b1;
-    queue_subframe(0, PROFILE_RANDOM);
-    queue_subframe(1, PROFILE_UNIFORM);
-    wait_stream_idle(60000);
-    if (real'(accepted_beats) < 0.99 * real'(2 * 12 * 144)) begin
+    queue_subframe(0, profile);
+    wait_stream_idle(80000);
+    if (real'(accepted_beats) < 0.99 * real'(12 * 12 * cfg.n_rb)) begin
       fail("beats missing at partial load");
     end
     if (window_armed || window_open) begin
@@ -2151,8 +2155,8 @@ module tambour_pmd_tb;
     $display("FIGURE partial_end_ns %0.3f", window_end_ns);
     $display("FIGURE partial_beats_per_cycle %0.4f", beat_rate);
     $display("FIGURE partial_reads_per_cycle %0.4f", read_rate);
-    if (window_end_ns - window_start_ns < 5000.0) begin
-      fail($sformatf("partial-load window of %0.1f ns, expected at least 5 us", window_end_ns - window_start_ns));
+    if (window_end_ns - window_start_ns < 20000.0) begin
+      fail($sformatf("partial-load window of %0.1f ns, expected at least 20 us", window_end_ns - window_start_ns));
     end
     if (beat_rate < 0.245 || beat_rate > 0.255 || read_rate < 0.245 || read_rate > 0.255) begin
       fail($sformatf("%0d beats and %0d reads in %0.0f cycles of the partial-load window, expected one in four each",
@@ -2160,6 +2164,7 @@ module tambour_pmd_tb;
     end
     reread = 1'b0;
     complete_stream();
+    check_groups(0, 100, 1, 1);
 
     // full load where each subframe ends in a one-subcarrier word and the data after it opens the
     // next word at once; with the ring nearly empty, rx_ready must not fall
