@@ -74,8 +74,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=errors",
-      "+test=enable",
-      "+test=open_word"
+      "+test=enable"
     ],
     "timescale": "1ns/1ps"
   },

@@ -151,7 +151,7 @@ named by their ``+test=`` argument.
        slots and the flush token that the next subframe's first beat
        carries; a flush takes no credit and writes nothing with no word
        open. The packer asserts that no subframe start finds a word open.
-     - The packer's assertion on every bench run; ``open_word`` (short
+     - The packer's assertion on every bench run; ``errors`` (short
        symbol 11, ``N_RB = 7`` over 6-RB symbols for 12 subframes, a
        subframe start after symbol 5, a dropped symbol 11, a lone last
        subcarrier, enable falling with a word open).
@@ -197,6 +197,6 @@ named by their ``+test=`` argument.
      - No register stands between them: a subcarrier is written into its
        FIFO slot, and a closing word joins the queue, at the edge at which
        it enters (now stated).
-     - ``isolated``; ``open_word`` (a lone last subcarrier and an enable fall
+     - ``isolated``; ``errors`` (a lone last subcarrier and an enable fall
        with a word open, each written with no further input).
 

@@ -718,6 +718,6 @@ document and :doc:`interface` alone, with the model as its scoreboard. Its
 runs cover the sustained workload (which prints the throughput and the lane
 count), partial load, idle, the reference-signal patterns, back-pressure, bank
 conflicts, arithmetic extremes, an isolated subcarrier, each reset alone in
-mid-traffic, the error cases, enable changes, and words left open by a cut
-subframe (``open_word``). The power runs hold the data inputs between
-transfers unless given ``+between_beats=random``.
+mid-traffic, the error cases and enable changes. The ``errors`` run also
+covers words left open by a cut subframe. The power runs hold the data
+inputs between transfers unless given ``+between_beats=random``.

@@ -37,7 +37,6 @@ runs=(
   "+test=ring_reset"
   "+test=errors"
   "+test=enable"
-  "+test=open_word"
 )
 period="+period_ns=0.9042"
 

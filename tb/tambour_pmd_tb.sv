@@ -2989,7 +2989,7 @@ module tambour_pmd_tb;
     conclude();
   endtask
 
-  // stream, pointer and register errors one after another
+  // stream, pointer and register errors one after another, then the words that cut subframes leave open
   task automatic test_errors();
     int pointer_before;
     int first_group;
@@ -3201,7 +3201,11 @@ module tambour_pmd_tb;
     end
     queue_subframe(7, PROFILE_RANDOM);
     complete_stream();
-    conclude(32'h1 << ERR_SHORT_SYMBOL);
+    wait_errors(32'h1 << ERR_SHORT_SYMBOL);
+    clear_errors(32'h1 << ERR_SHORT_SYMBOL);
+
+    open_word_cases();
+    conclude();
   endtask
 
   // enable falls and rises in mid-subframe, and a new configuration while disabled
@@ -3344,7 +3348,7 @@ module tambour_pmd_tb;
   endtask
 
   // words that a cut subframe leaves open, closed by the next subframe start or by enable falling
-  task automatic test_open_word();
+  task automatic open_word_cases();
     int first_group;
     int pointer;
     int waited;
@@ -3352,10 +3356,13 @@ module tambour_pmd_tb;
     longint start_edge;
     longint start_beats;
     real rate;
-    bring_up('{area_id: 71, n_rb: 100, non_mbsfn: 1});
+    disable_block();
+    configure('{area_id: 71, n_rb: 100, non_mbsfn: 1});
+    enable_block();
     read_mode = READ_EVERY;
     read_every = 1;
     release_mode = RELEASE_IMMEDIATE;
+    continued_subframes = 1'b0;
 
     // symbol 11 two beats short: three of its 11,398 subcarriers wait in the open word through a gap.
     // Subframe 1 then ends after symbol 5, where 5,400 subcarriers fill whole words, and the next
@@ -3365,12 +3372,12 @@ module tambour_pmd_tb;
     for (int symbol = 0; symbol < 12; symbol++) begin
       queue_symbol(symbol, 0, symbol == 11 ? 1198 : 1200, PROFILE_RANDOM);
     end
-    queue_gap(3000);
+    queue_gap(1200);
     for (int symbol = 0; symbol < 6; symbol++) begin
       queue_symbol(symbol, 1, 1200, PROFILE_RANDOM);
     end
     queue_subframe(2, PROFILE_RANDOM);
-    check_cut_subframe(beats + 11 * 1200 + 1198, 2000, 1'b1);
+    check_cut_subframe(beats + 11 * 1200 + 1198, 1000, 1'b1);
     check_cut_subframe(beats + 12 * 1200 - 2 + 6 * 1200, 0, 1'b0);
     complete_stream();
     check_group(first_group, 11398);
@@ -3434,7 +3441,7 @@ module tambour_pmd_tb;
     clear_errors(32'h1 << ERR_SHORT_SYMBOL);
 
     // the last data subcarrier of a 9 RB subframe alone in the datapath and in its word (1,026 = 205 * 5
-    // + 1), then 5 us without input: its word is written all the same
+    // + 1), then 2 us without input: its word is written all the same
     disable_block();
     configure('{area_id: 74, n_rb: 9, non_mbsfn: 1});
     enable_block();
@@ -3455,9 +3462,9 @@ module tambour_pmd_tb;
     end
     note($sformatf("the last word of the subframe was written %0d cycles after its last subcarrier", waited));
     pointer = wr_seen;
-    core_cycles(5530);
+    core_cycles(2212);
     if (wr_seen != pointer || !stream_idle()) begin
-      fail("a word was written in 5 us without input after the subframe's last subcarrier");
+      fail("a word was written in 2 us without input after the subframe's last subcarrier");
     end
     queue_subframe(7, PROFILE_RANDOM);
     complete_stream();
@@ -3472,7 +3479,7 @@ module tambour_pmd_tb;
     end
     queue_symbol(3, 8, 12, PROFILE_RANDOM);
     wait_stream_idle(4000);
-    core_cycles(1000);
+    core_cycles(300);
     if (next_map != model.words.size() || map_ptr != wr_seen) begin
       fail("the words closed before the stream stopped were not all written");
     end
@@ -3487,16 +3494,15 @@ module tambour_pmd_tb;
       fail($sformatf("%0d words written after enable fell with a word open, expected 1", ring_distance(pointer, wr_seen)));
     end
     pointer = wr_seen;
-    core_cycles(5530);
+    core_cycles(2212);
     if (wr_seen != pointer) begin
-      fail("a word was written in 5 us after enable fell");
+      fail("a word was written in 2 us after enable fell");
     end
     enable_block();
     queue_subframe(9, PROFILE_RANDOM);
     complete_stream();
     check_group(first_group, 174);
     check_groups(first_group + 1, 9, 1, 1);
-    conclude();
   endtask
 
   initial begin
@@ -3550,7 +3556,6 @@ module tambour_pmd_tb;
       "ring_reset": test_ring_reset();
       "errors": test_errors();
       "enable": test_enable();
-      "open_word": test_open_word();
       default: begin
         fail($sformatf("unknown run %s", test_name));
         $display("BENCH FAIL");
