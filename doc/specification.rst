@@ -719,5 +719,6 @@ runs cover the sustained workload (which prints the throughput and the lane
 count), partial load, idle, the reference-signal patterns, back-pressure, bank
 conflicts, arithmetic extremes, an isolated subcarrier, each reset alone in
 mid-traffic, the error cases and enable changes. The ``errors`` run also
-covers words left open by a cut subframe. The power runs hold the data
-inputs between transfers unless given ``+between_beats=random``.
+covers words left open by a cut subframe, and a stream that pauses right
+after a subframe start. The power runs hold the data inputs between
+transfers unless given ``+between_beats=random``.

@@ -180,6 +180,14 @@ module tambour_pmd_tb;
   logic [47:0] beat_h_im = '0;
   longint      accepted_beats = 0;
 
+  // idle cycles after chosen beats, in the count of accepted beats
+  typedef struct {
+    longint beat;
+    int     cycles;
+  } pause_t;
+
+  pause_t      pauses[$];
+
   // sustained-window figures
   bit          window_armed = 1'b0;
   bit          window_open = 1'b0;
@@ -635,6 +643,10 @@ module tambour_pmd_tb;
       presenting = 1'b0;
       segment_beat++;
       spacing_left = segment.spacing;
+      if (pauses.size() > 0 && pauses[0].beat == accepted_beats) begin
+        spacing_left = pauses[0].cycles;
+        void'(pauses.pop_front());
+      end
       if (segment_beat == segment.beats) begin
         segment_open = 1'b0;
       end
@@ -3205,7 +3217,8 @@ module tambour_pmd_tb;
     clear_errors(32'h1 << ERR_SHORT_SYMBOL);
 
     open_word_cases();
-    conclude();
+    paused_start_cases();
+    conclude(32'h1 << ERR_SHORT_SYMBOL);
   endtask
 
   // enable falls and rises in mid-subframe, and a new configuration while disabled
@@ -3503,6 +3516,58 @@ module tambour_pmd_tb;
     complete_stream();
     check_group(first_group, 174);
     check_groups(first_group + 1, 9, 1, 1);
+  endtask
+
+  // Every subframe starts with a symbol 0 of one beat, and symbol 1 follows at once. The stream then
+  // pauses after the first one to four data subcarriers, so the input stage has run empty right after
+  // the subframe start when the rest of the subframe comes.
+  task automatic paused_start_cases();
+    localparam int SUBFRAME_BEATS = 1 + 11 * 72;
+    int first_group;
+    int opened;
+    int pause;
+    longint beats;
+    longint pause_beat;
+    longint data_before;
+    disable_block();
+    configure('{area_id: 75, n_rb: 6, non_mbsfn: 1});
+    enable_block();
+    first_group = groups.size();
+    beats = accepted_beats;
+    data_before = model.data_subcarriers;
+    for (int index = 0; index < 8; index++) begin
+      queue_symbol(0, index, 1, PROFILE_RANDOM);
+      for (int symbol = 1; symbol < 12; symbol++) begin
+        queue_symbol(symbol, index, 72, PROFILE_RANDOM);
+      end
+      pauses.push_back('{beat: beats + index * SUBFRAME_BEATS + 1 + (index % 4 + 1), cycles: index < 4 ? 10 : 40});
+    end
+    queue_subframe(8, PROFILE_RANDOM);
+
+    // each pause: the subframe's data so far, and rx_valid low throughout
+    for (int index = 0; index < 8; index++) begin
+      opened = index % 4 + 1;
+      pause = index < 4 ? 10 : 40;
+      pause_beat = beats + index * SUBFRAME_BEATS + 1 + opened;
+      wait_beats(pause_beat, 4000);
+      if (model.data_subcarriers - data_before != index * data_per_subframe(6, 1) + opened) begin
+        fail($sformatf("bench: subframe %0d paused after %0d data subcarriers, expected %0d", index,
+                       model.data_subcarriers - data_before - index * data_per_subframe(6, 1), opened));
+      end
+      for (int cycle = 0; cycle < pause; cycle++) begin
+        if (rx_valid !== 1'b0 || accepted_beats != pause_beat) begin
+          fail($sformatf("bench: rx_valid rose %0d cycles into the pause of subframe %0d, expected %0d",
+                         cycle, index, pause));
+          break;
+        end
+        @(negedge core_clk);
+      end
+    end
+    complete_stream();
+    if (pauses.size() != 0) begin
+      fail($sformatf("bench: %0d pauses of the stream not taken", pauses.size()));
+    end
+    check_groups(first_group, 6, 1, 9);
   endtask
 
   initial begin
