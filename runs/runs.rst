@@ -88,3 +88,13 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0 router
      - 4,954
      - :doc:`r7_power_fixes`
+   * - R8
+     - cc9c718
+     - full sign-off and own scripts, clean checkout
+     - +40.1
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 4,954
+     - :doc:`r8_closure`
