@@ -55,8 +55,9 @@ land on them with vias. The block was analysed with the top's M8 straps at
 one VDD and one VSS strap in every 21.6 um, VDD at ``y = 10.8 + 21.6k`` um
 and VSS at ``y = 21.6 + 21.6k`` um in block coordinates, each crossing with
 an M7 strap of its own net taken as an ideal feed point. With each SRAM at
-its stated 4 mW and the workload's activity, the static drop was 0.49% of
-the supply on the worse rail (run R6), against the block's limit of 2.5%.
+its stated 4 mW and the workload's activity, the static drop was 0.34% of
+the supply on VDD and 0.33% on VSS (run R8), against the block's limit of
+2.5%.
 The block takes the whole limit, since it has no levels of its own; the
 top's drop down to M8 comes on top and is the top's to budget.
 
@@ -197,10 +198,52 @@ clock edges (see Views).
 Power
 -----
 
-Standard-cell power at TT on the routed netlist with extracted parasitics
-(``make power``, run R6's layout) was 12.44 mW at full load, with the SRAMs
-left out. The SRAMs count at 4 mW each, 40 mW for the ten. The figures are
-estimates, because the SRAMs have a typical view only.
+Standard-cell power is ``make power`` at TT on the routed netlist, with
+sign-off's extracted parasitics and the activity of the bench's power runs
+in the simulator (run R8). The SRAM power is an estimate either way: the
+requirements state 4 mW per macro, which is what the IR drop analysis uses,
+and the SRAM's Liberty view, which is typical only, gives the second column
+from the same activity on its pins. Totals add the standard cells to each.
+
+.. list-table:: Power at TT (mW; SRAM figures and totals are estimates)
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - SRAMs, stated
+     - SRAMs, Liberty
+     - Total, stated
+     - Total, Liberty
+   * - Full load
+     - 11.95
+     - 40.0
+     - 3.85
+     - 51.95
+     - 15.80
+   * - Partial load
+     - 4.35
+     - 40.0
+     - 7.26
+     - 44.35
+     - 11.61
+   * - Idle
+     - 0.51
+     - 40.0
+     - 1.29
+     - 40.51
+     - 1.80
+
+Full load is the sustained workload at 100 RB, one subcarrier per cycle,
+with the decoder reading each code block as it is published. Partial load
+is the same traffic with a beat and a read one cycle in four, and idle has
+no beats and no reads with ``ring_clk`` running. The partial load reads more
+often than the full load's decoder does, which is why its SRAM figure is the
+higher one. The figures assume that the FFT buffer holds the stream's data
+inputs while ``rx_valid`` is 0 and that the decoder holds ``dec_rd_addr``
+while ``dec_rd_valid`` is 0. With random data on those inputs between
+transfers (``make power-worst``) the standard-cell power is 11.97 mW at full
+load, 4.84 mW at partial load and 1.08 mW at idle, 40.4% and 9.0% of full
+load. The gate-level runs have no cell delays, so glitch power is left out.
 
 Views
 -----

@@ -523,7 +523,9 @@ leads its register by about 25 ps. At SS, where the clock-to-output is about
 70 ps, no lead is needed. The plan had asked for a lead of 50 ps from a tap
 of the free tree, which the layout did not reach at the east pairs, and 25 ps
 is what hold needs. Where the lead falls short, the flow's hold repair adds
-delay buffers.
+delay buffers. In run R8 the lead was 5.5 to 11.1 ps at FF and 7.7 to
+20.6 ps at SS, 13 of the SRAM input nets carried a hold buffer, and hold at
+the SRAM inputs was +54.0 ps at SS and +7.0 ps at FF.
 
 Throughput and lanes
 --------------------
