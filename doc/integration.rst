@@ -294,3 +294,18 @@ block's sign-off. The models give its arcs. For run R6's layout the table
 shows a hold margin of about -30 ps at SS and -21 ps at FF for
 ``scan_en``, so the top must hold ``scan_en`` that much longer after the
 mean register arrival than the budget's 0 ps.
+
+What the figures rest on
+------------------------
+
+- Timing and drop are sign-off's, on its own extraction of the routed
+  layout with the kit's single set of RC rules for every corner.
+- The SRAM has a typical-only Liberty view, which sign-off derates by 10%,
+  and an abstract without layout, so every path through it, its power and
+  the drop it causes are estimates.
+- Power is the bench's activity from a simulation without cell delays, so
+  glitch power is not in it, and each load's figure holds for its bench
+  window only.
+- The clock arrivals come from our own clock report with sign-off's
+  parasitics, and the port timing from the Liberty models of ``make views``.
+

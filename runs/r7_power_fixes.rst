@@ -18,6 +18,38 @@ idle:
    input buffers               310     110.0       19.7      0.3    130.1      6.2
    standard cells            31355    1215.0      819.8     69.8   2104.6    100.0
 
+The same split for the two other loads, and the costliest cells at idle:
+
+.. code-block:: text
+
+   workload, uW              cells  internal  switching  leakage    total  share %
+   clock tree core_clk         103     393.2      683.0      0.2   1076.4      8.7
+   clock tree ring_clk           8       3.0        2.2      0.0      5.3      0.0
+   clock gates                  99     140.2       91.2      4.0    235.5      1.9
+   clock tree behind gates     146     340.0      703.7      0.6   1044.3      8.4
+   gated registers core_clk   5164    3720.1      536.8     21.3   4278.3     34.4
+   free registers core_clk     171     259.3       13.4      0.5    273.3      2.2
+   combinational             25165    2102.5     3305.0     24.6   5432.0     43.7
+   input buffers               310      65.6       11.4      0.3     77.4      0.6
+   output buffers               40       1.7       10.1      0.0     11.8      0.1
+   standard cells            31355    7029.9     5357.0     52.3  12439.2    100.0
+
+   partial, uW               cells  internal  switching  leakage   total  share %
+   clock tree core_clk         103     393.2      683.0      0.2  1076.4     20.6
+   clock gates                  99     104.4       21.6      4.1   130.2      2.5
+   clock tree behind gates     146      79.4      164.3      0.8   244.5      4.7
+   gated registers core_clk   5164    1052.9      156.7     22.3  1231.9     23.5
+   free registers core_clk     171     253.7        9.2      0.5   263.4      5.0
+   combinational             25165     887.9     1234.3     24.3  2146.5     41.0
+   input buffers               310     110.2       19.9      0.3   130.5      2.5
+   standard cells            31355    2889.5     2293.3     53.3  5236.0    100.0
+
+   The 20 standard cells of highest power at idle (uW)
+    1-14  clkbuf_leaf_{2,1,0,27,22,26,25}, clkbuf_0, clkbuf_leaf_{21,28,20,16,32,29}
+          BUFx16f and BUFx12f of the free core_clk tree, 21.2 to 36.9 each
+   15-20  sram_clock_buffer (6 of the 10), BUFx12f on the free tree, 20.5 to 20.7 each
+          the 20 together                                                     516.9
+
 Half of idle was the free-running ``core_clk`` tree that reaches 95 clock
 gates, and the twenty costliest cells were all buffers of that tree, six of
 them the buffers of the SRAM clocks. Another eighth was the 171 registers on
