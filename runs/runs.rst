@@ -98,3 +98,13 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,954
      - :doc:`r8_closure`
+   * - R9
+     - d362265
+     - release 1.0: sign-off with the release bars and own scripts, clean checkout
+     - +40.1
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 4,954
+     - :doc:`r9_release`
