@@ -44,6 +44,17 @@ eqcheck: equivalence
 
 # A view of the routed block: scripts/views.tcl in the layout tool, one
 # session for each view (layout, func, shift, SS, TT or FF)
-view_command = FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) \
+view_command = FLOW_DIR=$(CHECK_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CONSTRAINTS=$(CHECK_CONSTRAINTS) VIEW=$(1) \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit scripts/views.tcl \
   > $(VIEWS_DIR)/logs/$(1).log 2>&1 || { tail -30 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+
+# The ECO of release 1.1: eco/scan_en.tcl in the layout tool, on the routed
+# database of the flow, under the ECO's shift constraints
+eco_command = FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(FLOW_DIR)/detail_route.odb SDC_FILE=$(ECO_SHIFT_SDC) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/scan_en.tcl \
+  > $(ECO_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/eco.log; exit 1; }
+
+# Stream out of the ECO's routed DEF
+eco_gds_command = $(GDS_PYTHON) scripts/gds.py $(ECO_FLOW_DIR)/final.def $(ECO_GDS) tambour_pmd \
+  > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/gds.log; exit 1; }
+
