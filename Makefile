@@ -14,6 +14,12 @@ PICTURE := doc/images/placed.png
 ROUTED_PICTURE := doc/images/routed.png
 GDS := $(FLOW_DIR)/final.gds
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+# the ECO of release 1.1 on the routed layout of the flow
+ECO_DIR := $(BUILD)/eco
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PATCH := eco/shift_scan_en.patch
+ECO_SHIFT_SDC := $(ECO_DIR)/constraints/shift.sdc
+ECO_GDS := $(ECO_FLOW_DIR)/final.gds
 
 .DEFAULT_GOAL := all
 include tools/tools.mk
@@ -89,13 +95,25 @@ $(GDS): $(FLOW_DIR)/gds.sum
 
 layout: $(GDS)
 
+# The own checks of a routed layout read CHECK_DIR: by default the ECO's
+# folder, which holds the layout of release 1.1 under the flow's file names,
+# or the flow's folder (the layout of 1.0), or another with the same files.
+# The first two are built on demand.
+CHECK_DIR ?= $(ECO_FLOW_DIR)
+check_prerequisite = $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(FLOW_DIR)/$(1),$(if \
+  $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS)))
+# the constraints of that layout: the ECO's patched copy, or the project's
+CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_DIR)/constraints,constraints)
+# sign-off's parasitics of that layout
+CHECK_PARASITICS ?= $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd/parasitics,$(BUILD)/signoff/tambour_pmd_eco/parasitics)
+
 # skew and insertion delay at SS and FF, SRAMs and clock gates included,
 # with sign-off's parasitics when CLOCK_SPEF_DIR names them
 CLOCK_SPEF_DIR ?=
-clock-report: $(FLOW_DIR)/detail_route.odb
-	FLOW_DIR=$(FLOW_DIR) SDC_FILE=$(FUNC_SDC) $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
-	  $(call check_stage_command,clock_report,$(FLOW_DIR)/clock_report.log)
-	@cat $(FLOW_DIR)/reports/clock_report.txt
+clock-report: $(call check_prerequisite,detail_route.odb)
+	FLOW_DIR=$(CHECK_DIR) SDC_FILE=$(FUNC_SDC) $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
+	  $(call check_stage_command,clock_report,$(CHECK_DIR)/clock_report.log)
+	@cat $(CHECK_DIR)/reports/clock_report.txt
 
 # picture of the placed layout
 picture: $(PICTURE)
@@ -113,8 +131,8 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/detail_route.odb scripts/picture.tcl
 
 # floorplan and scan plan held against the placed design
 CHECK_SETTINGS ?= flow/settings.tcl
-check-floorplan: $(FLOW_DIR)/detail_place.odb
-	FLOW_DIR=$(FLOW_DIR) CHECK_SETTINGS=$(CHECK_SETTINGS) $(check_command)
+check-floorplan: $(call check_prerequisite,detail_place.odb)
+	FLOW_DIR=$(CHECK_DIR) CHECK_SETTINGS=$(CHECK_SETTINGS) $(check_command)
 
 # equivalence of a layout stage's netlist with the RTL
 EQUIV_STAGE ?= detail_place
@@ -145,16 +163,16 @@ ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 # They read the layout as it stands and rebuild none of it.
 .PHONY: power power-worst gating-share slvt-share
 REPORT_DIR := $(BUILD)/reports
-ROUTED_NETLIST := $(FLOW_DIR)/final.v
+ROUTED_NETLIST := $(CHECK_DIR)/final.v
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(KIT_DIR)/lef/fakeram_256x128.lef
 POWER_THREADS ?= 4
 # sign-off's extraction when it is newer than the layout, else our own
-POWER_SPEF ?= $(BUILD)/signoff/tambour_pmd/parasitics/TT.spef
+POWER_SPEF ?= $(CHECK_PARASITICS)/TT.spef
 POWER_SIMULATOR := tools/power_sim.sh
 
-POWER_REPORT = python3 scripts/power_report.py --netlist $(ROUTED_NETLIST) --def $(FLOW_DIR)/final.def \
+POWER_REPORT = python3 scripts/power_report.py --netlist $(ROUTED_NETLIST) --def $(CHECK_DIR)/final.def \
   --spef $(POWER_SPEF) --sdc $(FUNC_SDC) $(addprefix --lef ,$(CELL_LEFS)) \
   --macro-model tb/models/fakeram_256x128.sv --kit-models $(KIT_DIR)/verilog/stdcell \
   --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) $(POWER_OPTIONS)
@@ -193,7 +211,7 @@ ci:
 # copies of tests/cases, each of which must fail
 SCAN_THREADS ?= 4
 SCAN_CASES := $(sort $(wildcard tests/cases/scan_shift_*.txt))
-SCAN_SHIFT := tools/scan_shift.sh --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_chains.tsv \
+SCAN_SHIFT := tools/scan_shift.sh --netlist $(CHECK_DIR)/final.v --chains $(CHECK_DIR)/scan_chains.tsv \
   --threads $(SCAN_THREADS)
 
 .PHONY: scan-shift scan-shift-cases
@@ -220,12 +238,12 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS := layout func shift SS TT FF
 VIEW_CORNERS := SS TT FF
 TIMER ?= sta
-export SIGNOFF_PARASITICS ?= $(BUILD)/signoff/tambour_pmd/parasitics
+export SIGNOFF_PARASITICS ?= $(CHECK_PARASITICS)
 # The models' port figures are read back and tabled at this transition (ps)
 # on the clock and data pins.
 export PORT_TRANSITION ?= 40
 
-views: $(GDS)
+views: $(call check_prerequisite,final.gds)
 	@rm -rf $(VIEWS_DIR)/tambour_pmd* $(VIEWS_DIR)/notes.txt $(VIEWS_DIR)/port_timing.txt \
 	  $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
 	@mkdir -p $(VIEWS_DIR)/logs
@@ -233,9 +251,9 @@ views: $(GDS)
 	  echo "view $$view"; \
 	  $(call view_command,$$view); \
 	done
-	cp $(GDS) $(VIEWS_DIR)/tambour_pmd.gds
+	cp $(CHECK_DIR)/final.gds $(VIEWS_DIR)/tambour_pmd.gds
 	cp $(ROUTED_NETLIST) $(VIEWS_DIR)/tambour_pmd.v
-	cp $(FLOW_DIR)/scan_chains.tsv $(VIEWS_DIR)/tambour_pmd_scan_chains.tsv
+	cp $(CHECK_DIR)/scan_chains.tsv $(VIEWS_DIR)/tambour_pmd_scan_chains.tsv
 	@$(MAKE) --no-print-directory views-check
 
 # Read-back of the LEF in the layout tool and of each model in the timer,
@@ -253,7 +271,7 @@ views-check:
 	    $(TIMER) -no_init -no_splash -exit scripts/views_liberty.tcl > $$log 2>&1 \
 	    || echo "read-back of the $$corner model failed, see $$log"; \
 	done
-	python3 scripts/views.py $(VIEWS_DIR) tambour_pmd --flow-dir $(FLOW_DIR) \
+	python3 scripts/views.py $(VIEWS_DIR) tambour_pmd --flow-dir $(CHECK_DIR) \
 	  --signoff-parasitics $(SIGNOFF_PARASITICS) --transition $(PORT_TRANSITION)
 
 # Damaged copies of the views, on each of which the checks must fail
@@ -278,7 +296,7 @@ views-cases:
 # and the views; SIGNOFF_STEPS names some steps alone
 .PHONY: signoff
 SIGNOFF_STEPS ?=
-signoff: layout
+signoff: layout eco
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
 # model checks of the soft buffer in Murphi
@@ -300,3 +318,82 @@ reset-check-fault:
 	@if bash tools/reset_check.sh $(BUILD)/reset_check_fault/runs $(BUILD)/reset_check_fault/rtl; then \
 	  echo "reset-check-fault: FAIL, the check passed on the planted fault"; exit 1; \
 	else echo "reset-check-fault: PASS, the check caught the planted fault"; fi
+
+# ECO of release 1.1 on the routed database of 1.0: delay on the scan_en
+# tree where its paths miss hold in scan shift. The 1.0 constraints and
+# flow stay as released; the ECO's shift constraints are a patched copy.
+.PHONY: eco eco-timing
+eco: $(ECO_GDS)
+
+ALL_SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+$(ECO_DIR)/constraints.sum: $(ALL_SDC_FILES) $(ECO_PATCH) FORCE
+	$(content_sum)
+
+$(ECO_SHIFT_SDC): $(ECO_DIR)/constraints.sum
+	rm -rf $(ECO_DIR)/constraints
+	mkdir -p $(ECO_DIR)/constraints
+	cp $(ALL_SDC_FILES) $(ECO_DIR)/constraints/
+	patch -d $(ECO_DIR) -p1 -s < $(ECO_PATCH)
+
+# The ECO's folder holds the files that the own checks read, under the
+# flow's names: detail_route.odb is the ECO's routed database and
+# detail_place.def its DEF; the scan chains and the floorplan before
+# placement are those of 1.0, which the ECO does not change.
+$(ECO_FLOW_DIR)/eco.sum: $(FLOW_DIR)/detail_route.odb $(ECO_SHIFT_SDC) eco/scan_en.tcl eco/settings.tcl \
+  $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
+	$(content_sum)
+
+$(ECO_FLOW_DIR)/eco.odb: $(ECO_FLOW_DIR)/eco.sum
+	$(eco_command)
+	ln -sfn eco.odb $(ECO_FLOW_DIR)/detail_route.odb
+	ln -sfn final.def $(ECO_FLOW_DIR)/detail_place.def
+	cp $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/scan_swap.def $(ECO_FLOW_DIR)/
+
+$(ECO_FLOW_DIR)/gds.sum: $(ECO_FLOW_DIR)/eco.odb scripts/gds.py flow/settings.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(ECO_GDS): $(ECO_FLOW_DIR)/gds.sum
+	$(eco_gds_command)
+
+# Timing of scan_en before and after the ECO: the layouts of 1.0 and of the
+# ECO, each in the functional mode, in shift as released and in shift with
+# the ECO's constraints, at SS, TT and FF, one session each, with sign-off's
+# parasitics of each layout. Then the table and its verdict.
+ECO_TIMING_DIR := $(ECO_DIR)/timing
+RELEASED_PARASITICS ?= $(BUILD)/signoff/tambour_pmd/parasitics
+ECO_PARASITICS ?= $(BUILD)/signoff/tambour_pmd_eco/parasitics
+ECO_TIMING_CORNERS := SS TT FF
+eco-timing:
+	@rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
+	@status=0; \
+	for corner in $(ECO_TIMING_CORNERS); do \
+	  for layout in released eco; do \
+	    if [ $$layout = released ]; then db=$(FLOW_DIR)/detail_route.odb; spef=$(RELEASED_PARASITICS)/$$corner.spef; \
+	    else db=$(ECO_FLOW_DIR)/eco.odb; spef=$(ECO_PARASITICS)/$$corner.spef; fi; \
+	    for mode in func shift eco_shift; do \
+	      case $$mode in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; eco_shift) sdc=$(ECO_SHIFT_SDC);; esac; \
+	      echo "timing of $$layout in $$mode at $$corner"; \
+	      TIMING_LABEL=$${layout}_$$mode TIMING_DB=$$db TIMING_SDC=$$sdc TIMING_CORNER=$$corner TIMING_SPEF=$$spef \
+	        $(call check_stage_command,scan_en_timing,$(ECO_TIMING_DIR)/$${layout}_$${mode}_$$corner.log) \
+	        > /dev/null || status=1; \
+	    done; \
+	  done; \
+	done; \
+	python3 scripts/scan_en_table.py $(ECO_TIMING_DIR) --report $(ECO_TIMING_DIR)/scan_en_table.txt || status=1; \
+	exit $$status
+
+# The table's verdict with the layout of 1.0 in the ECO's place, which must
+# fail on the hold miss of scan_en
+.PHONY: eco-timing-case
+eco-timing-case:
+	@rm -rf $(ECO_TIMING_DIR)_case && mkdir -p $(ECO_TIMING_DIR)_case
+	@for report in $(ECO_TIMING_DIR)/released_*.txt; do \
+	  name=$$(basename $$report); cp $$report $(ECO_TIMING_DIR)_case/$$name; \
+	  cp $$report $(ECO_TIMING_DIR)_case/eco_$${name#released_}; \
+	done
+	@if python3 scripts/scan_en_table.py $(ECO_TIMING_DIR)_case --report $(ECO_TIMING_DIR)_case/table.txt \
+	    > $(ECO_TIMING_DIR)_case/table.log 2>&1; then \
+	  echo "eco-timing-case: FAIL, the table passed the layout of 1.0"; exit 1; \
+	elif grep -q "^FAIL: ECO layout, shift, scan_en timed, SS hold: [1-9]" $(ECO_TIMING_DIR)_case/table.txt; then \
+	  echo "eco-timing-case: PASS, the table failed the layout of 1.0: $$(grep -m 1 '^FAIL' $(ECO_TIMING_DIR)_case/table.txt)"; \
+	else echo "eco-timing-case: FAIL, the table failed for another reason, see $(ECO_TIMING_DIR)_case/table.log"; exit 1; fi

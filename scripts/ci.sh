@@ -13,7 +13,7 @@ steps=(
   "flow through global placement|make ci-flow THREADS=$threads"
   "equivalence of that netlist|make equivalence EQUIV_STAGE=scan_stitch THREADS=$threads"
   "early sign-off|make ci-early THREADS=$threads"
-  "floorplan and scan plan|make check-floorplan THREADS=$threads"
+  "floorplan and scan plan|make check-floorplan CHECK_DIR=${BUILD:-build}/flow THREADS=$threads"
   "four-state reset check|make reset-check"
 )
 

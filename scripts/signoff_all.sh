@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of the routed layout and the project's own figures, one line a step
+# Sign-off of the released layout (1.0) and of its scan_en ECO (1.1), the
+# timing of scan_en before and after, and the project's own figures of the
+# ECO's layout, which is the one handed off; one line a step
 # Usage: scripts/signoff_all.sh [STEP ...], every step when none is named
 set -u
 
@@ -12,41 +14,52 @@ mkdir -p "$log_dir"
 # The committed feed points must be those of the routed layout, since
 # sign-off reads the committed file.
 power_sources() {
-  local fresh="$build/signoff/power_sources.toml"
+  local def="$1"
+  local fresh="$build/signoff/power_sources_$2.toml"
   mkdir -p "$(dirname "$fresh")"
-  python3 scripts/power_sources.py "$build/flow/final.def" "$fresh" || return 1
+  python3 scripts/power_sources.py "$def" "$fresh" || return 1
   if ! cmp -s "$fresh" signoff/power_sources.toml; then
-    echo "signoff/power_sources.toml is not that of the routed layout: commit $fresh as signoff/power_sources.toml"
+    echo "signoff/power_sources.toml is not that of $def: commit $fresh as signoff/power_sources.toml"
     return 1
   fi
-  echo "signoff/power_sources.toml matches the routed layout"
+  echo "signoff/power_sources.toml matches $def"
 }
 
-# The sign-off configuration names the files under build/, so a run for
+# The sign-off configurations name the files under build/, so a run for
 # another build folder would judge the wrong layout.
 signoff_run() {
+  local name="$1"
   if [ "$(realpath -m "$build")" != "$(realpath -m build)" ]; then
-    echo "signoff/tambour_pmd.toml reads build/, not $build"
+    echo "signoff/$name.toml reads build/, not $build"
     return 1
   fi
   # SIGNOFF_ARGS adds options such as --record or --release.
-  signoff run signoff/tambour_pmd.toml -j "$threads" --out "$build/signoff/tambour_pmd" ${SIGNOFF_ARGS:-}
+  signoff run "signoff/$name.toml" -j "$threads" --out "$build/signoff/$name" ${SIGNOFF_ARGS:-}
 }
 
+# The own checks read the ECO's layout, with sign-off's parasitics of it.
+eco_dir="$build/eco/flow"
+eco_parasitics="$build/signoff/tambour_pmd_eco/parasitics"
+on_eco="THREADS=$threads BUILD=$build CHECK_DIR=$eco_dir CHECK_PARASITICS=$eco_parasitics"
+
 steps=(
-  "power-sources|power_sources"
-  "signoff|signoff_run"
-  "power|make power THREADS=$threads BUILD=$build POWER_SPEF=$build/signoff/tambour_pmd/parasitics/TT.spef"
-  "power-worst|make power-worst THREADS=$threads BUILD=$build POWER_SPEF=$build/signoff/tambour_pmd/parasitics/TT.spef"
-  "check-floorplan|make check-floorplan THREADS=$threads BUILD=$build"
-  "clock-report|make clock-report THREADS=$threads BUILD=$build CLOCK_SPEF_DIR=$build/signoff/tambour_pmd/parasitics"
-  "gating-share|make gating-share THREADS=$threads BUILD=$build"
-  "slvt-share|make slvt-share THREADS=$threads BUILD=$build"
-  "scan-shift|make scan-shift THREADS=$threads BUILD=$build"
-  "scan-shift-cases|make scan-shift-cases THREADS=$threads BUILD=$build"
+  "power-sources|power_sources $build/flow/final.def released"
+  "signoff|signoff_run tambour_pmd"
+  "eco-power-sources|power_sources $eco_dir/final.def eco"
+  "eco-signoff|signoff_run tambour_pmd_eco"
+  "eco-timing|make eco-timing THREADS=$threads BUILD=$build"
+  "eco-timing-case|make eco-timing-case THREADS=$threads BUILD=$build"
+  "power|make power $on_eco"
+  "power-worst|make power-worst $on_eco"
+  "check-floorplan|make check-floorplan $on_eco"
+  "clock-report|make clock-report $on_eco CLOCK_SPEF_DIR=$eco_parasitics"
+  "gating-share|make gating-share $on_eco"
+  "slvt-share|make slvt-share $on_eco"
+  "scan-shift|make scan-shift $on_eco"
+  "scan-shift-cases|make scan-shift-cases $on_eco"
   "reset-check|make reset-check THREADS=$threads BUILD=$build"
   "reset-check-fault|make reset-check-fault THREADS=$threads BUILD=$build"
-  "views|make views THREADS=$threads BUILD=$build"
+  "views|make views $on_eco"
 )
 
 chosen=" $* "

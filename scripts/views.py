@@ -19,6 +19,9 @@ MODES = ("func", "shift")
 CLASSES = ("rx_", "dec_", "ring_in_", "ring_out_", "scan_")
 # Ports whose budgets hold in shift mode alone
 SHIFT_CLASSES = ("scan_",)
+# Ports that the port timing table also shows on their own: the scan enable,
+# whose hold in shift the ECO of release 1.1 mends
+TABLED_PORTS = ("scan_en",)
 HIGH_LAYERS = ("V7", "M8", "V8", "M9", "V9", "Pad")
 SETTINGS = ("tech_lef", "sram_lef", "sram_master", "west_ports", "east_ports", "north_ports",
             "pin_layers_horizontal", "pin_layers_vertical", "signal_layers", "core_margin",
@@ -647,11 +650,14 @@ def port_timing(checks, folder, design, all_figures, budget_sets, arrivals, tran
             lines.append("Outputs: clock to output, worst of the class")
             header = ("class", "clock", "corner", "arrival", "max", "share", "margin", "min", "margin")
         lines.append("%-10s %-9s %-6s %8s %8s %8s %8s %8s %8s" % header)
-        for prefix in CLASSES:
-            names = sorted(name for name in ports if port_class(name) == prefix and ports[name] == kind)
+        # each class, then the ports that the table shows alone as well
+        rows = [(prefix, prefix, lambda name, prefix=prefix: port_class(name) == prefix) for prefix in CLASSES]
+        rows += [(port, port_class(port), lambda name, port=port: name == port) for port in TABLED_PORTS]
+        for prefix, budget_class, member in rows:
+            names = sorted(name for name in ports if member(name) and ports[name] == kind)
             if not names:
                 continue
-            periods, budgets, uncertainty = budget_sets["shift" if prefix in SHIFT_CLASSES else "func"]
+            periods, budgets, uncertainty = budget_sets["shift" if budget_class in SHIFT_CLASSES else "func"]
             for clock in sorted({budgets[name]["clock"] for name in names if name in budgets}):
                 group = [name for name in names if budgets.get(name, {}).get("clock") == clock]
                 for corner in CORNERS:
@@ -702,8 +708,9 @@ def port_timing(checks, folder, design, all_figures, budget_sets, arrivals, tran
         "input and share + arrival - max at an output, a hold margin arrival + min delay - hold at an",
         "input and min - arrival + min delay at an output, each less the clock's uncertainty.",
         "Budgets, periods and uncertainties are those of %s_func.sdc, and of %s_shift.sdc" % (design, design),
-        "for scan_. The block's own timing refers to one register's early or late arrival instead of",
-        "the mean, so its slack can be lower by half their spread.",
+        "for scan_ and scan_en, which also has rows of its own. The block's own timing refers to one",
+        "register's early or late arrival instead of the mean, so its slack can be lower by half",
+        "their spread.",
         "",
     ] + lines)
     with open(os.path.join(folder, "port_timing.txt"), "w") as handle:

@@ -4,6 +4,8 @@ source flow/settings.tcl
 set flow_dir $::env(FLOW_DIR)
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)
+# The constraints of the layout: the project's, or the ECO's patched copy
+set constraints_dir [expr {[info exists ::env(VIEWS_CONSTRAINTS)] ? $::env(VIEWS_CONSTRAINTS) : "constraints"}]
 set design tambour_pmd
 set corners {SS TT FF}
 
@@ -165,7 +167,7 @@ switch $view {
     read_spef -corner ss [spef_of SS]
     read_spef -corner ff [spef_of FF]
     set ::clock_tree_built 1
-    read_sdc constraints/$view.sdc
+    read_sdc $constraints_dir/$view.sdc
     set_propagated_clock [all_clocks]
     report_slack
     write_sdc $views_dir/${design}_$view.sdc
@@ -188,7 +190,7 @@ switch $view {
     # mode's and common.tcl
     set work $views_dir/work/$view
     file mkdir $work
-    foreach source [glob constraints/*.sdc constraints/*.tcl] {
+    foreach source [glob $constraints_dir/*.sdc $constraints_dir/*.tcl] {
       set in [open $source]
       set lines [split [read $in] \n]
       close $in
