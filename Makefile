@@ -14,11 +14,15 @@ PICTURE := doc/images/placed.png
 ROUTED_PICTURE := doc/images/routed.png
 GDS := $(FLOW_DIR)/final.gds
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+# The constraints of release 1.1 time scan_en in shift: a copy of
+# constraints/ with eco/shift_scan_en.patch applied, which the ECO reads.
+TIMED_SDC_DIR := $(BUILD)/constraints
+ECO_PATCH := eco/shift_scan_en.patch
+ECO_SHIFT_SDC := $(TIMED_SDC_DIR)/shift.sdc
+
 # the ECO of release 1.1 on the routed layout of the flow
 ECO_DIR := $(BUILD)/eco
 ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_PATCH := eco/shift_scan_en.patch
-ECO_SHIFT_SDC := $(ECO_DIR)/constraints/shift.sdc
 ECO_GDS := $(ECO_FLOW_DIR)/final.gds
 
 .DEFAULT_GOAL := all
@@ -103,7 +107,7 @@ CHECK_DIR ?= $(ECO_FLOW_DIR)
 check_prerequisite = $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(FLOW_DIR)/$(1),$(if \
   $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS)))
 # the constraints of that layout: the ECO's patched copy, or the project's
-CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_DIR)/constraints,constraints)
+CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(TIMED_SDC_DIR),constraints)
 # sign-off's parasitics of that layout
 CHECK_PARASITICS ?= $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd/parasitics,$(BUILD)/signoff/tambour_pmd_eco/parasitics)
 
@@ -326,14 +330,14 @@ reset-check-fault:
 eco: $(ECO_GDS)
 
 ALL_SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-$(ECO_DIR)/constraints.sum: $(ALL_SDC_FILES) $(ECO_PATCH) FORCE
+$(BUILD)/constraints.sum: $(ALL_SDC_FILES) $(ECO_PATCH) FORCE
 	$(content_sum)
 
-$(ECO_SHIFT_SDC): $(ECO_DIR)/constraints.sum
-	rm -rf $(ECO_DIR)/constraints
-	mkdir -p $(ECO_DIR)/constraints
-	cp $(ALL_SDC_FILES) $(ECO_DIR)/constraints/
-	patch -d $(ECO_DIR) -p1 -s < $(ECO_PATCH)
+$(ECO_SHIFT_SDC): $(BUILD)/constraints.sum
+	rm -rf $(TIMED_SDC_DIR)
+	mkdir -p $(TIMED_SDC_DIR)
+	cp $(ALL_SDC_FILES) $(TIMED_SDC_DIR)/
+	patch -d $(BUILD) -p1 -s < $(ECO_PATCH)
 
 # The ECO's folder holds the files that the own checks read, under the
 # flow's names: detail_route.odb is the ECO's routed database and

@@ -637,6 +637,19 @@ written by the stitch step records the order and the polarity. In shift mode
 ``scan_en`` opens every clock gate through its test enable and ``scan_mode``
 hands both resets to their ports.
 
+``scan_en`` changes between shift and capture on a shift clock edge, made by
+the tester or the chip's test controller, so it is a timed input of shift
+mode with the scan ports' budget of 0 to 4.5 ns, against ``core_clk`` and,
+for chain 11, ``ring_clk``: setup and hold at the scan enable of every flop
+and at the test enable of every clock gate. ``scan_mode`` is held at 1
+through shift and capture alike. Release 1.0 held ``scan_en`` by case
+analysis in both modes, and on its layout one scan enable, which the repair
+had left on the port net itself, missed hold by 35.4 ps at SS and 29.5 ps at
+FF (run R10). Release 1.1 mends it by an ECO on the routed 1.0 database
+(``eco/``): five buffers in front of that pin, no other cell moved, the
+clock trees untouched, and the shift constraints of 1.0 patched in a copy
+to time ``scan_en``. The functional mode does not change.
+
 Power and clock gating
 ----------------------
 

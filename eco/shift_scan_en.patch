@@ -3,7 +3,7 @@ ECO of release 1.1: scan_en timed in scan shift
 Release 1.0 holds scan_en at 1 by case analysis in shift mode and at 0 in
 the functional mode, so its changes between shift and capture, which the
 tester makes on a shift clock edge, were timed in neither. This patch,
-applied by make to a copy of constraints/ (build/eco/constraints), times
+applied by make to a copy of constraints/ (build/constraints), times
 scan_en in shift mode against its budget of 0 to 4.5 ns: setup and hold at
 the scan enables of the flops, and the gating checks at the test enables of
 the clock gates. scan_mode stays held at 1. The timing models of the

@@ -1,6 +1,7 @@
 # Release 1.1: the routed layout of 1.0 with the scan_en ECO (eco/scan_en.tcl).
 # The same locked limits as 1.0; the shift mode times scan_en against its
-# budget (constraints patched by eco/shift_scan_en.patch, built by make eco).
+# budget (constraints/ patched by eco/shift_scan_en.patch in build/constraints,
+# which make eco builds).
 include = ["signoff/tambour_pmd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
@@ -16,7 +17,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/constraints/shift.sdc"]
+sdc = ["build/constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
