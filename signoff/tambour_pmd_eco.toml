@@ -58,6 +58,16 @@ stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
 # clock-domain crossings
+# In shift mode scan_mode hands each reset to its port (the reset select of
+# tambour_reset_sync), and with scan_en timed the functional paths behind
+# the scan muxes are searched too, so the raw resets reach the logic and the
+# clock gate enables of their domains.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan test bypasses the reset synchronizers so that the tester controls both resets; the tester holds them high while the chains shift and capture and changes them only with both clocks stopped, and set_max_delay bounds their paths to one period of their clock"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
