@@ -56,7 +56,7 @@ one VDD and one VSS strap in every 21.6 um, VDD at ``y = 10.8 + 21.6k`` um
 and VSS at ``y = 21.6 + 21.6k`` um in block coordinates, each crossing with
 an M7 strap of its own net taken as an ideal feed point. With each SRAM at
 its stated 4 mW and the workload's activity, the static drop was 0.34% of
-the supply on VDD and 0.33% on VSS (run R8), against the block's limit of
+the supply on VDD and 0.33% on VSS (run R11), against the block's limit of
 2.5%.
 The block takes the whole limit, since it has no levels of its own; the
 top's drop down to M8 comes on top and is the top's to budget.
@@ -82,7 +82,7 @@ Clocks and resets
      - asynchronous, active low, held for at least 3 ``ring_clk`` edges with
        the clock running
 
-Our clock report (``make clock-report`` with sign-off's parasitics, run R8)
+Our clock report (``make clock-report`` with sign-off's parasitics, run R11)
 gives the clock arrival at the block's registers, counted from the clock
 pin:
 
@@ -97,7 +97,7 @@ pin:
    * - ``core_clk``
      - SS
      - 195.2 ps
-     - 204.9 ps
+     - 205.0 ps
      - 17.9 ps
    * - ``core_clk``
      - FF
@@ -191,16 +191,27 @@ an inverted output, so a chain of odd length inverts: the chain file of the
 layout (``tambour_pmd_scan_chains.tsv`` among the views) gives each chain's
 length, order and polarity, and ``make scan-shift`` shifts a pattern through
 every chain of the routed netlist. Outside shift, ``scan_en``, ``scan_mode``
-and ``scan_in`` must be held at 0. ``scan_en`` is constant in both modes of
-the block's own constraints, so the tester must change it well away from the
-clock edges (see Views).
+and ``scan_in`` must be held at 0. ``scan_en`` is timed in shift mode
+against the scan ports' budget (0 to 4.5 ns from the mean register arrival,
+against ``core_clk`` and, for chain 11, ``ring_clk``), so the tester or the
+chip's test controller may change it on a shift clock edge like any other
+scan input. Release 1.1 added five buffers in front of the one scan enable
+that missed hold on the 1.0 layout (see Views and ``runs/r11_eco_closure.rst``).
+
+In scan test, ``scan_mode`` hands both resets to their ports, past the
+reset synchronizers, so that the tester controls them. Hold ``core_rst_n``
+and ``ring_rst_n`` high while the chains shift and capture, and change them
+only with both clocks stopped. The block's constraints bound their paths by
+a maximum delay of one period of their clock and no hold check, and
+sign-off takes them in shift mode as a crossing listed with this protocol as
+its reason, which it does not verify (``signoff/tambour_pmd_eco.toml``).
 
 Power
 -----
 
 Standard-cell power is ``make power`` at TT on the routed netlist, with
 sign-off's extracted parasitics and the activity of the bench's power runs
-in the simulator (run R8). The SRAM power is an estimate either way: the
+in the simulator (run R11). The SRAM power is an estimate either way: the
 requirements state 4 mW per macro, which is what the IR drop analysis uses,
 and the SRAM's Liberty view, which is typical only, gives the second column
 from the same activity on its pins. Totals add the standard cells to each.
@@ -248,7 +259,8 @@ load. The gate-level runs have no cell delays, so glitch power is left out.
 Views
 -----
 
-``make views`` writes the views of the routed layout into ``build/views``
+``make views`` writes the views of the routed layout of release 1.1 (the
+ECO's) into ``build/views``
 and checks each of them against the layout, the routed netlist and the
 constraints. The views are build results and are not kept in the
 repository.
@@ -271,7 +283,8 @@ repository.
        top's wire reaches the pin. M8 and M9 hold nothing.
    * - ``tambour_pmd_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - Timing models, each written with its corner's libraries alone. They
-       hold the arcs of both modes (``constraints/model.sdc``), so the scan
+       hold the arcs of both modes (``model.sdc`` of the constraints of 1.1,
+       which make patches into ``build/constraints``), so the scan
        ports and the test controls have their arcs too, and they have no
        port drivers.
    * - ``tambour_pmd.v``
@@ -281,19 +294,20 @@ repository.
        layout, otherwise the layout tool's extraction at the kit's single
        process corner under each name. ``notes.txt`` says which.
    * - ``tambour_pmd_func.sdc``, ``tambour_pmd_shift.sdc``
-     - The constraints of each mode, with their port budgets.
+     - The constraints of each mode, with their port budgets; the shift
+       mode times ``scan_en``.
    * - ``port_timing.txt``
      - The models' worst setup, hold and clock-to-output figures of each
        port class beside its budget, with the margin that is left.
 
 The port budgets count from the mean register arrival, while a model's
 arcs count from its clock pin, so ``port_timing.txt`` adds the arrival that
-the model's session reports. Note that ``scan_en`` is constant in both
-modes of the block's own constraints, so its hold was never part of the
-block's sign-off. The models give its arcs. For run R6's layout the table
-shows a hold margin of about -30 ps at SS and -21 ps at FF for
-``scan_en``, so the top must hold ``scan_en`` that much longer after the
-mean register arrival than the budget's 0 ps.
+the model's session reports. The table has rows of ``scan_en`` alone
+against ``core_clk``, which clocks 5,331 of its 5,476 scan flops; its arcs to
+``ring_clk`` are in the models too but not tabled. Since release 1.1,
+``scan_en`` is timed in the block's own shift constraints, and the table
+shows it within its budget at every corner: a hold margin of +35.6,
++28.0 and +22.0 ps at SS, TT and FF (run R11).
 
 What the figures rest on
 ------------------------

@@ -144,7 +144,9 @@ Ports
    * - ``scan_en``
      - in
      - 1
-     - Shift enable; also opens every clock gate. 0 in functional mode
+     - Shift enable; also opens every clock gate. 0 in functional mode.
+       In scan test it may change on a shift clock edge, within the scan
+       ports' budget
    * - ``scan_mode``
      - in
      - 1

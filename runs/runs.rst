@@ -108,3 +108,25 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,954
      - :doc:`r9_release`
+   * - R10
+     - 6cd13b4
+     - timing of the 1.0 layout with ``scan_en`` timed in shift, SS, TT and
+       FF, sign-off's parasitics of R9
+     - +40.1
+     - 0
+     - -35.4 (shift, ``scan_en``, SS)
+     - n/a
+     - n/a
+     - 4,954
+     - :doc:`r10_scan_en_analysis`
+   * - R11
+     - cf89fd6
+     - release 1.1 closure: 1.0 flow, the ``scan_en`` ECO, sign-off of both
+       configurations and own scripts on the ECO's layout, clean checkout
+     - +40.1
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 4,954
+     - :doc:`r11_eco_closure`

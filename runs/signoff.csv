@@ -25,3 +25,29 @@ tambour_pmd,synth_cells,28020
 tambour_pmd,throughput_per_planned_rate,1
 tambour_pmd,timed_endpoints,25030
 tambour_pmd,wire_length_um,293974
+tambour_pmd_eco,bench_between_beats_hold,1
+tambour_pmd_eco,bench_combiner_lanes,4
+tambour_pmd_eco,bench_cycles,28800
+tambour_pmd_eco,bench_idle_end_ns,6367.78
+tambour_pmd_eco,bench_idle_start_ns,1847.78
+tambour_pmd_eco,bench_partial_beats_per_cycle,0.25
+tambour_pmd_eco,bench_partial_end_ns,31014.9
+tambour_pmd_eco,bench_partial_reads_per_cycle,0.25
+tambour_pmd_eco,bench_partial_start_ns,9322.5
+tambour_pmd_eco,bench_subcarriers_per_cycle,1
+tambour_pmd_eco,bench_workload_end_ns,26676.6
+tambour_pmd_eco,bench_workload_start_ns,642.292
+tambour_pmd_eco,cell_area_um2,4954.2
+tambour_pmd_eco,core_area_um2,35042.3
+tambour_pmd_eco,die_area_um2,36725.4
+tambour_pmd_eco,excepted_endpoints,11816
+tambour_pmd_eco,exceptions,21
+tambour_pmd_eco,hold_slack_ns,0.004518
+tambour_pmd_eco,max_delays_ns,10.9042
+tambour_pmd_eco,period_ns,0.9042
+tambour_pmd_eco,power_mw,55.2559
+tambour_pmd_eco,setup_slack_ns,0.040114
+tambour_pmd_eco,synth_cells,28020
+tambour_pmd_eco,throughput_per_planned_rate,1
+tambour_pmd_eco,timed_endpoints,30614
+tambour_pmd_eco,wire_length_um,293978
