@@ -1,7 +1,17 @@
 # tambour_pmd: synthesis, layout and stream out
 
+# A variant builds the same RTL with its own settings in its own folder
+# (make VARIANT=compact): flow/VARIANT.tcl, build/VARIANT.
+VARIANT ?=
 THREADS ?= 8
+ifeq ($(VARIANT),)
 BUILD ?= build
+VARIANT_SETTINGS :=
+else
+BUILD ?= build/$(VARIANT)
+VARIANT_SETTINGS := flow/$(VARIANT).tcl
+export FLOW_SETTINGS := $(VARIANT_SETTINGS)
+endif
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 
@@ -10,15 +20,21 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.tcl
 NETLIST := $(SYNTH_DIR)/tambour_pmd.v
-PICTURE := doc/images/placed.png
-ROUTED_PICTURE := doc/images/routed.png
+PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)placed.png
+ROUTED_PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)routed.png
 GDS := $(FLOW_DIR)/final.gds
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+
 # The constraints of release 1.1 time scan_en in shift: a copy of
-# constraints/ with eco/shift_scan_en.patch applied, which the ECO reads.
+# constraints/ with eco/shift_scan_en.patch applied. The ECO and the
+# variants read it.
 TIMED_SDC_DIR := $(BUILD)/constraints
 ECO_PATCH := eco/shift_scan_en.patch
 ECO_SHIFT_SDC := $(TIMED_SDC_DIR)/shift.sdc
+
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
+ifneq ($(VARIANT),)
+FLOW_COMMON += $(VARIANT_SETTINGS) $(ECO_SHIFT_SDC) $(TIMED_SDC_DIR)/common.tcl
+endif
 
 # the ECO of release 1.1 on the routed layout of the flow
 ECO_DIR := $(BUILD)/eco
@@ -103,13 +119,14 @@ layout: $(GDS)
 # folder, which holds the layout of release 1.1 under the flow's file names,
 # or the flow's folder (the layout of 1.0), or another with the same files.
 # The first two are built on demand.
-CHECK_DIR ?= $(ECO_FLOW_DIR)
+CHECK_DIR ?= $(if $(VARIANT),$(FLOW_DIR),$(ECO_FLOW_DIR))
 check_prerequisite = $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(FLOW_DIR)/$(1),$(if \
   $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS)))
 # the constraints of that layout: the ECO's patched copy, or the project's
-CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(TIMED_SDC_DIR),constraints)
+CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR),$(CHECK_DIR))$(VARIANT),$(TIMED_SDC_DIR),constraints)
 # sign-off's parasitics of that layout
-CHECK_PARASITICS ?= $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd/parasitics,$(BUILD)/signoff/tambour_pmd_eco/parasitics)
+CHECK_PARASITICS ?= $(if $(VARIANT),build/signoff/tambour_pmd_$(VARIANT)/parasitics,$(if \
+  $(filter $(FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd/parasitics,$(BUILD)/signoff/tambour_pmd_eco/parasitics))
 
 # skew and insertion delay at SS and FF, SRAMs and clock gates included,
 # with sign-off's parasitics when CLOCK_SPEF_DIR names them
@@ -134,7 +151,7 @@ $(ROUTED_PICTURE): $(FLOW_DIR)/detail_route.odb scripts/picture.tcl
 	$(call picture_of,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
 
 # floorplan and scan plan held against the placed design
-CHECK_SETTINGS ?= flow/settings.tcl
+CHECK_SETTINGS ?= $(if $(VARIANT),$(VARIANT_SETTINGS),flow/settings.tcl)
 check-floorplan: $(call check_prerequisite,detail_place.odb)
 	FLOW_DIR=$(CHECK_DIR) CHECK_SETTINGS=$(CHECK_SETTINGS) $(check_command)
 
@@ -296,11 +313,13 @@ views-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Sign-off of the layout, then the figures that sign-off does not measure
-# and the views; SIGNOFF_STEPS names some steps alone
+# Sign-off of the layouts of 1.0, of its ECO and of the compact derivative,
+# then the figures that sign-off does not measure and the views;
+# SIGNOFF_STEPS names some steps alone
 .PHONY: signoff
 SIGNOFF_STEPS ?=
 signoff: layout eco
+	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
 # model checks of the soft buffer in Murphi
@@ -332,6 +351,8 @@ eco: $(ECO_GDS)
 ALL_SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 $(BUILD)/constraints.sum: $(ALL_SDC_FILES) $(ECO_PATCH) FORCE
 	$(content_sum)
+
+$(TIMED_SDC_DIR)/common.tcl: $(ECO_SHIFT_SDC) ;
 
 $(ECO_SHIFT_SDC): $(BUILD)/constraints.sum
 	rm -rf $(TIMED_SDC_DIR)

@@ -1,6 +1,12 @@
 # Loading and saving of the layout stages
 
-source flow/settings.tcl
+# A variant's settings file reads flow/settings.tcl and changes what its
+# plan derives.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 set flow_dir $::env(FLOW_DIR)
 file mkdir $flow_dir/reports
 set stage_start [clock milliseconds]

@@ -10,8 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Input ports that meet logic, inverters included, get a buffer of their
 # own. Those that meet only the data pins of flops, which stand at the edge,
 # or buffers need none. A scan input counts as logic, since it enters the
-# flop's scan mux. The buffers are kept from the repairs, which would take
+# flop's scan mux, and so does a scan enable where the settings time it
+# (port_logic_pins). The buffers are kept from the repairs, which would take
 # them out again where they cost time.
+if {![info exists port_logic_pins]} { set port_logic_pins {SI} }
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk ring_clk}} continue
@@ -21,7 +23,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$inst findITerm CLK] eq "NULL" && ![string match BUF* [[$inst getMaster] getName]]} { set logic 1 }
-    if {[[$iterm getMTerm] getName] eq "SI"} { set logic 1 }
+    if {[[$iterm getMTerm] getName] in $port_logic_pins} { set logic 1 }
   }
   if {!$logic} continue
   set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
@@ -127,9 +129,11 @@ repair_timing -hold -hold_margin $hold_margin
 report_corners $out "hold repaired"
 
 # The functional mode holds scan_in low and sets scan_out aside, so the ends
-# of the chains get their hold repaired under the shift constraints. The
-# functional constraints come back after.
+# of the chains get their hold repaired under the shift constraints, with
+# scan_en freed for those that time it. The functional constraints come back
+# after.
 unset_case_analysis [get_ports {scan_in[*]}]
+unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc $shift_sdc
 estimate_parasitics -placement

@@ -21,8 +21,10 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 hook after_detail_route $bottom_layer $top_layer
 
 # The chain heads are timed in shift mode alone, so they get a round of
-# their own under the shift constraints.
+# their own under the shift constraints. scan_en is freed first, since shift
+# constraints that time it hold it no more.
 unset_case_analysis [get_ports {scan_in[*]}]
+unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc $shift_sdc
 hook after_detail_route $bottom_layer $top_layer

@@ -30,6 +30,13 @@ foreach file [list $settings $flow_dir/scan_swap.def $flow_dir/detail_place.def 
 }
 source $settings
 
+# The plan's figures: those of tambour_pmd unless the settings give a
+# variant's own
+foreach {name value} {plan_target_utilization 0.53 plan_aspect 1.6 plan_utilization 53.0 plan_die_area {}
+    plan_unit_order {} plan_east_units {}} {
+  if {![info exists $name]} { set $name $value }
+}
+
 # settings
 check [expr {$signal_layers eq "M2-M7"}] "signals route on M2 to M7 (settings: $signal_layers)"
 lassign [split $clock_layers -] low high
@@ -38,8 +45,8 @@ check [expr {$low in {M2 M3 M4 M5 M6 M7} && $high in {M2 M3 M4 M5 M6 M7}}] \
 lassign $sram_channel_range least widest
 check [expr {$least >= 12.0 && $widest <= 16.0 && $least <= $widest}] \
   "SRAM channels are kept within 12 to 16 um (settings: $sram_channel_range)"
-check [expr {$target_utilization == 0.53 && $aspect_ratio == 1.6}] \
-  "outline aims at 53% utilization and 1.6:1 (settings: $target_utilization, $aspect_ratio)"
+check [expr {$target_utilization == $plan_target_utilization && $aspect_ratio == $plan_aspect}] \
+  "outline aims at [expr {round(100 * $plan_target_utilization)}]% utilization and $plan_aspect:1 (settings: $target_utilization, $aspect_ratio)"
 check [expr {$scan_chains == 12 && $core_chains == 11 && $ring_chain == 11}] \
   "12 scan chains, 11 of core_clk and chain 11 of ring_clk (settings: $scan_chains, $core_chains, $ring_chain)"
 
@@ -65,9 +72,14 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set utilization [expr {100 * $area / [box_area $core]}]
-check [expr {abs($utilization - 53.0) <= 1.0}] [format "utilization at the floorplan is near 53%% (%.2f%%)" $utilization]
+check [expr {abs($utilization - $plan_utilization) <= 1.0}] \
+  [format "utilization at the floorplan is near %.1f%% (%.2f%%)" $plan_utilization $utilization]
 set aspect [expr {double([$die dx]) / [$die dy]}]
-check [expr {abs($aspect - 1.6) <= 0.02}] [format "outline is 1.6:1, long side east-west (%.3f)" $aspect]
+check [expr {abs($aspect - $plan_aspect) <= 0.02}] [format "outline is %s:1, long side east-west (%.3f)" $plan_aspect $aspect]
+if {$plan_die_area ne ""} {
+  set die_area [box_area $die]
+  check [expr {$die_area <= $plan_die_area}] [format "die area is within %.1f um2 (%.1f um2)" $plan_die_area $die_area]
+}
 odb::dbChip_destroy [[ord::get_db] getChip]
 
 # placed design
@@ -160,8 +172,38 @@ foreach bterm [$block getBTerms] {
   if {$side ne $want} { lappend wrong "$name $side" }
   if {$side in {west east} && [[$bterm getBBox] yMin] <= $row_top} { lappend low $name }
 }
-check [expr {![llength $wrong]}] "rx_ west, dec_ east, ring, scan, clocks and resets north, none south ([lrange $wrong 0 3])"
+check [expr {![llength $wrong]}] "pins west ($west_ports), east ($east_ports), the others north, none south ([lrange $wrong 0 3])"
 check [expr {![llength $low]}] "west and east pins stand above the SRAM row ([lrange $low 0 3])"
+
+# units along the data flow: their centres from west to east, and those
+# that the plan puts in the east half
+proc unit_centre {prefix} {
+  global block
+  set sum 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $prefix.* [string map {\\ {}} [$inst getName]]]} continue
+    set box [$inst getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  if {!$count} { return "" }
+  microns [expr {$sum / $count}]
+}
+if {[llength $plan_unit_order]} {
+  set centres {}
+  foreach unit $plan_unit_order { lappend centres [unit_centre $unit] }
+  set ordered [expr {"" ni $centres}]
+  for {set i 1} {$ordered && $i < [llength $centres]} {incr i} {
+    if {[lindex $centres $i] <= [lindex $centres [expr {$i - 1}]]} { set ordered 0 }
+  }
+  check $ordered "units from west to east: [join [lmap unit $plan_unit_order centre $centres {format "%s %s" $unit [expr {$centre eq "" ? "none" : [format %.1f $centre]}]}] {, }]"
+}
+foreach unit $plan_east_units {
+  set centre [unit_centre $unit]
+  set half [expr {[microns [expr {[$die xMin] + [$die xMax]}]] / 2}]
+  check [expr {$centre ne "" && $centre > $half}] "$unit stands in the east half (centre [expr {$centre eq "" ? "none" : [format %.1f $centre]}] um)"
+}
 
 # scan chains against the netlist
 proc driver_of {net} {

@@ -47,8 +47,12 @@ def read_text(path):
 
 
 def settings():
-    """Values of flow/settings.tcl, each a list of words."""
-    script = "source flow/settings.tcl\n" + "".join(
+    """Values of the layout settings, each a list of words: flow/settings.tcl,
+    or the variant's settings that FLOW_SETTINGS names (which read it)."""
+    source = os.environ.get("FLOW_SETTINGS") or "flow/settings.tcl"
+    if not os.path.exists(source):
+        raise SystemExit("views: the settings %s are missing" % source)
+    script = "source %s\n" % source + "".join(
         "puts [join [list %s $%s] \\t]\n" % (name, name) for name in SETTINGS)
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     values = {}
@@ -239,6 +243,12 @@ def check_lef(checks, text, design, ports, layout, values):
                     if master == values["sram_master"][0]), default=None)
     margin = float(values["core_margin"][0])
     for edge, patterns, layers, touches in edges:
+        if not patterns:
+            # an edge that the floorplan leaves without pins must have none
+            found = sorted(name for name in signal if any(touches(rect) for _, rect in signal[name]["shapes"]))
+            checks.add(not found, "%s: no pins on the %s edge, as the floorplan has it%s" % (
+                view, edge, ", found: %s" % " ".join(found[:5]) if found else ""))
+            continue
         names = sorted(name for name in signal if matches(name, patterns))
         wrong = []
         for name in names:
