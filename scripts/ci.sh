@@ -14,6 +14,7 @@ steps=(
   "equivalence of that netlist|make equivalence EQUIV_STAGE=scan_stitch THREADS=$threads"
   "early sign-off|make ci-early THREADS=$threads"
   "floorplan and scan plan|make check-floorplan CHECK_DIR=${BUILD:-build}/flow THREADS=$threads"
+  "compact floorplan and scan plan|make VARIANT=compact BUILD=${BUILD:-build}/compact check-floorplan THREADS=$threads"
   "four-state reset check|make reset-check"
 )
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Sign-off of the released layout (1.0) and of its scan_en ECO (1.1), the
-# timing of scan_en before and after, and the project's own figures of the
-# ECO's layout, which is the one handed off; one line a step
+# Sign-off of the released layout (1.0), of its scan_en ECO (1.1) and of the
+# compact derivative, the timing of scan_en before and after the ECO, and the
+# project's own figures of the ECO's layout, which is the one handed off, and
+# of the derivative's; one line a step
 # Usage: scripts/signoff_all.sh [STEP ...], every step when none is named
 set -u
 
@@ -15,14 +16,15 @@ mkdir -p "$log_dir"
 # sign-off reads the committed file.
 power_sources() {
   local def="$1"
-  local fresh="$build/signoff/power_sources_$2.toml"
+  local committed="$2"
+  local fresh="$build/signoff/$(basename "$committed" .toml)_$(basename "$(dirname "$(dirname "$def")")").toml"
   mkdir -p "$(dirname "$fresh")"
   python3 scripts/power_sources.py "$def" "$fresh" || return 1
-  if ! cmp -s "$fresh" signoff/power_sources.toml; then
-    echo "signoff/power_sources.toml is not that of $def: commit $fresh as signoff/power_sources.toml"
+  if ! cmp -s "$fresh" "$committed"; then
+    echo "$committed is not that of $def: commit $fresh as $committed"
     return 1
   fi
-  echo "signoff/power_sources.toml matches $def"
+  echo "$committed matches $def"
 }
 
 # The sign-off configurations name the files under build/, so a run for
@@ -37,15 +39,18 @@ signoff_run() {
   signoff run "signoff/$name.toml" -j "$threads" --out "$build/signoff/$name" ${SIGNOFF_ARGS:-}
 }
 
-# The own checks read the ECO's layout, with sign-off's parasitics of it.
+# The own checks read the ECO's layout, which release 1.1 hands off, and
+# the compact derivative's, each with sign-off's parasitics of it.
 eco_dir="$build/eco/flow"
 eco_parasitics="$build/signoff/tambour_pmd_eco/parasitics"
 on_eco="THREADS=$threads BUILD=$build CHECK_DIR=$eco_dir CHECK_PARASITICS=$eco_parasitics"
+compact_def="$build/compact/flow/final.def"
+on_compact="THREADS=$threads VARIANT=compact BUILD=$build/compact CHECK_PARASITICS=$build/signoff/tambour_pmd_compact/parasitics"
 
 steps=(
-  "power-sources|power_sources $build/flow/final.def released"
+  "power-sources|power_sources $build/flow/final.def signoff/power_sources.toml"
   "signoff|signoff_run tambour_pmd"
-  "eco-power-sources|power_sources $eco_dir/final.def eco"
+  "eco-power-sources|power_sources $eco_dir/final.def signoff/power_sources.toml"
   "eco-signoff|signoff_run tambour_pmd_eco"
   "eco-timing|make eco-timing THREADS=$threads BUILD=$build"
   "eco-timing-case|make eco-timing-case THREADS=$threads BUILD=$build"
@@ -60,6 +65,17 @@ steps=(
   "reset-check|make reset-check THREADS=$threads BUILD=$build"
   "reset-check-fault|make reset-check-fault THREADS=$threads BUILD=$build"
   "views|make views $on_eco"
+  "compact-power-sources|power_sources $compact_def signoff/power_sources_compact.toml"
+  "compact-signoff|signoff_run tambour_pmd_compact"
+  "compact-power|make power $on_compact"
+  "compact-power-worst|make power-worst $on_compact"
+  "compact-check-floorplan|make check-floorplan $on_compact"
+  "compact-clock-report|make clock-report $on_compact CLOCK_SPEF_DIR=$build/signoff/tambour_pmd_compact/parasitics"
+  "compact-gating-share|make gating-share $on_compact"
+  "compact-slvt-share|make slvt-share $on_compact"
+  "compact-scan-shift|make scan-shift $on_compact"
+  "compact-scan-shift-cases|make scan-shift-cases $on_compact"
+  "compact-views|make views $on_compact"
 )
 
 chosen=" $* "
@@ -80,7 +96,7 @@ for step in "${steps[@]}"; do
     status=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-18s %s  %5d s  %s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$log" "$(grep -v -e '^\s*$' -e '^make' "$log" | tail -n 1 | cut -c1-80)"
+  printf '%-25s %s  %5d s  %s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$log" "$(grep -v -e '^\s*$' -e '^make' "$log" | tail -n 1 | cut -c1-80)"
   if [ "$status" = FAIL ]; then
     tail -20 "$log" | sed 's/^/    /'
   fi
