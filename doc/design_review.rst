@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row is a fault that a case showed, with the fix that went
 into the specification and the test or run that covers it. Bench runs are
-named by their ``+test=`` argument.
+named by their ``+test=`` argument. Rows 18 to 23 come from the review of
+the compact derivative's plan, which worked the channel, pin, read-path,
+drop and SRAM-hold cases through the specification alone.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +202,64 @@ named by their ``+test=`` argument.
      - ``isolated``; ``errors`` (a lone last subcarrier and an enable fall
        with a word open, each written with no further input).
 
+   * - 18
+     - Compact derivative: the ``core_clk`` trunk from the west edge to the
+       middle of the die is 159 um of wire, not 113 um, and a clock buffer
+       stage at SS takes 37 to 57 ps, so one or two more stages give an
+       insertion delay of 265 to 305 ps against our 300 ps, not 225 to
+       235 ps.
+     - medium
+     - The estimate is restated in the plan and the pins stay on the west
+       and east edges, as the derivative asks; the clock report of the
+       derivative's layout decides.
+     - ``make clock-report`` on the derivative (runs R13 and R14).
+   * - 19
+     - Compact derivative: the channels hold only about 625 um2 of pair
+       logic, so the strip of 127 rows (34.29 um, not 34.53) carries about
+       4,330 um2, 56% on average, and with 1.0's unit order 71 to 74% over
+       the west and middle, above the placement density of 0.62. The 41%
+       average over strip and channels hid it.
+     - medium
+     - The plan states the strip's density and that the placer spreads the
+       west and middle east and into the channel tops; the first placement
+       is judged on overflow, the congestion map and the combiner and
+       demapper paths before routing.
+     - The derivative's global route (no overflow, run R13), its picture and
+       the floorplan check's unit order; sign-off timing (run R14).
+   * - 20
+     - Compact derivative: 4208 sites leave 0.032 um over the 12 um channel
+       minimum, and 16.72 um is no multiple of the site or track pitch, so a
+       placement snapped to a grid would leave channels of 11.96 um and stop
+       the flow.
+     - low
+     - The macro script places on the database grid without snapping
+       (stated); the floorplan check measures each channel.
+     - ``make check-floorplan`` on the derivative: every channel 12.006 um
+       (runs R13 and R14).
+   * - 21
+     - Compact derivative: ``target_utilization`` 0.70 and ``aspect_ratio``
+       1.868 do not give the frozen outline; derived from them the core
+       would be 224.5 um wide, with channels of 11.5 um.
+     - low
+     - The plan states that the outline is frozen from the SRAM row and the
+       cell area, that the aspect is its result, and that the floorplan
+       script's derivation is only reported.
+     - The derivative's floorplan report (run R13).
+   * - 22
+     - Compact derivative: the drop estimate scaled with the current per
+       strap and the straps' length, which by the plan's own figures would
+       lower the drop, while sign-off feeds the rails at the M8 crossings.
+     - low
+     - The estimate follows the current density instead: about 0.44% over
+       the core and under about 0.6% at worst, with the SRAMs' density and
+       straps unchanged.
+     - Sign-off's drop on the derivative (runs R13 and R14).
+   * - 23
+     - Compact derivative: the SRAM pins stand 0.288 um apart, not 0.31,
+       and the mirrored SRAM puts its pins on the same M4 tracks, so address
+       and enable stubs of the two banks meet on a track.
+     - low
+     - The text is corrected: the two stubs of a track end short of each
+       other by the M4 end-of-line spacing, and 268 of the 1,750 tracks
+       carry pins.
+     - Sign-off's routing and DRC on the derivative (run R14).

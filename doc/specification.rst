@@ -712,6 +712,253 @@ inputs that way and mark their own measurement windows. The same runs with
 random data between transfers give the worst case, which the README also
 lists.
 
+Compact derivative
+------------------
+
+``tambour_pmd_compact`` is the same design in a smaller outline: the same
+frozen RTL, bench, clocks, modes, ports, register map and targets, signed
+off against its own locked limits, whose die area goal is 28,700 um2. On the
+layout of run R8 the standard cells fill only about a quarter of the core
+area that the SRAMs leave free, and the north-east of the logic strip is
+nearly empty. The derivative builds from the same RTL through make with its
+own settings (``flow/compact.tcl``, which reads ``flow/settings.tcl`` and
+changes only what this section derives) and its own build folder
+(``make VARIANT=compact``), beside release 1.1, which stays byte for byte as
+released. It carries the ``scan_en`` timing of 1.1 in its shift constraints
+from its first run, since its layout is new.
+
+Outline
+~~~~~~~
+
+The long side stays east-west and the SRAMs stay in one row along the south
+edge, in five facing pairs with their backs abutting, since only one SRAM
+height fits. The row at its narrowest sets the width: ten SRAMs of 16.72 um
+and five channels of at least 12 um (see Channels). The height then holds the
+SRAMs and the cells at 70% utilization, with the cell area of the routed
+layout of R8, which includes the tree, the repair buffers and the taps'
+neighbours, so that the utilization stays near 70% to the end.
+
+.. code-block:: text
+
+   core width, 10 x 16.72 + 5 x 12.0 um          227.2 um, 4208 sites of 0.054 = 227.232 um
+   channels, (227.232 - 167.2) / 5               12.006 um
+   SRAMs and cells of R8, 14,044.8 + 4,953.8     18,998.6 um2
+   core height at 70%, 18,998.6 / 0.70 / 227.232 119.44 um, 443 rows of 0.270 = 119.610 um
+   core                                          227.232 x 119.610 um, 27,179.2 um2
+   die, with the 2.16 um margin of 1.0           231.552 x 123.930 um, aspect 1.868
+   die area                                      28,696.2 um2, under the goal of 28,700
+   utilization at the floorplan, synthesis's     (4,525.0 + 14,044.8) / 27,179.2 = 68.3%
+     cells with scan flops
+   utilization with the cells of R8              69.9%
+
+The outline is frozen at 443 rows of 4208 sites. A row more would take the
+die to 28,758 um2, over the goal, so the margin stays as in 1.0 and the die
+meets the goal by 3.8 um2. The macro script places the SRAMs on the
+database grid with no snapping to sites or tracks, so the channels keep the
+0.032 um over 12 um that the width leaves; the floorplan check measures
+each. The floorplan script's own derivation, from the synthesized area at
+the target utilization and the aspect, is only reported here, since the
+outline is frozen: it would give a core of 224.5 um and channels of
+11.5 um, which is why the width comes from the SRAM row and the aspect
+(1.868) is a result. The floorplan stops if the netlist fills the core
+outside 66 to 72%, three points either side of the 69% between the two
+figures above, as 1.0 allows three points around its 53%.
+
+Channels
+~~~~~~~~
+
+A channel lies between the pin edges of a pair's two SRAMs, whose 268 signal
+pins stand on M4 along the 84 um edge (read data in the bottom 37 um, write
+data in the middle, address and enables in the top 8 um, the clock at the
+top). Three needs set its width:
+
+- Pin access: each pin is reached by an M4 stub from the channel. M4 runs
+  east-west with a pitch of 0.048 um, and the pins stand 0.288 um apart
+  (six tracks) along the edge. The mirrored SRAM keeps its pins' heights, so
+  each pin track carries a stub from both sides: for the write data these
+  are one net, and for the address and enables two, whose stubs must end
+  short of each other by the M4 end-of-line spacing. The 268 pin tracks are
+  few of the 1,750 in the 84 um. The halo of 1.08 um on each side leaves
+  9.85 um of rows between the SRAMs.
+- The pair logic: each bank's address and enable registers (2 x 10 flops),
+  the pair's write-data register (128) and its read-data register (128),
+  about 276 scan flops of 0.36 um2, or 101 um2, with the read-data hit logic
+  and the three or four clock gates of the pair, against 9.85 x 84 = 827 um2
+  of rows: about 15% full, against 12% at 1.0's 14.19 um.
+- Hold buffers into the SRAMs: the SRAM asks 50 ps of hold at every corner,
+  and where its clock's lead falls short the flow adds a delay buffer on the
+  input (13 in R8, BUFx2 of 0.07 um2 each); room for five on each of the
+  ~20 address, enable and clock-near inputs of a pair is under 8 um2.
+
+The channel's vertical traffic is what binds: about 128 write-data wires and
+24 address and enable wires come down from the strip, and the 128 bits of the
+pair's read-data register leave it for the east. The write data and the
+addresses enter from the top on M3, M5 and M7, which run north-south: 12 um
+give 333 M3 tracks, 250 M5 tracks, less the 0.12 um supply straps every
+1.8 um (about 7%), and 187 M7 tracks, less the 0.544 um straps every 10.8 um,
+well over the 152 wires and the cells' own M3 use. The read data need not
+climb the channel: the SRAMs block only M1 to M4, so these buses run east on
+M6 over the SRAM row, which offers 84 / 0.064 = 1,312 tracks less the 5.4 um
+strap pitch. 12 um is the lower end of the 12 to 16 um that the channel
+registers need in the 1.0 plan, so no channel narrower than that is
+considered.
+
+Logic strip and units
+~~~~~~~~~~~~~~~~~~~~~
+
+Above the SRAM row and its halo, from the first full row at y = 87.48 um
+to the core's top at 121.77 um, the strip is 127 rows or 34.29 um high
+(1.0: 62.07 um), 7,790 um2, and the channels add about 4,190 um2. The pair
+logic takes about 625 um2 of the channels, so the strip carries about
+4,330 um2 of cells, 56% on average (1.0: 29%). The units keep the order of
+1.0, in which the north-east was nearly empty, so scaled to the lower strip
+the west and middle would reach about 71 to 74%, over the density target
+of 0.62 that the global placement keeps from 1.0. The placer then spreads
+those units east and into the tops of the channels, where the address and
+write-data registers already sit. This is what the first placement is
+judged on: overflow and the congestion map at global route, and the worst
+paths of the combiner and demapper, whose 600 ps of logic assume short
+nets. The units follow the data
+flow from west to east as in 1.0: the input stage at the west pins, the
+combiner in the west third, the reciprocal and demapper in the middle, the
+descrambler, packer and FIFO above pairs 2 and 3, the read address and output
+registers at the east pins, and the register ring by its pins, which move to
+the east edge. The floorplan check holds the centres of the input stage,
+combiner, demapper and read path in that order from west to east, and the
+register ring in the east half.
+
+The strip carries the east-west traffic. The widest buses are the write
+data (128 bits from the FIFO to all five pairs) and the inputs (219 bits at
+the west pins into the input stage, then the combiner's wide datapath).
+Across 34.53 um, M4 gives 719 tracks and M6 539, less its straps, and M2 the
+rest between the rails; the read data's 640 bits do not cross the strip but
+run over the SRAMs (see Channels).
+
+Pins
+~~~~
+
+All pins stand on the shorter west and east edges, above the SRAM row and
+its halo, from 89.40 to 121.77 um (the margin kept clear at both ends as in
+1.0): 32.37 um of edge, on M4 and M6 at the 0.192 um spacing of 1.0
+(4 M4 tracks, 3 M6 tracks), or 168 pins per layer and 336 per edge.
+
+.. list-table:: Pins of the compact derivative
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Share of the edge
+   * - West
+     - ``rx_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``core_clk``,
+       ``core_rst_n``
+     - 246
+     - 73%
+   * - East
+     - ``dec_*``, ``ring_in_*``, ``ring_out_*``, ``scan_mode``,
+       ``ring_clk``, ``ring_rst_n``
+     - 271
+     - 81%
+
+The chain ports and ``scan_en`` go west, by the input stage; the register
+ring and its clock and reset go east, by the read path, which leaves the
+west edge to the 219 sample pins. ``scan_mode`` goes east too, since its
+only loads are the two reset selects, which the placement puts beside the
+reset synchronizers at the east end: from the west edge its port buffer
+drove 200 um of wire to them, with a slew of 320.5 ps at SS against the
+320 ps limit (run R13). ``core_clk`` enters on M4
+at the south end of the west edge's pin span (89.40 um), the point of the
+span nearest the middle of the die, and the tree builder takes it there.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the layers, widths and pitches of 1.0: M1 and M2 rails, M5
+straps every 1.8 um, M6 every 5.4 um and M7 every 10.8 um as the supply pins,
+and the M5 straps over the SRAMs on their M4 supply pins. Sign-off feeds
+each rail at the crossings of the top's M8 straps with the M7 straps, so the
+drop follows the current density under a strap, not the straps' length. The
+block's power is the same (55.3 mW in R8's sign-off, at TT, with the SRAMs
+counted at 4 mW each), in a core 22% smaller: over the whole core that is
+1.29 times R8's density, or about 0.44% against R8's 0.34%. In the strip the
+logic's density is 1.8 times R8's, but still under the SRAMs' own
+(2.85 against about 2 uW/um2), and the SRAMs, their supply pins and the
+straps over them are unchanged, so the worst drop stays under about 0.6%,
+against 2.5% per rail. The SRAMs, which draw 40 of the 55 mW, keep the same
+M5 straps over their supply pins, so the drop at their pins scales the same
+way.
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built as in 1.0: both clocks with the same skew bound, the
+SRAM clock pins taken off before the tree and hung on their pair gate after
+it through a BUFx6f each. ``core_clk`` enters at the west edge, at the
+south end of the pin span, about 116 um west and 27 um north of the middle
+of the die (143 um of wire), where 1.0's entered at the middle of the north
+edge, 76 um from it. The tree from the middle spans about 19 um less, so the
+trunk is about 48 um longer on balance. A clock buffer stage at SS takes 37
+to 57 ps, and that wire about 19 ps more, so one more stage adds about 55 to
+75 ps to R8's 205 ps: 260 to 280 ps against the 300 ps of our clock report.
+The pins stay on the west and east edges, as the derivative asks, and the
+clock report decides. The plan first put the pin at the middle of the span
+(105.6 um, 44 um north, 160 um of wire), for 265 to 305 ps; the first
+layouts read 295.2 ps at SS there, too close to the limit, and 250.1 ps
+with the pin at the span's south end (run R13). ``ring_clk`` enters at the east edge beside
+the ring's registers. The SRAM clock lead and the hold buffers into the SRAMs
+follow from the same gate structure, so about 13 hold buffers are expected
+again, in the channels.
+
+Settings that differ from 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 1.0
+     - Compact
+     - From
+   * - ``core_rows``, ``core_sites``
+     - 545, 4410
+     - 443, 4208
+     - Outline
+   * - ``target_utilization``, ``aspect_ratio``
+     - 0.53, 1.6
+     - 0.70, 1.868
+     - Outline (the aspect is that of the frozen die)
+   * - ``utilization_range``
+     - 0.50 to 0.56
+     - 0.66 to 0.72
+     - Outline
+   * - ``west_ports``, ``east_ports``, ``north_ports``
+     - north: ring, scan, clocks, resets
+     - west: samples, chains, ``scan_en``, ``core_clk``, ``core_rst_n``;
+       east: decoder, ring, ``scan_mode``, ``ring_clk``, ``ring_rst_n``;
+       none north
+     - Pins
+   * - ``clock_pin_side``
+     - north (middle)
+     - west (south end of the pin span)
+     - Pins
+   * - ``shift_sdc``
+     - ``constraints/shift.sdc``
+     - the patched copy with ``scan_en`` timed
+     - ``scan_en`` timing of 1.1
+   * - ``port_logic_pins``
+     - ``SI`` (the default)
+     - ``SI``, ``SE``
+     - ``scan_en`` is timed, so the scan enables count as logic and the
+       port gets a buffer of its own (run R13)
+   * - floorplan check's plan
+     - 53%, 1.6, pins north
+     - 68.3%, 1.868, die area goal, no pin north, unit order
+     - This section
+
+Every other setting is that of 1.0: the channel range (12 to 16 um; the
+macro script takes 12.006), halo, grid, taps, density target, layers, tree
+and hold margin.
+
 Verification
 ------------
 
