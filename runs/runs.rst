@@ -130,3 +130,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,954
      - :doc:`r11_eco_closure`
+   * - R13
+     - a4e32ba
+     - compact derivative, attempts C1 to C4 to detailed route, sign-off's
+       timing, drop and layout checks on C4
+     - +65.4
+     - 0
+     - +4.7
+     - none (28 edges over)
+     - 0
+     - 4,983
+     - :doc:`r13_compact_attempts`
