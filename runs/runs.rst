@@ -130,6 +130,17 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,954
      - :doc:`r11_eco_closure`
+   * - R12
+     - 8d5ccfe
+     - release 1.1: sign-off of both configurations with the release bars
+       and own scripts, clean checkout
+     - +40.1
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 4,954
+     - :doc:`r12_release_1_1`
    * - R13
      - a4e32ba
      - compact derivative, attempts C1 to C4 to detailed route, sign-off's
