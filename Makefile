@@ -7,6 +7,8 @@ THREADS ?= 8
 ifeq ($(VARIANT),)
 BUILD ?= build
 VARIANT_SETTINGS :=
+# a variant's settings reach no make of the released layout
+unexport FLOW_SETTINGS
 else
 BUILD ?= build/$(VARIANT)
 VARIANT_SETTINGS := flow/$(VARIANT).tcl
@@ -259,7 +261,9 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS := layout func shift SS TT FF
 VIEW_CORNERS := SS TT FF
 TIMER ?= sta
-export SIGNOFF_PARASITICS ?= $(CHECK_PARASITICS)
+# Set here, not taken from the environment, so that a make for another
+# layout started from this one's recipe gets its own
+export SIGNOFF_PARASITICS = $(CHECK_PARASITICS)
 # The models' port figures are read back and tabled at this transition (ps)
 # on the clock and data pins.
 export PORT_TRANSITION ?= 40

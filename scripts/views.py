@@ -732,6 +732,42 @@ def port_timing(checks, folder, design, all_figures, budget_sets, arrivals, tran
 
 # SPEF
 
+def routed_nets(path):
+    """Names of the nets of a DEF that have routed wires."""
+    nets = set()
+    current = None
+    inside = False
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                current = start.group(1)
+            if current is not None and "ROUTED" in line:
+                nets.add(current)
+    return nets
+
+
+def spef_nets(path):
+    """Names of the nets that a SPEF file describes (*D_NET), through its
+    name map."""
+    names = {}
+    nets = set()
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            if line.startswith("*D_NET"):
+                name = line.split()[1]
+                nets.add(names.get(name, name))
+            elif line.startswith("*") and line[1:2].isdigit():
+                index, _, name = line.partition(" ")
+                names[index] = name.strip()
+    return nets
+
+
 def check_parasitics(checks, folder, design, flow_dir, signoff_dir):
     notes = os.path.join(folder, "notes.txt")
     line = re.search(r"^parasitics: (sign-off|layout) extraction.*$", read_text(notes), re.M) \
@@ -759,6 +795,17 @@ def check_parasitics(checks, folder, design, flow_dir, signoff_dir):
     checks.add(line is not None and found == expected and same and len(headers) == 1,
                "SPEF of SS, TT and FF: %s extraction expected, notes.txt says %s, the three files are %s" % (
                    expected, found, "that extraction" if same and len(headers) == 1 else "not that extraction"))
+    # A SPEF as new as the layout may still be that of another layout: its
+    # nets must be the routed nets of this one, no more and no fewer.
+    routed = routed_nets(os.path.join(flow_dir, "final.def"))
+    for corner, path in spefs.items():
+        described = spef_nets(path)
+        extra = sorted(described - routed)
+        missing = sorted(routed - described)
+        checks.add(routed and not extra and not missing,
+                   "SPEF of %s describes the %d routed nets of final.def%s%s" % (
+                       corner, len(routed), ", not in the layout: %d (%s)" % (len(extra), " ".join(extra[:3])) if extra else "",
+                       ", left out: %d (%s)" % (len(missing), " ".join(missing[:3])) if missing else ""))
     return line.group(0) if line else None
 
 
