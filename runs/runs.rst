@@ -152,3 +152,15 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,983
      - :doc:`r13_compact_attempts`
+   * - R14
+     - 078eb7b
+     - full sign-off of 1.0, the ECO and the compact derivative, own scripts
+       on the ECO's and the derivative's layouts, clean checkout (views of
+       the derivative again at f7b54c6)
+     - +65.4 (compact)
+     - 0
+     - +4.7 (compact)
+     - none
+     - 0
+     - 4,983 (compact)
+     - :doc:`r14_compact_signoff`

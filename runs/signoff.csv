@@ -25,6 +25,32 @@ tambour_pmd,synth_cells,28020
 tambour_pmd,throughput_per_planned_rate,1
 tambour_pmd,timed_endpoints,25030
 tambour_pmd,wire_length_um,293974
+tambour_pmd_compact,bench_between_beats_hold,1
+tambour_pmd_compact,bench_combiner_lanes,4
+tambour_pmd_compact,bench_cycles,28800
+tambour_pmd_compact,bench_idle_end_ns,6367.78
+tambour_pmd_compact,bench_idle_start_ns,1847.78
+tambour_pmd_compact,bench_partial_beats_per_cycle,0.25
+tambour_pmd_compact,bench_partial_end_ns,31014.9
+tambour_pmd_compact,bench_partial_reads_per_cycle,0.25
+tambour_pmd_compact,bench_partial_start_ns,9322.5
+tambour_pmd_compact,bench_subcarriers_per_cycle,1
+tambour_pmd_compact,bench_workload_end_ns,26676.6
+tambour_pmd_compact,bench_workload_start_ns,642.292
+tambour_pmd_compact,cell_area_um2,4983.3
+tambour_pmd_compact,core_area_um2,27179.2
+tambour_pmd_compact,die_area_um2,28696.2
+tambour_pmd_compact,excepted_endpoints,11816
+tambour_pmd_compact,exceptions,21
+tambour_pmd_compact,hold_slack_ns,0.004691
+tambour_pmd_compact,max_delays_ns,10.9042
+tambour_pmd_compact,period_ns,0.9042
+tambour_pmd_compact,power_mw,55.6737
+tambour_pmd_compact,setup_slack_ns,0.065368
+tambour_pmd_compact,synth_cells,28020
+tambour_pmd_compact,throughput_per_planned_rate,1
+tambour_pmd_compact,timed_endpoints,30614
+tambour_pmd_compact,wire_length_um,305405
 tambour_pmd_eco,bench_between_beats_hold,1
 tambour_pmd_eco,bench_combiner_lanes,4
 tambour_pmd_eco,bench_cycles,28800
