@@ -323,3 +323,48 @@ What the figures rest on
 - The clock arrivals come from our own clock report with sign-off's
   parasitics, and the port timing from the Liberty models of ``make views``.
 
+
+Compact derivative
+------------------
+
+``tambour_pmd_compact`` (release 1.2) has the same ports, behaviour,
+register map, clocks, resets, test protocol and port budgets as
+``tambour_pmd``; what differs for the top is below, from run R14. Its views
+come from ``make VARIANT=compact views`` into ``build/compact/views``, under
+the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tambour_pmd_compact``
+   * - Die
+     - 231.552 x 123.930 um, origin at the south-west corner, placed
+       unrotated (R0) with the long side east-west
+   * - Core
+     - 227.232 x 119.610 um, 2.16 um inside the die on every side
+   * - SRAMs
+     - the same ten in one row along the south edge, channels of 12.006 um
+   * - West edge
+     - ``rx_*``, ``scan_in*``, ``scan_out*``, ``scan_en``, ``core_clk``
+       (at 89.40 um, the south end of the span), ``core_rst_n``: 246 pins on
+       M4 and M6 between 89.40 and 121.77 um
+   * - East edge
+     - ``dec_*``, ``ring_in_*``, ``ring_out_*``, ``scan_mode``, ``ring_clk``,
+       ``ring_rst_n``: 271 pins on M4 and M6 in the same span
+   * - North and south edges
+     - no pins
+   * - Power grid
+     - as ``tambour_pmd``: M7 straps every 10.8 um as the supply pins; with
+       the same M8 straps, a static drop of 0.535% on VDD and 0.425% on VSS
+   * - ``core_clk`` arrival at the registers, SS / FF
+     - mean 239.5 / 147.6 ps, latest 250.1 / 160.8 ps, skew 22.8 / 22.0 ps
+   * - ``ring_clk`` arrival at the registers, SS / FF
+     - mean 85.5 / 48.3 ps, latest 87.8 / 49.0 ps, skew 3.4 / 2.4 ps
+
+The ring and test ports move from the north edge to the west and east
+edges, so a top built for ``tambour_pmd`` must route them anew, and its
+clock tree must allow for the later ``core_clk`` arrival (about 44 ps at
+SS). The port timing of the derivative's models stands in its own
+``port_timing.txt``; its ``scan_en`` hold margin is +66.2, +41.0 and
++30.5 ps at SS, TT and FF.
