@@ -164,3 +164,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,983 (compact)
      - :doc:`r14_compact_signoff`
+   * - R15
+     - 0f33ba7
+     - release 1.2: sign-off of all three configurations with the release
+       bars and own scripts, clean checkout
+     - +65.4 (compact)
+     - 0
+     - +4.7 (compact)
+     - none
+     - 0
+     - 4,983 (compact)
+     - :doc:`r15_release_1_2`
