@@ -2,7 +2,12 @@
 # Words: netlist, cell report, thread count, constraints, RTL sources (package first)
 lassign $argv netlist report threads sdc
 set sources [lrange $argv 4 end]
-source flow/settings.tcl
+# A variant's settings (FLOW_SETTINGS) read flow/settings.tcl and add their own.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 set_thread_count $threads
 
@@ -33,7 +38,9 @@ set_dont_touch [get_cells -hierarchical *.u_icg]
 set_dont_touch [get_cells -hierarchical *.u_reset_select]
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
-synthesize -stages [file join [file dirname $netlist] stages]
+# A variant's settings may ask for more effort (synth_effort: medium, high).
+set effort [expr {[info exists synth_effort] ? $synth_effort : "medium"}]
+synthesize -stages [file join [file dirname $netlist] stages] -effort $effort
 report_results
 write_netlist $netlist
 
