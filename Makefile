@@ -18,20 +18,34 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 
 RTL_FILES ?= rtl/tambour_pmd_pkg.sv $(filter-out rtl/tambour_pmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# The constraints of release 1.1 time scan_en in shift: a copy of
+# constraints/ with eco/shift_scan_en.patch applied. The ECO and the
+# variants read it. A variant with a patch of its own
+# (constraints/VARIANT.patch, such as the speed grade's clock) gets that on
+# top, and then synthesizes, lays out and is judged under the patched copy
+# in both modes.
+TIMED_SDC_DIR := $(BUILD)/constraints
+ECO_PATCH := eco/shift_scan_en.patch
+ECO_SHIFT_SDC := $(TIMED_SDC_DIR)/shift.sdc
+VARIANT_SDC_PATCH := $(if $(VARIANT),$(wildcard constraints/$(VARIANT).patch))
+
+ifeq ($(VARIANT_SDC_PATCH),)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.tcl
+else
+FUNC_SDC := $(TIMED_SDC_DIR)/func.sdc
+SHIFT_SDC := $(ECO_SHIFT_SDC)
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(TIMED_SDC_DIR)/common.tcl
+endif
+# such a variant's design file: design.json with its clock (see below)
+VARIANT_DESIGN := $(BUILD)/design.json
+DESIGN_FILE := $(if $(VARIANT_SDC_PATCH),$(VARIANT_DESIGN),design.json)
 NETLIST := $(SYNTH_DIR)/tambour_pmd.v
 PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)placed.png
 ROUTED_PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)routed.png
 GDS := $(FLOW_DIR)/final.gds
-
-# The constraints of release 1.1 time scan_en in shift: a copy of
-# constraints/ with eco/shift_scan_en.patch applied. The ECO and the
-# variants read it.
-TIMED_SDC_DIR := $(BUILD)/constraints
-ECO_PATCH := eco/shift_scan_en.patch
-ECO_SHIFT_SDC := $(TIMED_SDC_DIR)/shift.sdc
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 ifneq ($(VARIANT),)
@@ -61,7 +75,7 @@ endef
 # synthesis
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sum: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/settings.tcl FORCE
+$(SYNTH_DIR)/inputs.sum: $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/settings.tcl $(VARIANT_SETTINGS) FORCE
 	$(content_sum)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sum
@@ -115,7 +129,7 @@ $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def scripts/gds.py flow/settings.tcl tool
 $(GDS): $(FLOW_DIR)/gds.sum
 	$(gds_command)
 
-layout: $(GDS)
+layout: $(GDS) $(if $(VARIANT_SDC_PATCH),$(VARIANT_DESIGN))
 
 # The own checks of a routed layout read CHECK_DIR: by default the ECO's
 # folder, which holds the layout of release 1.1 under the flow's file names,
@@ -195,18 +209,22 @@ POWER_THREADS ?= 4
 POWER_SPEF ?= $(CHECK_PARASITICS)/TT.spef
 POWER_SIMULATOR := tools/power_sim.sh
 
-POWER_REPORT = python3 scripts/power_report.py --netlist $(ROUTED_NETLIST) --def $(CHECK_DIR)/final.def \
+# The bench's partial run asks for a window of at least 20 us, which its
+# 24,000 cycles give only at 1105.92 MHz and below; at a faster clock of a
+# variant that rule alone may fail, and the window is still measured.
+BENCH_ACCEPTED := $(if $(VARIANT_SDC_PATCH),--accept-failure 'partial=partial-load window of')
+POWER_REPORT = python3 scripts/power_report.py --design $(DESIGN_FILE) $(BENCH_ACCEPTED) --netlist $(ROUTED_NETLIST) --def $(CHECK_DIR)/final.def \
   --spef $(POWER_SPEF) --sdc $(FUNC_SDC) $(addprefix --lef ,$(CELL_LEFS)) \
   --macro-model tb/models/fakeram_256x128.sv --kit-models $(KIT_DIR)/verilog/stdcell \
   --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) $(POWER_OPTIONS)
 
-power:
+power: $(DESIGN_FILE)
 	@mkdir -p $(REPORT_DIR)
 	$(POWER_REPORT) --out $(BUILD)/power --report $(REPORT_DIR)/power.txt
 
 # The same runs with random data on the inputs between transfers give the
 # worst case, whose ratios have no limit.
-power-worst:
+power-worst: $(DESIGN_FILE)
 	@mkdir -p $(REPORT_DIR)
 	$(POWER_REPORT) --plusarg +between_beats=random --worst-case \
 	  --out $(BUILD)/power_worst --report $(REPORT_DIR)/power_worst.txt
@@ -216,9 +234,11 @@ gating-share:
 	python3 scripts/gating_share.py $(ROUTED_NETLIST) $(CELL_LEFS) $(GATING_OPTIONS) \
 	  --report $(REPORT_DIR)/gating_share.txt
 
+# with where the SLVT cells come from against the netlist of synthesis
 slvt-share:
 	@mkdir -p $(REPORT_DIR)
-	python3 scripts/slvt_share.py $(ROUTED_NETLIST) $(SLVT_OPTIONS) --report $(REPORT_DIR)/slvt_share.txt
+	python3 scripts/slvt_share.py $(ROUTED_NETLIST) --synth $(NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
+	  $(SLVT_OPTIONS) --report $(REPORT_DIR)/slvt_share.txt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -317,13 +337,15 @@ views-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Sign-off of the layouts of 1.0, of its ECO and of the compact derivative,
-# then the figures that sign-off does not measure and the views;
+# Sign-off of the layouts of 1.0, of its ECO, of the compact derivative and
+# of the speed grade, then the figures that sign-off does not measure and
+# the views;
 # SIGNOFF_STEPS names some steps alone
 .PHONY: signoff
 SIGNOFF_STEPS ?=
 signoff: layout eco
 	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout
+	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
 # model checks of the soft buffer in Murphi
@@ -353,16 +375,22 @@ reset-check-fault:
 eco: $(ECO_GDS)
 
 ALL_SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-$(BUILD)/constraints.sum: $(ALL_SDC_FILES) $(ECO_PATCH) FORCE
+$(BUILD)/constraints.sum: $(ALL_SDC_FILES) $(ECO_PATCH) $(VARIANT_SDC_PATCH) FORCE
 	$(content_sum)
 
-$(TIMED_SDC_DIR)/common.tcl: $(ECO_SHIFT_SDC) ;
+$(TIMED_SDC_DIR)/common.tcl $(if $(VARIANT_SDC_PATCH),$(TIMED_SDC_DIR)/func.sdc): $(ECO_SHIFT_SDC) ;
+
+# A variant with a clock of its own gets a design file of its own, which its
+# sign-off configuration names: design.json with that clock's period.
+$(VARIANT_DESIGN): design.json $(FUNC_SDC) scripts/variant_design.py
+	python3 scripts/variant_design.py design.json $(FUNC_SDC) $(VARIANT_SETTINGS) $@
 
 $(ECO_SHIFT_SDC): $(BUILD)/constraints.sum
 	rm -rf $(TIMED_SDC_DIR)
 	mkdir -p $(TIMED_SDC_DIR)
 	cp $(ALL_SDC_FILES) $(TIMED_SDC_DIR)/
 	patch -d $(BUILD) -p1 -s < $(ECO_PATCH)
+	$(if $(VARIANT_SDC_PATCH),patch -d $(BUILD) -p1 -s < $(VARIANT_SDC_PATCH))
 
 # The ECO's folder holds the files that the own checks read, under the
 # flow's names: detail_route.odb is the ECO's routed database and
@@ -426,3 +454,20 @@ eco-timing-case:
 	elif grep -q "^FAIL: ECO layout, shift, scan_en timed, SS hold: [1-9]" $(ECO_TIMING_DIR)_case/table.txt; then \
 	  echo "eco-timing-case: PASS, the table failed the layout of 1.0: $$(grep -m 1 '^FAIL' $(ECO_TIMING_DIR)_case/table.txt)"; \
 	else echo "eco-timing-case: FAIL, the table failed for another reason, see $(ECO_TIMING_DIR)_case/table.log"; exit 1; fi
+
+# Setup timing of the layout of release 1.1 at a variant's clock, for the
+# variant's plan: make VARIANT=fast speed-grade-timing reads the ECO's
+# routed database and sign-off's SS parasitics of it from RELEASE_BUILD
+# under the variant's patched constraints.
+.PHONY: speed-grade-timing
+RELEASE_BUILD ?= build
+SPEED_GRADE_DIR := $(BUILD)/speed_grade
+speed-grade-timing: $(FUNC_SDC)
+	@status=0; \
+	for sdc in constraints/func.sdc $(FUNC_SDC); do \
+	  label=release_1.1_at_$$(grep -m 1 -o 'core_clk -period [0-9.]*' $$sdc | cut -d' ' -f3); \
+	  TIMING_DB=$(RELEASE_BUILD)/eco/flow/eco.odb TIMING_SDC=$$sdc TIMING_CORNER=SS \
+	    TIMING_SPEF=$(RELEASE_BUILD)/signoff/tambour_pmd_eco/parasitics/SS.spef \
+	    TIMING_LABEL=$$label TIMING_PATHS=20 \
+	    $(call check_stage_command,speed_grade_timing,$(SPEED_GRADE_DIR)/$${label}_SS.log) || status=1; \
+	done; exit $$status

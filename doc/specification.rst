@@ -959,6 +959,191 @@ Every other setting is that of 1.0: the channel range (12 to 16 um; the
 macro script takes 12.006), halo, grid, taps, density target, layers, tree
 and hold margin.
 
+Speed grade
+-----------
+
+``tambour_pmd_fast`` runs ``core_clk`` at 1228.8 MHz (40 times 30.72 MHz,
+period 813.8 ps) with the same 27 ps setup and 8 ps hold uncertainty. It is
+the released RTL, bench, ring clock, modes, ports and register map in the
+outline, pins and abstract of release 1.1, so that a top can take either
+grade in the same place, and it is signed off against its own locked limits.
+It builds through make with its own settings (``flow/fast.tcl``) and build
+folder (``make VARIANT=fast``). Its constraints are 1.1's (the shift
+constraints that time ``scan_en``) with ``constraints/fast.patch`` on top,
+which sets the period and keeps the west and east port budgets at their
+share of it: 324 ps (360 of 904.2) and 405 ps (450 of 904.2). Everything
+else that depends on the period, such as the crossing and reset bounds,
+reads it from the clock. Sign-off reads a design file that make writes from
+``design.json`` with the new period (``scripts/variant_design.py``), so the
+bench also runs at 813.8 ps.
+
+Paths of 1.1 at the new clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the routed layout of 1.1 at SS with sign-off's parasitics under
+the speed grade's constraints (run R16, ``make VARIANT=fast
+speed-grade-timing``). 220 endpoints miss, by 55.0 ps at worst and
+4,328.8 ps in all. All of them are datapath registers of the combiner
+(144) and the demapper (75), and one is the unit gate enable of a bank pair
+(-8.3 ps). No port path, crossing or ring path misses.
+
+.. list-table:: Failing endpoints of 1.1 at 813.8 ps, SS (run R16)
+   :header-rows: 1
+
+   * - Stage (capturing register)
+     - Endpoints
+     - Worst ps
+   * - ``u_combiner.denominator_2`` (power plus noise)
+     - 9
+     - -55.0
+   * - ``u_demapper.out_llr``
+     - 19
+     - -49.5
+   * - ``u_demapper.amplitude_2``
+     - 31
+     - -45.8
+   * - ``u_combiner.noise_mantissa_3``
+     - 7
+     - -45.3
+   * - ``u_combiner.noise_base_2``, ``d_base_3``, ``d_slope_3``,
+       ``noise_slope_2``
+     - 28
+     - -38.6 to -33.5
+   * - ``u_combiner.imag_partial_1``, ``power_partial_1``,
+       ``real_partial_1``, ``out_r_mant``
+     - 98
+     - -29.5 to -22.9
+   * - ``u_demapper.magnitude_4``, ``mu_2``, ``scale_2``;
+       ``u_combiner.z_im_2``; a pair's unit gate
+     - 28
+     - -25.3 to -0.8
+
+The worst paths are all cell delay. The path into ``denominator_2`` has
+712 ps of cells in 24 stages after the launching flop's clock-to-output and
+2.6 ps of wire. The demapper's worst paths have 702 to 735 ps of cells in
+22 to 27 stages and 2.5 to 4.2 ps of wire. The mean clock arrivals at launch
+and capture differ by -5 to +1 ps, so the tree costs nothing by skew, but
+the 5% derate on about 195 ps of insertion delay takes about 36 ps from each
+path (late launch against early capture). Full adders (FAx1, 25 to 70 ps
+each at SS) make up a third of the worst path.
+
+Slack next door decides whether useful skew could help. Into the combiner's
+``power_partial_1`` registers the worst path has +113 ps, but out of
+``denominator_2`` it has -5.5 ps, so at the combiner's worst stage a later
+capture clock has no room and an earlier launch clock would have to come
+from a shorter branch of the tree. The demapper's failing stages have 450 to
+690 ps on both sides, where a capture clock delayed by one buffer would
+serve.
+
+Plan
+~~~~
+
+No stage needs more than about 8% of its cell delay back (55 of 712 ps), so
+faster cells and synthesis at the new clock are enough, and no retiming is
+planned.
+
+*Synthesis.* Synthesis runs at 813.8 ps under the patched constraints, with
+more effort (``synth_effort high`` in ``flow/fast.tcl``), and may take SLVT
+cells, as in 1.1. The netlist of 1.1 was synthesized at 904.2 ps and met it
+with 3.6% SLVT cells. At the new clock, synthesis is expected to deepen no
+stage and to use SLVT and larger cells on the 17 failing register groups
+above.
+
+*Threshold voltages.* The flops and the clock tree stay as in 1.1, and any
+logic cell may become SLVT, in synthesis or in repair. At SS an SLVT
+NAND2x1 is about 15% faster than the LVT one (19.8 ps against 23.4 ps at
+mid table), and about 10% faster at FF. At TT it leaks about 10.4 times as
+much (10.1 nW against 0.98 nW). The worst path needs 8% of its cell delay,
+so about half of its cells in SLVT. The fan-in cones of the 220 failing
+endpoints hold 12,197 cells (1,399 of them registers), 38% of the block's
+cells (run R16). SLVT on every cell of those cones would come near the 32%
+cap, but the repairs swap cells by slack, only on paths that miss, so the
+share is expected at 10 to 15%. Leakage is a small part of idle power: in 1.1 it is
+0.069 of 0.512 mW at idle (run R11). At a 10% SLVT share the leakage grows
+to about 0.11 mW and at the 32% cap to about 0.22 mW.
+
+*Sizing and placement.* Sizing is left to the repairs of 1.1 (load and
+slew repair, then setup repair at placement and after the tree). The units
+keep 1.1's order along the data flow, input in the west, combiner and
+demapper in the middle, soft buffer and decoder port in the east. Wire is
+2 to 4 ps of the worst paths, so placement is not what limits them.
+
+*Useful skew.* Held in reserve. If a demapper stage still misses after the
+first layout, its capturing registers get a delayed clock leaf (one buffer
+inserted at the leaf, ahead of timing repair), since its next stage has
+450 ps and more to spare. The combiner's ``denominator_2`` stage cannot take
+it, as its next stage has no slack.
+
+*Clock tree.* The tree is built as in 1.1, with the same 30 ps skew target.
+Insertion delay is about 195 ps at SS, which costs about 36 ps of every path
+by the derate, so the tree must not grow. Our clock report holds skew to
+45 ps and insertion to 300 ps at SS and FF.
+
+*Hold.* SLVT cells shorten hold paths by about 10% at FF. Hold is repaired
+at FF with the 5 ps margin of 1.1, and the SRAM inputs keep their hold
+buffers (13 in 1.1), so about the same hold buffers are expected, with a
+few more where SLVT cells sit on short paths.
+
+*Ports.* The port registers stand at the west and east edges. At 813.8 ps
+the capture edge comes 90.4 ps earlier and the external budgets are 36 and
+45 ps shorter, so a port path loses 45 to 55 ps. On the layout of 1.1
+(run R16) the worst slacks go from +161.2 to +106.8 ps on the sample
+stream's inputs, +340.7 to +286.3 ps on ``rx_ready``, +273.7 to +228.3 ps on
+the decoder's inputs and +127.3 to +81.9 ps on its outputs, so the ports
+need nothing new.
+
+*Power and drop.* Dynamic power grows with the clock by 11% at every load,
+so the idle and partial ratios move only by the leakage. With 1.1's figures
+(run R11) scaled, full load is about 13.3 mW, partial about 4.9 mW (36.5%)
+and idle about 0.60 mW (4.5%) at a 10% SLVT share, and idle about 5.3% at
+the cap, all within the limits. The SRAMs are counted at the stated 4 mW
+each whatever the clock, so total power rises from 55.3 mW to about
+57 mW, and the static drop from 0.34% to about 0.35% on each rail.
+
+*Floorplan.* The outline (545 rows of 4410 sites), pins, SRAM row, grid and
+taps are 1.1's. The faster netlist may be larger, so the floorplan accepts
+50 to 62% utilization, and the floorplan check holds the layout to about
+53% at the floorplan, 1.6:1 and 1.1's pins.
+
+*Bench at the new clock.* The locked bench runs at the period of the design
+file. Its partial-load run asks for a window of at least 20 us, which its
+24,000 cycles give at 1105.92 MHz (21.7 us) but not at 1228.8 MHz
+(19.5 us). The power report measures that window all the same and says so.
+
+Settings that differ from 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - 1.1
+     - Speed grade
+     - From
+   * - ``core_clk`` period, west and east budgets
+     - 904.2, 360, 450 ps
+     - 813.8, 324, 405 ps
+     - ``constraints/fast.patch``
+   * - ``synth_effort``
+     - medium
+     - high
+     - Synthesis
+   * - ``utilization_range``
+     - 0.50 to 0.56
+     - 0.50 to 0.62
+     - Floorplan
+   * - ``shift_sdc``
+     - ``constraints/shift.sdc`` (1.0's layout, then the ECO)
+     - the patched copy with ``scan_en`` timed
+     - ``scan_en`` timing of 1.1
+   * - ``port_logic_pins``
+     - ``SI``
+     - ``SI``, ``SE``
+     - ``scan_en`` is timed from the first run, so its port gets a buffer
+       of its own, as in the compact derivative
+
+Every other setting is that of 1.1.
+
 Verification
 ------------
 
