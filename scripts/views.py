@@ -19,8 +19,9 @@ MODES = ("func", "shift")
 CLASSES = ("rx_", "dec_", "ring_in_", "ring_out_", "scan_")
 # Ports whose budgets hold in shift mode alone
 SHIFT_CLASSES = ("scan_",)
-# Ports that the port timing table also shows on their own: the scan enable,
-# whose hold in shift the ECO of release 1.1 mends
+# Ports that the port timing table also shows on their own, against every
+# clock that their budgets name: the scan enable, whose hold in shift the
+# ECO of release 1.1 mends, and which reaches chain 11 on ring_clk too
 TABLED_PORTS = ("scan_en",)
 HIGH_LAYERS = ("V7", "M8", "V8", "M9", "V9", "Pad")
 SETTINGS = ("tech_lef", "sram_lef", "sram_master", "west_ports", "east_ports", "north_ports",
@@ -521,8 +522,10 @@ def read_sdc_budgets(path):
     for kind, delay, clock, side, port in re.findall(
             r"^set_(input|output)_delay ([-\d.]+) -clock \[get_clocks \{(\S+)\}\] -(max|min)\b.*\[get_ports \{(\S+)\}\]\s*$",
             text, re.M):
-        entry = budgets.setdefault(port, {"kind": kind, "clock": clock})
-        entry[side] = float(delay)
+        entry = budgets.setdefault(port, {"kind": kind, "clock": clock, "by_clock": {}})
+        entry["by_clock"].setdefault(clock, {})[side] = float(delay)
+        if clock == entry["clock"]:
+            entry[side] = float(delay)
     loads = {port: float(load) for load, port in
              re.findall(r"^set_load -pin_load ([\d.]+) \[get_ports \{(\S+)\}\]", text, re.M)}
     uncertainty = {(clock, side): float(value) for side, value, clock in
@@ -592,6 +595,17 @@ def check_liberty(checks, design, corner, text, ports, budgets, loads, transitio
             figures[name] = {"clock": clock, "max": max(max(pair) for pair in late),
                              "min": min(min(pair) for pair in late)}
         figures[name]["arcs"] = (setup + hold) if ports[name] == "input" else late
+        # a tabled input's arcs to the other clocks of its budgets
+        figures[name]["by_clock"] = {clock: figures[name]}
+        if name in TABLED_PORTS and ports[name] == "input":
+            for other in sorted(set(budget["by_clock"]) - {clock}):
+                setup = arcs(library, pins[name], other, SETUP, point)
+                hold = arcs(library, pins[name], other, HOLD, point)
+                if not setup or not hold:
+                    lacking.setdefault(prefix, []).append("%s (no arcs to %s)" % (name, other))
+                    continue
+                figures[name]["by_clock"][other] = {"clock": other, "setup": max(max(pair) for pair in setup),
+                                                    "hold": max(max(pair) for pair in hold)}
 
     for prefix in CLASSES:
         for kind, what in (("input", "setup and hold arcs"), ("output", "clock-to-output arcs")):
@@ -667,14 +681,23 @@ def port_timing(checks, folder, design, all_figures, budget_sets, arrivals, tran
             names = sorted(name for name in ports if member(name) and ports[name] == kind)
             if not names:
                 continue
-            periods, budgets, uncertainty = budget_sets["shift" if budget_class in SHIFT_CLASSES else "func"]
-            for clock in sorted({budgets[name]["clock"] for name in names if name in budgets}):
-                group = [name for name in names if budgets.get(name, {}).get("clock") == clock]
+            periods, mode_budgets, uncertainty = budget_sets["shift" if budget_class in SHIFT_CLASSES else "func"]
+            # a class by the clock of each port's budget; a tabled port by every clock of its budgets
+            tabled = prefix in TABLED_PORTS
+            clocks = sorted({clock for name in names if name in mode_budgets
+                             for clock in (mode_budgets[name]["by_clock"] if tabled else [mode_budgets[name]["clock"]])})
+            for clock in clocks:
+                group = [name for name in names if clock in mode_budgets.get(name, {}).get("by_clock", {})
+                         and (tabled or mode_budgets[name]["clock"] == clock)]
+                budgets = {name: mode_budgets[name]["by_clock"][clock] for name in group}
                 for corner in CORNERS:
-                    figures = all_figures.get(corner) or {}
+                    figures = {name: figure["by_clock"][clock]
+                               for name, figure in (all_figures.get(corner) or {}).items()
+                               if clock in figure.get("by_clock", {})}
                     if any(name not in figures for name in group) or clock not in arrivals.get(corner, {}) \
                             or clock not in periods or (clock, "setup") not in uncertainty \
-                            or (clock, "hold") not in uncertainty:
+                            or (clock, "hold") not in uncertainty \
+                            or any("max" not in budgets[name] or "min" not in budgets[name] for name in group):
                         checks.fail("port timing: %s %ss at %s can't be read from %s_%s.lib and its log" % (
                             prefix, kind, corner, design, corner))
                         continue
@@ -718,7 +741,8 @@ def port_timing(checks, folder, design, all_figures, budget_sets, arrivals, tran
         "input and share + arrival - max at an output, a hold margin arrival + min delay - hold at an",
         "input and min - arrival + min delay at an output, each less the clock's uncertainty.",
         "Budgets, periods and uncertainties are those of %s_func.sdc, and of %s_shift.sdc" % (design, design),
-        "for scan_ and scan_en, which also has rows of its own. The block's own timing refers to one",
+        "for scan_ and scan_en, which also has rows of its own against each clock of its budgets",
+        "(core_clk for chains 0 to 10, ring_clk for chain 11). The block's own timing refers to one",
         "register's early or late arrival instead of the mean, so its slack can be lower by half",
         "their spread.",
         "",

@@ -105,6 +105,34 @@ def without_timing(text, name):
     return text[:start] + "".join(kept) + text[end:]
 
 
+def lib_scan_en_without_ring_arcs(text):
+    start, end = cell_pin(text, "scan_en")
+    block = text[start:end]
+    kept = []
+    position = 0
+    removed = 0
+    for found in re.finditer(r"^\s*timing\(\) \{\n", block, re.M):
+        if found.start() < position:
+            continue
+        depth = 0
+        for index in range(found.end() - 2, len(block)):
+            if block[index] == "{":
+                depth += 1
+            elif block[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        group = block[found.start():index + 1]
+        if re.search(r'related_pin : "?ring_clk"?;', group):
+            kept.append(block[position:found.start()])
+            position = index + 1
+            removed += 1
+    if not removed:
+        sys.exit("views_cases: scan_en has no arcs to ring_clk")
+    kept.append(block[position:])
+    return text[:start] + "".join(kept) + text[end:]
+
+
 def lib_input_without_arcs(text):
     return without_timing(text, "rx_valid")
 
@@ -156,6 +184,8 @@ TEXT_CASES = {
     "lef_of_the_tool": ("{design}.lef", lef_of_the_tool, "{design}.lef: M4 obstruction covers 100.00%"),
     "lib_input_without_arcs": ("{design}_SS.lib", lib_input_without_arcs, "{design}_SS.lib: rx_ inputs have"),
     "lib_output_without_arcs": ("{design}_FF.lib", lib_output_without_arcs, "{design}_FF.lib: dec_ outputs have"),
+    "lib_scan_en_without_ring_arcs": ("{design}_SS.lib", lib_scan_en_without_ring_arcs,
+                                      "{design}_SS.lib: scan_ inputs have"),
     "lib_cut_short": ("{design}_TT.lib", lib_cut_short, "read-back of {design}_TT.lib did not load"),
     "lib_late_setup": ("{design}_SS.lib", lib_late_setup, "port_timing.txt: every class keeps its setup margin at SS"),
     "log_without_arrival": ("logs/SS.log", log_without_arrival, "{design}_SS.lib: mean register arrival"),
