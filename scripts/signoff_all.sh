@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Sign-off of the released layout (1.0), of its scan_en ECO (1.1) and of the
-# compact derivative, the timing of scan_en before and after the ECO, and the
-# project's own figures of the ECO's layout, which is the one handed off, and
-# of the derivative's; one line a step
+# Sign-off of the released layout (1.0), of its scan_en ECO (1.1), of the
+# compact derivative and of the speed grade, the timing of scan_en before and
+# after the ECO, and the project's own figures of the ECO's layout, which is
+# the one handed off, and of the derivative's and the speed grade's; one line
+# a step
 # Usage: scripts/signoff_all.sh [STEP ...], every step when none is named
 set -u
 
@@ -46,6 +47,8 @@ eco_parasitics="$build/signoff/tambour_pmd_eco/parasitics"
 on_eco="THREADS=$threads BUILD=$build CHECK_DIR=$eco_dir CHECK_PARASITICS=$eco_parasitics"
 compact_def="$build/compact/flow/final.def"
 on_compact="THREADS=$threads VARIANT=compact BUILD=$build/compact CHECK_PARASITICS=$build/signoff/tambour_pmd_compact/parasitics"
+fast_def="$build/fast/flow/final.def"
+on_fast="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_PARASITICS=$build/signoff/tambour_pmd_fast/parasitics"
 
 steps=(
   "power-sources|power_sources $build/flow/final.def signoff/power_sources.toml"
@@ -76,6 +79,17 @@ steps=(
   "compact-scan-shift|make scan-shift $on_compact"
   "compact-scan-shift-cases|make scan-shift-cases $on_compact"
   "compact-views|make views $on_compact"
+  "fast-power-sources|power_sources $fast_def signoff/power_sources.toml"
+  "fast-signoff|signoff_run tambour_pmd_fast"
+  "fast-power|make power $on_fast"
+  "fast-power-worst|make power-worst $on_fast"
+  "fast-check-floorplan|make check-floorplan $on_fast"
+  "fast-clock-report|make clock-report $on_fast CLOCK_SPEF_DIR=$build/signoff/tambour_pmd_fast/parasitics"
+  "fast-gating-share|make gating-share $on_fast"
+  "fast-slvt-share|make slvt-share $on_fast"
+  "fast-scan-shift|make scan-shift $on_fast"
+  "fast-scan-shift-cases|make scan-shift-cases $on_fast"
+  "fast-views|make views $on_fast"
 )
 
 chosen=" $* "
