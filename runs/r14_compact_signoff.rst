@@ -144,11 +144,56 @@ every channel 12.006 um; row 21, the floorplan report's derivation reported
 and the outline frozen; row 22, drop 0.535% on VDD, over the 0.44% of the
 core-wide estimate and under the 0.6% bound; row 23, routing and DRC clean.
 
+Where the SLVT cells come from
+------------------------------
+
+Read after release 1.2 with ``make slvt-share`` at commit b4a8b66, which
+now sets the routed netlist against the netlist of synthesis, on the
+layouts of the release run R15 (equal to this run's). Both layouts start
+from the same synthesis, which gave 3.6% SLVT cells (1,005 of 28,020).
+
+.. list-table:: SLVT cells of the routed layouts
+   :header-rows: 1
+
+   * - SLVT cells
+     - 1.1 (ECO)
+     - Compact
+   * - As synthesized
+     - 264
+     - 359
+   * - Swapped or resized by the layout
+     - 515
+     - 1,401
+   * - Added by the layout
+     - 38
+     - 315
+   * - Feeding combiner registers
+     - 199
+     - 1,104
+   * - Feeding demapper registers
+     - 321
+     - 594
+   * - Share of cells
+     - 2.56%
+     - 6.40%
+
+The extra SLVT cells of the derivative are the placement's setup repair at
+work on the combiner. Before that repair, the derivative's worst path was
+-10.7 ps, ``u_combiner.real_partial_1[109]`` to ``u_combiner.z_re_2[26]``,
+and five combiner paths were under +7 ps, where 1.1's worst was +16.9 ps
+(``before_repair.txt`` of each flow). The repair swaps cells to SLVT
+first, and it does so over the whole near-critical cone, not only the few
+failing paths: after the tree the derivative read +35.4 ps before and
++46.3 ps after the tree's setup repair at SS (1.1: +17.5 and +29.2 ps),
+so it carried more margin than it needed. Why its combiner paths were
+slower before repair (the denser strip, longer wires or another
+placement) was not read. The same mechanism sets the share of any layout
+whose paths miss at placement, so the speed grade's share follows from how
+far its paths miss there.
+
 What was not done
 -----------------
 
-- The derivative's SLVT share (6.40%) is 2.5 times 1.1's; which paths took
-  the extra SLVT cells was not read.
 - Its ``core_clk`` insertion delay (250.1 ps at SS) is 50 ps under our
   300 ps limit; a top that balances against 1.1's 195 ps mean arrival must
   allow for the derivative's 239.5 ps.
