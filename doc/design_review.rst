@@ -6,7 +6,11 @@ through it. Each row is a fault that a case showed, with the fix that went
 into the specification and the test or run that covers it. Bench runs are
 named by their ``+test=`` argument. Rows 18 to 23 come from the review of
 the compact derivative's plan, which worked the channel, pin, read-path,
-drop and SRAM-hold cases through the specification alone.
+drop and SRAM-hold cases through the specification alone. Rows 24 to 33 come
+from the review of the speed grade's plan, which worked the worst path
+stage by stage, hold at FF with SLVT cells, the SLVT share and idle ratio,
+the port paths and the drop through the specification and the timing
+report of run R16.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +267,87 @@ drop and SRAM-hold cases through the specification alone.
        other by the M4 end-of-line spacing, and 268 of the 1,750 tracks
        carry pins.
      - Sign-off's routing and DRC on the derivative (run R14).
+   * - 24
+     - Speed grade: the worst path already has 10 of its 23 cells in SLVT
+       (247 of 715 ps), so the 55 ps must come from the 468 ps still in
+       LVT, 12% and not 8%; at its slews and loads SLVT is 17 to 30% faster,
+       not 15%, and the cheapest swap (four full adders and an OA331) needs
+       15 of 23 cells in SLVT. The plan also kept the flops LVT, where an
+       SLVT scan flop saves about 22 ps.
+     - medium
+     - The need is stated against the LVT part with the path's own ratios,
+       and any cell, flops included, may be SLVT.
+     - Sign-off timing of the speed grade at 813.8 ps and its SLVT share
+       (run R17).
+   * - 25
+     - Speed grade: a clock leaf delayed by one buffer (37 to 57 ps at SS)
+       for useful skew widens the register skew of our clock report from
+       17.9 ps to 55 to 75 ps, over its 45 ps limit, and still falls short of
+       the -49.5 ps of ``out_llr``.
+     - high
+     - Useful skew is not used; faster cells close the stages.
+     - ``make VARIANT=fast clock-report`` (run R17).
+   * - 26
+     - Speed grade: the tree's cost to a path is not 36 ps of derate; the
+       path gets 17.3 ps back as reconvergence pessimism, so it is about
+       22 ps, and it lies in the branches that launch and capture do not
+       share, not in the whole insertion delay.
+     - medium
+     - The report gives the pessimism of each path, and the plan bounds the
+       unshared branches, not the insertion delay.
+     - The timing report of run R16 (column ``crpr``).
+   * - 27
+     - Speed grade: the 600 ps logic rule of 1.1 was not derived again for
+       813.8 ps, where the same method leaves about 70 ps for wires and
+       skew, and 1.1 already carries 700 to 735 ps of logic in a stage.
+     - medium
+     - The plan derives about 655 ps of logic a stage from the 156.6 ps that
+       R16 measures beside the logic, and synthesis works to the clock with
+       its own layout estimate.
+     - Run R16; the speed grade's synthesis and sign-off timing (run R17).
+   * - 28
+     - Speed grade: the fan-in cones' 10,798 logic cells are 34% of the
+       placed cells, so SLVT on all of them would exceed the 32% cap, not
+       come near it, and the expected 10 to 15% had no derivation.
+     - low
+     - Restated; the share is left to the repairs, which swap by slack, and
+       is measured.
+     - ``make VARIANT=fast slvt-share`` (run R17).
+   * - 29
+     - Speed grade: a utilization range of 50 to 62% contradicts a
+       floorplan check held to about 53%, and would admit 70% more cell
+       area than 1.1.
+     - low
+     - The speed grade keeps 1.1's range of 50 to 56%.
+     - ``make VARIANT=fast check-floorplan`` (run R17).
+   * - 30
+     - Speed grade: SLVT cells are 12 to 16% faster at FF on short paths,
+       not 10%, and hold holds only if no swap follows the last hold
+       repair.
+     - low
+     - Restated, with the order of the repairs: setup then hold after the
+       tree, and hold alone after routing.
+     - Sign-off hold at FF (run R17).
+   * - 31
+     - Speed grade: the bench's partial-load run ends after 24,000 cycles,
+       19.53 us at 813.8 ps, under the bench's own 20 us minimum.
+     - low
+     - Listed as open against the locked bench; the power report measures
+       the window and says so.
+     - ``make VARIANT=fast power`` (run R17) and ``tb/pending``.
+   * - 32
+     - Speed grade: the plan put the combiner in the middle; the floorplan
+       puts it in the west half.
+     - low
+     - Corrected.
+     - The speed grade's placed picture (run R17); the floorplan check holds
+       no unit order for 1.1's plan.
+   * - 33
+     - Speed grade: the enable of bank pair 1's unit gate misses by 8.3 ps
+       and the plan gave it no fix. The gate hangs near the root (91 ps)
+       while its launching FIFO pointer sits three gates deeper (213 ps),
+       and the gate's setup is 79 ps.
+     - low
+     - Named in the plan; faster cells on its 517 ps of logic are the fix,
+       since the gate structure sets the skew.
+     - Sign-off timing of the speed grade (run R17).

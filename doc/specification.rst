@@ -1021,25 +1021,44 @@ speed-grade-timing``). 220 endpoints miss, by 55.0 ps at worst and
 The worst paths are all cell delay. The path into ``denominator_2`` has
 712 ps of cells in 24 stages after the launching flop's clock-to-output and
 2.6 ps of wire. The demapper's worst paths have 702 to 735 ps of cells in
-22 to 27 stages and 2.5 to 4.2 ps of wire. The mean clock arrivals at launch
-and capture differ by -5 to +1 ps, so the tree costs nothing by skew, but
-the 5% derate on about 195 ps of insertion delay takes about 36 ps from each
-path (late launch against early capture). Full adders (FAx1, 25 to 70 ps
-each at SS) make up a third of the worst path.
+22 to 27 stages and 2.5 to 4.2 ps of wire. The late launch clock and the
+early capture clock differ by 36 to 40 ps, of which the common part of the
+tree gives back 16 to 17 ps as reconvergence pessimism, so the tree costs
+each path about 22 ps, most of it the 5% derate on the branches that launch
+and capture do not share. Full adders (FAx1, 25 to 70 ps each at SS) make
+up a third of the worst path, and 10 of its 23 cells after the flop are
+already SLVT (247 of its 715 ps).
+
+A stage at 904.2 ps was planned for at most 600 ps of logic at SS (see
+Clocking). R16 shows what a stage needs beside its logic on this layout:
+the worst path takes 813.8 + 55.0 - 712.2 = 156.6 ps for clock-to-output,
+setup, uncertainty, the tree and wires, so at 813.8 ps a stage can hold
+about 655 ps of logic at SS. Synthesis gets the clock, not that figure, and
+its own estimate of the layout decides.
 
 Slack next door decides whether useful skew could help. Into the combiner's
 ``power_partial_1`` registers the worst path has +113 ps, but out of
 ``denominator_2`` it has -5.5 ps, so at the combiner's worst stage a later
-capture clock has no room and an earlier launch clock would have to come
-from a shorter branch of the tree. The demapper's failing stages have 450 to
-690 ps on both sides, where a capture clock delayed by one buffer would
-serve.
+capture clock has no room. The demapper's ``out_llr`` and ``amplitude_2``
+have 550 to 690 ps after them, and ``noise_mantissa_3`` has 214 ps. One
+clock buffer at SS (37 to 57 ps) would cover most of those misses, but it
+would also widen the register skew that our clock report holds to 45 ps
+(17.9 ps in 1.1) to 55 to 75 ps, so useful skew is not used.
+
+The one gate enable that misses is that of bank pair 1's unit gate, from
+the FIFO's head pointer. Its gate hangs near the root of the tree (91 ps)
+while the pointer register sits three gates deeper (213 ps), by the gate
+structure of Power and clock gating, and the gate's setup is 79 ps, so
+517 ps of logic miss by 8.3 ps. Faster cells on that path are the fix.
 
 Plan
 ~~~~
 
-No stage needs more than about 8% of its cell delay back (55 of 712 ps), so
-faster cells and synthesis at the new clock are enough, and no retiming is
+The worst stage needs 55 ps back. Its 13 LVT cells after the flop carry
+468 of its 715 ps, so the 55 ps are 12% of that LVT part, and SLVT cells at
+this path's slews and loads are 17 to 30% faster at SS. Swapping its four
+full adders and its OA331 gives 59 ps, and all 13 give about 95 ps. Faster
+cells and synthesis at the new clock are enough, and no retiming is
 planned.
 
 *Synthesis.* Synthesis runs at 813.8 ps under the patched constraints, with
@@ -1049,40 +1068,43 @@ with 3.6% SLVT cells. At the new clock, synthesis is expected to deepen no
 stage and to use SLVT and larger cells on the 17 failing register groups
 above.
 
-*Threshold voltages.* The flops and the clock tree stay as in 1.1, and any
-logic cell may become SLVT, in synthesis or in repair. At SS an SLVT
-NAND2x1 is about 15% faster than the LVT one (19.8 ps against 23.4 ps at
-mid table), and about 10% faster at FF. At TT it leaks about 10.4 times as
-much (10.1 nW against 0.98 nW). The worst path needs 8% of its cell delay,
-so about half of its cells in SLVT. The fan-in cones of the 220 failing
+*Threshold voltages.* Any cell may be SLVT, flops included, as in 1.1,
+whose layout holds 253 SLVT flops; an SLVT SDFHx1 saves about 22 ps of
+clock-to-output and setup on a path. The clock tree is built as in 1.1. At
+SS an SLVT cell is 17 to 30% faster than its LVT twin at the worst path's
+slews and loads (a NAND2x1 there: 19.8 against 23.4 ps), and 12 to 16%
+faster at FF on short paths. At TT it leaks about 10 times as much (a
+NAND2x1: 10.1 against 0.98 nW). The fan-in cones of the 220 failing
 endpoints hold 12,197 cells (1,399 of them registers), 38% of the block's
-cells (run R16). SLVT on every cell of those cones would come near the 32%
-cap, but the repairs swap cells by slack, only on paths that miss, so the
-share is expected at 10 to 15%. Leakage is a small part of idle power: in 1.1 it is
+cells (run R16), and their 10,798 logic cells alone are 34% of the placed
+cells, so SLVT on all of them would exceed the 32% cap. The repairs swap
+cells by slack, only where paths miss, so the share follows from how far
+the paths miss at placement (see the record of R14 on the compact
+derivative, whose 6.40% came that way). We have no closer estimate than
+that it stays well under the cap. Leakage is a small part of idle power: in 1.1 it is
 0.069 of 0.512 mW at idle (run R11). At a 10% SLVT share the leakage grows
 to about 0.11 mW and at the 32% cap to about 0.22 mW.
 
 *Sizing and placement.* Sizing is left to the repairs of 1.1 (load and
 slew repair, then setup repair at placement and after the tree). The units
-keep 1.1's order along the data flow, input in the west, combiner and
-demapper in the middle, soft buffer and decoder port in the east. Wire is
-2 to 4 ps of the worst paths, so placement is not what limits them.
-
-*Useful skew.* Held in reserve. If a demapper stage still misses after the
-first layout, its capturing registers get a delayed clock leaf (one buffer
-inserted at the leaf, ahead of timing repair), since its next stage has
-450 ps and more to spare. The combiner's ``denominator_2`` stage cannot take
-it, as its next stage has no slack.
+keep 1.1's order along the data flow (see Floorplan): the input stage at
+the west pins, the combiner in the west half, the reciprocal and demapper
+in the middle, and the descrambler, soft buffer and decoder port in the
+east. Wire is 2 to 4 ps of the worst paths, so
+placement is not what limits them.
 
 *Clock tree.* The tree is built as in 1.1, with the same 30 ps skew target.
-Insertion delay is about 195 ps at SS, which costs about 36 ps of every path
-by the derate, so the tree must not grow. Our clock report holds skew to
-45 ps and insertion to 300 ps at SS and FF.
+Its cost to a path is the derate on the branches that launch and capture do
+not share (about 22 ps on the worst paths), so those branches must not get
+deeper. Our clock report holds skew to 45 ps and insertion to 300 ps at SS
+and FF.
 
-*Hold.* SLVT cells shorten hold paths by about 10% at FF. Hold is repaired
-at FF with the 5 ps margin of 1.1, and the SRAM inputs keep their hold
-buffers (13 in 1.1), so about the same hold buffers are expected, with a
-few more where SLVT cells sit on short paths.
+*Hold.* SLVT cells shorten hold paths by 12 to 16% at FF. Hold is repaired
+at FF with the 5 ps margin of 1.1 after the setup repair of the tree stage,
+and the routed stage repairs hold alone, so no cell swap comes after the
+last hold repair. The SRAM inputs keep their hold buffers (13 in 1.1),
+since their hold rests on the SRAM clock lead, which SLVT swaps on data
+paths do not change.
 
 *Ports.* The port registers stand at the west and east edges. At 813.8 ps
 the capture edge comes 90.4 ps earlier and the external budgets are 36 and
@@ -1101,14 +1123,16 @@ each whatever the clock, so total power rises from 55.3 mW to about
 57 mW, and the static drop from 0.34% to about 0.35% on each rail.
 
 *Floorplan.* The outline (545 rows of 4410 sites), pins, SRAM row, grid and
-taps are 1.1's. The faster netlist may be larger, so the floorplan accepts
-50 to 62% utilization, and the floorplan check holds the layout to about
-53% at the floorplan, 1.6:1 and 1.1's pins.
+taps are 1.1's, and so is the utilization range (50 to 56%). The floorplan
+check holds the layout to about 53% at the floorplan, 1.6:1, the die area
+of 1.1 and 1.1's pins.
 
 *Bench at the new clock.* The locked bench runs at the period of the design
 file. Its partial-load run asks for a window of at least 20 us, which its
 24,000 cycles give at 1105.92 MHz (21.7 us) but not at 1228.8 MHz
-(19.5 us). The power report measures that window all the same and says so.
+(19.5 us). That run therefore fails at the speed grade on this rule alone,
+which is listed as open, and the power report measures its window all the
+same and says so.
 
 Settings that differ from 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1128,10 +1152,6 @@ Settings that differ from 1.1
      - medium
      - high
      - Synthesis
-   * - ``utilization_range``
-     - 0.50 to 0.56
-     - 0.50 to 0.62
-     - Floorplan
    * - ``shift_sdc``
      - ``constraints/shift.sdc`` (1.0's layout, then the ECO)
      - the patched copy with ``scan_en`` timed
@@ -1141,6 +1161,10 @@ Settings that differ from 1.1
      - ``SI``, ``SE``
      - ``scan_en`` is timed from the first run, so its port gets a buffer
        of its own, as in the compact derivative
+   * - floorplan check's plan
+     - 53%, 1.6, pins of 1.1
+     - the same, with the die area of 1.1 as a bound
+     - Floorplan
 
 Every other setting is that of 1.1.
 

@@ -9,10 +9,6 @@ source flow/settings.tcl
 # synthesis at the new clock
 set synth_effort high
 
-# floorplan: the frozen outline of release 1.1 (core_rows, core_sites); the
-# faster netlist is larger, so the range that it may fill is wider.
-set utilization_range {0.50 0.62}
-
 # scan_en is timed in shift from the first run, so it meets the scan muxes
 # as logic and gets a port buffer.
 set port_logic_pins {SI SE}

@@ -143,7 +143,6 @@ proc clock_arrival {pin clock side} {
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
     return ""
   }
-  set mean [expr {($early + $late) / 2}]
   return [set $side]
 }
 proc clock_pin_of {cell} {
@@ -166,8 +165,8 @@ proc worst_slack_of {args} {
 # has room on its other side.
 line "worst paths, one for each endpoint"
 line "  launch: late clock arrival at the launching register; capture: early arrival at the capturing one;"
-line "  skew: capture - launch as setup takes it (derates included); mean: the same between mean arrivals"
-line [format "  %7s %7s %7s %6s %7s %7s %7s %7s %7s %7s  %s" slack cells wires depth launch capture skew mean \
+line "  skew: capture - launch as setup takes it (derates included); crpr: the pessimism that the path gets back"
+line [format "  %7s %7s %7s %6s %7s %7s %7s %7s %7s %7s  %s" slack cells wires depth launch capture skew crpr \
   before after "startpoint -> endpoint"]
 set seen 0
 foreach path [lrange $failing_paths 0 [expr {$path_count - 1}]] {
@@ -194,39 +193,32 @@ foreach path [lrange $failing_paths 0 [expr {$path_count - 1}]] {
   set end [get_property $path endpoint]
   set launch ""
   set capture ""
-  set launch_mean ""
-  set capture_mean ""
   set before ""
   set after ""
   if {![get_property $start is_port]} {
     set start_cell [get_cells -of_objects $start]
     set clock_pin [clock_pin_of $start_cell]
-    if {$clock_pin ne ""} {
-      set launch [clock_arrival $clock_pin core_clk late]
-      set launch_mean [clock_arrival $clock_pin core_clk mean]
-    }
+    if {$clock_pin ne ""} { set launch [clock_arrival $clock_pin core_clk late] }
     set before [worst_slack_of -to [get_pins -of_objects $start_cell -filter "direction == input"]]
   }
   if {![get_property $end is_port]} {
     set end_cell [get_cells -of_objects $end]
     set clock_pin [clock_pin_of $end_cell]
-    if {$clock_pin ne ""} {
-      set capture [clock_arrival $clock_pin core_clk early]
-      set capture_mean [clock_arrival $clock_pin core_clk mean]
-    }
+    if {$clock_pin ne ""} { set capture [clock_arrival $clock_pin core_clk early] }
     set after [worst_slack_of -from $end_cell]
   }
   set skew ""
-  set mean_skew ""
-  if {$launch ne "" && $capture ne ""} {
-    set skew [format %.1f [expr {$capture - $launch}]]
-    set mean_skew [format %.1f [expr {$capture_mean - $launch_mean}]]
+  if {$launch ne "" && $capture ne ""} { set skew [format %.1f [expr {$capture - $launch}]] }
+  set crpr ""
+  with_output_to_variable text {
+    report_checks -path_delay max -through $start -to $end -format full_clock_expanded -digits 1
   }
+  if {[regexp {\n\s*([-\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism} $text -> value]} { set crpr $value }
   foreach name {launch capture} {
     if {[set $name] ne ""} { set $name [format %.1f [set $name]] }
   }
   line [format "  %7.1f %7.1f %7.1f %6d %7s %7s %7s %7s %7s %7s  %s -> %s" [get_property $path slack] $cell $wire \
-    $depth $launch $capture $skew $mean_skew $before $after [get_full_name $start] [get_full_name $end]]
+    $depth $launch $capture $skew $crpr $before $after [get_full_name $start] [get_full_name $end]]
 }
 line ""
 
