@@ -420,9 +420,12 @@ Status goes the other way through a free-running four-phase request and
 acknowledge, both through two-flop synchronizers. The core latches a status
 word (write pointer, state bits and the events collected since the last
 transfer) and raises the request; the ring side copies it, ORs the events
-into ``ERRORS`` and acknowledges. The core clears the events it sent once the
-acknowledge arrives, so no event is lost or counted twice, and the ring side
-never has to reach into the core domain to clear them. The mirror is renewed
+into ``ERRORS`` and acknowledges. The core hands the events it has collected
+to the status word at the edge at which it latches it and collects the later
+ones for the next transfer, so no event is lost or counted twice, and the
+ring side never has to reach into the core domain to clear them. An event
+reaches ``ERRORS`` up to one transfer and its copy later, about 8 ring
+cycles at 100 MHz. The mirror is renewed
 every few ring cycles. Both handshakes return to idle when either side is
 reset.
 

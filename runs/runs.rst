@@ -175,3 +175,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,983 (compact)
      - :doc:`r15_release_1_2`
+   * - R16
+     - acc68bd
+     - timing of 1.1's routed layout at 813.8 ps (the speed grade's
+       constraints), SS, sign-off's parasitics
+     - -55.0 (813.8 ps)
+     - -4,328.8
+     - n/a
+     - n/a
+     - n/a
+     - 4,954
+     - :doc:`r16_speed_grade_paths`

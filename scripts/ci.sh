@@ -15,6 +15,7 @@ steps=(
   "early sign-off|make ci-early THREADS=$threads"
   "floorplan and scan plan|make check-floorplan CHECK_DIR=${BUILD:-build}/flow THREADS=$threads"
   "compact floorplan and scan plan|make VARIANT=compact BUILD=${BUILD:-build}/compact check-floorplan THREADS=$threads"
+  "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast check-floorplan THREADS=$threads"
   "four-state reset check|make reset-check"
 )
 
@@ -32,7 +33,7 @@ for step in "${steps[@]}"; do
     status=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-32s %s  %4d s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$log"
+  printf '%-36s %s  %4d s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$log"
   if [ "$status" = FAIL ]; then
     tail -25 "$log" | sed 's/^/    /'
   fi
