@@ -368,3 +368,56 @@ clock tree must allow for the later ``core_clk`` arrival (about 44 ps at
 SS). The port timing of the derivative's models stands in its own
 ``port_timing.txt``; its ``scan_en`` hold margin is +66.2, +41.0 and
 +30.5 ps at SS, TT and FF.
+
+Speed grade
+-----------
+
+``tambour_pmd_fast`` (release 1.3) runs ``core_clk`` at 1228.8 MHz
+(813.8 ps, the same 27 ps setup and 8 ps hold uncertainty) and has the die,
+pins, abstract, ports, behaviour, register map, ring clock, resets and test
+protocol of ``tambour_pmd``, so a top can place either grade in the same
+spot with the same routes. What differs for a top that clocks the block at
+1228.8 MHz is below, from run R17. Its views come from
+``make VARIANT=fast views`` into ``build/fast/views``, under the same file
+names, with timing models and SDC at 813.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tambour_pmd_fast``
+   * - Port budgets
+     - ``rx_*`` 324 ps and ``dec_*`` 405 ps, counted from the mean register
+       arrival as for ``tambour_pmd``; ring and scan ports as before
+   * - ``core_clk`` arrival at the registers, SS / FF
+     - mean 197.6 / 116.7 ps, latest 210.5 / 127.1 ps, skew 20.1 / 17.1 ps
+       (1.1: mean 195.2 / 115.6 ps)
+   * - ``ring_clk`` arrival at the registers, SS / FF
+     - mean 74.8 / 42.8 ps, latest 77.3 / 44.4 ps, skew 7.8 / 6.0 ps
+   * - Power at TT, SRAMs at the stated 4 mW each
+     - 57.19 mW by sign-off; standard cells 13.70 mW at full load,
+       4.95 mW at partial load and 0.57 mW at idle (``make VARIANT=fast
+       power``, at 813.8 ps)
+   * - Static drop with the same M8 straps
+     - 0.430% on VDD and 0.390% on VSS
+   * - Setup and hold inside the block
+     - +22.5 ps at SS and +4.9 ps at FF
+
+The ``core_clk`` tree is 2.4 ps later on average than 1.1's at SS and
+1.1 ps later at FF, so a top balanced for ``tambour_pmd`` stays balanced
+within a few ps for the speed grade. Each
+port keeps its share of the period, so the top's paths to the sample
+stream and decoder ports must fit 489.8 ps and 408.8 ps of the period
+outside the block (813.8 less 324 and 405 ps). The port timing of the speed
+grade's models stands in its own ``port_timing.txt``; in R17 its worst setup
+margins at SS are +128.0 ps on the ``rx_`` inputs, +287.1 ps on
+``rx_ready``, +242.7 ps on the ``dec_`` inputs and +86.3 ps on the ``dec_``
+outputs. Its test ports work as in 1.1, and ``scan_en`` keeps a hold margin
+of +60.7 ps at FF against ``core_clk`` and +143.8 ps against ``ring_clk``.
+
+The bench that the block was verified with has two runs that do not pass at
+813.8 ps, for reasons of the bench itself (see the README and
+``tb/pending``). A top that runs the block at 1228.8 MHz should know that
+the partial-load figures come from a window of 19.53 us and that
+``ERRORS`` events can arrive up to about 8 ring cycles after the event, as
+the interface states.

@@ -186,3 +186,16 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - n/a
      - 4,954
      - :doc:`r16_speed_grade_paths`
+   * - R17
+     - cd2d7a1
+     - speed grade: first layout F1 judged at global route and on a
+       sign-off trial, then full sign-off of all four configurations
+       (``--record``) and own scripts on the ECO's, the derivative's and the
+       speed grade's layouts, clean checkout
+     - +22.5 (fast, 813.8 ps)
+     - 0
+     - +4.9 (fast)
+     - none (12 edges over)
+     - 0
+     - 4,952 (fast)
+     - :doc:`r17_speed_grade`

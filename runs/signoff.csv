@@ -77,3 +77,25 @@ tambour_pmd_eco,synth_cells,28020
 tambour_pmd_eco,throughput_per_planned_rate,1
 tambour_pmd_eco,timed_endpoints,30614
 tambour_pmd_eco,wire_length_um,293978
+tambour_pmd_fast,bench_between_beats_hold,1
+tambour_pmd_fast,bench_combiner_lanes,4
+tambour_pmd_fast,bench_cycles,28800
+tambour_pmd_fast,bench_idle_end_ns,5728.12
+tambour_pmd_fast,bench_idle_start_ns,1658.12
+tambour_pmd_fast,bench_subcarriers_per_cycle,1
+tambour_pmd_fast,bench_workload_end_ns,24015
+tambour_pmd_fast,bench_workload_start_ns,572.649
+tambour_pmd_fast,cell_area_um2,4952.11
+tambour_pmd_fast,core_area_um2,35042.3
+tambour_pmd_fast,die_area_um2,36725.4
+tambour_pmd_fast,excepted_endpoints,11816
+tambour_pmd_fast,exceptions,13
+tambour_pmd_fast,hold_slack_ns,0.004885
+tambour_pmd_fast,max_delays_ns,10.8138
+tambour_pmd_fast,period_ns,0.8138
+tambour_pmd_fast,power_mw,57.1889
+tambour_pmd_fast,setup_slack_ns,0.022463
+tambour_pmd_fast,synth_cells,26861
+tambour_pmd_fast,throughput_per_planned_rate,1
+tambour_pmd_fast,timed_endpoints,30614
+tambour_pmd_fast,wire_length_um,296636
