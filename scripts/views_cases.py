@@ -164,7 +164,10 @@ def spef_of_another_source(text):
     return text.replace("*PROGRAM", "*PROGRAM \"another extraction\"\n*COMMENT", 1)
 
 
-def notes_claim_signoff(text):
+# notes.txt names the other extraction than the one the views hold
+def notes_misname_parasitics(text):
+    if re.search(r"^parasitics: sign-off extraction", text, flags=re.M):
+        return re.sub(r"^parasitics: sign-off extraction", "parasitics: layout extraction", text, flags=re.M)
     return re.sub(r"^parasitics: layout extraction", "parasitics: sign-off extraction", text, flags=re.M)
 
 
@@ -190,7 +193,7 @@ TEXT_CASES = {
     "lib_late_setup": ("{design}_SS.lib", lib_late_setup, "port_timing.txt: every class keeps its setup margin at SS"),
     "log_without_arrival": ("logs/SS.log", log_without_arrival, "{design}_SS.lib: mean register arrival"),
     "spef_of_another_source": ("{design}_TT.spef", spef_of_another_source, "SPEF of SS, TT and FF"),
-    "notes_claim_signoff": ("notes.txt", notes_claim_signoff, "SPEF of SS, TT and FF"),
+    "notes_misname_parasitics": ("notes.txt", notes_misname_parasitics, "SPEF of SS, TT and FF"),
     "netlist_changed": ("{design}.v", netlist_changed, "{design}.v is the routed netlist"),
 }
 
