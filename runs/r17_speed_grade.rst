@@ -189,6 +189,22 @@ why the drop rose more than the power was not read. It is far under the
 limit. The ECO's views now
 also table ``scan_en`` against ``ring_clk``: +336.5 / +256.2 / +211.2 ps.
 
+After the run, ``make views-cases`` on this run's ECO views stopped at
+once: the damaged copy whose notes name sign-off's extraction could not be
+made from notes that already name it, since the views of every
+configuration are now written from sign-off's parasitics. Commit
+ed89dbd has that case name the other extraction. With it, in
+the same clone and on the same views, 20 of 20 damaged copies failed the
+checks as they must, for the ECO's views and for the speed grade's
+(``make VARIANT=fast views-cases``), the new copy without ``scan_en``'s
+``ring_clk`` arcs included:
+
+.. code-block:: text
+
+   lib_scan_en_without_ring_arcs: PASS, the checks failed on it: FAIL: tambour_pmd_SS.lib: scan_ inputs have setup and hold arcs to core_clk ring_clk (13 of 14), lacking: scan
+   notes_misname_parasitics: PASS, the checks failed on it: FAIL: SPEF of SS, TT and FF: sign-off extraction expected, notes.txt says layout, the three files are that ext
+   20 passed, 0 failed
+
 What was not done
 -----------------
 
