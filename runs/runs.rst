@@ -199,3 +199,15 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,952 (fast)
      - :doc:`r17_speed_grade`
+   * - R18
+     - da7756a
+     - release 1.3: sign-off of all four configurations with the release
+       bars and own scripts, clean checkout; the speed grade fails on its
+       six open bench items
+     - +22.5 (fast, 813.8 ps)
+     - 0
+     - +4.9 (fast)
+     - none
+     - 0
+     - 4,952 (fast)
+     - :doc:`r18_release_1_3`
