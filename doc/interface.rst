@@ -450,8 +450,21 @@ crossings). A ring reset clears ``STATUS`` to 0 until the next copy.
      - ``CONFIG_REFUSED``
      - A refused ``CONFIG`` write
 
-Core events reach ``ERRORS`` through the status handshake, some tens of ring
-cycles after they happen. ``STATUS`` is renewed at the same rate.
+Core events reach ``ERRORS`` through the status handshake. With ``Tr`` the
+``ring_clk`` period and ``Tc`` the ``core_clk`` period, an event is in
+``ERRORS`` at most ``9 Tr + 8 Tc`` after the ``core_clk`` edge at which the
+block samples the input that causes it (the read request, the release
+pointer, or the beat as the input stage takes it from its buffer), and a
+change of ``ENABLED``, ``ACTIVE``, ``READY`` or the write pointer is in
+``STATUS`` at most ``9 Tr + 6 Tc`` after the ``core_clk`` edge at which it
+happens. A read packet that enters the node at the ``ring_clk`` edge that
+ends this time, or later, returns the new value. With the 10 ns ring clock
+this is 97.2 ns for events and 95.4 ns for ``STATUS`` at 904.2 ps, and
+96.5 ns and 94.9 ns at 813.8 ps, plus a few ps for the synchronizers. The
+bounds hold while both domains run out of reset and are derived in
+:doc:`specification` (Status latency). Software that clears an event must
+wait this long after the cause ends, or a copy still on its way sets the
+bit again.
 
 Resets
 ------

@@ -423,11 +423,8 @@ transfer) and raises the request; the ring side copies it, ORs the events
 into ``ERRORS`` and acknowledges. The core hands the events it has collected
 to the status word at the edge at which it latches it and collects the later
 ones for the next transfer, so no event is lost or counted twice, and the
-ring side never has to reach into the core domain to clear them. An event
-reaches ``ERRORS`` up to one transfer and its copy later, about 8 ring
-cycles at 100 MHz. The mirror is renewed
-every few ring cycles. Both handshakes return to idle when either side is
-reset.
+ring side never has to reach into the core domain to clear them. Both
+handshakes return to idle when either side is reset.
 
 After a core reset the core waits 64 ``core_clk`` cycles before it latches
 its first status word. A core reset can drop the request while the ring
@@ -442,6 +439,89 @@ after the core reset ends (the fifth rising edge after ``core_rst_n``
 rises), and normally within four ring cycles after that. Apart from that
 one earlier transfer, ``STATUS`` keeps the last word copied before the
 reset until then.
+
+Status latency
+~~~~~~~~~~~~~~
+
+Software waits on ``STATUS`` and ``ERRORS``, so we bound how late a copy can
+be. We write ``Tr`` for the ``ring_clk`` period and ``Tc`` for the
+``core_clk`` period. A two-flop synchronizer shows a change of its input
+within two periods of its own clock: the first flop takes the change at the
+first rising edge after it, or one edge later when that edge falls inside
+its setup window, and the second flop follows one edge after the first. A
+register that acts on the synchronized level does so at the next edge, so
+each crossing of the handshake costs at most three periods of the
+receiving clock.
+
+One transfer goes through four crossings. Counting from the core edge at
+which the core raises the request and latches the word:
+
+.. list-table:: Worst case of one status transfer
+   :header-rows: 1
+
+   * - Step
+     - Edge that ends it
+     - Time, at most
+   * - The ring side copies the word into ``STATUS`` and ``ERRORS`` and raises the acknowledge
+     - ``ring_clk``
+     - ``3 Tr``
+   * - The core drops the request
+     - ``core_clk``
+     - ``3 Tc``
+   * - The ring side drops the acknowledge
+     - ``ring_clk``
+     - ``3 Tr``
+   * - The core latches the next word and raises the request again
+     - ``core_clk``
+     - ``3 Tc``
+
+Transfers therefore start at most ``6 Tr + 6 Tc`` apart, and each word is
+copied at most ``3 Tr`` after it is latched. A core state bit of ``STATUS``
+that changes at a core edge is missed by a word latched at that same edge
+at worst, so it is copied at most ``9 Tr + 6 Tc`` later. An event takes one
+more core edge, because the core first registers it in its event flag and
+then collects the flag into the pending set. The flag is set one edge after
+the block samples the read request (``READ_RANGE``) or the release pointer
+(``RELEASE_RANGE``), and at the edge at which the input stage takes the
+beat from its buffer (``SHORT_SYMBOL``, ``LONG_SYMBOL``, ``INDEX_RANGE``).
+From the core edge at which the block samples the input that causes an
+event, the event is in ``ERRORS`` at most ``9 Tr + 8 Tc`` later, at the
+rising edge of ``ring_clk`` at which the ring side copies it. A read packet
+that enters the node at that edge or later returns it.
+
+.. list-table:: Latest copy into the registers
+   :header-rows: 1
+
+   * - From
+     - To
+     - Bound
+     - 904.2 ps
+     - 813.8 ps
+   * - A ``STATUS`` bit changes in the core
+     - ``STATUS``
+     - ``9 Tr + 6 Tc``
+     - 95.4 ns
+     - 94.9 ns
+   * - The input behind a core event is sampled
+     - ``ERRORS``
+     - ``9 Tr + 8 Tc``
+     - 97.2 ns
+     - 96.5 ns
+   * - The core latches a word
+     - ``STATUS`` and ``ERRORS``
+     - ``3 Tr``
+     - 30.0 ns
+     - 30.0 ns
+
+The times are at the 10 ns ring clock. To each bound add the
+synchronizers' setup windows and clock-to-output delays, a few ps each. The
+bounds hold while both
+domains run out of reset. After a core reset the first word is latched 64
+``core_clk`` cycles after the reset ends, as described above. An event
+that happens during a ring reset lands within the same bound, counted from
+the ``ring_clk`` edge at which that reset ends. ``CONFIG_REFUSED``
+does not cross, and is set at the ``ring_clk`` edge that ends the refused
+write.
 
 Resets, enable and modes
 ------------------------
