@@ -348,6 +348,20 @@ signoff: layout eco
 	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
+# A proposed change of the bench, applied to a scratch copy of the project:
+# its twelve runs at 904.2 ps by the bench's own script and at
+# BENCH_CHANGE_PERIODS, then BENCH_CHANGE_SWEEP_RUNS at each period of
+# BENCH_CHANGE_SWEEP; BENCH_CHANGE=none runs the bench as it is
+.PHONY: bench-change
+BENCH_CHANGE ?= changes/bench_any_period.patch
+BENCH_CHANGE_DIR ?= $(BUILD)/bench_change
+BENCH_CHANGE_PERIODS ?= 0.8138
+BENCH_CHANGE_SWEEP_RUNS ?= partial errors
+BENCH_CHANGE_SWEEP ?= $(shell seq 0.800 0.005 1.000)
+bench-change:
+	bash scripts/bench_change.sh $(BENCH_CHANGE) $(BENCH_CHANGE_DIR) "$(BENCH_CHANGE_PERIODS)" \
+	  "$(BENCH_CHANGE_SWEEP_RUNS)" "$(BENCH_CHANGE_SWEEP)"
+
 # model checks of the soft buffer in Murphi
 .PHONY: model
 model:

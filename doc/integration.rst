@@ -181,6 +181,18 @@ the window and not yet done, and sets ``done``. A refused ``CONFIG`` write
 leaves with ``done`` at 0. The register map and the rules for each access
 are in :doc:`interface` (Register ring).
 
+``STATUS`` and the core events in ``ERRORS`` are copies that cross from the
+core through a four-phase handshake. With ``Tr`` the ``ring_clk`` period and
+``Tc`` the ``core_clk`` period, an event is in ``ERRORS`` at most
+``9 Tr + 8 Tc`` after the ``core_clk`` edge that samples its cause, and a
+change of ``STATUS`` at most ``9 Tr + 6 Tc`` after it happens in the core.
+With the 10 ns ring clock that is 97.2 ns and 95.4 ns at 1105.92 MHz, and
+96.5 ns and 94.9 ns at 1228.8 MHz. Driver software that clears an event
+should wait this long after it has removed the cause (for example after it
+has moved the release pointer back into the ring), or a copy still on its
+way sets the bit again. The bound is derived in :doc:`specification`
+(Status latency).
+
 Test
 ----
 
@@ -418,6 +430,8 @@ of +60.7 ps at FF against ``core_clk`` and +143.8 ps against ``ring_clk``.
 The bench that the block was verified with has two runs that do not pass at
 813.8 ps, for reasons of the bench itself (see the README and
 ``tb/pending``). A top that runs the block at 1228.8 MHz should know that
-the partial-load figures come from a window of 19.53 us and that
-``ERRORS`` events can arrive up to about 8 ring cycles after the event, as
-the interface states.
+the partial-load figures come from a window of 19.53 us, and that
+``ERRORS`` events can arrive up to 96.5 ns after their cause (Register
+ring, above). A change of the bench that lets both runs pass at any period
+is proposed in ``changes/bench_any_period.patch``; the speed grade stays
+open until the bench that the project is verified with takes it.
