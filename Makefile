@@ -362,6 +362,11 @@ bench-change:
 	bash scripts/bench_change.sh $(BENCH_CHANGE) $(BENCH_CHANGE_DIR) "$(BENCH_CHANGE_PERIODS)" \
 	  "$(BENCH_CHANGE_SWEEP_RUNS)" "$(BENCH_CHANGE_SWEEP)"
 
+# the proposed change still applies to the bench in tb/
+.PHONY: bench-change-applies
+bench-change-applies:
+	patch -p1 --dry-run --forward < $(firstword $(BENCH_CHANGE))
+
 # model checks of the soft buffer in Murphi
 .PHONY: model
 model:

@@ -17,6 +17,7 @@ steps=(
   "compact floorplan and scan plan|make VARIANT=compact BUILD=${BUILD:-build}/compact check-floorplan THREADS=$threads"
   "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast check-floorplan THREADS=$threads"
   "four-state reset check|make reset-check"
+  "proposed bench change applies|make bench-change-applies"
 )
 
 passed=0
