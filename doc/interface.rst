@@ -458,13 +458,16 @@ pointer, or the beat as the input stage takes it from its buffer), and a
 change of ``ENABLED``, ``ACTIVE``, ``READY`` or the write pointer is in
 ``STATUS`` at most ``9 Tr + 6 Tc`` after the ``core_clk`` edge at which it
 happens. A read packet that enters the node at the ``ring_clk`` edge that
-ends this time, or later, returns the new value. With the 10 ns ring clock
-this is 97.2 ns for events and 95.4 ns for ``STATUS`` at 904.2 ps, and
-96.5 ns and 94.9 ns at 813.8 ps, plus a few ps for the synchronizers. The
-bounds hold while both domains run out of reset and are derived in
-:doc:`specification` (Status latency). Software that clears an event must
-wait this long after the cause ends, or a copy still on its way sets the
-bit again.
+ends this time, or later, returns the new value. ``CORE_RESET`` goes out in
+the first word after a core reset only, and lands at most four ring cycles
+after the 64 cycles that follow the reset's end. The bounds hold while both
+domains run out of reset, and :doc:`specification` (Status latency) derives
+them and gives their values at both clocks. Software that clears an event
+must wait this long after the cause ends, or a copy still on its way sets
+the bit again. Note that a beat can wait in the two-entry input buffer while
+the ring or the FIFO is full, and software cannot see when it leaves, so for
+``SHORT_SYMBOL``, ``LONG_SYMBOL`` and ``INDEX_RANGE`` the wait counts from a
+time at which the soft buffer has room and the stream has stopped.
 
 Resets
 ------
