@@ -359,7 +359,7 @@ BENCH_CHANGE_PERIODS ?= 0.8138
 BENCH_CHANGE_SWEEP_RUNS ?= partial errors
 BENCH_CHANGE_SWEEP ?= $(shell seq 0.800 0.005 1.000)
 bench-change:
-	bash scripts/bench_change.sh $(BENCH_CHANGE) $(BENCH_CHANGE_DIR) "$(BENCH_CHANGE_PERIODS)" \
+	bash scripts/bench_change.sh "$(BENCH_CHANGE)" $(BENCH_CHANGE_DIR) "$(BENCH_CHANGE_PERIODS)" \
 	  "$(BENCH_CHANGE_SWEEP_RUNS)" "$(BENCH_CHANGE_SWEEP)"
 
 # the proposed change still applies to the bench in tb/
