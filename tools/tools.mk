@@ -58,3 +58,5 @@ eco_command = FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(FLOW_DIR)/detail_route.odb SD
 eco_gds_command = $(GDS_PYTHON) scripts/gds.py $(ECO_FLOW_DIR)/final.def $(ECO_GDS) tambour_pmd \
   > $(ECO_FLOW_DIR)/gds.log 2>&1 || { tail -30 $(ECO_FLOW_DIR)/gds.log; exit 1; }
 
+# Runs of the bench outside sign-off, as tb/run.sh takes SIMULATOR_CMD
+BENCH_SIMULATOR := poppy sim
