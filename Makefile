@@ -349,7 +349,8 @@ signoff: layout eco
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
 # A proposed change of the bench, applied to a scratch copy of the project:
-# its twelve runs at 904.2 ps by the bench's own script and at
+# its twelve runs in the simulator of tools/tools.mk, at 904.2 ps by the
+# bench's own script and at
 # BENCH_CHANGE_PERIODS, then BENCH_CHANGE_SWEEP_RUNS at each period of
 # BENCH_CHANGE_SWEEP; BENCH_CHANGE=none runs the bench as it is
 .PHONY: bench-change
@@ -359,8 +360,13 @@ BENCH_CHANGE_PERIODS ?= 0.8138
 BENCH_CHANGE_SWEEP_RUNS ?= partial errors
 BENCH_CHANGE_SWEEP ?= $(shell seq 0.800 0.005 1.000)
 bench-change:
-	bash scripts/bench_change.sh "$(BENCH_CHANGE)" $(BENCH_CHANGE_DIR) "$(BENCH_CHANGE_PERIODS)" \
+	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_change.sh "$(BENCH_CHANGE)" $(BENCH_CHANGE_DIR) "$(BENCH_CHANGE_PERIODS)" \
 	  "$(BENCH_CHANGE_SWEEP_RUNS)" "$(BENCH_CHANGE_SWEEP)"
+
+# the planted faults of changes/, each of which the changed bench must catch
+.PHONY: bench-change-faults
+bench-change-faults:
+	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_change_faults.sh $(BUILD)/bench_change_faults
 
 # the proposed change still applies to the bench in tb/
 .PHONY: bench-change-applies

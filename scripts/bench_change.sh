@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs the bench with proposed changes applied, in a scratch copy of the project
-# usage: scripts/bench_change.sh "PATCH..."|none WORK_DIR PERIODS SWEEP_RUNS SWEEP_PERIODS
+# usage: SIMULATOR_CMD=... scripts/bench_change.sh "PATCH..."|none WORK_DIR PERIODS SWEEP_RUNS SWEEP_PERIODS
 set -u
 
 patch_files="$1"
@@ -8,6 +8,10 @@ work=$(realpath -m "$2")
 periods="$3"
 sweep_runs="$4"
 sweep_periods="$5"
+if [ -z "${SIMULATOR_CMD:-}" ]; then
+  echo "SIMULATOR_CMD must name the simulator, as tb/run.sh takes it"
+  exit 1
+fi
 
 root=$(pwd)
 copy="$work/project"
@@ -15,7 +19,7 @@ summary="$work/summary.txt"
 rm -rf "$work"
 mkdir -p "$copy"
 
-# scratch copy of the tracked files, with the change on top
+# scratch copy of the tracked files, with the changes on top
 git ls-files -z | xargs -0 cp --parents -t "$copy"
 if [ "$patch_files" != none ]; then
   for patch_file in $patch_files; do
@@ -30,46 +34,67 @@ fi
 cd "$copy"
 mkdir -p "$work/logs"
 
-# every run at the bench's own period, as its script runs them; this also builds it
+# every run at the bench's own period, as its script runs them; this also writes the source list
 tb/run.sh -j 4 > "$work/run_sh.log" 2>&1
 status=$?
 cat "$work/run_sh.log"
 echo "tb/run.sh exit $status" > "$summary"
-failed=$status
 
 # A run passes as the bench's script judges it: exit 0, BENCH PASS as the last line
 # other than FIGURE lines and the simulator's own report, and no failure anywhere.
 run_at() {
   local test="$1" period="$2"
   local log="$work/logs/${test}_${period}.log"
-  local verdict=FAIL last
-  build/bench/verilator/tambour_pmd_tb "+test=$test" "+period_ns=$period" > "$log" 2>&1
-  local code=$?
+  local verdict=FAIL last code
+  # shellcheck disable=SC2086
+  ${SIMULATOR_CMD} -f build/bench/sources.f --top tambour_pmd_tb --seed 1 "+test=$test" "+period_ns=$period" \
+    > "$log" 2>&1
+  code=$?
   last=$(grep -v -E '^- |^FIGURE |^[[:space:]]*$' "$log" | tail -n 1)
   if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] \
      && ! grep -q -E "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log"; then
     verdict=PASS
   fi
-  echo "$period $test $verdict"
+  echo "$period $test $verdict" > "$log.verdict"
 }
 
 all_runs="workload partial idle rs_patterns backpressure bank_conflict extremes isolated core_reset ring_reset errors enable"
+cases=()
 for period in $periods; do
   for test in $all_runs; do
-    run_at "$test" "$period" >> "$summary"
+    cases+=("$test $period")
   done
 done
 for period in $sweep_periods; do
   for test in $sweep_runs; do
-    run_at "$test" "$period" >> "$summary"
+    cases+=("$test $period")
   done
 done
 
+# four at a time
+for entry in "${cases[@]}"; do
+  # shellcheck disable=SC2086
+  run_at $entry &
+  while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+    wait -n
+  done
+done
+wait
+
+for entry in "${cases[@]}"; do
+  set -- $entry
+  if [ -f "$work/logs/${1}_${2}.log.verdict" ]; then
+    cat "$work/logs/${1}_${2}.log.verdict" >> "$summary"
+  else
+    echo "$2 $1 FAIL (no verdict)" >> "$summary"
+  fi
+done
+
 passes=$(grep -c ' PASS$' "$summary")
-fails=$(grep -c ' FAIL$' "$summary")
+fails=$(grep -c ' FAIL' "$summary")
 echo "$passes runs passed, $fails failed" >> "$summary"
-grep ' FAIL$' "$summary"
+grep ' FAIL' "$summary"
 tail -n 1 "$summary"
-if [ "$fails" -ne 0 ] || [ "$failed" -ne 0 ]; then
+if [ "$fails" -ne 0 ] || [ "$status" -ne 0 ]; then
   exit 1
 fi
