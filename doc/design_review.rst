@@ -10,7 +10,13 @@ drop and SRAM-hold cases through the specification alone. Rows 24 to 33 come
 from the review of the speed grade's plan, which worked the worst path
 stage by stage, hold at FF with SLVT cells, the SLVT share and idle ratio,
 the port paths and the drop through the specification and the timing
-report of run R16.
+report of run R16. Rows 34 to 41 come from the review of the proposed bench
+change (``changes/bench_any_period.patch``), which read the diff against the
+bench in ``tb/`` with the specification's status section and the
+interface's latency, and ran the changed bench with faults planted in copies
+of the RTL. Rows 42 and 43 come from a first pass of that review whose brief
+lacked the requirements' paragraphs on style and tools; its other findings
+are among rows 34 to 41.
 
 .. list-table::
    :header-rows: 1
@@ -351,3 +357,94 @@ report of run R16.
      - Named in the plan; faster cells on its 517 ps of logic are the fix,
        since the gate structure sets the skew.
      - Sign-off timing of the speed grade (run R17).
+   * - 34
+     - Bench change: one cause time served every ``ERRORS`` bit, so each
+       clear waited for unrelated traffic. The errors run's
+       ``RELEASE_RANGE`` clear went out about 800 ns after the pointer came
+       back and ``CORE_RESET`` clears up to 5 us after their reset, and a
+       design whose ``RELEASE_RANGE`` copies land three times later than the
+       bound passed where the bench in ``tb/`` fails at 904.2 ps.
+     - high
+     - A latest copy time for each bit, from the causes of that bit alone.
+     - The errors run on that fault fails at 904.2 and 813.8 ps on the
+       changed bench (run R19).
+   * - 35
+     - Bench change: ``CORE_RESET`` took the event bound from core edge 70,
+       so its clear always came after a second report of the same reset,
+       and a design that reports a reset twice passed every run.
+     - medium
+     - ``CORE_RESET`` waits for the bench's bound on the first copy after a
+       reset (64 core plus 4 ring cycles after it ends). A core reset holds
+       the other bits only while ``core_rst_n`` is low.
+     - ``ring_reset`` on that fault fails at 904.2 ps, as with the bench in
+       ``tb/`` (run R19).
+   * - 36
+     - Bench change: the input-buffer rule restarted whenever the bench saw
+       no room, also after a core reset had emptied the buffer, so a clear
+       could stall until the watchdog without saying why.
+     - low
+     - A core reset counts the buffer as drained, the comment gives the
+       room argument, and a clear whose causes go on for two latencies
+       fails with its own message.
+     - All runs at both periods and the sweep from 800 to 1000 ps (run
+       R19).
+   * - 37
+     - Bench change: the stay-clear check fails a correct design if a clear
+       is made while stimulus that causes the same event is still queued.
+     - low
+     - The comment states that clears are made once the stimulus behind the
+       events has ended, as every caller does.
+     - The errors run with ``changes/errors_clear_lost.patch`` fails first on
+       the new check; no run of R19 fails it on the released RTL.
+   * - 38
+     - Bench change: the bring-up clear without a settling read applied to
+       every run, and its comment missed that the power runs keep their
+       timing only because the wait is zero there.
+     - low
+     - Only the workload, partial and idle runs skip the read; the comment
+       says why the wait is zero at 904.2 ps, and the run notes any wait.
+     - The three power runs' logs at 904.2 ps equal those of the bench in
+       ``tb/`` (run R19).
+   * - 39
+     - Bench change: a comment pointed to the specification, 13 and 70 stood
+       as bare numbers, and "64 edges" was one edge off the RTL.
+     - low
+     - Named constants; the edge-70 rule is gone with row 35.
+     - Patch of run R19.
+   * - 40
+     - Bench change: the partial window at short periods crosses into the
+       next subframe and holds its non-MBSFN symbol, which the comment did
+       not say; at 813.8 ps the run grows from 54 to 101 us.
+     - low
+     - The comment says how the window is chosen at every period and what
+       its twelve symbols hold.
+     - The partial run at 904.2 ps equals that of the bench in ``tb/``; at
+       813.8 ps its window is 46.9 us at 0.25 beats and reads a cycle (run
+       R19).
+   * - 41
+     - Interface: the latency paragraph repeated the specification's values,
+       and told software to count from the end of a cause that it cannot
+       see for the beat events.
+     - low
+     - The interface keeps the bounds, says that ``CORE_RESET`` goes out in
+       one word, and that beat events count from a time with room and the
+       stream stopped.
+     - The handshake measured in the bench's runs at six periods (run R19).
+   * - 42
+     - Bench change: the wait ended when the bench queued the clear, which
+       the node took one or two ring edges later depending on process
+       order, and it used the nominal core period, 1.6 ps short over eight
+       cycles at 813.8 ps.
+     - medium
+     - The clear is sent so that the node takes it at the first ring edge
+       after the deadline, checked from the packet's sampling edge, and the
+       period comes from the clock's edges, with 5 ps for the
+       synchronizers.
+     - All runs at both periods and the sweep (run R19).
+   * - 43
+     - Bench change: the speed grade's partial power figure and the power
+       report's acceptance of the 20 us failure belong to the bench in
+       ``tb/``, and both change when the bench takes the change.
+     - low
+     - Listed in run R19's record for the sign-off that follows the change.
+     - Not yet covered: the bench in ``tb/`` still fails at 813.8 ps.

@@ -1216,6 +1216,11 @@ file. Its partial-load run asks for a window of at least 20 us, which its
 (19.5 us). That run therefore fails at the speed grade on this rule alone,
 which is listed as open, and the power report measures its window all the
 same and says so.
+The errors run also fails there, because it clears ``RELEASE_RANGE``
+sooner after the release pointer returns than the status latency allows. A
+change of the bench that chooses the window from the period and times every
+clear from the status latency is proposed in ``changes/bench_any_period.patch``
+(run R19), and the speed grade stays open until the bench takes it.
 
 Settings that differ from 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

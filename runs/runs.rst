@@ -211,3 +211,16 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,952 (fast)
      - :doc:`r18_release_1_3`
+   * - R19
+     - 4cd8154
+     - rehearsal of the proposed bench change in a scratch clone with a
+       scratch lock: function checks of ``tambour_pmd`` and the speed grade,
+       the speed grade's gate-level runs, the period sweep and planted
+       faults; no sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r19_bench_change`
