@@ -23,7 +23,11 @@ What the change does
   more) it ends with symbol 6 as before. Below that it runs over twelve
   symbols, or a multiple of twelve, into the next subframe, which holds the
   workload's mix (79% data beats), and the stream gets that subframe too.
-  The 20 us rule, the one-in-four bounds and every FIGURE line stay.
+  The 20 us rule, the one-in-four bounds and every FIGURE line stay. Below
+  833.5 ps the window's share of symbols with reference signals is the
+  workload's 3 of 12 (with the non-MBSFN symbol), not the 2 of 5 of the
+  five-symbol window, because no longer run of whole symbols holds 2 in 5;
+  its data share moves from 80% to 79%.
 - Each core event bit gets the latest time at which a copy carrying it can
   land, from the status latency that the specification derives
   (``9 Tr + 8 Tc`` after the edge that samples the cause). The causes are
