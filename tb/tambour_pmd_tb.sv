@@ -87,6 +87,8 @@ module tambour_pmd_tb;
   int unsigned seed = 1;
   real         core_period_ns = 0.9042;
   localparam real RING_PERIOD_NS = 10.0;
+  localparam real SYNCHRONIZER_MARGIN_NS = 0.005;
+  localparam int BUFFER_ROOM_EDGES = 13;
   random_source rng;
   random_source aux_rng;
 
@@ -301,6 +303,10 @@ module tambour_pmd_tb;
 
   read_t          pending[$];
   special_read_t  special_reads[$];
+  real            copy_deadline_ns[ERR_CORE_RESET + 1] = '{default: 0.0};
+  int             beat_room_edges = BUFFER_ROOM_EDGES;
+  real            core_edge_last_ns = -1.0;
+  real            core_period_seen_ns = 0.0;
   expect_kind_t   chosen_kind = EXPECT_WORD;
   int             release_history[8];
   longint         resync_drive_edge = 0;
@@ -359,6 +365,7 @@ module tambour_pmd_tb;
   longint       ring_sample_edges[$];
   real          ring_sample_times[$];
   ring_result_t ring_results[$];
+  ring_result_t last_ring_result;
 
   // sample stream
 
@@ -1301,6 +1308,45 @@ module tambour_pmd_tb;
   always @(posedge core_clk) begin
     core_edge++;
     core_reset_timing();
+
+    if (core_edge_last_ns >= 0.0) begin
+      core_period_seen_ns = $realtime - core_edge_last_ns;
+    end
+    core_edge_last_ns = $realtime;
+
+    // latest copy of each core event
+    // A beat can raise an event until it leaves the two-entry input buffer. With room in the ring and
+    // the FIFO the head leaves at every edge, so we count the buffer as drained after
+    // BUFFER_ROOM_EDGES edges of room in a row. A core reset empties it, and a word latched before
+    // the reset can still land after it, within the latency of its events.
+    if (core_rst_n !== 1'b1) begin
+      beat_room_edges = BUFFER_ROOM_EDGES;
+    end else if (rx_valid === 1'b1 && rx_ready === 1'b1) begin
+      beat_room_edges = 0;
+    end else if (beat_room_edges < BUFFER_ROOM_EDGES) begin
+      beat_room_edges = ample_room() ? beat_room_edges + 1 : 0;
+    end
+    if (dec_release_ptr >= 12'(RING_WORDS)) begin
+      copy_deadline_ns[ERR_RELEASE_RANGE] = $realtime + event_latency_ns();
+    end
+    if (dec_rd_valid === 1'b1 && dec_rd_addr >= 12'(RING_WORDS)) begin
+      copy_deadline_ns[ERR_READ_RANGE] = $realtime + event_latency_ns();
+    end
+    if (beat_room_edges < BUFFER_ROOM_EDGES) begin
+      copy_deadline_ns[ERR_SHORT_SYMBOL] = $realtime + event_latency_ns();
+      copy_deadline_ns[ERR_LONG_SYMBOL] = $realtime + event_latency_ns();
+      copy_deadline_ns[ERR_INDEX_RANGE] = $realtime + event_latency_ns();
+    end
+    if (core_rst_n !== 1'b1) begin
+      for (int index = 0; index < ERR_CORE_RESET; index++) begin
+        copy_deadline_ns[index] = $realtime + event_latency_ns();
+      end
+    end
+
+    // CORE_RESET goes out in the first word after the reset, which copy_latest_ns() bounds
+    if (core_rst_n !== 1'b1 || core_high_edges <= 5) begin
+      copy_deadline_ns[ERR_CORE_RESET] = $realtime + 64.0 * core_period_ns + 4.0 * RING_PERIOD_NS;
+    end
     if (core_edge == core_reset_effect + 1 && !core_power_on_done) begin
       core_power_on_done = 1'b1;
     end
@@ -1345,6 +1391,12 @@ module tambour_pmd_tb;
     ring_edge++;
     previous_ring_edge_ns = ring_edge_ns;
     ring_edge_ns = $realtime;
+    // events held in the core while the ring side is in reset
+    if (ring_rst_n !== 1'b1 || ring_high_edges < 6) begin
+      foreach (copy_deadline_ns[index]) begin
+        copy_deadline_ns[index] = $realtime + event_latency_ns();
+      end
+    end
     if (ring_rst_n !== 1'b1) begin
       ring_low_edges++;
       ring_high_edges = 0;
@@ -1444,6 +1496,7 @@ module tambour_pmd_tb;
     packets.push_back('{write: write, address: address, data: data, done: done_in});
     ring_stream(packets, results);
     result = results[0];
+    last_ring_result = result;
   endtask
 
   task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
@@ -1544,8 +1597,59 @@ module tambour_pmd_tb;
     end
   endtask
 
-  task automatic clear_errors(input logic [31:0] bits);
+  // A core event lands in ERRORS at most 9 ring and 8 core cycles after the core edge that samples
+  // its cause, plus a few ps in the synchronizers. The core period is the one the clock runs at.
+  function automatic real event_latency_ns();
+    return 9.0 * RING_PERIOD_NS + 8.0 * (core_period_seen_ns > core_period_ns ? core_period_seen_ns : core_period_ns)
+           + SYNCHRONIZER_MARGIN_NS;
+  endfunction
+
+  function automatic real copy_deadline(input logic [31:0] bits);
+    real deadline;
+    deadline = 0.0;
+    foreach (copy_deadline_ns[index]) begin
+      if (bits[index] && copy_deadline_ns[index] > deadline) begin
+        deadline = copy_deadline_ns[index];
+      end
+    end
+    return deadline;
+  endfunction
+
+  // A clear of core events must come after the last copy that can still carry them, or that copy sets
+  // the bits again. Clears are made once the stimulus behind the events has ended. The packet goes
+  // out at the next rising ring edge, the node samples it one edge later and clears one edge after
+  // that, so we send it at the first edge from which that clear comes after the deadline.
+  task automatic clear_after_copies(input logic [31:0] bits, output real cleared_ns);
+    real asked_ns;
+    asked_ns = $realtime;
+    while (ring_edge_ns + 3.0 * RING_PERIOD_NS <= copy_deadline(bits)) begin
+      if ($realtime > asked_ns + 2.0 * event_latency_ns()) begin
+        fail($sformatf("bench: the causes of ERRORS bits %h went on %0.1f ns after their clear was asked for",
+                       bits, $realtime - asked_ns));
+        break;
+      end
+      @(negedge ring_clk);
+    end
     ring_write(ADDR_ERRORS, bits);
+    cleared_ns = last_ring_result.sampled_ns + RING_PERIOD_NS;
+    if (cleared_ns <= copy_deadline(bits)) begin
+      fail($sformatf("bench: clear of %h taken at %0.3f ns, before the last copy of its events at %0.3f ns",
+                     bits, cleared_ns, copy_deadline(bits)));
+    end
+  endtask
+
+  // after the clear, the bits must still read 0 one latency later
+  task automatic clear_errors(input logic [31:0] bits);
+    logic [31:0] data;
+    real cleared_ns;
+    clear_after_copies(bits, cleared_ns);
+    while (ring_edge_ns + 2.0 * RING_PERIOD_NS < cleared_ns + event_latency_ns()) begin
+      @(negedge ring_clk);
+    end
+    ring_read(ADDR_ERRORS, data);
+    if ((data & bits & 32'h7F) !== 32'h0) begin
+      fail($sformatf("ERRORS reads %h %0.1f ns after a clear of %h", data, last_ring_result.sampled_ns - cleared_ns, bits));
+    end
   endtask
 
   // events that must stay absent: wait long enough for them to arrive first
@@ -1665,6 +1769,8 @@ module tambour_pmd_tb;
   // resets held from time zero; the ring leaves reset first
   task automatic bring_up(input config_t first_config);
     logic [31:0] data;
+    real asked_ns;
+    real cleared_ns;
     repeat (8) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
@@ -1683,7 +1789,18 @@ module tambour_pmd_tb;
     ring_expect(ADDR_CONFIG, CONFIG_RESET);
     wait_status(32'h0004_0000, 32'h0005_0FFF);
     wait_errors(32'h1 << ERR_CORE_RESET);
-    clear_errors(32'hFF);
+
+    // The power runs clear without the later read, which would move their windows. Their clear waits
+    // for nothing at 904.2 ps, because the start-up and the reads above take longer than the latency.
+    if (test_name == "workload" || test_name == "partial" || test_name == "idle") begin
+      asked_ns = $realtime;
+      clear_after_copies(32'hFF, cleared_ns);
+      if (cleared_ns > asked_ns + 3.0 * RING_PERIOD_NS) begin
+        note($sformatf("the clear after bring-up waited %0.1f ns for the last copies", cleared_ns - asked_ns));
+      end
+    end else begin
+      clear_errors(32'hFF);
+    end
     ring_expect(ADDR_ERRORS, 32'd0);
     configure(first_config);
     enable_block();
@@ -2131,6 +2248,8 @@ module tambour_pmd_tb;
   // the workload's traffic at one beat and one read in four cycles; the decoder reads each word as it
   // comes and fills the other read slots by reading its unreleased words again
   task automatic test_partial();
+    int window_symbols;
+    int subframes;
     real cycles;
     real beat_rate;
     real read_rate;
@@ -2147,14 +2266,26 @@ module tambour_pmd_tb;
     release_chunk = 8;
     release_lag = 24;
 
-    // The window runs from the first beat of symbol 2 to the last of symbol 6. Its five symbols hold
-    // two with reference signals, so 80% of its beats carry data, as 79% of the workload's do.
+    // The window starts at the first beat of symbol 2. Down to a core_clk period of 833.5 ps it ends
+    // with the last beat of symbol 6, and its five symbols hold two with reference signals, so 80% of
+    // its beats carry data, as 79% of the workload's do. Five symbols at one beat in four last less
+    // than 20 us below that period, so the window then runs over twelve symbols, or a multiple of
+    // twelve, the fewest that last 20 us, across the subframe boundary into the next subframe. Any
+    // twelve symbols in a row hold those of one subframe, with its non-MBSFN symbol and three with
+    // reference signals, so 79% of their beats carry data, as in the workload.
+    window_symbols = 5;
+    while (4.0 * real'(window_symbols * 12 * cfg.n_rb - 1) * core_period_ns < 20000.0) begin
+      window_symbols = window_symbols < 12 ? 12 : window_symbols + 12;
+    end
+    subframes = (2 + window_symbols + 11) / 12;
     window_first_beat = accepted_beats + 2 * 12 * cfg.n_rb + 1;
-    window_last_beat = accepted_beats + 7 * 12 * cfg.n_rb;
+    window_last_beat = accepted_beats + (2 + window_symbols) * 12 * cfg.n_rb;
     window_armed = 1'b1;
-    queue_subframe(0, profile);
-    wait_stream_idle(80000);
-    if (real'(accepted_beats) < 0.99 * real'(12 * 12 * cfg.n_rb)) begin
+    for (int subframe = 0; subframe < subframes; subframe++) begin
+      queue_subframe(subframe, profile);
+    end
+    wait_stream_idle(80000 * subframes);
+    if (real'(accepted_beats) < 0.99 * real'(subframes * 12 * 12 * cfg.n_rb)) begin
       fail("beats missing at partial load");
     end
     if (window_armed || window_open) begin
@@ -2176,7 +2307,7 @@ module tambour_pmd_tb;
     end
     reread = 1'b0;
     complete_stream();
-    check_groups(0, 100, 1, 1);
+    check_groups(0, 100, 1, subframes);
 
     // full load where each subframe ends in a one-subcarrier word and the data after it opens the
     // next word at once; with the ring nearly empty, rx_ready must not fall
