@@ -209,11 +209,7 @@ POWER_THREADS ?= 4
 POWER_SPEF ?= $(CHECK_PARASITICS)/TT.spef
 POWER_SIMULATOR := tools/power_sim.sh
 
-# The bench's partial run asks for a window of at least 20 us, which its
-# 24,000 cycles give only at 1105.92 MHz and below; at a faster clock of a
-# variant that rule alone may fail, and the window is still measured.
-BENCH_ACCEPTED := $(if $(VARIANT_SDC_PATCH),--accept-failure 'partial=partial-load window of')
-POWER_REPORT = python3 scripts/power_report.py --design $(DESIGN_FILE) $(BENCH_ACCEPTED) --netlist $(ROUTED_NETLIST) --def $(CHECK_DIR)/final.def \
+POWER_REPORT = python3 scripts/power_report.py --design $(DESIGN_FILE) --netlist $(ROUTED_NETLIST) --def $(CHECK_DIR)/final.def \
   --spef $(POWER_SPEF) --sdc $(FUNC_SDC) $(addprefix --lef ,$(CELL_LEFS)) \
   --macro-model tb/models/fakeram_256x128.sv --kit-models $(KIT_DIR)/verilog/stdcell \
   --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) $(POWER_OPTIONS)
@@ -348,30 +344,24 @@ signoff: layout eco
 	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
-# A proposed change of the bench, applied to a scratch copy of the project:
+# The bench at other core_clk periods, in a scratch copy of the project:
 # its twelve runs in the simulator of tools/tools.mk, at 904.2 ps by the
-# bench's own script and at
-# BENCH_CHANGE_PERIODS, then BENCH_CHANGE_SWEEP_RUNS at each period of
-# BENCH_CHANGE_SWEEP; BENCH_CHANGE=none runs the bench as it is
-.PHONY: bench-change
-BENCH_CHANGE ?= changes/bench_any_period.patch
-BENCH_CHANGE_DIR ?= $(BUILD)/bench_change
-BENCH_CHANGE_PERIODS ?= 0.8138
-BENCH_CHANGE_SWEEP_RUNS ?= partial errors
-BENCH_CHANGE_SWEEP ?= $(shell seq 0.800 0.005 1.000)
-bench-change:
-	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_change.sh "$(BENCH_CHANGE)" $(BENCH_CHANGE_DIR) "$(BENCH_CHANGE_PERIODS)" \
-	  "$(BENCH_CHANGE_SWEEP_RUNS)" "$(BENCH_CHANGE_SWEEP)"
+# bench's own script and at each of BENCH_PERIODS, then BENCH_SWEEP_RUNS
+# at each period of BENCH_SWEEP (800 to 1000 ps in 5 ps steps)
+.PHONY: bench-sweep
+BENCH_SWEEP_DIR ?= $(BUILD)/bench_sweep
+BENCH_PERIODS ?= 0.8138
+BENCH_SWEEP_RUNS ?= partial errors
+BENCH_SWEEP ?= $(shell seq 0.800 0.005 1.000)
+bench-sweep:
+	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_sweep.sh none $(BENCH_SWEEP_DIR) "$(BENCH_PERIODS)" \
+	  "$(BENCH_SWEEP_RUNS)" "$(BENCH_SWEEP)"
 
-# the planted faults of changes/, each of which the changed bench must catch
-.PHONY: bench-change-faults
-bench-change-faults:
-	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_change_faults.sh $(BUILD)/bench_change_faults
-
-# the proposed change still applies to the bench in tb/
-.PHONY: bench-change-applies
-bench-change-applies:
-	patch -p1 --dry-run --forward < $(firstword $(BENCH_CHANGE))
+# the planted faults of tests/faults/bench_*.patch, each of which the bench
+# must catch with the check that the cleared ERRORS bits stay clear
+.PHONY: bench-faults
+bench-faults:
+	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_faults.sh $(BUILD)/bench_faults
 
 # model checks of the soft buffer in Murphi
 .PHONY: model

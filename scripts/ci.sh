@@ -17,8 +17,8 @@ steps=(
   "compact floorplan and scan plan|make VARIANT=compact BUILD=${BUILD:-build}/compact check-floorplan THREADS=$threads"
   "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast check-floorplan THREADS=$threads"
   "four-state reset check|make reset-check"
-  "bench change, 800 to 1000 ps|make bench-change"
-  "bench change, planted faults|make bench-change-faults"
+  "bench, 800 to 1000 ps|make bench-sweep"
+  "bench, planted faults|make bench-faults"
 )
 
 passed=0

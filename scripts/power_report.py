@@ -86,13 +86,7 @@ def simulate(options, design, sources, run, log, activity=None):
                          % (run, result.returncode, log, log_tail(log)))
 
 
-# A run may fail on one rule of the bench alone where --accept-failure
-# names that rule's message, such as the partial-load window's 20 us, which
-# is shorter at a faster clock; any other failure still stops the report.
-ACCEPTED_FAILURES = {}
-
-
-def bench_figures(run, log, notes=None):
+def bench_figures(run, log):
     with open(log) as file:
         lines = file.read().splitlines()
     figures = {}
@@ -101,15 +95,6 @@ def bench_figures(run, log, notes=None):
         if len(words) == 3 and words[0] == "FIGURE":
             figures[words[1]] = float(words[2])
     verdicts = [line.strip() for line in lines if line.strip() and not line.startswith(("FIGURE ", "- "))]
-    failures = [line.strip() for line in lines if "BENCH FAIL at" in line]
-    accepted = ACCEPTED_FAILURES.get(run)
-    if (accepted and verdicts and verdicts[-1] == "BENCH FAIL" and failures
-            and all(accepted in line for line in failures)
-            and any(line.strip() == "%d failures" % len(failures) for line in lines)):
-        if notes is not None:
-            notes.append("the %s run fails the bench on '%s' alone (%s); its window is used as accepted by "
-                         "--accept-failure" % (run, accepted, failures[0]))
-        return figures
     if not verdicts or verdicts[-1] != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
         raise PowerError("the %s run did not pass on the netlist; the end of %s:\n%s" % (run, log, log_tail(log)))
     return figures
@@ -395,7 +380,7 @@ def read_state(path):
 # activity of one run, for its verdict, window and unknown share
 def read_run(options, netlist, design, run, windows, notes, write_pins):
     work = os.path.join(options.out, run)
-    start, end, source = window_of(run, bench_figures(run, os.path.join(work, "bench.log"), notes), windows, notes)
+    start, end, source = window_of(run, bench_figures(run, os.path.join(work, "bench.log")), windows, notes)
     net_saif = os.path.join(work, "nets.saif")
     duration, records = read_saif(net_saif)
     if abs(duration - (end - start) * 1000) > 1000:
@@ -634,8 +619,6 @@ def main():
                         help="show the two ratios without a limit, as for random inputs between transfers")
     parser.add_argument("--reuse", action="store_true",
                         help="report again from the logs and reports of the earlier run in --out")
-    parser.add_argument("--accept-failure", action="append", default=[],
-                        help="RUN=TEXT: the run may fail the bench on messages that hold TEXT, and no other")
     parser.add_argument("--idle-max", type=float, default=15.0)
     parser.add_argument("--partial-max", type=float, default=40.0)
     parser.add_argument("--min-annotated", type=float, default=95.0)
@@ -659,11 +642,6 @@ def main():
             if match is None or match.group(1) not in RUNS:
                 raise PowerError("--window %s is not RUN=START:END" % text)
             options.windows[match.group(1)] = (float(match.group(2)), float(match.group(3)))
-        for text in options.accept_failure:
-            run, separator, message = text.partition("=")
-            if run not in RUNS or not separator or not message:
-                raise PowerError("--accept-failure %s is not RUN=TEXT" % text)
-            ACCEPTED_FAILURES[run] = message
         runs, spef, parasitics, cells = measure(options, notes)
     except (PowerError, NetlistError, OSError, KeyError, ValueError) as error:
         print("power_report: %s" % error)

@@ -1,6 +1,9 @@
 #!/usr/bin/env bash
-# Runs the bench with proposed changes applied, in a scratch copy of the project
-# usage: SIMULATOR_CMD=... scripts/bench_change.sh "PATCH..."|none WORK_DIR PERIODS SWEEP_RUNS SWEEP_PERIODS
+# Runs the bench of tb/ in a scratch copy of the project: its twelve runs by
+# its own script at 904.2 ps, all twelve at each of PERIODS, then SWEEP_RUNS
+# at each of SWEEP_PERIODS; PATCH names planted faults to apply to the copy
+# first, none runs the project as it is
+# usage: SIMULATOR_CMD=... scripts/bench_sweep.sh "PATCH..."|none WORK_DIR PERIODS SWEEP_RUNS SWEEP_PERIODS
 set -u
 
 patch_files="$1"
@@ -19,7 +22,7 @@ summary="$work/summary.txt"
 rm -rf "$work"
 mkdir -p "$copy"
 
-# scratch copy of the tracked files, with the changes on top
+# scratch copy of the tracked files, with the planted faults on top
 git ls-files -z | xargs -0 cp --parents -t "$copy"
 if [ "$patch_files" != none ]; then
   for patch_file in $patch_files; do

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
-# Each planted fault must fail the changed bench, first on the check after a clear
-# usage: SIMULATOR_CMD=... scripts/bench_change_faults.sh WORK_DIR
+# Each planted fault of tests/faults/bench_*.patch must fail the bench's run
+# named for it, at each period named for it, first on the check that the
+# cleared ERRORS bits stay clear ("after a clear of")
+# usage: SIMULATOR_CMD=... scripts/bench_faults.sh WORK_DIR
 set -u
 
 work=$(realpath -m "$1")
@@ -10,7 +12,7 @@ missed=0
 
 # fault, run, periods at which it must fail
 while read -r fault run periods; do
-  bash scripts/bench_change.sh "changes/bench_any_period.patch changes/$fault.patch" "$work/$fault" "" "$run" "$periods" \
+  bash scripts/bench_sweep.sh "tests/faults/bench_$fault.patch" "$work/$fault" "" "$run" "$periods" \
     > "$work/$fault.log" 2>&1
   for period in $periods; do
     log="$work/$fault/logs/${run}_$period.log"
