@@ -10,13 +10,13 @@ drop and SRAM-hold cases through the specification alone. Rows 24 to 33 come
 from the review of the speed grade's plan, which worked the worst path
 stage by stage, hold at FF with SLVT cells, the SLVT share and idle ratio,
 the port paths and the drop through the specification and the timing
-report of run R16. Rows 34 to 41 come from the review of the proposed bench
-change (``changes/bench_any_period.patch``), which read the diff against the
-bench in ``tb/`` with the specification's status section and the
-interface's latency, and ran the changed bench with faults planted in copies
-of the RTL. Rows 42 and 43 come from a first pass of that review whose brief
-lacked the requirements' paragraphs on style and tools; its other findings
-are among rows 34 to 41.
+report of run R16. Rows 34 to 41 come from the review of the bench change
+that run R19 rehearsed and that the bench in ``tb/`` now holds. That review
+read the diff against the earlier bench with the specification's status
+section and the interface's latency, and ran the changed bench with faults
+planted in copies of the RTL. Rows 42 and 43 come from a first pass of that
+review whose brief lacked the requirements' paragraphs on style and tools;
+its other findings are among rows 34 to 41.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +394,10 @@ are among rows 34 to 41.
      - low
      - The comment states that clears are made once the stimulus behind the
        events has ended, as every caller does.
-     - The errors run with ``changes/errors_clear_lost.patch`` fails first on
-       the new check; no run of R19 fails it on the released RTL.
+     - The errors run with the planted fault
+       ``tests/faults/bench_errors_clear_lost.patch`` fails first on the new
+       check (``make bench-faults``); no run of R19 fails it on the released
+       RTL.
    * - 38
      - Bench change: the bring-up clear without a settling read applied to
        every run, and its comment missed that the power runs keep their

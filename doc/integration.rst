@@ -427,11 +427,11 @@ margins at SS are +128.0 ps on the ``rx_`` inputs, +287.1 ps on
 outputs. Its test ports work as in 1.1, and ``scan_en`` keeps a hold margin
 of +60.7 ps at FF against ``core_clk`` and +143.8 ps against ``ring_clk``.
 
-The bench that the block was verified with has two runs that do not pass at
-813.8 ps, for reasons of the bench itself (see the README and
-``tb/pending``). A top that runs the block at 1228.8 MHz should know that
-the partial-load figures come from a window of 19.53 us, and that
-``ERRORS`` events can arrive up to 96.5 ns after their cause (Register
-ring, above). A change of the bench that lets both runs pass at any period
-is proposed in ``changes/bench_any_period.patch``; the speed grade stays
-open until the bench that the project is verified with takes it.
+The bench runs at the grade's own period, and every run passes at
+813.8 ps. Its partial-load window there is twelve symbols (46.9 us) rather
+than the five of 904.2 ps, since five symbols at 813.8 ps last less than
+the 20 us that the window needs, so the partial-load figures of the two
+grades come from different windows. ``ERRORS`` events can arrive up to
+96.5 ns after their cause (Register ring, above), and driver software must
+wait that long after the cause ends before it clears them, as the bench
+does.

@@ -1210,17 +1210,18 @@ taps are 1.1's, and so is the utilization range (50 to 56%). The floorplan
 check holds the layout to about 53% at the floorplan, 1.6:1, the die area
 of 1.1 and 1.1's pins.
 
-*Bench at the new clock.* The locked bench runs at the period of the design
-file. Its partial-load run asks for a window of at least 20 us, which its
-24,000 cycles give at 1105.92 MHz (21.7 us) but not at 1228.8 MHz
-(19.5 us). That run therefore fails at the speed grade on this rule alone,
-which is listed as open, and the power report measures its window all the
-same and says so.
-The errors run also fails there, because it clears ``RELEASE_RANGE``
-sooner after the release pointer returns than the status latency allows. A
-change of the bench that chooses the window from the period and times every
-clear from the status latency is proposed in ``changes/bench_any_period.patch``
-(run R19), and the speed grade stays open until the bench takes it.
+*Bench at the new clock.* The bench runs at the period of the design
+file. Its partial-load window must last at least 20 us. Five symbols at one
+beat in four give that at 833.5 ps and more (21.7 us at 904.2 ps), so there
+the window is symbol 2 to symbol 6, as at release 1.0. At a shorter period
+the window runs over twelve symbols into the next subframe, which hold the
+workload's mix, and at 813.8 ps it lasts 46.9 us (8,387.9 to 55,271.0 ns).
+Every clear of ``ERRORS`` waits for the last copy that can carry the events
+it clears, from the status latency of Register ring and crossings, and the
+cleared bits must still read 0 one latency later. The bench in the first
+releases used the five-symbol window and fixed clear times at every period,
+which failed the partial and errors runs at 813.8 ps; run R19 rehearsed the
+change and run R20 signed the speed grade off with it.
 
 Settings that differ from 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,13 +44,13 @@ Commands
 
 .. code-block:: text
 
-   # scratch clone beside a copy of the lock (shared/lock, copied from the project's lock)
+   # scratch clone beside a scratch copy of the lock, where signoff lock looks for it
    make VARIANT=fast THREADS=8 layout          # speed grade netlists; DEF equal to R17's
    signoff run signoff/tambour_pmd_fast.toml --only design,bench -j 4 --out build/rehearsal/locked_fast_bench
    signoff run signoff/tambour_pmd.toml --only design,bench,coverage,mutants -j 6 --out build/rehearsal/locked_904
    git pull                                     # 4cd8154
    patch -p1 < changes/bench_any_period.patch
-   cp tb/tambour_pmd_tb.sv ../shared/lock/tb/   # the scratch lock takes the changed bench
+   # the scratch copy of the lock takes the changed tb/tambour_pmd_tb.sv
    # tb/pending: the six tambour_pmd_fast rows removed, since nothing fails under them
    signoff lock                                 # LOCK PASS
    signoff run signoff/tambour_pmd.toml --only design,bench,coverage,mutants -j 4 --out build/rehearsal/patched_904
@@ -223,3 +223,19 @@ Not done, and what follows
   (``BENCH_ACCEPTED`` in the Makefile) is to be removed.
 - The bench's seed is fixed at 1, as sign-off runs it; seeds 2 to 4 were
   tried on the first version during the review only.
+
+Where the change went
+---------------------
+
+The lock's bench took the change whole: its ``tb/tambour_pmd_tb.sv`` is
+the bench of ``tb/`` with this run's patch applied (SHA-256
+``6820300fd7a23d1f3b6a187e975a912b79158f914ac8c99411f8a61bbade1650``).
+Commit 105cd0f copied it into ``tb/`` and dropped the speed grade's six
+rows of ``tb/pending``. Commit 1779331 retired the patch and the make
+target that applied it. The sweep and the planted faults stay as checks of
+the bench in ``tb/``: ``make bench-sweep`` runs the twelve runs at 904.2 and
+813.8 ps and the partial and errors runs from 800 to 1000 ps, and ``make
+bench-faults`` plants the three faults, now ``tests/faults/bench_*.patch``,
+each of which must still be caught first by the stay-clear check after a
+clear. Both are in CI. The speed grade's sign-off, its power figures over
+the new window and the removal of ``BENCH_ACCEPTED`` are in run R20.
