@@ -236,6 +236,21 @@ slvt-share:
 	python3 scripts/slvt_share.py $(ROUTED_NETLIST) --synth $(NETLIST) $(addprefix --lef ,$(CELL_LEFS)) \
 	  $(SLVT_OPTIONS) --report $(REPORT_DIR)/slvt_share.txt
 
+# Where a layout's static drop comes from: sign-off's drop map and power
+# of IR_CONFIG by unit and 20 um tile, beside those of IR_AGAINST. It reads
+# the sign-off folders of a whole run and rebuilds nothing.
+.PHONY: ir-map
+IR_CONFIG ?= tambour_pmd_fast
+IR_DEF ?= $(BUILD)/fast/flow/final.def
+IR_AGAINST ?= tambour_pmd_eco
+IR_AGAINST_DEF ?= $(BUILD)/eco/flow/final.def
+ir-map:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/ir_drop_map.py --ir $(BUILD)/signoff/$(IR_CONFIG)/ir --power $(BUILD)/signoff/$(IR_CONFIG)/power/instances.tsv \
+	  --def $(IR_DEF) --compare-ir $(BUILD)/signoff/$(IR_AGAINST)/ir \
+	  --compare-power $(BUILD)/signoff/$(IR_AGAINST)/power/instances.tsv --compare-def $(IR_AGAINST_DEF) \
+	  --lef $(KIT_DIR)/lef/fakeram_256x128.lef --report $(REPORT_DIR)/ir_map_$(IR_CONFIG).txt
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 

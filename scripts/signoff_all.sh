@@ -90,6 +90,7 @@ steps=(
   "fast-scan-shift|make scan-shift $on_fast"
   "fast-scan-shift-cases|make scan-shift-cases $on_fast"
   "fast-views|make views $on_fast"
+  "fast-ir-map|make ir-map THREADS=$threads BUILD=$build"
 )
 
 chosen=" $* "
