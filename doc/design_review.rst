@@ -448,5 +448,7 @@ its other findings are among rows 34 to 41.
        report's acceptance of the 20 us failure belong to the bench in
        ``tb/``, and both change when the bench takes the change.
      - low
-     - Listed in run R19's record for the sign-off that follows the change.
-     - Not yet covered: the bench in ``tb/`` still fails at 813.8 ps.
+     - The power report lost its accepted failure when the bench took the
+       change, and the partial figure was measured again over the new
+       window (35.3%, from 36.1%).
+     - Run R20: the speed grade's power runs pass with no accepted failure.

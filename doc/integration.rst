@@ -389,7 +389,7 @@ Speed grade
 pins, abstract, ports, behaviour, register map, ring clock, resets and test
 protocol of ``tambour_pmd``, so a top can place either grade in the same
 spot with the same routes. What differs for a top that clocks the block at
-1228.8 MHz is below, from run R17. Its views come from
+1228.8 MHz is below, from run R20, which signed it off. Its views come from
 ``make VARIANT=fast views`` into ``build/fast/views``, under the same file
 names, with timing models and SDC at 813.8 ps.
 
@@ -408,10 +408,11 @@ names, with timing models and SDC at 813.8 ps.
      - mean 74.8 / 42.8 ps, latest 77.3 / 44.4 ps, skew 7.8 / 6.0 ps
    * - Power at TT, SRAMs at the stated 4 mW each
      - 57.19 mW by sign-off; standard cells 13.70 mW at full load,
-       4.95 mW at partial load and 0.57 mW at idle (``make VARIANT=fast
+       4.83 mW at partial load and 0.57 mW at idle (``make VARIANT=fast
        power``, at 813.8 ps)
    * - Static drop with the same M8 straps
-     - 0.430% on VDD and 0.390% on VSS
+     - 0.430% on VDD and 0.390% on VSS, worst in the north-west corner at
+       the sample input's registers
    * - Setup and hold inside the block
      - +22.5 ps at SS and +4.9 ps at FF
 

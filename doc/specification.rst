@@ -1205,6 +1205,22 @@ the cap, all within the limits. The SRAMs are counted at the stated 4 mW
 each whatever the clock, so total power rises from 55.3 mW to about
 57 mW, and the static drop from 0.34% to about 0.35% on each rail.
 
+Run R20 measured partial load at 35.3% and idle at 4.1% of full load
+(13.70 mW), and a drop of 0.430% on VDD and 0.390% on VSS, which is above
+the estimate and about a sixth of the specification's 2.5% limit. The
+estimate scaled the drop with total power, which the SRAMs set and which
+rose only 3.5%, but the drop follows the local density. Both worst nodes
+sit in the north-west corner, where they also sit in 1.1's layout: the
+sample input's output registers, its clock gate (VSS, at 15.4 by 118.8 um)
+and the clock leaf buffers that drive them (VDD, at 12.7 by 107.7 um),
+halfway between two rows of the top's M8 straps. The layout's repairs put
+much of that stage in SLVT, so within 10 um of the worst node the
+standard cells draw 46% (VDD) and 59% (VSS) more than in 1.1. The
+combiner's SLVT cells are not the cause (its tiles reach 2.5 mV against
+3.0 mV), nor is the SRAM row (2.1 mV at most) or the straps, since the grid
+is 1.1's and no feed point carries more than 1.14 mA. ``make ir-map``
+gives this reading by unit and 20 um tile.
+
 *Floorplan.* The outline (545 rows of 4410 sites), pins, SRAM row, grid and
 taps are 1.1's, and so is the utilization range (50 to 56%). The floorplan
 check holds the layout to about 53% at the floorplan, 1.6:1, the die area

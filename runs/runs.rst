@@ -224,3 +224,15 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - n/a
      - n/a
      - :doc:`r19_bench_change`
+   * - R20
+     - be9b0ec
+     - speed grade signed off with the bench that takes any period: full
+       sign-off of all four configurations (``--record``) and own scripts,
+       clean checkout; drop map of the speed grade against 1.1
+     - +22.5 (fast, 813.8 ps)
+     - 0
+     - +4.9 (fast)
+     - none
+     - 0
+     - 4,952 (fast)
+     - :doc:`r20_speed_grade_signoff`

@@ -82,6 +82,10 @@ tambour_pmd_fast,bench_combiner_lanes,4
 tambour_pmd_fast,bench_cycles,28800
 tambour_pmd_fast,bench_idle_end_ns,5728.12
 tambour_pmd_fast,bench_idle_start_ns,1658.12
+tambour_pmd_fast,bench_partial_beats_per_cycle,0.25
+tambour_pmd_fast,bench_partial_end_ns,55271
+tambour_pmd_fast,bench_partial_reads_per_cycle,0.25
+tambour_pmd_fast,bench_partial_start_ns,8387.86
 tambour_pmd_fast,bench_subcarriers_per_cycle,1
 tambour_pmd_fast,bench_workload_end_ns,24015
 tambour_pmd_fast,bench_workload_start_ns,572.649
