@@ -159,7 +159,9 @@ Layouts
      - 83881f142177f75b
      - f2a4397170d2778d
 
-The build folders of R17 and R18 did not survive the machine's restart, so
+A GDS holds the date on which it was written in its library and structure
+headers, so its SHA-256 holds for this run only; R21 compared the GDS with
+those dates masked. The build folders of R17 and R18 did not survive the machine's restart, so
 these DEFs were not compared with theirs byte for byte. The speed grade's
 DEF equals that of a separate build at four threads in a working tree.
 

@@ -236,3 +236,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,952 (fast)
      - :doc:`r20_speed_grade_signoff`
+   * - R21
+     - 5f0edf9
+     - release 1.4: sign-off of all four configurations with the release
+       bars, own scripts and the drop map, clean checkout; all four pass
+     - +22.5 (fast, 813.8 ps)
+     - 0
+     - +4.9 (fast)
+     - none
+     - 0
+     - 4,952 (fast)
+     - :doc:`r21_release_1_4`
