@@ -60,3 +60,24 @@ eco_gds_command = $(GDS_PYTHON) scripts/gds.py $(ECO_FLOW_DIR)/final.def $(ECO_G
 
 # Runs of the bench outside sign-off, as tb/run.sh takes SIMULATOR_CMD
 BENCH_SIMULATOR := poppy sim
+
+# The status ECO of release 1.5: the cones of the patched netlist, then
+# eco/status_wait.tcl on the routed database of 1.1
+status_cones_command = ECO_NETLIST=$(STATUS_NETLIST) ECO_START_NETLIST=$(ECO_FLOW_DIR)/final.v \
+  ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl FLOW_DIR=$(STATUS_FLOW_DIR) \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_cones.tcl \
+  > $(STATUS_FLOW_DIR)/cones.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/cones.log; exit 1; }
+
+status_eco_command = FLOW_DIR=$(STATUS_FLOW_DIR) ECO_START=$(ECO_FLOW_DIR)/eco.odb ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl \
+  ECO_CHAINS=$(ECO_FLOW_DIR)/scan_chains.tsv SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_wait.tcl \
+  > $(STATUS_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/eco.log; exit 1; }
+
+status_gds_command = $(GDS_PYTHON) scripts/gds.py $(STATUS_FLOW_DIR)/final.def $(STATUS_GDS) tambour_pmd \
+  > $(STATUS_FLOW_DIR)/gds.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/gds.log; exit 1; }
+
+status_equivalence_command = tools/eqcheck.sh eco $(STATUS_FLOW_DIR) $(STATUS_SYNTH_DIR) $(STATUS_DIR)/equivalence/eco \
+  $(THREADS) $(STATUS_RTL_FILES)
+
+# The status bench, one small simulation at a time
+STATUS_BENCH_SIMULATOR := poppy sim --threads 2 --build-threads 2
