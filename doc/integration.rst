@@ -82,6 +82,36 @@ Clocks and resets
      - asynchronous, active low, held for at least 3 ``ring_clk`` edges with
        the clock running
 
+``ring_clk`` may run slower than 100 MHz, for example where the register
+ring is clocked down. The core's first status transfer after a core reset
+waits for the ring side, and how it does so sets the slowest ring clock that
+each layout supports:
+
+.. list-table:: Supported ``ring_clk``
+   :header-rows: 1
+
+   * - Layout
+     - After a core reset the core waits for
+     - ``ring_clk``
+   * - ``tambour_pmd_status_eco`` (release 1.5, handed off)
+     - 64 ``core_clk`` cycles and four ``ring_clk`` edges
+     - 100 MHz or slower, without a lower bound (status bench passes from
+       10 to 100 ns, run R22)
+   * - ``tambour_pmd_eco`` (1.1), ``tambour_pmd`` (1.0),
+       ``tambour_pmd_compact``
+     - 64 ``core_clk`` cycles
+     - 42 to 100 MHz (period up to 23.8 ns)
+   * - ``tambour_pmd_fast``
+     - 64 ``core_clk`` cycles at 813.8 ps
+     - 47 to 100 MHz (period up to 21.4 ns)
+
+Below those bounds a layout that waits for the 64 cycles alone can lose the
+``CORE_RESET`` event or copy a status word twice, and can leave the
+handshake copying one to two ring cycles apart until the next reset (run
+R22, and the specification's Register ring and crossings). The bounds allow
+for a synchronizer that resolves one edge late, which simulation does not
+show; without it the status bench passes up to 30 ns.
+
 Our clock report (``make clock-report`` with sign-off's parasitics, run R11)
 gives the clock arrival at the block's registers, counted from the clock
 pin:

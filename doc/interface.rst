@@ -419,8 +419,13 @@ returns the last word copied before the reset, or the word of a transfer
 that the core had started before the reset and that lands up to three ring
 cycles after the reset takes effect. After the core reset ends, the first
 copy of a new word, which also sets ``CORE_RESET``, comes no earlier than 64
-``core_clk`` cycles later (see :doc:`specification`, Register ring and
-crossings). A ring reset clears ``STATUS`` to 0 until the next copy.
+``core_clk`` cycles later, and no later than ``4 Tr`` after the later of
+those 64 cycles and ``5 Tr`` (``Tr`` is the ``ring_clk`` period), at any
+``ring_clk`` period of 10 ns or longer. Release 1.1, the compact derivative
+and the speed grade end the wait after the 64 cycles alone, so they need a
+ring clock of at least 42 MHz at 904.2 ps and 47 MHz at 813.8 ps (see
+:doc:`specification`, Register ring and crossings). A ring reset clears
+``STATUS`` to 0 until the next copy.
 
 .. list-table:: ``ERRORS`` bits
    :header-rows: 1
@@ -459,8 +464,8 @@ change of ``ENABLED``, ``ACTIVE``, ``READY`` or the write pointer is in
 ``STATUS`` at most ``9 Tr + 6 Tc`` after the ``core_clk`` edge at which it
 happens. A read packet that enters the node at the ``ring_clk`` edge that
 ends this time, or later, returns the new value. ``CORE_RESET`` goes out in
-the first word after a core reset only, and lands at most four ring cycles
-after the 64 cycles that follow the reset's end. The bounds hold while both
+the first word after a core reset only, within the bound given above for
+``STATUS``. Two copies are at least four ring cycles apart. The bounds hold while both
 domains run out of reset, and :doc:`specification` (Status latency) derives
 them and gives their values at both clocks. Software that clears an event
 must wait this long after the cause ends, or a copy still on its way sets

@@ -426,19 +426,57 @@ ones for the next transfer, so no event is lost or counted twice, and the
 ring side never has to reach into the core domain to clear them. Both
 handshakes return to idle when either side is reset.
 
-After a core reset the core waits 64 ``core_clk`` cycles before it latches
-its first status word. A core reset can drop the request while the ring
-side is still synchronizing it, and the wait of more than three ring cycles
-lets that sample end before the held word changes. Such a transfer, started
-before the reset, can still be copied up to three ring cycles after the
-reset takes effect. It carries the word and events from before the reset,
-and an acknowledge that reaches the core while its request is 0 clears
-nothing. The first copy of a word latched after the reset, which sets the
-core-reset event in ``ERRORS``, comes no earlier than 64 ``core_clk`` cycles
-after the core reset ends (the fifth rising edge after ``core_rst_n``
-rises), and normally within four ring cycles after that. Apart from that
-one earlier transfer, ``STATUS`` keeps the last word copied before the
-reset until then.
+After a core reset the core waits before it latches its first status word.
+A core reset can drop the request while the ring side is still
+synchronizing it, and an acknowledge of the dropped transfer can still be on
+its way. Such a transfer, started before the reset, can still be copied up
+to three ring cycles after the reset takes effect. It carries the word and
+events from before the reset, and an acknowledge that reaches the core while
+its request is 0 clears nothing. The wait has to outlast all of that, so
+that the held word never changes at a ring edge that copies it and the ring
+side sees the request low before it rises again.
+
+From release 1.5 the wait ends on evidence from the ring side. The ring
+node toggles a flop (``ring_tick``) at every ``ring_clk`` edge while it is
+out of reset, and the core link counts the toggle's changes through a
+two-flop synchronizer from the end of the core reset. The first new word is
+latched once the core has counted 64 ``core_clk`` cycles and four
+``ring_clk`` edges. Every counted change comes from a ring edge after the
+request fell, since the reset lasts at least 18 core cycles, and within
+four ring edges after the request falls the ring side has taken the fall
+through its synchronizer (two edges), made its last copy (one more) and
+dropped the acknowledge (one more). The core sees that fall no later than the fourth change, since both
+cross through two flops from the same ring edge, and it latches the word
+one cycle after. This holds for any ``ring_clk`` period of 10 ns or
+longer. At 100 MHz the four ring edges come before the 64 cycles at both
+core clocks, so the wait ends exactly as it did.
+
+The first copy of a word latched after the reset, which sets the core-reset
+event in ``ERRORS``, comes no earlier than 64 ``core_clk`` cycles after the
+core reset ends (the fifth rising edge after ``core_rst_n`` rises), and no
+later than four ring cycles after the later of those 64 cycles and five
+ring cycles. Apart from the one earlier transfer, ``STATUS`` keeps the last
+word copied before the reset until then. A ring clock that stops, or a ring
+reset that lasts, holds the core's first transfer until the ring runs
+again. The toggle costs one ``ring_clk`` flop and six ``core_clk`` flops on
+the free clock.
+
+Release 1.1 and the two layouts built from its RTL, the compact derivative
+and the speed grade, wait for the 64 cycles alone. From the core edge at
+which the shortest reset takes effect to the first new word there are 82
+core cycles (18 of reset, 64 of wait). The last stale copy comes at the
+second ring edge after that edge, or the third when the ring side's first
+synchronizer stage resolves late, and its acknowledge needs three more core
+cycles to be seen. The wait therefore holds for ring periods up to 39 core
+cycles without a late resolution and 26 with one: 23.8 ns at 904.2 ps and
+21.4 ns at 813.8 ps, a ring clock of at least 42 and 47 MHz. The status
+bench (``tests/tambour_pmd_status_tb.sv``), whose simulation resolves no
+stage late, passes on that RTL at ring periods of 10, 20 and 30 ns and
+fails from 40 ns on at both core clocks (run R22). Past the limit a
+``CORE_RESET`` event can be lost, and a reset that the ring side sees as a
+short low pulse on the request leaves three handshake edges in flight, so
+that copies follow one to two ring cycles apart and the held word can
+change at a copy edge.
 
 Status latency
 ~~~~~~~~~~~~~~
@@ -516,8 +554,10 @@ that enters the node at that edge or later returns it.
 The times are at the 10 ns ring clock. To each bound add the
 synchronizers' setup windows and clock-to-output delays, a few ps each. The
 bounds hold while both
-domains run out of reset. After a core reset the first word is latched 64
-``core_clk`` cycles after the reset ends, as described above. An event
+domains run out of reset. After a core reset the first word is latched as
+described above. Two copies are at least four ring cycles apart, because
+between them the ring side has to see the request fall and rise again
+through its synchronizer. An event
 that happens during a ring reset lands within the same bound, counted from
 the ``ring_clk`` edge at which that reset ends. ``CONFIG_REFUSED``
 does not cross, and is set at the ``ring_clk`` edge that ends the refused
