@@ -16,7 +16,16 @@ read the diff against the earlier bench with the specification's status
 section and the interface's latency, and ran the changed bench with faults
 planted in copies of the RTL. Rows 42 and 43 come from a first pass of that
 review whose brief lacked the requirements' paragraphs on style and tools;
-its other findings are among rows 34 to 41.
+its other findings are among rows 34 to 41. Rows 44 to 48 come from the status ECO of release 1.5.
+Row 44 is the case that started it (run R22). Rows 45 to 47 come from the
+review of the change, which worked a core reset at each phase of the
+handshake, ring resets during the wait, both resets together, scan shift,
+the slowest and fastest ring clocks and the crossing's qualifying condition
+through the requirements, the specification and the patch, and ran a model
+of both clock domains, outside the project, in which every first
+synchronizer stage may resolve either way: 4,000 runs of the patched RTL
+found nothing, and the same checks failed the RTL of 1.1 in about 8% of
+runs. Row 48 comes from sign-off's mutants on the patched RTL.
 
 .. list-table::
    :header-rows: 1
@@ -176,10 +185,14 @@ its other findings are among rows 34 to 41.
      - The specification allows that one transfer, with the word from before
        the reset, up to three ring cycles after the reset takes effect, and
        bounds the first copy of a new word to 64 ``core_clk`` cycles after
-       the reset ends and four ring cycles more.
+       the reset ends and four ring cycles more. From release 1.5 the wait
+       also counts four ring edges (row 44), and the latest first copy is
+       four ring cycles after the later of the 64 cycles and five ring
+       cycles.
      - ``core_reset``: 40 resets swept over the handshake with back-to-back
        reads of ``STATUS`` and ``ERRORS``; an RTL copy without the 64-cycle
-       wait fails it.
+       wait fails it. The status bench at ring periods of 10 to 100 ns
+       (row 44).
    * - 15
      - SRAM hold at FF with the bank registers behind two gates and the SRAMs
        on the free tree: about -1 ps by the plan's own figures, and the free
@@ -452,3 +465,69 @@ its other findings are among rows 34 to 41.
        change, and the partial figure was measured again over the new
        window (35.3%, from 36.1%).
      - Run R20: the speed grade's power runs pass with no accepted failure.
+   * - 44
+     - A short core reset at a ring period of 40 ns or more: a transfer from
+       before the reset is copied just before the 64 cycles end, the core
+       latches its first word while that acknowledge is on its way, and
+       ``CORE_RESET`` is lost; from 60 ns a reset that the ring side sees
+       as a short low pulse leaves the handshake copying one to two ring
+       cycles apart. The 64-cycle wait holds only while two ring periods and
+       three core cycles fit into 81 core cycles.
+     - high
+     - The ring node toggles ``ring_tick`` at every ring edge, and the core
+       link counts four changes through a two-flop synchronizer after the
+       reset before its first transfer (``eco/status_wait.patch``, release
+       1.5). The crossing entry lists ``ring_tick`` as a synchronized level.
+       The compact derivative and the speed grade keep the RTL of 1.1 and
+       state a 30 ns bound on the ring period.
+     - Status bench: fails on the RTL of 1.1 from 40 ns (run R22), passes on
+       the patched RTL and the ECO's netlists from 10 to 100 ns at 904.2
+       ps, 813.8 ps and 2 ns (runs R23 and R24, and CI).
+   * - 45
+     - Four-state simulation of the netlist of 1.5 with ``core_rst_n``
+       released before the ring reset takes effect: ``ring_tick`` is unknown
+       while the core counts, ``ring_edges`` and then the request turn
+       unknown, and every read of ``STATUS`` and ``ERRORS`` returns unknown
+       bits until the next core reset. The RTL stays known.
+     - low
+     - None in the design, since hardware has no unknown state. The
+       integration notes tell a four-state netlist simulation to release
+       the ring reset first or start from random values.
+     - The review's netlist run; the bench, the status bench and the reset
+       check release the ring reset first.
+   * - 46
+     - The specification derived 1.1's limit from 82 core cycles and a
+       late-resolving first stage at the third ring edge, which gave 23.8
+       and 21.4 ns. The RTL latches after 81 cycles, and that edge lies
+       within a few hundred ps of the reset's effect, so the limit is about
+       35 ns at 904.2 ps and 31 ns at 813.8 ps.
+     - low
+     - The derivation is corrected, and the layouts with the 64-cycle wait
+       are supported to a 30 ns ring period, the slowest at which the
+       status bench passes on their RTL.
+     - Run R22 (30 ns passes, 40 ns fails); the review's model passes 1.1 at
+       35.2 ns and loses ``CORE_RESET`` from 36.0 ns at 904.2 ps.
+   * - 47
+     - The specification ordered the acknowledge's fall before the fourth
+       counted change because both cross two flops from the same ring
+       edge, but two synchronizers can resolve a core edge apart.
+     - low
+     - The reason is stated from the reset's length: the first counted edge
+       is at least a ring period after the last edge that can sample the
+       request high, so the stale acknowledge rises by the second counted
+       edge and falls by the third, a ring period before the fourth.
+     - The review's model with random resolution (4,000 runs); the status
+       bench.
+   * - 48
+     - Mutant: the core reset no longer clears the 64-cycle count. At a
+       10 ns ring clock and 904.2 ps the four ring edges and the copy's own
+       synchronizer alone bring the first copy to within 0.6 ns of the 64
+       cycles, so neither the bench in ``tb/`` nor the status bench at that
+       core clock saw it.
+     - low
+     - None in the design. The status bench runs at a 2 ns core clock too,
+       where the 64-cycle count ends the wait, and catches the mutant there
+       (first new word 100 ns after the reset ends, against 128 ns).
+     - Sign-off's mutants with the status bench as an extra bench (run
+       R23); at a release the bench in ``tb/`` alone counts, and the mutant
+       is listed as a survivor there.

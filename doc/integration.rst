@@ -98,19 +98,24 @@ each layout supports:
      - 100 MHz or slower, without a lower bound (status bench passes from
        10 to 100 ns, run R22)
    * - ``tambour_pmd_eco`` (1.1), ``tambour_pmd`` (1.0),
-       ``tambour_pmd_compact``
+       ``tambour_pmd_compact``, ``tambour_pmd_fast``
      - 64 ``core_clk`` cycles
-     - 42 to 100 MHz (period up to 23.8 ns)
-   * - ``tambour_pmd_fast``
-     - 64 ``core_clk`` cycles at 813.8 ps
-     - 47 to 100 MHz (period up to 21.4 ns)
+     - 33.3 to 100 MHz (period up to 30 ns)
 
-Below those bounds a layout that waits for the 64 cycles alone can lose the
+Below that bound a layout that waits for the 64 cycles alone can lose the
 ``CORE_RESET`` event or copy a status word twice, and can leave the
 handshake copying one to two ring cycles apart until the next reset (run
-R22, and the specification's Register ring and crossings). The bounds allow
-for a synchronizer that resolves one edge late, which simulation does not
-show; without it the status bench passes up to 30 ns.
+R22, and the specification's Register ring and crossings). The status bench
+passes on that RTL up to 30 ns and fails from 40 ns at both core clocks,
+and by analysis the limit is about 35 ns at 904.2 ps and 31 ns at
+813.8 ps.
+
+In a four-state simulation of the netlist of release 1.5, let the ring
+reset take effect before ``core_rst_n`` rises, or start the registers at
+random values. With the core out of reset first, ``ring_tick`` is still
+unknown when the core counts its changes, and ``STATUS`` and ``ERRORS`` read
+as unknown until the next core reset. Hardware has no unknown state, and
+the RTL stays known in the same order.
 
 Our clock report (``make clock-report`` with sign-off's parasitics, run R11)
 gives the clock arrival at the block's registers, counted from the clock

@@ -423,8 +423,8 @@ copy of a new word, which also sets ``CORE_RESET``, comes no earlier than 64
 those 64 cycles and ``5 Tr`` (``Tr`` is the ``ring_clk`` period), at any
 ``ring_clk`` period of 10 ns or longer. Release 1.1, the compact derivative
 and the speed grade end the wait after the 64 cycles alone, so they need a
-ring clock of at least 42 MHz at 904.2 ps and 47 MHz at 813.8 ps (see
-:doc:`specification`, Register ring and crossings). A ring reset clears
+``ring_clk`` period of 30 ns or shorter (see :doc:`specification`, Register
+ring and crossings). A ring reset clears
 ``STATUS`` to 0 until the next copy.
 
 .. list-table:: ``ERRORS`` bits

@@ -442,12 +442,14 @@ out of reset, and the core link counts the toggle's changes through a
 two-flop synchronizer from the end of the core reset. The first new word is
 latched once the core has counted 64 ``core_clk`` cycles and four
 ``ring_clk`` edges. Every counted change comes from a ring edge after the
-request fell, since the reset lasts at least 18 core cycles, and within
-four ring edges after the request falls the ring side has taken the fall
-through its synchronizer (two edges), made its last copy (one more) and
-dropped the acknowledge (one more). The core sees that fall no later than the fourth change, since both
-cross through two flops from the same ring edge, and it latches the word
-one cycle after. This holds for any ``ring_clk`` period of 10 ns or
+request fell, since the reset lasts at least 17 core cycles. So the first
+counted edge comes at least one ring period after the last ring edge that
+can sample the request high. A stale transfer is then copied by the second
+counted edge, and its acknowledge rises by then and falls by the third,
+a full ring period before the fourth. The core also needs its synchronized
+acknowledge at 0 to start, so it never takes that acknowledge for its own,
+and the held word changes at least two ring periods after the last stale
+copy. This holds for any ``ring_clk`` period of 10 ns or
 longer. At 100 MHz the four ring edges come before the 64 cycles at both
 core clocks, so the wait ends exactly as it did.
 
@@ -463,20 +465,19 @@ the free clock.
 
 Release 1.1 and the two layouts built from its RTL, the compact derivative
 and the speed grade, wait for the 64 cycles alone. From the core edge at
-which the shortest reset takes effect to the first new word there are 82
-core cycles (18 of reset, 64 of wait). The last stale copy comes at the
-second ring edge after that edge, or the third when the ring side's first
-synchronizer stage resolves late, and its acknowledge needs three more core
-cycles to be seen. The wait therefore holds for ring periods up to 39 core
-cycles without a late resolution and 26 with one: 23.8 ns at 904.2 ps and
-21.4 ns at 813.8 ps, a ring clock of at least 42 and 47 MHz. The status
-bench (``tests/tambour_pmd_status_tb.sv``), whose simulation resolves no
-stage late, passes on that RTL at ring periods of 10, 20 and 30 ns and
-fails from 40 ns on at both core clocks (run R22). Past the limit a
-``CORE_RESET`` event can be lost, and a reset that the ring side sees as a
-short low pulse on the request leaves three handshake edges in flight, so
-that copies follow one to two ring cycles apart and the held word can
-change at a copy edge.
+which the shortest reset takes effect to the edge that latches the first
+new word there are 81 core cycles (17 of reset, 64 of wait). The last stale
+copy lands up to two ring periods after the request falls, and its
+acknowledge needs up to three core cycles more to be seen, so the wait
+holds only while two ring periods and three core cycles fit into those 81:
+a ring period up to about 35 ns at 904.2 ps and 31 ns at 813.8 ps. The
+status bench (``tests/tambour_pmd_status_tb.sv``) passes on that RTL at
+ring periods of 10, 20 and 30 ns and fails from 40 ns on at both core
+clocks (run R22), so we support those layouts down to a 30 ns ring period
+(33.3 MHz). Past the limit a ``CORE_RESET`` event can be lost, and a reset
+that the ring side sees as a short low pulse on the request leaves three
+handshake edges in flight, so that copies follow one to two ring cycles
+apart and the held word can change at a copy edge.
 
 Status latency
 ~~~~~~~~~~~~~~
@@ -1312,6 +1313,50 @@ Settings that differ from 1.1
      - Floorplan
 
 Every other setting is that of 1.1.
+
+Status ECO
+----------
+
+Release 1.5 carries the wait of Register ring and crossings into the routed
+layout of 1.1 as a functional ECO (``make status-eco``). The RTL of 1.0 and
+1.1 and their scripts stay as they are, so ``make layout`` and ``make eco``
+still rebuild both layouts byte for byte. ``make`` copies ``rtl/`` to
+``build/status_eco/rtl``, applies ``eco/status_wait.patch`` to the copy and
+synthesizes it with the project's own synthesis script.
+
+``eco/status_cones.tcl`` reads the patched netlist. The registers that the
+layout of 1.1 lacks are the new ones (``ring_tick``, the toggle's two
+synchronizer flops, ``tick_seen`` and the three bits of ``ring_edges``).
+The registers and clock gates whose fan-in cone reaches a new register are
+the changed ones: the six ``pending`` bits, ``status_request`` and the
+enable of the held word's clock gate. Each cone is traced back to
+registers, ports and the reset selects, and a net that reaches such a start
+through buffers and inverters alone counts as that start with its parity.
+The cones hold 22 gates.
+
+``eco/status_wait.tcl`` builds them into the routed database of 1.1. A start
+takes the nearest net of the same polarity in the layout's buffer and
+inverter tree behind it, so the core reset comes from the nearest leaf of
+the reset tree, and a new register's inverted output gets an inverter (six
+in all). Each new register is the scan twin of its synthesized flop, placed
+at the centre of the registers of its module on the same clock and hung on
+the clock leaf and scan enable of the nearest one. It is stitched after the
+nearest flop of the shortest chain of its clock, so chains 0 to 10 stay
+within one flop of each other and ``ring_tick`` joins chain 11, and the
+chain file is written again. The changed registers take their new cones, and
+the nine gates of the old cones that no longer drive anything are removed.
+Every start cell is locked while the 35 new cells are legalized into the
+sites of the fillers around them. The nets whose pins changed are routed
+again, and the gaps are filled.
+
+The ECO's own targets come from the cones before it runs: 35 cells added
+(22 gates, 7 registers, 6 inverters), none moved, 9 removed, and at most 80
+nets routed again (35 new, 9 removed, 34 whose pins change, 2 that the
+router may move aside). Sign-off's ``[frozen]`` table holds placement, the
+clock trees, pins, pin order and outline to the routed layout of 1.1, with
+the nine removed gates and the seven new flops as the exceptions. The
+ECO's netlist is proven equal to the patched RTL by the equivalence checker
+(``make status-equivalence``) and by sign-off.
 
 Verification
 ------------

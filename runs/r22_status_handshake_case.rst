@@ -108,17 +108,16 @@ at 904.2 ps; the other periods were not run on that netlist.
 Why
 ---
 
-From the edge at which the shortest core reset takes effect to the first
-new word there are 82 core cycles. A transfer that the ring side was
-synchronizing is copied at the second ring edge after the request fell, or
-the third when its first synchronizer stage resolves late, and the core
-needs three more cycles to see the acknowledge. The 64-cycle wait holds
-only while two ring periods (three with a late resolution) and three core
-cycles fit into 82 core cycles: up to 35.7 ns (23.8 ns) at 904.2 ps and
-32.1 ns (21.4 ns) at 813.8 ps. The simulation resolves no stage late, so it
-fails between 30 and 40 ns, as found. The specification's "more than three
-ring cycles" gave 19.3 ns and was safe but did not state the limit; the
-README listed the wait as a weakness at 100 MHz only.
+From the edge at which the shortest core reset takes effect to the edge
+that latches the first new word there are 81 core cycles. A transfer that
+the ring side was synchronizing is copied up to two ring periods after the
+request fell, and the core needs up to three more cycles to see its
+acknowledge. The 64-cycle wait holds only while two ring periods and three
+core cycles fit into the 81: up to about 35 ns at 904.2 ps and 31 ns at
+813.8 ps, between the passing 30 ns and the failing 40 ns of the sweep. The
+specification's "more than three ring cycles" gave 19.3 ns and was safe
+but did not state the limit; the README listed the wait as a weakness at
+100 MHz only.
 
 What follows
 ------------
@@ -126,7 +125,8 @@ What follows
 The wait must end on evidence from the ring side. Release 1.5 adds it as
 an ECO on the routed layout of 1.1 (run R23). The compact derivative and the
 speed grade keep the RTL of 1.1, so their ``ring_clk`` stays bounded below
-(42 and 47 MHz), which the integration notes and the README list.
+(a period of 30 ns at most), which the integration notes and the README
+list.
 
 Not checked here: ring resets during the sweep, enable changes, beats during
 a reset window, and events other than ``READ_RANGE`` and ``CORE_RESET``.
