@@ -131,18 +131,20 @@ $(GDS): $(FLOW_DIR)/gds.sum
 
 layout: $(GDS) $(if $(VARIANT_SDC_PATCH),$(VARIANT_DESIGN))
 
-# The own checks of a routed layout read CHECK_DIR: by default the ECO's
-# folder, which holds the layout of release 1.1 under the flow's file names,
-# or the flow's folder (the layout of 1.0), or another with the same files.
-# The first two are built on demand.
-CHECK_DIR ?= $(if $(VARIANT),$(FLOW_DIR),$(ECO_FLOW_DIR))
+# The own checks of a routed layout read CHECK_DIR: by default the folder of
+# the status ECO, which holds the layout of release 1.5 under the flow's file
+# names, or the scan_en ECO's (release 1.1), or the flow's (1.0), or another
+# with the same files. The first three are built on demand.
+STATUS_FLOW_DIR := $(BUILD)/status_eco/flow
+CHECK_DIR ?= $(if $(VARIANT),$(FLOW_DIR),$(STATUS_FLOW_DIR))
 check_prerequisite = $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(FLOW_DIR)/$(1),$(if \
-  $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS)))
-# the constraints of that layout: the ECO's patched copy, or the project's
-CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR),$(CHECK_DIR))$(VARIANT),$(TIMED_SDC_DIR),constraints)
+  $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS),$(if $(filter $(STATUS_FLOW_DIR),$(CHECK_DIR)),status-eco)))
+# the constraints of that layout: 1.1's patched copy, or the project's
+CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR) $(STATUS_FLOW_DIR),$(CHECK_DIR))$(VARIANT),$(TIMED_SDC_DIR),constraints)
 # sign-off's parasitics of that layout
 CHECK_PARASITICS ?= $(if $(VARIANT),build/signoff/tambour_pmd_$(VARIANT)/parasitics,$(if \
-  $(filter $(FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd/parasitics,$(BUILD)/signoff/tambour_pmd_eco/parasitics))
+  $(filter $(FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd/parasitics,$(if \
+  $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd_eco/parasitics,$(BUILD)/signoff/tambour_pmd_status_eco/parasitics)))
 
 # skew and insertion delay at SS and FF, SRAMs and clock gates included,
 # with sign-off's parasitics when CLOCK_SPEF_DIR names them
@@ -199,7 +201,9 @@ ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
 # power at three loads, the gated share of core_clk flops and the SLVT share.
 # They read the layout as it stands and rebuild none of it.
 .PHONY: power power-worst gating-share slvt-share
-REPORT_DIR := $(BUILD)/reports
+# CHECK_OUT keeps the outputs of one layout's checks apart from another's.
+CHECK_OUT ?= $(BUILD)
+REPORT_DIR := $(CHECK_OUT)/reports
 ROUTED_NETLIST := $(CHECK_DIR)/final.v
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -216,14 +220,14 @@ POWER_REPORT = python3 scripts/power_report.py --design $(DESIGN_FILE) --netlist
 
 power: $(DESIGN_FILE)
 	@mkdir -p $(REPORT_DIR)
-	$(POWER_REPORT) --out $(BUILD)/power --report $(REPORT_DIR)/power.txt
+	$(POWER_REPORT) --out $(CHECK_OUT)/power --report $(REPORT_DIR)/power.txt
 
 # The same runs with random data on the inputs between transfers give the
 # worst case, whose ratios have no limit.
 power-worst: $(DESIGN_FILE)
 	@mkdir -p $(REPORT_DIR)
 	$(POWER_REPORT) --plusarg +between_beats=random --worst-case \
-	  --out $(BUILD)/power_worst --report $(REPORT_DIR)/power_worst.txt
+	  --out $(CHECK_OUT)/power_worst --report $(REPORT_DIR)/power_worst.txt
 
 gating-share:
 	@mkdir -p $(REPORT_DIR)
@@ -270,13 +274,13 @@ SCAN_SHIFT := tools/scan_shift.sh --netlist $(CHECK_DIR)/final.v --chains $(CHEC
 
 .PHONY: scan-shift scan-shift-cases
 scan-shift:
-	$(SCAN_SHIFT) --out $(BUILD)/scan_shift
+	$(SCAN_SHIFT) --out $(CHECK_OUT)/scan_shift
 
 scan-shift-cases:
-	@mkdir -p $(BUILD)/scan_shift_cases; passed=0; failed=0; \
+	@mkdir -p $(CHECK_OUT)/scan_shift_cases; passed=0; failed=0; \
 	for case in $(SCAN_CASES); do \
-	  name=$$(basename $$case .txt); log=$(BUILD)/scan_shift_cases/$$name.log; \
-	  $(SCAN_SHIFT) --case $$case --out $(BUILD)/scan_shift_cases/$$name > $$log 2>&1; \
+	  name=$$(basename $$case .txt); log=$(CHECK_OUT)/scan_shift_cases/$$name.log; \
+	  $(SCAN_SHIFT) --case $$case --out $(CHECK_OUT)/scan_shift_cases/$$name > $$log 2>&1; \
 	  if [ $$? -ne 0 ] && grep -q -E '^[1-9][0-9]* passed, [1-9][0-9]* failed$$' $$log; then \
 	    echo "$$name: PASS, the test failed on it: $$(tail -n 1 $$log)"; passed=$$((passed + 1)); \
 	  else \
@@ -288,7 +292,7 @@ scan-shift-cases:
 # Hand-off views of the routed block: GDS, abstract LEF, netlist, SPEF and
 # a timing model for each corner, and the SDC of each mode
 .PHONY: views views-check views-cases
-VIEWS_DIR := $(BUILD)/views
+VIEWS_DIR := $(CHECK_OUT)/views
 VIEWS := layout func shift SS TT FF
 VIEW_CORNERS := SS TT FF
 TIMER ?= sta
@@ -331,7 +335,7 @@ views-check:
 	  --signoff-parasitics $(SIGNOFF_PARASITICS) --transition $(PORT_TRANSITION)
 
 # Damaged copies of the views, on each of which the checks must fail
-VIEWS_CASES_DIR := $(BUILD)/views_cases
+VIEWS_CASES_DIR := $(CHECK_OUT)/views_cases
 views-cases:
 	@rm -rf $(VIEWS_CASES_DIR)
 	python3 scripts/views_cases.py $(VIEWS_DIR) $(VIEWS_CASES_DIR) tambour_pmd
@@ -354,7 +358,7 @@ views-cases:
 # SIGNOFF_STEPS names some steps alone
 .PHONY: signoff
 SIGNOFF_STEPS ?=
-signoff: layout eco
+signoff: layout eco status-eco
 	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout
 	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
@@ -387,8 +391,11 @@ model:
 # four-state check that no control output is unknown after reset, and the
 # planted fault of tests/faults that it must catch
 .PHONY: reset-check reset-check-fault
+# RESET_CHECK_RTL names another copy of the RTL, such as the status ECO's.
+RESET_CHECK_RTL ?= rtl
+RESET_CHECK_DIR ?= $(BUILD)/reset_check
 reset-check:
-	bash tools/reset_check.sh $(BUILD)/reset_check rtl
+	bash tools/reset_check.sh $(RESET_CHECK_DIR) $(RESET_CHECK_RTL)
 
 reset-check-fault:
 	rm -rf $(BUILD)/reset_check_fault/rtl && mkdir -p $(BUILD)/reset_check_fault
@@ -442,11 +449,111 @@ $(ECO_FLOW_DIR)/gds.sum: $(ECO_FLOW_DIR)/eco.odb scripts/gds.py flow/settings.tc
 $(ECO_GDS): $(ECO_FLOW_DIR)/gds.sum
 	$(eco_gds_command)
 
+# The status ECO of release 1.5 on the routed layout of 1.1: the RTL with
+# eco/status_wait.patch, in a copy that is synthesized, and the cones of the
+# registers that it adds or changes, built into 1.1's routed database. The
+# RTL and scripts of 1.0 and 1.1 stay as they are.
+.PHONY: status-eco status-rtl status-synth status-equivalence
+STATUS_DIR := $(BUILD)/status_eco
+STATUS_PATCH := eco/status_wait.patch
+STATUS_RTL_DIR := $(STATUS_DIR)/rtl
+STATUS_RTL_FILES := $(patsubst rtl/%,$(STATUS_RTL_DIR)/%,$(RTL_FILES))
+STATUS_SYNTH_DIR := $(STATUS_DIR)/synth
+STATUS_NETLIST := $(STATUS_SYNTH_DIR)/tambour_pmd.v
+STATUS_GDS := $(STATUS_FLOW_DIR)/final.gds
+STATUS_DESIGN := $(STATUS_DIR)/design.json
+status-eco: $(STATUS_GDS) $(STATUS_DESIGN)
+
+$(STATUS_DIR)/rtl.sum: $(RTL_FILES) $(STATUS_PATCH) FORCE
+	$(content_sum)
+
+$(STATUS_RTL_DIR)/patched: $(STATUS_DIR)/rtl.sum
+	rm -rf $(STATUS_RTL_DIR)
+	cp -r rtl $(STATUS_RTL_DIR)
+	patch -d $(STATUS_DIR) -p1 -s --no-backup-if-mismatch < $(STATUS_PATCH)
+	cp $(STATUS_DIR)/rtl.sum $@
+
+status-rtl: $(STATUS_RTL_DIR)/patched
+
+$(STATUS_DESIGN): design.json $(STATUS_RTL_DIR)/patched scripts/patched_design.py
+	python3 scripts/patched_design.py design.json $(STATUS_RTL_DIR) $@
+
+# synthesis of the copy, by the project's own rules in a folder of its own
+$(STATUS_NETLIST): $(STATUS_RTL_DIR)/patched FORCE
+	@$(MAKE) --no-print-directory BUILD=$(STATUS_DIR) RTL_FILES="$(STATUS_RTL_FILES)" THREADS=$(THREADS) synth
+
+status-synth: $(STATUS_NETLIST)
+
+$(STATUS_FLOW_DIR)/cones.sum: $(STATUS_NETLIST) $(ECO_FLOW_DIR)/eco.odb eco/status_cones.tcl eco/status_settings.tcl \
+  flow/settings.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(STATUS_FLOW_DIR)/cones.tcl: $(STATUS_FLOW_DIR)/cones.sum
+	$(status_cones_command)
+
+# As for 1.1, the ECO's folder holds the files that the own checks read,
+# under the flow's names; the floorplan before placement is that of 1.0.
+$(STATUS_FLOW_DIR)/eco.sum: $(STATUS_FLOW_DIR)/cones.tcl $(ECO_FLOW_DIR)/eco.odb eco/status_wait.tcl eco/status_settings.tcl \
+  $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
+	$(content_sum)
+
+$(STATUS_FLOW_DIR)/eco.odb: $(STATUS_FLOW_DIR)/eco.sum
+	$(status_eco_command)
+	ln -sfn eco.odb $(STATUS_FLOW_DIR)/detail_route.odb
+	ln -sfn final.def $(STATUS_FLOW_DIR)/detail_place.def
+	cp $(FLOW_DIR)/scan_swap.def $(STATUS_FLOW_DIR)/
+
+$(STATUS_FLOW_DIR)/gds.sum: $(STATUS_FLOW_DIR)/eco.odb scripts/gds.py flow/settings.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(STATUS_GDS): $(STATUS_FLOW_DIR)/gds.sum
+	$(status_gds_command)
+
+# The status bench at ring_clk periods of 10 to 100 ns, at both core
+# grades and at a 2 ns core clock, where the 64-cycle count ends the wait:
+# it must pass on the patched RTL and fail on the RTL of 1.1, and then pass
+# on the ECO's synthesized and final netlists.
+STATUS_BENCH_DIR := $(STATUS_DIR)/bench
+STATUS_BENCH_PERIODS ?= 10 20 30 40 50 60 70 80 90 100
+STATUS_BENCH_CORE_PERIODS ?= 0.9042 0.8138 2.0
+STATUS_BENCH_NETLIST_PERIODS ?= 10 40 100
+STATUS_BENCH = SIMULATOR_CMD="$(STATUS_BENCH_SIMULATOR)" KIT_MODELS=$(KIT_DIR)/verilog/stdcell bash scripts/status_bench.sh
+.PHONY: status-bench status-bench-netlists
+status-bench: $(STATUS_RTL_DIR)/patched
+	@rm -rf $(STATUS_BENCH_DIR)/rtl; status=0; \
+	for core in $(STATUS_BENCH_CORE_PERIODS); do \
+	  echo "patched RTL, core_clk $$core ns:"; \
+	  $(STATUS_BENCH) $(STATUS_RTL_DIR) $(STATUS_BENCH_DIR)/rtl/patched_$$core "$(STATUS_BENCH_PERIODS)" $$core || status=1; \
+	  echo "RTL of 1.1, core_clk $$core ns:"; \
+	  if $(STATUS_BENCH) rtl $(STATUS_BENCH_DIR)/rtl/released_$$core "$(STATUS_BENCH_PERIODS)" $$core; then \
+	    echo "FAIL: the bench passed on the RTL of 1.1"; status=1; \
+	  else echo "PASS: the bench fails on the RTL of 1.1"; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "status-bench: PASS"; else echo "status-bench: FAIL"; fi; exit $$status
+
+status-bench-netlists: $(STATUS_GDS)
+	@rm -rf $(STATUS_BENCH_DIR)/netlists; status=0; \
+	for core in $(STATUS_BENCH_CORE_PERIODS); do \
+	  for netlist in $(STATUS_NETLIST) $(STATUS_FLOW_DIR)/final.v; do \
+	    name=$$(basename $$(dirname $$netlist)); \
+	    echo "$$netlist, core_clk $$core ns:"; \
+	    $(STATUS_BENCH) $$netlist $(STATUS_BENCH_DIR)/netlists/$${name}_$$core "$(STATUS_BENCH_NETLIST_PERIODS)" $$core || status=1; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "status-bench-netlists: PASS"; else echo "status-bench-netlists: FAIL"; fi; exit $$status
+
+# the ECO's final netlist against the patched RTL
+status-equivalence: $(STATUS_FLOW_DIR)/eco.odb
+	$(call status_equivalence_command)
+
 # Timing of scan_en before and after the ECO: the layouts of 1.0 and of the
 # ECO, each in the functional mode, in shift as released and in shift with
 # the ECO's constraints, at SS, TT and FF, one session each, with sign-off's
 # parasitics of each layout. Then the table and its verdict.
-ECO_TIMING_DIR := $(ECO_DIR)/timing
+# ECO_TIMING_DB and ECO_PARASITICS put a later layout, such as the status
+# ECO's, in the ECO's place.
+ECO_TIMING_DIR ?= $(ECO_DIR)/timing
+ECO_TIMING_DB ?= $(ECO_FLOW_DIR)/eco.odb
 RELEASED_PARASITICS ?= $(BUILD)/signoff/tambour_pmd/parasitics
 ECO_PARASITICS ?= $(BUILD)/signoff/tambour_pmd_eco/parasitics
 ECO_TIMING_CORNERS := SS TT FF
@@ -456,7 +563,7 @@ eco-timing:
 	for corner in $(ECO_TIMING_CORNERS); do \
 	  for layout in released eco; do \
 	    if [ $$layout = released ]; then db=$(FLOW_DIR)/detail_route.odb; spef=$(RELEASED_PARASITICS)/$$corner.spef; \
-	    else db=$(ECO_FLOW_DIR)/eco.odb; spef=$(ECO_PARASITICS)/$$corner.spef; fi; \
+	    else db=$(ECO_TIMING_DB); spef=$(ECO_PARASITICS)/$$corner.spef; fi; \
 	    for mode in func shift eco_shift; do \
 	      case $$mode in func) sdc=$(FUNC_SDC);; shift) sdc=$(SHIFT_SDC);; eco_shift) sdc=$(ECO_SHIFT_SDC);; esac; \
 	      echo "timing of $$layout in $$mode at $$corner"; \

@@ -103,3 +103,29 @@ tambour_pmd_fast,synth_cells,26861
 tambour_pmd_fast,throughput_per_planned_rate,1
 tambour_pmd_fast,timed_endpoints,30614
 tambour_pmd_fast,wire_length_um,296636
+tambour_pmd_status_eco,bench_between_beats_hold,1
+tambour_pmd_status_eco,bench_combiner_lanes,4
+tambour_pmd_status_eco,bench_cycles,28800
+tambour_pmd_status_eco,bench_idle_end_ns,6367.78
+tambour_pmd_status_eco,bench_idle_start_ns,1847.78
+tambour_pmd_status_eco,bench_partial_beats_per_cycle,0.25
+tambour_pmd_status_eco,bench_partial_end_ns,31014.9
+tambour_pmd_status_eco,bench_partial_reads_per_cycle,0.25
+tambour_pmd_status_eco,bench_partial_start_ns,9322.5
+tambour_pmd_status_eco,bench_subcarriers_per_cycle,1
+tambour_pmd_status_eco,bench_workload_end_ns,26676.6
+tambour_pmd_status_eco,bench_workload_start_ns,642.292
+tambour_pmd_status_eco,cell_area_um2,4958.38
+tambour_pmd_status_eco,core_area_um2,35042.3
+tambour_pmd_status_eco,die_area_um2,36725.4
+tambour_pmd_status_eco,excepted_endpoints,11842
+tambour_pmd_status_eco,exceptions,21
+tambour_pmd_status_eco,hold_slack_ns,0.004518
+tambour_pmd_status_eco,max_delays_ns,10.9042
+tambour_pmd_status_eco,period_ns,0.9042
+tambour_pmd_status_eco,power_mw,55.2686
+tambour_pmd_status_eco,setup_slack_ns,0.040114
+tambour_pmd_status_eco,synth_cells,27933
+tambour_pmd_status_eco,throughput_per_planned_rate,1
+tambour_pmd_status_eco,timed_endpoints,30649
+tambour_pmd_status_eco,wire_length_um,294566

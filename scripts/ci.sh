@@ -19,6 +19,7 @@ steps=(
   "four-state reset check|make reset-check"
   "bench, 800 to 1000 ps|make bench-sweep"
   "bench, planted faults|make bench-faults"
+  "status bench, patched and 1.1 RTL|make status-bench"
 )
 
 passed=0

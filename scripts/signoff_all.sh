@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # Sign-off of the released layout (1.0), of its scan_en ECO (1.1), of the
-# compact derivative and of the speed grade, the timing of scan_en before and
-# after the ECO, and the project's own figures of the ECO's layout, which is
-# the one handed off, and of the derivative's and the speed grade's; one line
-# a step
+# status ECO (1.5) on 1.1's layout, of the compact derivative and of the
+# speed grade, the timing of scan_en before and after the ECOs, and the
+# project's own figures of each ECO's layout, of the derivative's and of the
+# speed grade's; one line a step
 # Usage: scripts/signoff_all.sh [STEP ...], every step when none is named
 set -u
 
@@ -47,6 +47,9 @@ eco_parasitics="$build/signoff/tambour_pmd_eco/parasitics"
 on_eco="THREADS=$threads BUILD=$build CHECK_DIR=$eco_dir CHECK_PARASITICS=$eco_parasitics"
 compact_def="$build/compact/flow/final.def"
 on_compact="THREADS=$threads VARIANT=compact BUILD=$build/compact CHECK_PARASITICS=$build/signoff/tambour_pmd_compact/parasitics"
+status_dir="$build/status_eco/flow"
+status_parasitics="$build/signoff/tambour_pmd_status_eco/parasitics"
+on_status="THREADS=$threads BUILD=$build CHECK_DIR=$status_dir CHECK_PARASITICS=$status_parasitics CHECK_OUT=$build/status_eco"
 fast_def="$build/fast/flow/final.def"
 on_fast="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_PARASITICS=$build/signoff/tambour_pmd_fast/parasitics"
 
@@ -68,6 +71,22 @@ steps=(
   "reset-check|make reset-check THREADS=$threads BUILD=$build"
   "reset-check-fault|make reset-check-fault THREADS=$threads BUILD=$build"
   "views|make views $on_eco"
+  "status-power-sources|power_sources $status_dir/final.def signoff/power_sources.toml"
+  "status-signoff|signoff_run tambour_pmd_status_eco"
+  "status-equivalence|make status-equivalence THREADS=$threads BUILD=$build"
+  "status-bench|make status-bench THREADS=$threads BUILD=$build"
+  "status-bench-netlists|make status-bench-netlists THREADS=$threads BUILD=$build"
+  "status-eco-timing|make eco-timing THREADS=$threads BUILD=$build ECO_TIMING_DB=$status_dir/eco.odb ECO_PARASITICS=$status_parasitics ECO_TIMING_DIR=$build/status_eco/timing"
+  "status-power|make power $on_status"
+  "status-power-worst|make power-worst $on_status"
+  "status-check-floorplan|make check-floorplan $on_status"
+  "status-clock-report|make clock-report $on_status CLOCK_SPEF_DIR=$status_parasitics"
+  "status-gating-share|make gating-share $on_status"
+  "status-slvt-share|make slvt-share $on_status"
+  "status-scan-shift|make scan-shift $on_status"
+  "status-scan-shift-cases|make scan-shift-cases $on_status"
+  "status-reset-check|make reset-check THREADS=$threads BUILD=$build RESET_CHECK_RTL=$build/status_eco/rtl RESET_CHECK_DIR=$build/status_eco/reset_check"
+  "status-views|make views $on_status"
   "compact-power-sources|power_sources $compact_def signoff/power_sources_compact.toml"
   "compact-signoff|signoff_run tambour_pmd_compact"
   "compact-power|make power $on_compact"

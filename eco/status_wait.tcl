@@ -1,0 +1,563 @@
+# Status ECO of release 1.5 on the routed database of release 1.1: the wait
+# after a core reset also counts four ring clock edges.
+#
+# The cones of eco/status_cones.tcl are built into the layout. Each start of
+# a cone is taken from the nearest net of the layout that carries its signal
+# with the right polarity, in the buffer and inverter tree behind the start,
+# or from a new inverter where the tree has no such net. New registers are
+# scan flops beside the registers of their module, on the clock leaf and
+# scan enable of the nearest one, stitched into the shortest chain of their
+# clock. The changed registers take their new cones, and the gates that no
+# longer drive anything are removed. Only the new cells move, into free
+# sites beside their loads; the touched nets are routed again and the gaps
+# filled.
+#
+# Settings from the environment: FLOW_DIR (the ECO's folder), ECO_START (the
+# routed database of 1.1), ECO_CONES (the cones), ECO_CHAINS (the chain file
+# of 1.1), SDC_FILE (the functional constraints).
+
+source flow/common.tcl
+source eco/status_settings.tcl
+source $::env(ECO_CONES)
+
+set block_start $::env(ECO_START)
+if {![file exists $block_start]} { error "status eco: the start database $block_start is missing" }
+
+define_corners ss ff
+foreach lib [concat $slow_libs [list $sram_lib]] { read_liberty -corner ss $lib }
+foreach lib [concat $fast_libs [list $sram_lib]] { read_liberty -corner ff $lib }
+read_db $block_start
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+lassign [split $signal_layers -] bottom_layer top_layer
+
+set out [open $flow_dir/reports/eco.txt.part w]
+report_line $out "Status ECO of tambour_pmd on the routed layout of 1.1"
+report_line $out "start: $block_start"
+report_line $out "cones: $::env(ECO_CONES)"
+report_line $out ""
+
+# place of every start cell, to prove at the end that none moved
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} continue
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# names, counters and what the ECO touched
+set cell_number 0
+set net_number 0
+set new_cells {}
+set touched_nets [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} { dict set ::touched_nets [$net getName] 1 }
+}
+proc new_net {} {
+  set net [odb::dbNet_create $::block eco_status_net_[incr ::net_number]]
+  touch $net
+  return $net
+}
+proc new_inst {master_name {name ""}} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} { error "status eco: no master $master_name" }
+  if {$name eq ""} { set name eco_status_[incr ::cell_number] }
+  set inst [odb::dbInst_create $::block $master $name]
+  lappend ::new_cells $inst
+  return $inst
+}
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "status eco: [$inst getName] has no pin $pin" }
+  $iterm connect $net
+  touch $net
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc centroid {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  set count [llength $points]
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+proc is_sequential {inst} {
+  return [regexp $::eco_sequential_masters [[$inst getMaster] getName]]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The clock root of a register: its port, or the clock gate it hangs on
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {1} {
+    foreach bterm [$net getBTerms] { return port:[$bterm getName] }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return "" }
+    set source [$driver getInst]
+    if {![regexp {^(BUF|INV|CLKBUF|HB)} [[$source getMaster] getName]]} { return [$source getName] }
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+  }
+}
+
+# new registers: scan twins beside the registers of their module
+set scan_enable_default [[$block findBTerm scan_en] getNet]
+set new_registers [dict create]
+set start_nets [dict create]
+foreach entry $cone_new_registers {
+  lassign $entry name master pins
+  if {![regexp {^(DFFHQNx[0-9])_ASAP7_75t_(L|SL)$} $master -> flop flavor]} {
+    error "status eco: new register $name is a $master, which has no scan twin here"
+  }
+  set clock_port port:[dict get $pins CLK]
+  if {![regexp {^port:(core_clk|ring_clk)$} $clock_port]} {
+    error "status eco: new register $name is clocked by [dict get $pins CLK], not a clock port"
+  }
+  set module [string range $name 0 [expr {[string last . $name] - 1}]]
+  set neighbours {}
+  while {$module ne "" && ![llength $neighbours]} {
+    foreach inst [$block getInsts] {
+      if {![string match $module.* [$inst getName]] || ![regexp {^SDF} [[$inst getMaster] getName]]} continue
+      if {![dict exists $start_places [$inst getName]]} continue
+      if {[$inst findITerm CLK] eq "NULL" || [clock_root $inst] ne $clock_port} continue
+      lappend neighbours $inst
+    }
+    set module [string range $module 0 [expr {[string last . $module] - 1}]]
+  }
+  if {![llength $neighbours]} { error "status eco: no register of $name's module on $clock_port" }
+  set place [centroid [lmap inst $neighbours { center $inst }]]
+  set nearest [lindex $neighbours 0]
+  foreach inst $neighbours {
+    if {[distance [center $inst] $place] < [distance [center $nearest] $place]} { set nearest $inst }
+  }
+  set inst [new_inst [dict get $scan_twins $flop]_ASAP7_75t_$flavor $name]
+  $inst setLocation [lindex $place 0] [lindex $place 1]
+  $inst setPlacementStatus PLACED
+  connect $inst CLK [[$nearest findITerm CLK] getNet]
+  set enable [[$nearest findITerm SE] getNet]
+  connect $inst SE [expr {$enable eq "NULL" ? $scan_enable_default : $enable}]
+  set output [new_net]
+  connect $inst QN $output
+  dict set new_registers $name [list $inst $clock_port $place $nearest]
+  dict set start_nets $name,QN,0 [list $output]
+  report_line $out [format "new register %-48s %s beside %s, clock %s" $name [[$inst getMaster] getName] \
+    [$nearest getName] [[[$nearest findITerm CLK] getNet] getName]]
+}
+
+# the places that the cones serve: each changed register's own place, and
+# for a new register the place chosen above
+set target_places [dict create]
+foreach target $cone_targets {
+  lassign $target name pin net is_new
+  if {$is_new} {
+    dict set target_places $name [lindex [dict get $new_registers $name] 2]
+  } else {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "status eco: changed register $name is not in the layout" }
+    dict set target_places $name [center $inst]
+  }
+}
+
+# Which targets each cone net feeds, so that a cell goes beside its loads
+set loads_of [dict create]
+foreach entry $cone_cells {
+  lassign $entry name master pins
+  foreach {pin net} $pins {
+    if {$pin ni {Y QN Q CON SN}} { dict lappend loads_of $net $name }
+  }
+}
+set output_of [dict create]
+foreach entry $cone_cells {
+  lassign $entry name master pins
+  foreach {pin net} $pins {
+    if {$pin in {Y QN Q CON SN}} { dict set output_of $name $net }
+  }
+}
+set target_of_net [dict create]
+foreach target $cone_targets {
+  lassign $target name pin net is_new
+  dict lappend target_of_net $net $name
+}
+proc targets_fed {net {seen {}}} {
+  set found {}
+  if {[dict exists $::target_of_net $net]} { lappend found {*}[dict get $::target_of_net $net] }
+  if {[dict exists $::loads_of $net]} {
+    foreach cell [dict get $::loads_of $net] {
+      if {$cell in $seen} continue
+      lappend seen $cell
+      lappend found {*}[targets_fed [dict get $::output_of $cell] $seen]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# A start's net in the layout: the nearest net of the same polarity in the
+# buffer and inverter tree behind the start, else a new inverter
+proc tree_nets {net} {
+  set found [list [list $net 0]]
+  set work [list [list $net 0]]
+  while {[llength $work]} {
+    lassign [lindex $work 0] current parity
+    set work [lrange $work 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        set next_parity $parity
+      } elseif {[regexp {^INV} $master]} {
+        set next_parity [expr {1 - $parity}]
+      } else {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] ne "CLOCK"} {
+          lappend found [list [$output getNet] $next_parity]
+          lappend work [list [$output getNet] $next_parity]
+        }
+      }
+    }
+  }
+  return $found
+}
+proc net_place {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} { return [center [$driver getInst]] }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  error "status eco: net [$net getName] has no driver and no pin"
+}
+set inverters_added 0
+proc start_net {root pin parity place} {
+  set key $root,$pin,$parity
+  if {[string match port:* $root]} {
+    set bterm [$::block findBTerm [string range $root 5 end]]
+    if {$bterm eq "NULL"} { error "status eco: no port [string range $root 5 end]" }
+    set root_net [$bterm getNet]
+  } elseif {[dict exists $::new_registers $root]} {
+    set root_net [lindex [dict get $::start_nets $root,$pin,0] 0]
+  } else {
+    set inst [$::block findInst $root]
+    if {$inst eq "NULL"} { error "status eco: start $root is not in the layout" }
+    set root_net [[$inst findITerm $pin] getNet]
+    if {$root_net eq "NULL"} { error "status eco: $root/$pin is not connected" }
+  }
+  set best ""
+  foreach candidate [tree_nets $root_net] {
+    lassign $candidate net net_parity
+    if {$net_parity != $parity} continue
+    if {$best eq "" || [distance [net_place $net] $place] < [distance [net_place $best] $place]} { set best $net }
+  }
+  if {$best ne ""} {
+    touch $best
+    return $best
+  }
+  # none of that polarity: one inverter for each start, beside the first use
+  if {[dict exists $::start_nets $key,inverted]} { return [dict get $::start_nets $key,inverted] }
+  set source [start_net $root $pin [expr {1 - $parity}] $place]
+  set inverter [new_inst $::eco_inverter]
+  $inverter setLocation [lindex $place 0] [lindex $place 1]
+  $inverter setPlacementStatus PLACED
+  connect $inverter A $source
+  set inverted [new_net]
+  connect $inverter Y $inverted
+  dict set ::start_nets $key,inverted $inverted
+  incr ::inverters_added
+  return $inverted
+}
+
+# the cones
+set cone_nets [dict create]
+set start_of [dict create]
+foreach entry $cone_starts {
+  lassign $entry net root pin parity
+  dict set start_of $net [list $root $pin $parity]
+}
+proc cone_net {pnet place} {
+  if {[dict exists $::start_of $pnet]} {
+    lassign [dict get $::start_of $pnet] root pin parity
+    return [start_net $root $pin $parity $place]
+  }
+  if {![dict exists $::cone_nets $pnet]} { dict set ::cone_nets $pnet [new_net] }
+  return [dict get $::cone_nets $pnet]
+}
+foreach entry $cone_cells {
+  lassign $entry name master pins
+  set fed [targets_fed [dict get $output_of $name]]
+  if {![llength $fed]} { error "status eco: cone cell $name feeds no target" }
+  set place [centroid [lmap target $fed { dict get $target_places $target }]]
+  set inst [new_inst $master]
+  $inst setLocation [lindex $place 0] [lindex $place 1]
+  $inst setPlacementStatus PLACED
+  foreach {pin pnet} $pins {
+    connect $inst $pin [cone_net $pnet $place]
+  }
+}
+
+# the changed and new registers take their cones
+set old_nets {}
+foreach target $cone_targets {
+  lassign $target name pin pnet is_new
+  set place [dict get $target_places $name]
+  set net [cone_net $pnet $place]
+  if {$is_new} {
+    set inst [lindex [dict get $new_registers $name] 0]
+  } else {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      lappend old_nets $old
+      touch $old
+      $iterm disconnect
+    }
+  }
+  connect $inst $pin $net
+}
+
+# gates that no longer drive anything
+set removed {}
+set work [lmap net $old_nets { $net getName }]
+while {[llength $work]} {
+  set net [$block findNet [lindex $work 0]]
+  set work [lrange $work 1 end]
+  if {$net eq "NULL"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads || [llength [$net getBTerms]]} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {[is_sequential $inst] || $inst in $new_cells} continue
+  foreach pattern $eco_kept_cells {
+    if {[string match $pattern [$inst getName]]} { error "status eco: kept cell [$inst getName] would go" }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      touch [$iterm getNet]
+      lappend work [[$iterm getNet] getName]
+    }
+  }
+  lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+  dict unset touched_nets [$net getName]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  odb::dbNet_destroy $net
+}
+report_line $out "[llength $new_cells] cells added, [llength $removed] removed:"
+foreach name $removed { report_line $out "  removed $name" }
+
+# Scan: each new register goes after the nearest flop of the shortest chain
+# of its clock, which is never the last of its chain.
+set chain_file [open $::env(ECO_CHAINS)]
+set chain_lines [split [string trimright [read $chain_file] \n] \n]
+close $chain_file
+set chain_rows [dict create]
+set chain_clock [dict create]
+foreach line $chain_lines {
+  if {[string match #* $line] || [string match chain\t* $line]} continue
+  lassign [split $line \t] chain clock position name parity
+  dict lappend chain_rows $chain [list $name $parity]
+  dict set chain_clock $chain $clock
+}
+set stitched {}
+dict for {name entry} $new_registers {
+  lassign $entry inst clock_port place nearest
+  set clock [string range $clock_port 5 end]
+  set shortest {}
+  set fewest ""
+  foreach chain [dict keys $chain_rows] {
+    if {[dict get $chain_clock $chain] ne $clock} continue
+    set length [llength [dict get $chain_rows $chain]]
+    if {$fewest eq "" || $length < $fewest} {
+      set fewest $length
+      set shortest [list $chain]
+    } elseif {$length == $fewest} {
+      lappend shortest $chain
+    }
+  }
+  if {$shortest eq ""} { error "status eco: no chain on $clock for $name" }
+  set best ""
+  foreach chain $shortest {
+    set rows [dict get $chain_rows $chain]
+    for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+      set flop [$block findInst [lindex $rows $index 0]]
+      if {$flop eq "NULL"} {
+        set flop [$block findInst [string map {[ \\[ ] \\]} [lindex $rows $index 0]]]
+      }
+      if {$flop eq "NULL"} { error "status eco: chain flop [lindex $rows $index 0] is not in the layout" }
+      set gap [distance [center $flop] $place]
+      if {$best eq "" || $gap < [lindex $best 2]} { set best [list $chain $index $gap $flop] }
+    }
+  }
+  lassign $best chain index gap before
+  set rows [dict get $chain_rows $chain]
+  set after_name [lindex $rows [expr {$index + 1}] 0]
+  set after [$block findInst [string map {[ \\[ ] \\]} $after_name]]
+  if {$after eq "NULL"} { set after [$block findInst $after_name] }
+  set scan_in [[$after findITerm SI] getNet]
+  touch $scan_in
+  [$after findITerm SI] disconnect
+  connect $inst SI $scan_in
+  connect $after SI [[$inst findITerm QN] getNet]
+  set parity [expr {1 - [lindex $rows $index 1]}]
+  set plain_name [string map {\\ {}} $name]
+  set rows [linsert $rows [expr {$index + 1}] [list $plain_name $parity]]
+  for {set later [expr {$index + 2}]} {$later < [llength $rows]} {incr later} {
+    lset rows $later 1 [expr {1 - [lindex $rows $later 1]}]
+  }
+  dict set chain_rows $chain $rows
+  lappend stitched [list $plain_name $chain [expr {$index + 1}] [string map {\\ {}} [$before getName]] [format %.1f [expr {double($gap) / $dbu}]]]
+  report_line $out [format "scan: %-48s chain %2d after %s (%.1f um)" $plain_name $chain [$before getName] [expr {double($gap) / $dbu}]]
+}
+
+# new cells into free sites: the fillers around them go, every other cell
+# is locked while they are legalized
+global_route -start_incremental
+set removed_fillers 0
+set half [expr {round($eco_fill_window * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  set x0 [expr {$x - $half}]
+  set x1 [expr {$x + $half}]
+  set y0 [expr {$y - 2 * $row_height}]
+  set y1 [expr {$y + 3 * $row_height}]
+  foreach filler [$block getInsts] {
+    if {![[$filler getMaster] isFiller]} continue
+    set box [$filler getBBox]
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    odb::dbInst_destroy $filler
+    incr removed_fillers
+  }
+}
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  if {$inst in $new_cells} continue
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM}} {
+    dict set statuses [$inst getName] $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
+
+# touched nets are routed again from scratch
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $flow_dir/reports/eco_route_drc.rpt
+set violations [detailed_route_num_drvs]
+
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# No start cell moved, and none went but the dead gates
+set moved 0
+set gone 0
+dict for {name place} $start_places {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { incr gone; continue }
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} { incr moved }
+}
+
+# timing at the new registers, own extraction, functional constraints
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_line $out ""
+report_line $out "timing at the new registers (own extraction):"
+foreach corner {ss ff} {
+  foreach name [dict keys $new_registers] {
+    set pin [get_pins $name/D]
+    set hold ""
+    set setup ""
+    foreach path [find_timing_paths -to $pin -path_delay min -scene $corner -group_path_count 1] { set hold [get_property $path slack] }
+    foreach path [find_timing_paths -to $pin -path_delay max -scene $corner -group_path_count 1] { set setup [get_property $path slack] }
+    if {[catch {format %.1f [get_property [get_pins $name/CLK] arrival_max_rise]} arrival]} { set arrival "not read" }
+    report_line $out [format "  %s %-48s setup %8s ps, hold %8s ps, clock arrival %s" [string toupper $corner] \
+      [string map {\\ {}} $name] [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}] \
+      [expr {$hold eq "" ? "untimed" : [format %.1f $hold]}] $arrival]
+  }
+  report_line $out [format "  %s whole block: setup worst %.1f ps, hold worst %.1f ps" [string toupper $corner] \
+    [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+report_line $out ""
+report_line $out [format "%-36s %12d" "cells added" [llength $new_cells]]
+report_line $out [format "%-36s %12d" "  of which registers" [dict size $new_registers]]
+report_line $out [format "%-36s %12d" "  of which inverters at starts" $inverters_added]
+report_line $out [format "%-36s %12d" "start cells moved" $moved]
+report_line $out [format "%-36s %12d" "start cells removed" $gone]
+report_line $out [format "%-36s %12d" "fillers taken out in the way" $removed_fillers]
+report_line $out [format "%-36s %12d" "nets routed again" [dict size $touched_nets]]
+report_line $out [format "%-36s %12d" "  of which new" $net_number]
+report_line $out [format "%-36s %12d" "nets removed with their gates" [llength $removed]]
+report_line $out [format "%-36s %12d" "router violations" $violations]
+report_stage_figures $out
+close $out
+file rename -force $flow_dir/reports/eco.txt.part $flow_dir/reports/eco.txt
+
+if {$moved} { error "status eco: $moved start cells moved" }
+if {$gone != [llength $removed]} { error "status eco: $gone start cells went, [llength $removed] of them dead gates" }
+if {$violations} { error "status eco: $violations router violations" }
+
+# the chain file with the new registers
+set chain_out [open $flow_dir/scan_chains.tsv.part w]
+foreach line $chain_lines {
+  if {[regexp {^# chain +([0-9]+) +(\S+) +([0-9]+) flops} $line -> chain clock]} {
+    set length [llength [dict get $chain_rows $chain]]
+    puts $chain_out [format "# chain %2d %-8s %5d flops, scan_out %s" $chain $clock $length \
+      [expr {$length % 2 ? "inverted" : "upright"}]]
+  } elseif {[string match #* $line] || [string match chain\t* $line]} {
+    puts $chain_out $line
+  }
+}
+foreach chain [lsort -integer [dict keys $chain_rows]] {
+  set position 0
+  foreach row [dict get $chain_rows $chain] {
+    puts $chain_out [join [list $chain [dict get $chain_clock $chain] $position {*}$row] \t]
+    incr position
+  }
+}
+close $chain_out
+file rename -force $flow_dir/scan_chains.tsv.part $flow_dir/scan_chains.tsv
+set stitch_out [open $flow_dir/reports/eco_scan.tsv w]
+puts $stitch_out [join {instance chain position after gap_um} \t]
+foreach row $stitched { puts $stitch_out [join $row \t] }
+close $stitch_out
+
+save_stage eco
+write_def $flow_dir/final.def.part
+file rename -force $flow_dir/final.def.part $flow_dir/final.def
+write_verilog -remove_cells [concat $fill_masters [list $tap_master]] $flow_dir/final.v.part
+file rename -force $flow_dir/final.v.part $flow_dir/final.v
