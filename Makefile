@@ -551,9 +551,10 @@ status-equivalence: $(STATUS_FLOW_DIR)/eco.odb
 # the ECO's constraints, at SS, TT and FF, one session each, with sign-off's
 # parasitics of each layout. Then the table and its verdict.
 # ECO_TIMING_DB and ECO_PARASITICS put a later layout, such as the status
-# ECO's, in the ECO's place.
+# ECO's, in the ECO's place, and ECO_ADDED_SCAN_FLOPS counts its new flops.
 ECO_TIMING_DIR ?= $(ECO_DIR)/timing
 ECO_TIMING_DB ?= $(ECO_FLOW_DIR)/eco.odb
+ECO_ADDED_SCAN_FLOPS ?= 0
 RELEASED_PARASITICS ?= $(BUILD)/signoff/tambour_pmd/parasitics
 ECO_PARASITICS ?= $(BUILD)/signoff/tambour_pmd_eco/parasitics
 ECO_TIMING_CORNERS := SS TT FF
@@ -573,7 +574,8 @@ eco-timing:
 	    done; \
 	  done; \
 	done; \
-	python3 scripts/scan_en_table.py $(ECO_TIMING_DIR) --report $(ECO_TIMING_DIR)/scan_en_table.txt || status=1; \
+	python3 scripts/scan_en_table.py $(ECO_TIMING_DIR) --report $(ECO_TIMING_DIR)/scan_en_table.txt \
+	  --added-flops $(ECO_ADDED_SCAN_FLOPS) || status=1; \
 	exit $$status
 
 # The table's verdict with the layout of 1.0 in the ECO's place, which must

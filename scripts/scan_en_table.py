@@ -8,7 +8,8 @@ layout (released, eco), constraints (func, shift, eco_shift) and corner
 Verdict: every report is there and every figure line is read; on the ECO's
 layout no endpoint fails setup or hold in any of the three constraint sets
 at any corner, and scan_en reaches as many scan enables and test enables as
-on the released layout. The released layout under the ECO's constraints is
+on the released layout, plus the scan flops that the ECO adds
+(--added-flops, for a later ECO on the same layout). The released layout under the ECO's constraints is
 shown too: its misses are the reason for the ECO, and are not judged.
 """
 
@@ -72,6 +73,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("folder")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--added-flops", type=int, default=0,
+                        help="scan flops that the ECO's layout adds to the released one")
     options = parser.parse_args()
 
     problems = []
@@ -158,9 +161,10 @@ def main():
             if key in before["scan_en"] and key in after["scan_en"]:
                 count_before = before["scan_en"][key][0]
                 count_after = after["scan_en"][key][0]
-                verdicts.append((count_before == count_after and count_after > 0,
-                                 "scan_en reaches %d %s at %s after the ECO, %d before"
-                                 % (count_after, title, corner, count_before)))
+                added = options.added_flops if klass == "flop_se" else 0
+                verdicts.append((count_before + added == count_after and count_after > 0,
+                                 "scan_en reaches %d %s at %s after the ECO, %d before and %d added"
+                                 % (count_after, title, corner, count_before, added)))
     for problem in problems:
         verdicts.append((False, problem))
 

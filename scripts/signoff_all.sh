@@ -49,6 +49,8 @@ compact_def="$build/compact/flow/final.def"
 on_compact="THREADS=$threads VARIANT=compact BUILD=$build/compact CHECK_PARASITICS=$build/signoff/tambour_pmd_compact/parasitics"
 status_dir="$build/status_eco/flow"
 status_parasitics="$build/signoff/tambour_pmd_status_eco/parasitics"
+# the status ECO's new scan flops, one row each after the header
+status_flops=$(( $(wc -l < "$build/status_eco/flow/reports/eco_scan.tsv" 2>/dev/null || echo 0) - 1 ))
 on_status="THREADS=$threads BUILD=$build CHECK_DIR=$status_dir CHECK_PARASITICS=$status_parasitics CHECK_OUT=$build/status_eco"
 fast_def="$build/fast/flow/final.def"
 on_fast="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_PARASITICS=$build/signoff/tambour_pmd_fast/parasitics"
@@ -76,7 +78,7 @@ steps=(
   "status-equivalence|make status-equivalence THREADS=$threads BUILD=$build"
   "status-bench|make status-bench THREADS=$threads BUILD=$build"
   "status-bench-netlists|make status-bench-netlists THREADS=$threads BUILD=$build"
-  "status-eco-timing|make eco-timing THREADS=$threads BUILD=$build ECO_TIMING_DB=$status_dir/eco.odb ECO_PARASITICS=$status_parasitics ECO_TIMING_DIR=$build/status_eco/timing"
+  "status-eco-timing|make eco-timing THREADS=$threads BUILD=$build ECO_TIMING_DB=$status_dir/eco.odb ECO_PARASITICS=$status_parasitics ECO_TIMING_DIR=$build/status_eco/timing ECO_ADDED_SCAN_FLOPS=$status_flops"
   "status-power|make power $on_status"
   "status-power-worst|make power-worst $on_status"
   "status-check-floorplan|make check-floorplan $on_status"
