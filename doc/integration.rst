@@ -117,9 +117,11 @@ unknown when the core counts its changes, and ``STATUS`` and ``ERRORS`` read
 as unknown until the next core reset. Hardware has no unknown state, and
 the RTL stays known in the same order.
 
-Our clock report (``make clock-report`` with sign-off's parasitics, run R11)
-gives the clock arrival at the block's registers, counted from the clock
-pin:
+Our clock report (``make clock-report`` with sign-off's parasitics, run R23)
+gives the clock arrival at the registers of the layout of release 1.5,
+counted from the clock pin. The status ECO's seven flops hang on existing
+leaves, and against 1.1 (run R11) the latest ``core_clk`` arrival at SS
+moved by 0.6 ps and the ``ring_clk`` figures by 0.1 ps:
 
 .. list-table:: Insertion delay and skew at the registers
    :header-rows: 1
@@ -132,8 +134,8 @@ pin:
    * - ``core_clk``
      - SS
      - 195.2 ps
-     - 205.0 ps
-     - 17.9 ps
+     - 205.6 ps
+     - 18.5 ps
    * - ``core_clk``
      - FF
      - 115.6 ps
@@ -141,13 +143,13 @@ pin:
      - 15.7 ps
    * - ``ring_clk``
      - SS
-     - 84.0 ps
-     - 84.7 ps
-     - 2.4 ps
+     - 84.1 ps
+     - 84.8 ps
+     - 2.5 ps
    * - ``ring_clk``
      - FF
      - 47.4 ps
-     - 48.6 ps
+     - 48.7 ps
      - 4.1 ps
 
 The top balances its own tree against the mean. The Liberty models of
@@ -251,14 +253,18 @@ and ``ring_rst_n`` high while the chains shift and capture, and change them
 only with both clocks stopped. The block's constraints bound their paths by
 a maximum delay of one period of their clock and no hold check, and
 sign-off takes them in shift mode as a crossing listed with this protocol as
-its reason, which it does not verify (``signoff/tambour_pmd_eco.toml``).
+its reason, which it does not verify (``signoff/tambour_pmd_eco.toml`` and
+``signoff/tambour_pmd_status_eco.toml``).
 
 Power
 -----
 
 Standard-cell power is ``make power`` at TT on the routed netlist, with
 sign-off's extracted parasitics and the activity of the bench's power runs
-in the simulator (run R11). The SRAM power is an estimate either way: the
+in the simulator. The table gives release 1.1's figures (run R11); on
+the layout of release 1.5 (run R23) the standard cells take 11.96, 4.37
+and 0.52 mW at full, partial and idle load, 36.5% and 4.4% of full load.
+The SRAM power is an estimate either way: the
 requirements state 4 mW per macro, which is what the IR drop analysis uses,
 and the SRAM's Liberty view, which is typical only, gives the second column
 from the same activity on its pins. Totals add the standard cells to each.
@@ -301,13 +307,14 @@ inputs while ``rx_valid`` is 0 and that the decoder holds ``dec_rd_addr``
 while ``dec_rd_valid`` is 0. With random data on those inputs between
 transfers (``make power-worst``) the standard-cell power is 11.97 mW at full
 load, 4.84 mW at partial load and 1.08 mW at idle, 40.4% and 9.0% of full
-load. The gate-level runs have no cell delays, so glitch power is left out.
+load. On the layout of 1.5 they are 11.98, 4.85 and 1.10 mW, 40.5% and
+9.1% (run R23). The gate-level runs have no cell delays, so glitch power is left out.
 
 Views
 -----
 
-``make views`` writes the views of the routed layout of release 1.1 (the
-ECO's) into ``build/views``
+``make views`` writes the views of the routed layout of release 1.5 (the
+status ECO's) into ``build/views``
 and checks each of them against the layout, the routed netlist and the
 constraints. The views are build results and are not kept in the
 repository.
@@ -350,11 +357,11 @@ repository.
 The port budgets count from the mean register arrival, while a model's
 arcs count from its clock pin, so ``port_timing.txt`` adds the arrival that
 the model's session reports. The table has rows of ``scan_en`` alone
-against ``core_clk``, which clocks 5,331 of its 5,476 scan flops; its arcs to
-``ring_clk`` are in the models too but not tabled. Since release 1.1,
-``scan_en`` is timed in the block's own shift constraints, and the table
-shows it within its budget at every corner: a hold margin of +35.6,
-+28.0 and +22.0 ps at SS, TT and FF (run R11).
+against ``core_clk``, which clocks 5,337 of its 5,483 scan flops, and
+against ``ring_clk``. Since release 1.1, ``scan_en`` is timed in the
+block's own shift constraints, and the table shows it within its budget at
+every corner: a hold margin against ``core_clk`` of +35.7, +28.0 and
++21.9 ps at SS, TT and FF (run R23; +35.6, +28.0 and +22.0 ps in 1.1).
 
 What the figures rest on
 ------------------------

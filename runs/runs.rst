@@ -247,3 +247,25 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,952 (fast)
      - :doc:`r21_release_1_4`
+   * - R22
+     - 5141d86
+     - status bench on the RTL of 1.1 at ring periods of 10 to 100 ns and
+       both core clocks: passes to 30 ns, fails from 40 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r22_status_handshake_case`
+   * - R23
+     - 738beaf
+     - status ECO on the routed layout of 1.1; full sign-off of all five
+       configurations (``--record``) and own scripts, clean checkout
+     - +40.1 (status ECO)
+     - 0
+     - +4.5 (status ECO)
+     - none
+     - 0
+     - 4,958 (status ECO)
+     - :doc:`r23_status_eco`
