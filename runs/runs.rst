@@ -269,3 +269,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,958 (status ECO)
      - :doc:`r23_status_eco`
+   * - R24
+     - 6a3e5c5
+     - release 1.5: sign-off of all five configurations with the release
+       bars, own scripts and the drop map, clean checkout; all five pass
+     - +40.1 (status ECO)
+     - 0
+     - +4.5 (status ECO)
+     - none
+     - 0
+     - 4,958 (status ECO)
+     - :doc:`r24_release_1_5`
