@@ -81,3 +81,40 @@ status_equivalence_command = tools/eqcheck.sh eco $(STATUS_FLOW_DIR) $(STATUS_SY
 
 # The status bench, one small simulation at a time
 STATUS_BENCH_SIMULATOR := poppy sim --threads 2 --build-threads 2
+
+# Spare cells of release 1.6: eco/spare_cells.tcl on a routed database
+spare_cells_command = FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_START=$(SPARE_START_DB) SDC_FILE=$(FUNC_SDC) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/spare_cells.tcl \
+  > $(SPARE_FLOW_DIR)/spare.log 2>&1 || { tail -30 $(SPARE_FLOW_DIR)/spare.log; exit 1; }
+
+spare_gds_command = $(GDS_PYTHON) scripts/gds.py $(SPARE_FLOW_DIR)/final.def $(SPARE_GDS) tambour_pmd \
+  > $(SPARE_FLOW_DIR)/gds.log 2>&1 || { tail -30 $(SPARE_FLOW_DIR)/gds.log; exit 1; }
+
+# The metal-only ECO: the cones of the patched netlist against the spare
+# layout, the cones as one module, its mapping onto the islands' gates by
+# gatesyn, and eco/metal_eco.tcl
+metal_cones_command = ECO_NETLIST=$(STATUS_NETLIST) ECO_START_NETLIST=$(SPARE_FLOW_DIR)/final.v \
+  ECO_CONES=$(METAL_FLOW_DIR)/cones.tcl FLOW_DIR=$(METAL_FLOW_DIR) \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_cones.tcl \
+  > $(METAL_FLOW_DIR)/cones.log 2>&1 || { tail -30 $(METAL_FLOW_DIR)/cones.log; exit 1; }
+
+metal_module_command = ECO_CONES=$(METAL_FLOW_DIR)/cones.tcl CONES_VERILOG=$(METAL_FLOW_DIR)/cones.v \
+  CONES_PORTS=$(METAL_FLOW_DIR)/cone_ports.tcl \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/spare_cones.tcl \
+  > $(METAL_FLOW_DIR)/cone_module.log 2>&1 || { tail -30 $(METAL_FLOW_DIR)/cone_module.log; exit 1; }
+
+metal_map_command = $(SYNTH_TOOL) tools/spare_map.tcl $(METAL_FLOW_DIR)/cones_mapped.v $(METAL_FLOW_DIR)/cones.v \
+  > $(METAL_FLOW_DIR)/cone_map.log 2>&1 || { tail -30 $(METAL_FLOW_DIR)/cone_map.log; exit 1; }
+
+metal_eco_command = FLOW_DIR=$(METAL_FLOW_DIR) ECO_START=$(SPARE_FLOW_DIR)/spare.odb ECO_CONES=$(METAL_FLOW_DIR)/cones.tcl \
+  CONES_PORTS=$(METAL_FLOW_DIR)/cone_ports.tcl CONES_MAPPED=$(METAL_FLOW_DIR)/cones_mapped.v \
+  SPARE_LIST=$(SPARE_FLOW_DIR)/spare_cells.tsv HELD_NETS=$(METAL_FLOW_DIR)/held_nets.tcl \
+  ECO_CHAINS=$(SPARE_FLOW_DIR)/scan_chains.tsv SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/metal_eco.tcl \
+  > $(METAL_FLOW_DIR)/metal_eco.log 2>&1 || { tail -30 $(METAL_FLOW_DIR)/metal_eco.log; exit 1; }
+
+metal_gds_command = $(GDS_PYTHON) scripts/gds.py $(METAL_FLOW_DIR)/final.def $(METAL_GDS) tambour_pmd \
+  > $(METAL_FLOW_DIR)/gds.log 2>&1 || { tail -30 $(METAL_FLOW_DIR)/gds.log; exit 1; }
+
+metal_equivalence_command = EQUIV_RENAME=$(METAL_FLOW_DIR)/reports/spares_used.tsv tools/eqcheck.sh metal_eco $(METAL_FLOW_DIR) $(STATUS_SYNTH_DIR) $(METAL_DIR)/equivalence/metal_eco \
+  $(THREADS) $(STATUS_RTL_FILES)
