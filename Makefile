@@ -132,19 +132,22 @@ $(GDS): $(FLOW_DIR)/gds.sum
 layout: $(GDS) $(if $(VARIANT_SDC_PATCH),$(VARIANT_DESIGN))
 
 # The own checks of a routed layout read CHECK_DIR: by default the folder of
-# the status ECO, which holds the layout of release 1.5 under the flow's file
-# names, or the scan_en ECO's (release 1.1), or the flow's (1.0), or another
-# with the same files. The first three are built on demand.
+# the layout handed off, release 1.6's spare layout, or with VARIANT=fast the
+# metal-only ECO's layout, or a variant's own. Another folder with the same
+# files may be named, such as those of 1.0, 1.1, 1.5 or the speed grade
+# before its spares. Those of make's own layouts are built on demand.
 STATUS_FLOW_DIR := $(BUILD)/status_eco/flow
-CHECK_DIR ?= $(if $(VARIANT),$(FLOW_DIR),$(STATUS_FLOW_DIR))
+CHECK_DIR ?= $(if $(VARIANT),$(if $(filter fast,$(VARIANT)),$(METAL_FLOW_DIR),$(FLOW_DIR)),$(SPARE_FLOW_DIR))
 check_prerequisite = $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(FLOW_DIR)/$(1),$(if \
-  $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS),$(if $(filter $(STATUS_FLOW_DIR),$(CHECK_DIR)),status-eco)))
+  $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS),$(if $(filter $(STATUS_FLOW_DIR),$(CHECK_DIR)),status-eco,$(if \
+  $(filter $(SPARE_FLOW_DIR),$(CHECK_DIR)),spare,$(if $(filter $(METAL_FLOW_DIR),$(CHECK_DIR)),metal-eco)))))
 # the constraints of that layout: 1.1's patched copy, or the project's
-CHECK_CONSTRAINTS ?= $(if $(filter $(ECO_FLOW_DIR) $(STATUS_FLOW_DIR),$(CHECK_DIR))$(VARIANT),$(TIMED_SDC_DIR),constraints)
+CHECK_CONSTRAINTS ?= $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(if $(VARIANT),$(TIMED_SDC_DIR),constraints),$(TIMED_SDC_DIR))
 # sign-off's parasitics of that layout
-CHECK_PARASITICS ?= $(if $(VARIANT),build/signoff/tambour_pmd_$(VARIANT)/parasitics,$(if \
-  $(filter $(FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd/parasitics,$(if \
-  $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(BUILD)/signoff/tambour_pmd_eco/parasitics,$(BUILD)/signoff/tambour_pmd_status_eco/parasitics)))
+CHECK_CONFIG = tambour_pmd$(if $(VARIANT),_$(VARIANT))$(if $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),_eco)$(if \
+  $(filter $(STATUS_FLOW_DIR),$(CHECK_DIR)),_status_eco)$(if $(filter $(SPARE_FLOW_DIR),$(CHECK_DIR)),_spare)$(if \
+  $(filter $(METAL_FLOW_DIR),$(CHECK_DIR)),_metal_eco)
+CHECK_PARASITICS ?= build/signoff/$(CHECK_CONFIG)/parasitics
 
 # skew and insertion delay at SS and FF, SRAMs and clock gates included,
 # with sign-off's parasitics when CLOCK_SPEF_DIR names them
@@ -475,8 +478,8 @@ $(STATUS_RTL_DIR)/patched: $(STATUS_DIR)/rtl.sum
 
 status-rtl: $(STATUS_RTL_DIR)/patched
 
-$(STATUS_DESIGN): design.json $(STATUS_RTL_DIR)/patched scripts/patched_design.py
-	python3 scripts/patched_design.py design.json $(STATUS_RTL_DIR) $@
+$(STATUS_DESIGN): $(DESIGN_FILE) $(STATUS_RTL_DIR)/patched scripts/patched_design.py
+	python3 scripts/patched_design.py $(DESIGN_FILE) $(STATUS_RTL_DIR) $@
 
 # synthesis of the copy, by the project's own rules in a folder of its own
 $(STATUS_NETLIST): $(STATUS_RTL_DIR)/patched FORCE
@@ -531,16 +534,22 @@ status-bench: $(STATUS_RTL_DIR)/patched
 	done; \
 	if [ $$status -eq 0 ]; then echo "status-bench: PASS"; else echo "status-bench: FAIL"; fi; exit $$status
 
-status-bench-netlists: $(STATUS_GDS)
-	@rm -rf $(STATUS_BENCH_DIR)/netlists; status=0; \
-	for core in $(STATUS_BENCH_CORE_PERIODS); do \
-	  for netlist in $(STATUS_NETLIST) $(STATUS_FLOW_DIR)/final.v; do \
+# The status bench on netlists: $(1) the netlists, $(2) the folder, $(3)
+# the core_clk periods
+define bench_netlists
+	@rm -rf $(2); status=0; \
+	for core in $(3); do \
+	  for netlist in $(1); do \
 	    name=$$(basename $$(dirname $$netlist)); \
 	    echo "$$netlist, core_clk $$core ns:"; \
-	    $(STATUS_BENCH) $$netlist $(STATUS_BENCH_DIR)/netlists/$${name}_$$core "$(STATUS_BENCH_NETLIST_PERIODS)" $$core || status=1; \
+	    $(STATUS_BENCH) $$netlist $(2)/$${name}_$$core "$(STATUS_BENCH_NETLIST_PERIODS)" $$core || status=1; \
 	  done; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "status-bench-netlists: PASS"; else echo "status-bench-netlists: FAIL"; fi; exit $$status
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; exit $$status
+endef
+
+status-bench-netlists: $(STATUS_GDS)
+	$(call bench_netlists,$(STATUS_NETLIST) $(STATUS_FLOW_DIR)/final.v,$(STATUS_BENCH_DIR)/netlists,$(STATUS_BENCH_CORE_PERIODS))
 
 # the ECO's final netlist against the patched RTL
 status-equivalence: $(STATUS_FLOW_DIR)/eco.odb
@@ -610,3 +619,104 @@ speed-grade-timing: $(FUNC_SDC)
 	    TIMING_LABEL=$$label TIMING_PATHS=20 \
 	    $(call check_stage_command,speed_grade_timing,$(SPEED_GRADE_DIR)/$${label}_SS.log) || status=1; \
 	done; exit $$status
+
+# Spare cells of release 1.6 in a routed layout: the status ECO's layout of
+# 1.5, or with VARIANT=fast the speed grade's. eco/spare_cells.tcl puts the
+# islands into free sites and routes their tie nets; no start cell moves.
+# The folder holds the files that the own checks read, under the flow's
+# names.
+.PHONY: spare
+SPARE_DIR := $(BUILD)/spare
+SPARE_FLOW_DIR := $(SPARE_DIR)/flow
+SPARE_START_DIR := $(if $(VARIANT),$(FLOW_DIR),$(STATUS_FLOW_DIR))
+SPARE_START_DB := $(SPARE_START_DIR)/$(if $(VARIANT),detail_route.odb,eco.odb)
+SPARE_GDS := $(SPARE_FLOW_DIR)/final.gds
+spare: $(SPARE_GDS)
+
+$(SPARE_FLOW_DIR)/spare.sum: $(SPARE_START_DB) eco/spare_cells.tcl eco/spare_settings.tcl \
+  $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
+	$(content_sum)
+
+$(SPARE_FLOW_DIR)/spare.odb: $(SPARE_FLOW_DIR)/spare.sum
+	$(spare_cells_command)
+	ln -sfn spare.odb $(SPARE_FLOW_DIR)/detail_route.odb
+	ln -sfn final.def $(SPARE_FLOW_DIR)/detail_place.def
+	cp $(SPARE_START_DIR)/scan_chains.tsv $(FLOW_DIR)/scan_swap.def $(SPARE_FLOW_DIR)/
+
+$(SPARE_FLOW_DIR)/gds.sum: $(SPARE_FLOW_DIR)/spare.odb scripts/gds.py flow/settings.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(SPARE_GDS): $(SPARE_FLOW_DIR)/gds.sum
+	$(spare_gds_command)
+
+# The metal-only ECO of release 1.6 on the speed grade's spare layout
+# (make VARIANT=fast metal-eco): the status fix of eco/status_wait.patch,
+# synthesized with the speed grade's settings, its cones mapped onto the
+# islands' gates and wired from the spares. No cell changes.
+.PHONY: metal-eco metal-equivalence
+METAL_DIR := $(BUILD)/metal_eco
+METAL_FLOW_DIR := $(METAL_DIR)/flow
+METAL_GDS := $(METAL_FLOW_DIR)/final.gds
+metal-eco: $(METAL_GDS) $(STATUS_DESIGN)
+
+$(METAL_FLOW_DIR)/cones.sum: $(STATUS_NETLIST) $(SPARE_FLOW_DIR)/spare.odb eco/status_cones.tcl eco/status_settings.tcl \
+  flow/settings.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(METAL_FLOW_DIR)/cones.tcl: $(METAL_FLOW_DIR)/cones.sum
+	$(metal_cones_command)
+
+$(METAL_FLOW_DIR)/cones_mapped.v: $(METAL_FLOW_DIR)/cones.tcl eco/spare_cones.tcl tools/spare_map.tcl eco/spare_settings.tcl
+	$(metal_module_command)
+	$(metal_map_command)
+
+# nets whose wiring reaches the layers that the ECO leaves as they are
+$(METAL_FLOW_DIR)/held_nets.tcl: $(SPARE_FLOW_DIR)/spare.odb scripts/upper_layer_nets.py eco/spare_settings.tcl
+	python3 scripts/upper_layer_nets.py $(SPARE_FLOW_DIR)/final.def $@ \
+	  $$(echo 'source eco/spare_settings.tcl; puts $$metal_eco_held_layers' | tclsh)
+
+$(METAL_FLOW_DIR)/eco.sum: $(METAL_FLOW_DIR)/cones_mapped.v $(METAL_FLOW_DIR)/held_nets.tcl $(SPARE_FLOW_DIR)/spare.odb \
+  eco/metal_eco.tcl eco/spare_settings.tcl eco/status_settings.tcl $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
+	$(content_sum)
+
+$(METAL_FLOW_DIR)/metal_eco.odb: $(METAL_FLOW_DIR)/eco.sum
+	$(metal_eco_command)
+	ln -sfn metal_eco.odb $(METAL_FLOW_DIR)/detail_route.odb
+	ln -sfn final.def $(METAL_FLOW_DIR)/detail_place.def
+	cp $(FLOW_DIR)/scan_swap.def $(METAL_FLOW_DIR)/
+
+$(METAL_FLOW_DIR)/gds.sum: $(METAL_FLOW_DIR)/metal_eco.odb scripts/gds.py flow/settings.tcl tools/tools.mk FORCE
+	$(content_sum)
+
+$(METAL_GDS): $(METAL_FLOW_DIR)/gds.sum
+	$(metal_gds_command)
+
+# the ECO's final netlist against the patched RTL
+metal-equivalence: $(METAL_FLOW_DIR)/metal_eco.odb
+	$(call metal_equivalence_command)
+
+# pictures of the spare layouts with the islands marked, and of the
+# metal-only ECO's with the spares that it uses in a second colour
+.PHONY: spare-picture metal-picture
+SPARE_PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)spare.png
+METAL_PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)metal_eco.png
+spare-picture: $(SPARE_PICTURE)
+metal-picture: $(METAL_PICTURE)
+
+$(SPARE_PICTURE): $(SPARE_FLOW_DIR)/spare.odb scripts/picture.tcl
+	PICTURE_MARK='spare_*' $(call picture_of,$(SPARE_FLOW_DIR)/final.def,$@,$(SPARE_FLOW_DIR)/picture.log)
+
+$(METAL_PICTURE): $(METAL_FLOW_DIR)/metal_eco.odb scripts/picture.tcl
+	PICTURE_MARK='spare_*' PICTURE_MARK_FILE=$(METAL_FLOW_DIR)/reports/spares_used.tsv \
+	  $(call picture_of,$(METAL_FLOW_DIR)/final.def,$@,$(METAL_FLOW_DIR)/picture.log)
+
+# The status bench on the final netlist of release 1.6's spare layout, and
+# with VARIANT=fast on the speed grade's patched netlist and the metal-only
+# ECO's final netlist, at its own core clock and at 2 ns
+.PHONY: spare-bench-netlist metal-bench-netlists
+spare-bench-netlist: $(SPARE_GDS)
+	$(call bench_netlists,$(SPARE_FLOW_DIR)/final.v,$(SPARE_DIR)/bench,$(STATUS_BENCH_CORE_PERIODS))
+
+METAL_BENCH_CORE_PERIODS ?= 0.8138 2.0
+metal-bench-netlists: $(METAL_GDS)
+	$(call bench_netlists,$(STATUS_NETLIST) $(METAL_FLOW_DIR)/final.v,$(METAL_DIR)/bench,$(METAL_BENCH_CORE_PERIODS))

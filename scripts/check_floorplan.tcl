@@ -248,9 +248,26 @@ proc same_signal {net source} {
   return 0
 }
 
+# A spare flop whose clock is still on its tie cell stays outside the
+# chains, with every input tied low.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
 set flops [dict create]
+set idle_spares 0
+set loose_spares 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[tied_low [$inst findITerm CLK]]} {
+      incr idle_spares
+      foreach pin {D SE SI} {
+        if {![tied_low [$inst findITerm $pin]]} { incr loose_spares }
+      }
+      continue
+    }
     dict set flops [string map {\\ {}} [$inst getName]] $inst
   }
   if {[regexp {^(u_core_reset|u_ring_reset)\.} [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
@@ -312,6 +329,9 @@ dict for {chain members} $chains {
 }
 check [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}] \
   "core_clk chains are balanced ([tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops)"
+if {$idle_spares} {
+  check [expr {$loose_spares == 0}] "$idle_spares idle spare flops outside the chains, clock and inputs tied low ($loose_spares inputs are not)"
+}
 set missing [expr {[dict size $flops] - [dict size $seen]}]
 set twice [llength [lsearch -all -inline -not -exact [dict values $seen] 1]]
 check [expr {$missing == 0 && $twice == 0}] "every scan flop is in one chain ($missing left out, $twice twice)"

@@ -18,5 +18,21 @@ if {$removed != $scan_chains} {
   error "expected $scan_chains scan_out bits, found $removed"
 }
 
+# The spare flops that a metal-only ECO uses take the names of the registers
+# that they hold, from the ECO's record, so that the checker pairs them with
+# the reference. Only this copy of the netlist is renamed.
+if {[info exists ::env(EQUIV_RENAME)]} {
+  set renames [open $::env(EQUIV_RENAME)]
+  gets $renames
+  while {[gets $renames line] >= 0} {
+    lassign [split $line \t] instance master register
+    if {![string match SDF* $master]} continue
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL"} { error "no spare $instance to rename" }
+    $inst rename [string map {[ \\[ ] \\]} $register]
+  }
+  close $renames
+}
+
 # Taps and fill have no function.
 write_verilog -remove_cells [list $tap_master TAPCELL* FILLER* DECAP*] $::env(EQUIV_NETLIST)

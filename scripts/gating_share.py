@@ -316,6 +316,9 @@ def trace_clocks(netlist, masters):
             instance, pin = drivers[net]
             master = masters[instance.master]
             role = cell_role(master)
+            # an idle spare flop, whose clock stays on its tie cell
+            if master.name.startswith("TIELO"):
+                return "tied low", gates, None
             if role == "gate" and pin == "GCLK":
                 gates += 1
                 net = instance.pins.get("CLK")

@@ -16,4 +16,18 @@ set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 foreach control {"Nets/Power" "Nets/Ground" "Tracks/Pref" "Tracks/Non Pref" "Misc/Instances/Names"} {
   gui::set_display_controls $control visible false
 }
+# cells to mark, such as the spare islands
+# cells to mark, such as the spare islands, over the cells without wires
+if {[info exists ::env(PICTURE_MARK)]} {
+  gui::set_display_controls "Nets/*" visible false
+  select -type Inst -name $::env(PICTURE_MARK) -highlight 0
+}
+if {[info exists ::env(PICTURE_MARK_FILE)]} {
+  set marked [open $::env(PICTURE_MARK_FILE)]
+  gets $marked
+  while {[gets $marked line] >= 0} {
+    select -type Inst -name [lindex [split $line \t] 0] -highlight 1
+  }
+  close $marked
+}
 save_image -area $area -width 1000 $::env(PICTURE)
