@@ -355,15 +355,15 @@ views-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Sign-off of the layouts of 1.0, of its ECO, of the compact derivative and
-# of the speed grade, then the figures that sign-off does not measure and
-# the views;
+# Sign-off of the layouts of 1.0, of its ECOs, of the compact derivative,
+# of the speed grade and of the spare layouts and metal-only ECO of 1.6,
+# then the figures that sign-off does not measure and the views;
 # SIGNOFF_STEPS names some steps alone
 .PHONY: signoff
 SIGNOFF_STEPS ?=
-signoff: layout eco status-eco
+signoff: layout eco status-eco spare
 	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout
-	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout
+	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout spare metal-eco
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
 # The bench at other core_clk periods, in a scratch copy of the project:
@@ -720,3 +720,13 @@ spare-bench-netlist: $(SPARE_GDS)
 METAL_BENCH_CORE_PERIODS ?= 0.8138 2.0
 metal-bench-netlists: $(METAL_GDS)
 	$(call bench_netlists,$(STATUS_NETLIST) $(METAL_FLOW_DIR)/final.v,$(METAL_DIR)/bench,$(METAL_BENCH_CORE_PERIODS))
+
+# Reach of a spare island at the speed grade's period: the slack of four
+# spare gates between two flops against the distance to the island
+.PHONY: spare-reach
+spare-reach:
+	@mkdir -p $(REPORT_DIR)
+	REACH_DIR=$(BUILD)/spare_reach REACH_REPORT=$(REPORT_DIR)/spare_reach.txt \
+	  $(TIMER) -no_init -no_splash -exit scripts/spare_reach.tcl > $(BUILD)/spare_reach.log 2>&1 \
+	  || { tail -20 $(BUILD)/spare_reach.log; exit 1; }
+	@cat $(REPORT_DIR)/spare_reach.txt

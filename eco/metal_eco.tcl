@@ -360,26 +360,45 @@ foreach output $cone_outputs {
   connect $inst $pin $layout_net
 }
 
-# gates that drive nothing now; they keep their inputs
-set dead_gates {}
+# Gates that now drive nothing but other dead gates; they keep their
+# inputs. The candidates are the combinational cells behind the old nets.
+set candidates [dict create]
 set work $dead_nets
 while {[llength $work]} {
   set net [lindex $work 0]
   set work [lrange $work 1 end]
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr loads }
-  }
-  if {$loads || [llength [$net getBTerms]]} continue
   set driver [driver_of $net]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {[regexp $eco_sequential_masters [[$inst getMaster] getName]] || [$inst getName] in $dead_gates} continue
-  lappend dead_gates [$inst getName]
+  if {[regexp $eco_sequential_masters [[$inst getMaster] getName]] || [dict exists $candidates [$inst getName]]} continue
+  if {[dict exists $used [$inst getName]]} continue
+  dict set candidates [$inst getName] $inst
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend work [$iterm getNet] }
   }
 }
+set dead [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  dict for {name inst} $candidates {
+    if {[dict exists $dead $name]} continue
+    set live 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} { incr live }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![dict exists $dead [[$load getInst] getName]]} { incr live }
+      }
+    }
+    if {!$live} {
+      dict set dead $name 1
+      set changed 1
+    }
+  }
+}
+set dead_gates [dict keys $dead]
 report_line $out "[dict size $used] spares used, [llength $dead_gates] gates left dead in place"
 
 # Scan: each used spare flop goes after the nearest flop of the shortest
@@ -551,13 +570,20 @@ foreach corner {ss ff} {
     foreach path [find_timing_paths -through [get_pins $name/*] -path_delay min -scene $corner -group_path_count 1] {
       set hold [get_property $path slack]
     }
+    # a used flop's clock arrival beside that of the register whose leaf it joined
     set arrival ""
-    if {[$inst findITerm CLK] ne "NULL"} {
-      if {[catch {format %.1f [get_property [get_pins $name/CLK] arrival_max_rise]} arrival]} { set arrival "not read" }
+    dict for {register entry} $new_registers {
+      lassign $entry flop clock_port nearest
+      if {[$flop getName] ne $name} continue
+      set clock [string range $clock_port 5 end]
+      set own [clock_arrival [get_pins $name/CLK] $clock $corner]
+      set beside [clock_arrival [get_pins [$nearest getName]/CLK] $clock $corner]
+      set arrival [format ", clock arrival %s ps, %s ps at %s" [expr {$own eq "" ? "not read" : [format %.1f $own]}] \
+        [expr {$beside eq "" ? "not read" : [format %.1f $beside]}] [string map {\\ {}} [$nearest getName]]]
     }
     report_line $out [format "  %s %-18s setup %8s ps, hold %8s ps%s" [string toupper $corner] $name \
       [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}] [expr {$hold eq "" ? "untimed" : [format %.1f $hold]}] \
-      [expr {$arrival eq "" ? "" : ", clock arrival $arrival ps"}]]
+      $arrival]
   }
   report_line $out [format "  %s whole block: setup worst %.1f ps, hold worst %.1f ps" [string toupper $corner] \
     [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]

@@ -15,7 +15,7 @@ steps=(
   "early sign-off|make ci-early THREADS=$threads"
   "floorplan and scan plan|make check-floorplan CHECK_DIR=${BUILD:-build}/flow THREADS=$threads"
   "compact floorplan and scan plan|make VARIANT=compact BUILD=${BUILD:-build}/compact check-floorplan THREADS=$threads"
-  "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast check-floorplan THREADS=$threads"
+  "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast CHECK_DIR=${BUILD:-build}/fast/flow check-floorplan THREADS=$threads"
   "four-state reset check|make reset-check"
   "bench, 800 to 1000 ps|make bench-sweep"
   "bench, planted faults|make bench-faults"

@@ -16,8 +16,8 @@ set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 foreach control {"Nets/Power" "Nets/Ground" "Tracks/Pref" "Tracks/Non Pref" "Misc/Instances/Names"} {
   gui::set_display_controls $control visible false
 }
-# cells to mark, such as the spare islands
-# cells to mark, such as the spare islands, over the cells without wires
+# cells to mark, such as the spare islands, over the cells without wires,
+# and those of a file's first column (the spares that an ECO uses)
 if {[info exists ::env(PICTURE_MARK)]} {
   gui::set_display_controls "Nets/*" visible false
   select -type Inst -name $::env(PICTURE_MARK) -highlight 0

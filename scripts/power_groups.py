@@ -11,7 +11,7 @@ def group_names(clocks):
     names = ["clock tree %s" % clock for clock in clocks] + ["clock gates", "clock tree behind gates"]
     for clock in clocks:
         names += ["gated registers %s" % clock, "free registers %s" % clock]
-    return names + ["combinational", "input buffers", "output buffers"]
+    return names + ["idle spare flops", "combinational", "input buffers", "output buffers"]
 
 
 def is_macro(master):
@@ -97,6 +97,9 @@ def classify(netlist, masters, clocks):
     for instance, root, gates, problem in trace_clocks(netlist, masters):
         if problem:
             raise NetlistError("the clock of %s cannot be traced: %s" % (instance.name, problem))
+        if root == "tied low":
+            registers[instance.name] = "idle spare flops"
+            continue
         if root not in clocks:
             raise NetlistError("%s is clocked from %s, which is no clock of the design" % (instance.name, root))
         registers[instance.name] = "%s registers %s" % ("gated" if gates else "free", root)

@@ -1,9 +1,10 @@
 #!/usr/bin/env bash
 # Sign-off of the released layout (1.0), of its scan_en ECO (1.1), of the
-# status ECO (1.5) on 1.1's layout, of the compact derivative and of the
-# speed grade, the timing of scan_en before and after the ECOs, and the
-# project's own figures of each ECO's layout, of the derivative's and of the
-# speed grade's; one line a step
+# status ECO (1.5) on 1.1's layout, of the compact derivative, of the speed
+# grade, of the spare layouts of 1.5 and of the speed grade (1.6) and of the
+# speed grade's metal-only ECO, the timing of scan_en before and after the
+# ECOs, and the project's own figures of each layout after 1.0; one line a
+# step
 # Usage: scripts/signoff_all.sh [STEP ...], every step when none is named
 set -u
 
@@ -53,7 +54,13 @@ status_parasitics="$build/signoff/tambour_pmd_status_eco/parasitics"
 status_flops=$(( $(wc -l < "$build/status_eco/flow/reports/eco_scan.tsv" 2>/dev/null || echo 0) - 1 ))
 on_status="THREADS=$threads BUILD=$build CHECK_DIR=$status_dir CHECK_PARASITICS=$status_parasitics CHECK_OUT=$build/status_eco"
 fast_def="$build/fast/flow/final.def"
-on_fast="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_PARASITICS=$build/signoff/tambour_pmd_fast/parasitics"
+on_fast="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$build/fast/flow CHECK_PARASITICS=$build/signoff/tambour_pmd_fast/parasitics"
+spare_dir="$build/spare/flow"
+on_spare="THREADS=$threads BUILD=$build CHECK_DIR=$spare_dir CHECK_PARASITICS=$build/signoff/tambour_pmd_spare/parasitics CHECK_OUT=$build/spare"
+fast_spare_dir="$build/fast/spare/flow"
+on_fast_spare="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$fast_spare_dir CHECK_PARASITICS=$build/signoff/tambour_pmd_fast_spare/parasitics CHECK_OUT=$build/fast/spare"
+metal_dir="$build/fast/metal_eco/flow"
+on_metal="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$metal_dir CHECK_PARASITICS=$build/signoff/tambour_pmd_fast_metal_eco/parasitics CHECK_OUT=$build/fast/metal_eco"
 
 steps=(
   "power-sources|power_sources $build/flow/final.def signoff/power_sources.toml"
@@ -112,6 +119,41 @@ steps=(
   "fast-scan-shift-cases|make scan-shift-cases $on_fast"
   "fast-views|make views $on_fast"
   "fast-ir-map|make ir-map THREADS=$threads BUILD=$build"
+  "spare-power-sources|power_sources $spare_dir/final.def signoff/power_sources.toml"
+  "spare-signoff|signoff_run tambour_pmd_spare"
+  "spare-bench-netlist|make spare-bench-netlist THREADS=$threads BUILD=$build"
+  "spare-power|make power $on_spare"
+  "spare-power-worst|make power-worst $on_spare"
+  "spare-check-floorplan|make check-floorplan $on_spare"
+  "spare-clock-report|make clock-report $on_spare CLOCK_SPEF_DIR=$build/signoff/tambour_pmd_spare/parasitics"
+  "spare-gating-share|make gating-share $on_spare"
+  "spare-slvt-share|make slvt-share $on_spare"
+  "spare-scan-shift|make scan-shift $on_spare"
+  "spare-scan-shift-cases|make scan-shift-cases $on_spare"
+  "spare-views|make views $on_spare"
+  "fast-spare-power-sources|power_sources $fast_spare_dir/final.def signoff/power_sources.toml"
+  "fast-spare-signoff|signoff_run tambour_pmd_fast_spare"
+  "fast-spare-power|make power $on_fast_spare"
+  "fast-spare-power-worst|make power-worst $on_fast_spare"
+  "fast-spare-check-floorplan|make check-floorplan $on_fast_spare"
+  "fast-spare-clock-report|make clock-report $on_fast_spare CLOCK_SPEF_DIR=$build/signoff/tambour_pmd_fast_spare/parasitics"
+  "fast-spare-gating-share|make gating-share $on_fast_spare"
+  "fast-spare-slvt-share|make slvt-share $on_fast_spare"
+  "fast-spare-scan-shift|make scan-shift $on_fast_spare"
+  "fast-spare-scan-shift-cases|make scan-shift-cases $on_fast_spare"
+  "metal-power-sources|power_sources $metal_dir/final.def signoff/power_sources.toml"
+  "metal-signoff|signoff_run tambour_pmd_fast_metal_eco"
+  "metal-equivalence|make metal-equivalence THREADS=$threads VARIANT=fast BUILD=$build/fast"
+  "metal-bench-netlists|make metal-bench-netlists THREADS=$threads VARIANT=fast BUILD=$build/fast"
+  "metal-power|make power $on_metal"
+  "metal-power-worst|make power-worst $on_metal"
+  "metal-check-floorplan|make check-floorplan $on_metal"
+  "metal-clock-report|make clock-report $on_metal CLOCK_SPEF_DIR=$build/signoff/tambour_pmd_fast_metal_eco/parasitics"
+  "metal-gating-share|make gating-share $on_metal"
+  "metal-slvt-share|make slvt-share $on_metal"
+  "metal-scan-shift|make scan-shift $on_metal"
+  "metal-scan-shift-cases|make scan-shift-cases $on_metal"
+  "metal-views|make views $on_metal"
 )
 
 chosen=" $* "
