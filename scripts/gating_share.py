@@ -337,6 +337,8 @@ def trace_clocks(netlist, masters):
             continue
         for pin in master.clocks:
             root, gates, problem = trace(instance.pins.get(pin))
+            if root == "tied low" and not instance.name.startswith("spare_"):
+                root, problem = None, "its clock is tied low, and it is no spare cell"
             flops.append((instance, root, gates, problem))
     return flops
 
