@@ -25,7 +25,15 @@ through the requirements, the specification and the patch, and ran a model
 of both clock domains, outside the project, in which every first
 synchronizer stage may resolve either way: 4,000 runs of the patched RTL
 found nothing, and the same checks failed the RTL of 1.1 in about 8% of
-runs. Row 48 comes from sign-off's mutants on the patched RTL.
+runs. Row 48 comes from sign-off's mutants on the patched RTL. Rows 49 to
+54 come from the review of the spare-cell plan and the metal-only ECO of
+release 1.6, which worked through the requirements, the specification's
+Spare cells and Metal-only ECO sections and the stage reports of runs R25
+and R26: a cone that the nearest island cannot map, spares too far for
+setup at SS or too near for hold at FF, a spare flop joining a clock leaf
+and a scan chain in metal, dead gates, tie fanout, spares over the SRAMs
+and in the channels, and the layers that the ECO changes. It recomputed
+the reach with its own timing of the stage's DEFs.
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +539,73 @@ runs. Row 48 comes from sign-off's mutants on the patched RTL.
      - Sign-off's mutants with the status bench as an extra bench (run
        R23); at a release the bench in ``tb/`` alone counts, and the mutant
        is listed as a survivor there.
+   * - 49
+     - The metal-only ECO's DEF differs from its start in 111 nets. Two of
+       them, ``net1861`` and ``_15384_``, are not the fix's: the router
+       moved them aside beside ``spare_29`` through three M6 segments and
+       five V5 vias, where the plan said that only M1 to M5 change. The
+       goal of 110 nets allowed 4 such moves and the run made 5.
+     - high
+     - The fix's own nets stay on M1 to M5, and the specification and the
+       configuration now keep only V6 and up, M7 and the top's grid among
+       them. A detailed route with M5 as its top layer routes again every
+       net with wire above M5 and ended with over 3,900 violations (run
+       R26), so it is not used. The goal is 111, with the run that gave it.
+     - Sign-off's ``frozen`` with ``layers`` V6 to M9 and ``nets_rerouted``
+       (run R27).
+   * - 50
+     - The plan's reach table left out wire resistance and took the 5%
+       derate as a flat 29 ps. Timed again, a chain of NAND2 and NOR2 in
+       turn barely meets at 40 um. The status fix takes all 12 NAND2 of the
+       four islands nearest the core link, so a second fix there finds its
+       NAND2 about 40 um away. The fix's deepest path hops between islands
+       over six spare levels and keeps 87.5 ps at SS, not the 280 ps that a
+       24 um reach suggests.
+     - medium
+     - ``make spare-reach`` times the chains with the wire's resistance,
+       the derate and one input of each gate on the path, and the
+       specification takes its table and states the second fix and the
+       deepest path. A mapping that fills one island before the next is
+       not built and stays listed.
+     - ``make spare-reach`` (run R25); the ECO's timing at every used
+       spare (run R26).
+   * - 51
+     - 1,274 of the speed grade's 5,484 registers lie in the channels, 759
+       of them more than 60 um from every island and the farthest 105 um,
+       where the reach table fails. No fix of the bank pairs' registers can
+       be made with spares.
+     - medium
+     - The limit is stated in the specification. Islands in the channels
+       would crowd the rows that carry the pair logic and the SRAM pin
+       access, so none are placed.
+     - None; listed as a limit.
+   * - 52
+     - The ECO script joins a new register only to a leaf of a clock port,
+       so a new register behind a unit gate stops it, although 95% of the
+       core flops are gated. A mapped constant output stops it too, and an
+       asynchronous-reset or falling-edge register has no spare.
+     - medium
+     - The limits are stated in the specification. The status fix needs
+       none of these, and the script is not extended for fixes that have
+       not been seen.
+     - None; listed as a limit.
+   * - 53
+     - ``tick_seen`` joins chain 0, the last chain at 484 flops, after a flop
+       130.6 um away in a channel. The link's slew rises from 52 to 212 ps
+       against the 320 ps limit, and the read-data register before it loses
+       80 ps of setup at SS, which it can spare.
+     - low
+     - None. Chains are kept within one flop of each other, which the
+       floorplan check holds, and the link is timed like any other.
+     - Sign-off's ``electrical`` and ``slack``, and ``make scan-shift``
+       (run R27).
+   * - 54
+     - The plan cited runs that had no record, gave the islands' spread as
+       3.7 um where one of the speed grade's spreads 3.79 um, gave the
+       AOI21's leakage as 0.15 uW for 0.12 uW, and the ECO reported 7 dead
+       gates where 14 cells are dead, since inverters that feed only dead
+       gates were counted as loaded.
+     - low
+     - Records R25 to R27 are written, the figures are corrected, and the
+       ECO's search counts a cell as dead when every load is a dead cell.
+     - Runs R25 and R26.

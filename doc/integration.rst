@@ -93,12 +93,15 @@ each layout supports:
    * - Layout
      - After a core reset the core waits for
      - ``ring_clk``
-   * - ``tambour_pmd_status_eco`` (release 1.5, handed off)
+   * - ``tambour_pmd_spare`` (release 1.6, handed off),
+       ``tambour_pmd_status_eco`` (1.5),
+       ``tambour_pmd_fast_metal_eco`` (the speed grade's fix of 1.6)
      - 64 ``core_clk`` cycles and four ``ring_clk`` edges
      - 100 MHz or slower, without a lower bound (status bench passes from
-       10 to 100 ns, run R22)
+       10 to 100 ns, runs R22, R25 and R27)
    * - ``tambour_pmd_eco`` (1.1), ``tambour_pmd`` (1.0),
-       ``tambour_pmd_compact``, ``tambour_pmd_fast``
+       ``tambour_pmd_compact``, ``tambour_pmd_fast``,
+       ``tambour_pmd_fast_spare``
      - 64 ``core_clk`` cycles
      - 33.3 to 100 MHz (period up to 30 ns)
 
@@ -110,18 +113,20 @@ passes on that RTL up to 30 ns and fails from 40 ns at both core clocks,
 and by analysis the limit is about 35 ns at 904.2 ps and 31 ns at
 813.8 ps.
 
-In a four-state simulation of the netlist of release 1.5, let the ring
+In a four-state simulation of the netlist of release 1.5 or 1.6, or of the
+speed grade's metal-only ECO, let the ring
 reset take effect before ``core_rst_n`` rises, or start the registers at
 random values. With the core out of reset first, ``ring_tick`` is still
 unknown when the core counts its changes, and ``STATUS`` and ``ERRORS`` read
 as unknown until the next core reset. Hardware has no unknown state, and
 the RTL stays known in the same order.
 
-Our clock report (``make clock-report`` with sign-off's parasitics, run R23)
-gives the clock arrival at the registers of the layout of release 1.5,
-counted from the clock pin. The status ECO's seven flops hang on existing
-leaves, and against 1.1 (run R11) the latest ``core_clk`` arrival at SS
-moved by 0.6 ps and the ``ring_clk`` figures by 0.1 ps:
+Our clock report (``make clock-report`` with sign-off's parasitics, runs
+R23 and R25) gives the clock arrival at the registers of the layouts of
+releases 1.5 and 1.6, counted from the clock pin; the spares of 1.6 take no
+clock, and its figures equal 1.5's. The status ECO's seven flops hang on
+existing leaves, and against 1.1 (run R11) the latest ``core_clk`` arrival
+at SS moved by 0.6 ps and the ``ring_clk`` figures by 0.1 ps:
 
 .. list-table:: Insertion delay and skew at the registers
    :header-rows: 1
@@ -256,6 +261,31 @@ sign-off takes them in shift mode as a crossing listed with this protocol as
 its reason, which it does not verify (``signoff/tambour_pmd_eco.toml`` and
 ``signoff/tambour_pmd_status_eco.toml``).
 
+Spare cells
+-----------
+
+``tambour_pmd_spare``, ``tambour_pmd_fast_spare`` and the speed grade's
+metal-only ECO carry 36 islands of spare cells over the logic strip, on a
+grid of 12 columns and 3 rows at 19.85 by 20.69 um, named ``spare_NN_*``
+(``NN`` from 00 at the south-west to 35 at the north-east, row by row).
+Each island holds two ``SDFHx1`` scan flops, three each of ``NAND2x1``,
+``NOR2x1`` and ``AOI21x1``, one each of ``OAI21x1``, ``AOI22x1`` and
+``XOR2x1``, four ``INVx1``, one ``BUFx2`` and three ``TIELOx1``. Every input
+of a spare, the flops' clock, scan input and scan enable included, is on a
+tie-low net of its island (``spare_NN_low_*``), and the outputs are open, so
+the idle spares take no clock and only 0.70 uW of leakage at TT. The idle
+spare flops are in no scan chain and the chain file does not list them. A
+fix in metal frees a spare's inputs from the tie net and joins them to the
+fix's nets. The compact derivative has no spares.
+
+On the speed grade's metal-only ECO, 54 spares of ``spare_18``,
+``spare_29``, ``spare_30`` and ``spare_31`` carry the status fix: seven of
+its flops hold the new registers (``spare_18_flop_1`` holds ``ring_tick``,
+the ring clock toggle that the core synchronizes), and the rest are gates
+of the changed cones and one buffer. ``reports/spares_used.tsv`` of the
+ECO's build folder lists each with its use. Its scan chains are in the
+chain file of ``make VARIANT=fast views``.
+
 Power
 -----
 
@@ -313,9 +343,10 @@ load. On the layout of 1.5 they are 11.98, 4.85 and 1.10 mW, 40.5% and
 Views
 -----
 
-``make views`` writes the views of the routed layout of release 1.5 (the
-status ECO's) into ``build/views``
-and checks each of them against the layout, the routed netlist and the
+``make views`` writes the views of the routed layout of release 1.6
+(``tambour_pmd_spare``, 1.5's with the spare islands) into
+``build/views``, and ``make VARIANT=fast views`` those of the speed grade's
+metal-only ECO into ``build/fast/views``. Each checks every view against the layout, the routed netlist and the
 constraints. The views are build results and are not kept in the
 repository.
 
@@ -433,7 +464,13 @@ protocol of ``tambour_pmd``, so a top can place either grade in the same
 spot with the same routes. What differs for a top that clocks the block at
 1228.8 MHz is below, from run R20, which signed it off. Its views come from
 ``make VARIANT=fast views`` into ``build/fast/views``, under the same file
-names, with timing models and SDC at 813.8 ps.
+names, with timing models and SDC at 813.8 ps. From release 1.6 they are those
+of ``tambour_pmd_fast_metal_eco``, the speed grade with the spare islands
+and the status fix of 1.5 made in metal (run R27). Against ``tambour_pmd_fast``
+its pins, outline, abstract, base layers and masks from V6 up are the same,
+its first status transfer after a core reset waits for four ``ring_clk``
+edges as well, and its scan chains 0, 2, 5, 8, 10 and 11 hold the seven
+spare flops that the fix uses.
 
 .. list-table::
    :header-rows: 1

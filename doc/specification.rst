@@ -1358,6 +1358,255 @@ the nine removed gates and the seven new flops as the exceptions. The
 ECO's netlist is proven equal to the patched RTL by the equivalence checker
 (``make status-equivalence``) and by sign-off.
 
+Spare cells
+-----------
+
+From release 1.6 the handed-off layout carries spare cells in its base, so
+that a fix found after a base tape-out can be made in metal and vias alone.
+``eco/spare_cells.tcl`` (``make spare``) puts them into a routed database:
+into the layout of 1.5, which gives ``tambour_pmd_spare``, and into the speed
+grade's, which gives ``tambour_pmd_fast_spare`` (``make VARIANT=fast spare``).
+The compact derivative gets none. The mix, the grid and the tie-offs are set
+in ``eco/spare_settings.tcl``.
+
+Mix
+~~~
+
+A fix changes a few registers and their fan-in cones. Synthesis builds such
+cones mostly from AND and OR terms, so the islands hold NAND2, NOR2 and
+AOI21 in threes, with one OAI21, one AOI22 and one XOR2, four inverters for
+polarity and a buffer for hold, and two scan flops. Every spare is an LVT
+cell at its smallest drive that the flow allows (the ``xp`` sizes are barred
+by the flow's settings), so that its leakage is low and any drive of the
+design can be reached by a change of netlist, not of cell.
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Width (um)
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - 2.700
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 3 + 3
+     - 1.944
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1``
+     - 3 + 1
+     - 1.728
+   * - AOI22
+     - ``AOI22x1``
+     - 1
+     - 0.540
+   * - XOR2
+     - ``XOR2x1``
+     - 1
+     - 0.648
+   * - inverter, buffer
+     - ``INVx1``, ``BUFx2``
+     - 4 + 1
+     - 0.918
+   * - tie-low
+     - ``TIELOx1``
+     - 3
+     - 0.486
+   * - island
+     -
+     - 22
+     - 8.964, 2.42 um2
+
+The kit has no multiplexer, so an AOI22 with a spare inverter on the select
+serves as one. XNOR is an XOR with an inverter. No clock gate is kept: a
+fix's new registers join an existing leaf of their clock domain, gated or
+not, and a gate for a new group of registers is not worth its area in
+every island. The flops are ``SDFHx1``, the scan flop that the flow swaps
+in for every register, so a used spare joins a chain like any other.
+
+Islands and reach
+~~~~~~~~~~~~~~~~~
+
+The islands stand on a grid of 12 columns and 3 rows over the logic strip
+(x 2.16 to 240.30 um, y 87.24 to 149.31 um above the SRAM row and its halo):
+36 islands at a pitch of 19.85 um by 20.69 um. No island stands over the
+SRAMs, their halo or the channels, whose rows carry the pair logic and the
+SRAM pin access. Every point of the strip, and so every register in it, lies
+within 9.9 + 10.3 = 20.3 um (Manhattan) of an island's centre, and the cells
+of an island spread at most 3.8 um from it (run R25), so within 24 um of a
+spare.
+
+We chose the distance from what a spare gate can drive on an 813.8 ps path.
+``make spare-reach`` times a flop, four spare gates and a flop at SS, each
+net a wire to the island and back (twice the distance) with its resistance,
+against 813.8 ps, the 27 ps setup uncertainty and the 5% derate, with an
+ideal clock (run R25):
+
+.. list-table:: Four spare gates between two flops, SS, 813.8 ps, slack in ps
+   :header-rows: 1
+
+   * - Distance to the island (um)
+     - 0
+     - 10
+     - 20
+     - 30
+     - 40
+     - 60
+   * - Four NAND2
+     - +648
+     - +510
+     - +372
+     - +224
+     - +66
+     - -289
+   * - NAND2 and NOR2 in turn
+     - +643
+     - +494
+     - +338
+     - +171
+     - +1
+     - -391
+
+At 24 um a four-gate path keeps over 230 ps for the logic of the fix's own
+path and the clock tree's skew. At 40 um, the next ring of islands, it
+barely meets, and at 60 um it fails. A fix inside a path that is already
+near its limit cannot be made with spares at any distance.
+
+Registers in the channels are out of that reach. Of the speed grade's
+5,484 registers, 1,274 lie below the strip, 759 of them more than 60 um from
+every island and the farthest 105 um from one (the bank pairs' data
+registers), so a fix of the bank address, enable, write-data or read-data
+registers needs new base layers. Islands in the channels would crowd the
+rows that carry the pair logic and the SRAM pin access, so the plan leaves
+them out.
+
+Hold is the opposite case: a spare too near its load adds almost no delay.
+At FF a scan link into a spare flop missed hold by 1.8 ps on our
+extraction before padding (run R26). Each island therefore keeps a
+buffer, and the metal-only ECO pads every pin that it feeds with one where
+hold is under 5 ps at FF.
+
+Tie-offs
+~~~~~~~~
+
+Every input of a spare sits on a tie-low cell of its own island, never on
+the rail, so that a metal change frees it. Each island has three tie-low
+cells, so that none drives more than 16 inputs: one for the flops, the
+inverters and the buffer (13), one for the NAND2, NOR2 and XOR2 (14), and one
+for the AOI21, OAI21 and AOI22 (16). The spare flops have their clock, data,
+scan input and scan enable on the tie net, so they take no clock power and
+stay outside the scan chains. The outputs of spares are left open. The names
+are ``spare_NN_KIND_I`` for the cells (``spare_30_nand2_1``) and
+``spare_NN_low_GROUP`` for the tie nets.
+
+Area and leakage
+~~~~~~~~~~~~~~~~
+
+The 36 islands add 792 cells and 87.1 um2, 1.76% of the standard-cell area
+of 1.5 (4,958.4 um2) and of the speed grade (4,952.1 um2), under the 2% that
+we allow. Their leakage at TT, with every input low, is 0.70 uW (OpenSTA
+with the kit's TT Liberty, run R25): 0.19 uW in the flops, 0.12 uW in the
+AOI21 and 0.11 uW in the NOR2, the rest in the other gates and almost
+nothing in the tie cells.
+
+The stage
+~~~~~~~~~
+
+For each island the fillers within 8 um either side of its centre and 1.35
+um above and below it are taken out, the cells are set in rows around the
+centre, and they are legalized into the free sites with every start cell
+locked. The tie nets are routed, and the gaps are filled again. No start
+cell moves or goes. The router moves aside the wires whose tracks the
+islands' pins take, and no other net changes. The stage's own
+targets are those of its sign-off configurations: 792 cells added, none
+moved or removed, and at most 152 nets routed again on the layout of 1.5
+and 157 on the speed grade's: the 108 tie nets and the nets that the router
+moves aside where an island's pins take their tracks. The first goals
+allowed the tie nets alone, and run R25 moved 44 and 49 others.
+
+Metal-only ECO of the speed grade
+---------------------------------
+
+The speed grade keeps the 64-cycle wait of 1.1, which fails from a 40 ns
+``ring_clk`` (Register ring and crossings). Release 1.6 makes the same fix as
+1.5, ``eco/status_wait.patch``, on ``tambour_pmd_fast_spare`` in metal and
+vias alone (``make VARIANT=fast metal-eco``).
+
+``make`` applies the patch to a copy of the RTL and synthesizes it with the
+speed grade's settings. ``eco/status_cones.tcl`` finds the seven new
+registers and the cones of the fifteen pins that change, as for 1.5: 23
+gates. ``eco/spare_cones.tcl`` writes these cones as one Verilog module, with
+each start taken without inversion, and synthesis maps it with every cell
+barred but the islands' gates (``tools/spare_map.tcl``). The mapping has 46
+gates: 12 NAND2, 9 NOR2, 8 AOI21, 3 OAI21, 2 XOR2 and 12 inverters.
+
+``eco/metal_eco.tcl`` then wires the fix from spares:
+
+- Each new register takes the free spare flop nearest to the registers of its
+  module on its clock, hangs on the clock leaf of the nearest of them, takes
+  scan enable from the nearest leaf of that tree that keeps off M6 and M7,
+  and is stitched after the nearest flop of the shortest chain of its clock
+  (chain 11 for ``ring_tick``).
+- Each mapped gate takes the nearest free spare of its cell to the registers
+  that it feeds.
+- A start is taken from the nearest net without inversion in the buffer tree
+  behind its register, preferring nets with no wiring on M6 and M7.
+- The changed registers and the clock gate enable leave their old nets. The
+  cells of the old cones stay where they are, dead, with their inputs on the
+  nets that they had (14 cells).
+- A used spare's inputs leave their tie net.
+
+The fix uses the four islands nearest the core link: ``spare_30`` (1.8 um
+from the centre of the core link's registers), ``spare_29`` (18.8 um),
+``spare_31`` (21.3 um) and ``spare_18`` (22.2 um). Their 12 NAND2 are
+all used, so a second fix near the core link takes its NAND2 from the next
+ring of islands, about 40 um away, where the reach table leaves little. The
+mapping does not see which island holds what, so the fix's deepest path,
+six spare levels into the held word's clock gate enable, hops between
+islands and keeps 87.5 ps at SS on our extraction (run R26).
+
+The touched nets are routed again, first and without timing, on
+global routes of M2 to M5, and the detailed router keeps the flow's layers
+for the rest. After a first route, every D, enable and scan input that the
+fix feeds is timed at FF with our own extraction, and each that meets hold
+by less than 5 ps gets a spare buffer ahead of it, after which the touched
+nets are routed again. No cell is added, moved, removed or resized, fill
+included.
+
+The stage takes only what this fix needs. A new register must be a
+rising-edge flop without an asynchronous reset on a leaf of ``core_clk`` or
+``ring_clk`` that no clock gate feeds, and a mapped output that is a
+constant stops the stage. A new register behind a unit gate, a constant
+from a tie cell, or a new clock gate would need more of the script, and a
+register with an asynchronous reset or a falling-edge flop has no spare
+at all.
+
+The netlist that our equivalence check reads gives each used spare flop
+the name of the register that it holds, from the ECO's record
+(``reports/spares_used.tsv``). With the spare names the checker found no
+relation between the registers and gave no proof (run R26). The layout
+keeps the spare names, and sign-off's own proof takes them as they are.
+
+The ECO's own targets come from the cones and their mapping before it runs:
+no cell added, moved, removed or resized, and at most 111 nets routed again
+(106 whose pins change and 5 that the router moves aside; the first goal,
+110, allowed 4, and run R26 gave 111).
+Sign-off's ``[frozen]`` table holds the base layers (every cell in its place,
+fill too), the clock trees with the seven used spare flops as the only new
+sinks, pins, pin order and outline to ``tambour_pmd_fast_spare``, and the
+masks from V6 up: M7, and the top's grid on M8 and M9. The fix's own nets
+lie on M1 to M5. The router still moves a neighbouring wire aside where a
+new net takes its track, and such a detour may climb to M6. Without timing,
+a first-routed net keeps to its global route's layers, but a neighbour's
+detour does not, so V5 and M6 are left free. A fix that must keep M6 as
+well would have to hold every other net as a special net while the fix is
+routed, which the stage does not do. The ECO's netlist is proven equal to the
+patched RTL by the equivalence checker (``make VARIANT=fast
+metal-equivalence``) and by sign-off.
+
 Verification
 ------------
 

@@ -280,3 +280,37 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,958 (status ECO)
      - :doc:`r24_release_1_5`
+   * - R25
+     - c56ed87, working tree
+     - spare cells in the routed layouts of 1.5 and of the speed grade;
+       sign-off of both (``--record``) and own scripts
+     - +40.1 (1.5 spare), +22.5 (speed grade spare)
+     - 0
+     - +4.1, +4.6
+     - none
+     - 0
+     - 5,046 (1.5 spare)
+     - :doc:`r25_spare_cells`
+   * - R26
+     - c56ed87, working tree
+     - metal-only status ECO on the speed grade's spare layout: mapping,
+       layer trials, hold pad, equivalence and a first sign-off try
+       (4 checks failed)
+     - +22.4
+     - 0
+     - +4.3
+     - none
+     - 0
+     - 5,039
+     - :doc:`r26_metal_eco`
+   * - R27
+     - dc5b382, working tree
+     - full sign-off of the metal-only ECO (``--record``), ``SIGNOFF PASS``;
+       own scripts on the three layouts of 1.6
+     - +22.4 (metal-only ECO)
+     - 0
+     - +4.3 (metal-only ECO)
+     - none
+     - 0
+     - 5,039
+     - :doc:`r27_metal_eco_signoff`

@@ -103,6 +103,84 @@ tambour_pmd_fast,synth_cells,26861
 tambour_pmd_fast,throughput_per_planned_rate,1
 tambour_pmd_fast,timed_endpoints,30614
 tambour_pmd_fast,wire_length_um,296636
+tambour_pmd_fast_metal_eco,bench_between_beats_hold,1
+tambour_pmd_fast_metal_eco,bench_combiner_lanes,4
+tambour_pmd_fast_metal_eco,bench_cycles,28800
+tambour_pmd_fast_metal_eco,bench_idle_end_ns,5728.12
+tambour_pmd_fast_metal_eco,bench_idle_start_ns,1658.12
+tambour_pmd_fast_metal_eco,bench_partial_beats_per_cycle,0.25
+tambour_pmd_fast_metal_eco,bench_partial_end_ns,55271
+tambour_pmd_fast_metal_eco,bench_partial_reads_per_cycle,0.25
+tambour_pmd_fast_metal_eco,bench_partial_start_ns,8387.86
+tambour_pmd_fast_metal_eco,bench_subcarriers_per_cycle,1
+tambour_pmd_fast_metal_eco,bench_workload_end_ns,24015
+tambour_pmd_fast_metal_eco,bench_workload_start_ns,572.649
+tambour_pmd_fast_metal_eco,cell_area_um2,5039.24
+tambour_pmd_fast_metal_eco,core_area_um2,35042.3
+tambour_pmd_fast_metal_eco,die_area_um2,36725.4
+tambour_pmd_fast_metal_eco,excepted_endpoints,11856
+tambour_pmd_fast_metal_eco,exceptions,13
+tambour_pmd_fast_metal_eco,hold_slack_ns,0.00432
+tambour_pmd_fast_metal_eco,max_delays_ns,10.8138
+tambour_pmd_fast_metal_eco,period_ns,0.8138
+tambour_pmd_fast_metal_eco,power_mw,57.2095
+tambour_pmd_fast_metal_eco,setup_slack_ns,0.022428
+tambour_pmd_fast_metal_eco,synth_cells,26853
+tambour_pmd_fast_metal_eco,throughput_per_planned_rate,1
+tambour_pmd_fast_metal_eco,timed_endpoints,30656
+tambour_pmd_fast_metal_eco,wire_length_um,299266
+tambour_pmd_fast_spare,bench_between_beats_hold,1
+tambour_pmd_fast_spare,bench_combiner_lanes,4
+tambour_pmd_fast_spare,bench_cycles,28800
+tambour_pmd_fast_spare,bench_idle_end_ns,5728.12
+tambour_pmd_fast_spare,bench_idle_start_ns,1658.12
+tambour_pmd_fast_spare,bench_partial_beats_per_cycle,0.25
+tambour_pmd_fast_spare,bench_partial_end_ns,55271
+tambour_pmd_fast_spare,bench_partial_reads_per_cycle,0.25
+tambour_pmd_fast_spare,bench_partial_start_ns,8387.86
+tambour_pmd_fast_spare,bench_subcarriers_per_cycle,1
+tambour_pmd_fast_spare,bench_workload_end_ns,24015
+tambour_pmd_fast_spare,bench_workload_start_ns,572.649
+tambour_pmd_fast_spare,cell_area_um2,5039.24
+tambour_pmd_fast_spare,core_area_um2,35042.3
+tambour_pmd_fast_spare,die_area_um2,36725.4
+tambour_pmd_fast_spare,excepted_endpoints,11816
+tambour_pmd_fast_spare,exceptions,13
+tambour_pmd_fast_spare,hold_slack_ns,0.004605
+tambour_pmd_fast_spare,max_delays_ns,10.8138
+tambour_pmd_fast_spare,period_ns,0.8138
+tambour_pmd_fast_spare,power_mw,57.1907
+tambour_pmd_fast_spare,setup_slack_ns,0.022467
+tambour_pmd_fast_spare,synth_cells,26861
+tambour_pmd_fast_spare,throughput_per_planned_rate,1
+tambour_pmd_fast_spare,timed_endpoints,30614
+tambour_pmd_fast_spare,wire_length_um,297151
+tambour_pmd_spare,bench_between_beats_hold,1
+tambour_pmd_spare,bench_combiner_lanes,4
+tambour_pmd_spare,bench_cycles,28800
+tambour_pmd_spare,bench_idle_end_ns,6367.78
+tambour_pmd_spare,bench_idle_start_ns,1847.78
+tambour_pmd_spare,bench_partial_beats_per_cycle,0.25
+tambour_pmd_spare,bench_partial_end_ns,31014.9
+tambour_pmd_spare,bench_partial_reads_per_cycle,0.25
+tambour_pmd_spare,bench_partial_start_ns,9322.5
+tambour_pmd_spare,bench_subcarriers_per_cycle,1
+tambour_pmd_spare,bench_workload_end_ns,26676.6
+tambour_pmd_spare,bench_workload_start_ns,642.292
+tambour_pmd_spare,cell_area_um2,5045.51
+tambour_pmd_spare,core_area_um2,35042.3
+tambour_pmd_spare,die_area_um2,36725.4
+tambour_pmd_spare,excepted_endpoints,11842
+tambour_pmd_spare,exceptions,21
+tambour_pmd_spare,hold_slack_ns,0.004123
+tambour_pmd_spare,max_delays_ns,10.9042
+tambour_pmd_spare,period_ns,0.9042
+tambour_pmd_spare,power_mw,55.2704
+tambour_pmd_spare,setup_slack_ns,0.040115
+tambour_pmd_spare,synth_cells,27933
+tambour_pmd_spare,throughput_per_planned_rate,1
+tambour_pmd_spare,timed_endpoints,30649
+tambour_pmd_spare,wire_length_um,295094
 tambour_pmd_status_eco,bench_between_beats_hold,1
 tambour_pmd_status_eco,bench_combiner_lanes,4
 tambour_pmd_status_eco,bench_cycles,28800
