@@ -314,3 +314,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 5,039
      - :doc:`r27_metal_eco_signoff`
+   * - R28
+     - 93867fa
+     - release 1.6: sign-off of all eight configurations with the release
+       bars, own scripts and the drop map, clean checkout; all eight pass
+     - +40.1 (1.6 spare)
+     - 0
+     - +4.1 (1.6 spare)
+     - none
+     - 0
+     - 5,046 (1.6 spare)
+     - :doc:`r28_release_1_6`
