@@ -208,7 +208,7 @@ done
 {
   echo "+incdir+$out"
   ls "$out"/models/*.v
-  echo tb/models/fakeram_256x128.sv
+  ls tb/models/fakeram_*.sv
   echo "$netlist"
   echo tests/scan/scan_shift_tb.sv
 } > "$out/sources.f"
