@@ -31,7 +31,7 @@ fi
 cp -r "$stages" "$inputs/stages"
 
 mapfile -t libs < <(tclsh <<'EOF'
-source flow/settings.tcl
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) } else { source flow/settings.tcl }
 foreach lib [concat $slow_libs [list $sram_lib]] { puts $lib }
 EOF
 )
