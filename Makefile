@@ -17,7 +17,17 @@ endif
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 
-RTL_FILES ?= rtl/tambour_pmd_pkg.sv $(filter-out rtl/tambour_pmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASED_RTL_FILES := rtl/tambour_pmd_pkg.sv $(filter-out rtl/tambour_pmd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# A variant with RTL files of its own (rtl/VARIANT, such as the bank
+# wrapper of tambour_pmd_sram64) synthesizes a copy under its build folder:
+# the RTL with the status patch of release 1.5, and those files in place of
+# the released ones. The released files stay as they are.
+VARIANT_RTL_DIR := $(if $(VARIANT),$(if $(wildcard rtl/$(VARIANT)/*.sv),$(BUILD)/rtl))
+RTL_FILES ?= $(if $(VARIANT_RTL_DIR),$(patsubst rtl/%,$(VARIANT_RTL_DIR)/%,$(RELEASED_RTL_FILES)),$(RELEASED_RTL_FILES))
+
+# the SRAM of a bank, and the halves of a bank of the derivative
+SRAM_MASTER := $(if $(filter sram64,$(VARIANT)),fakeram_256x64,fakeram_256x128)
 
 # The constraints of release 1.1 time scan_en in shift: a copy of
 # constraints/ with eco/shift_scan_en.patch applied. The ECO and the
@@ -50,6 +60,11 @@ GDS := $(FLOW_DIR)/final.gds
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC_FILES)
 ifneq ($(VARIANT),)
 FLOW_COMMON += $(VARIANT_SETTINGS) $(ECO_SHIFT_SDC) $(TIMED_SDC_DIR)/common.tcl
+endif
+# the scripts that the derivative's settings add to the stages: stacked
+# SRAM halves and spare islands placed with the design
+ifeq ($(VARIANT),sram64)
+FLOW_COMMON += flow/macros_stacked.tcl flow/cts_stacked.tcl flow/spare_islands.tcl eco/spare_settings.tcl
 endif
 
 # the ECO of release 1.1 on the routed layout of the flow
@@ -123,7 +138,7 @@ $(FLOW_DIR)/final.def: $(FLOW_DIR)/detail_route.odb
 # stream out of the routed layout
 gds: $(GDS)
 
-$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def scripts/gds.py flow/settings.tcl tools/tools.mk FORCE
+$(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def scripts/gds.py flow/settings.tcl $(VARIANT_SETTINGS) tools/tools.mk FORCE
 	$(content_sum)
 
 $(GDS): $(FLOW_DIR)/gds.sum
@@ -167,14 +182,25 @@ $(PICTURE): $(FLOW_DIR)/detail_place.odb scripts/picture.tcl
 # picture of the routed layout
 routed-picture: $(ROUTED_PICTURE)
 
+# The derivative's picture marks the spare islands that it places.
 $(ROUTED_PICTURE): $(FLOW_DIR)/detail_route.odb scripts/picture.tcl
 	@mkdir -p $(@D)
-	$(call picture_of,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
+	$(if $(filter sram64,$(VARIANT)),PICTURE_MARK='spare_*') $(call picture_of,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
 
 # floorplan and scan plan held against the placed design
 CHECK_SETTINGS ?= $(if $(VARIANT),$(VARIANT_SETTINGS),flow/settings.tcl)
 check-floorplan: $(call check_prerequisite,detail_place.odb)
 	FLOW_DIR=$(CHECK_DIR) CHECK_SETTINGS=$(CHECK_SETTINGS) $(check_command)
+
+# the derivative's floorplan check on settings with abutting SRAM halves,
+# which it must refuse
+.PHONY: check-floorplan-seam-case
+check-floorplan-seam-case:
+	@if $(MAKE) --no-print-directory check-floorplan CHECK_SETTINGS=tests/cases/check_floorplan_sram64_seam.tcl \
+	  > $(BUILD)/check_floorplan_seam_case.log 2>&1; then \
+	  echo "check-floorplan-seam-case: FAIL, the check passed abutting halves"; exit 1; \
+	else grep -c "^FAIL: bank .* halves" $(BUILD)/check_floorplan_seam_case.log; \
+	  echo "check-floorplan-seam-case: PASS, the check refused abutting halves"; fi
 
 # equivalence of a layout stage's netlist with the RTL
 EQUIV_STAGE ?= detail_place
@@ -210,7 +236,7 @@ REPORT_DIR := $(CHECK_OUT)/reports
 ROUTED_NETLIST := $(CHECK_DIR)/final.v
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 CELL_LEFS = $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(KIT_DIR)/lef/fakeram_256x128.lef
+  $(KIT_DIR)/lef/$(SRAM_MASTER).lef
 POWER_THREADS ?= 4
 # sign-off's extraction when it is newer than the layout, else our own
 POWER_SPEF ?= $(CHECK_PARASITICS)/TT.spef
@@ -218,7 +244,7 @@ POWER_SIMULATOR := tools/power_sim.sh
 
 POWER_REPORT = python3 scripts/power_report.py --design $(DESIGN_FILE) --netlist $(ROUTED_NETLIST) --def $(CHECK_DIR)/final.def \
   --spef $(POWER_SPEF) --sdc $(FUNC_SDC) $(addprefix --lef ,$(CELL_LEFS)) \
-  --macro-model tb/models/fakeram_256x128.sv --kit-models $(KIT_DIR)/verilog/stdcell \
+  --macro-model tb/models/$(SRAM_MASTER).sv --kit-models $(KIT_DIR)/verilog/stdcell \
   --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) $(POWER_OPTIONS)
 
 power: $(DESIGN_FILE)
@@ -256,7 +282,8 @@ ir-map:
 	python3 scripts/ir_drop_map.py --ir $(BUILD)/signoff/$(IR_CONFIG)/ir --power $(BUILD)/signoff/$(IR_CONFIG)/power/instances.tsv \
 	  --def $(IR_DEF) --compare-ir $(BUILD)/signoff/$(IR_AGAINST)/ir \
 	  --compare-power $(BUILD)/signoff/$(IR_AGAINST)/power/instances.tsv --compare-def $(IR_AGAINST_DEF) \
-	  --lef $(KIT_DIR)/lef/fakeram_256x128.lef --report $(REPORT_DIR)/ir_map_$(IR_CONFIG).txt
+	  --lef $(KIT_DIR)/lef/fakeram_256x128.lef --lef $(KIT_DIR)/lef/fakeram_256x64.lef \
+	  --report $(REPORT_DIR)/ir_map_$(IR_CONFIG).txt
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
@@ -364,6 +391,7 @@ SIGNOFF_STEPS ?=
 signoff: layout eco status-eco spare
 	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout
 	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout spare metal-eco
+	$(MAKE) --no-print-directory VARIANT=sram64 BUILD=$(BUILD)/sram64 THREADS=$(THREADS) layout
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
 # The bench at other core_clk periods, in a scratch copy of the project:
@@ -384,6 +412,22 @@ bench-sweep:
 .PHONY: bench-faults
 bench-faults:
 	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_faults.sh $(BUILD)/bench_faults
+
+# The two-macro bank of tambour_pmd_sram64 against a 256x128 reference, and
+# the planted fault of tests/faults that it must catch
+.PHONY: sram64-bank-bench sram64-bank-fault
+SRAM64_BENCH_DIR ?= $(BUILD)/sram64_bank
+sram64-bank-bench:
+	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/sram64_bank_bench.sh $(SRAM64_BENCH_DIR)/wrapper
+
+sram64-bank-fault:
+	rm -rf $(SRAM64_BENCH_DIR)/fault && mkdir -p $(SRAM64_BENCH_DIR)/fault/rtl
+	cp -r rtl/sram64 $(SRAM64_BENCH_DIR)/fault/rtl/
+	cd $(SRAM64_BENCH_DIR)/fault && patch -p1 -s < $(CURDIR)/tests/faults/sram64_bank_swapped_halves.patch
+	@if SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/sram64_bank_bench.sh $(SRAM64_BENCH_DIR)/fault/run \
+	  $(SRAM64_BENCH_DIR)/fault/rtl/sram64/tambour_sram.sv; then \
+	  echo "sram64-bank-fault: FAIL, the bench passed on the planted fault"; exit 1; \
+	else echo "sram64-bank-fault: PASS, the bench caught the planted fault"; fi
 
 # model checks of the soft buffer in Murphi
 .PHONY: model
@@ -422,8 +466,9 @@ $(TIMED_SDC_DIR)/common.tcl $(if $(VARIANT_SDC_PATCH),$(TIMED_SDC_DIR)/func.sdc)
 
 # A variant with a clock of its own gets a design file of its own, which its
 # sign-off configuration names: design.json with that clock's period.
-$(VARIANT_DESIGN): design.json $(FUNC_SDC) scripts/variant_design.py
-	python3 scripts/variant_design.py design.json $(FUNC_SDC) $(VARIANT_SETTINGS) $@
+$(VARIANT_DESIGN): design.json $(FUNC_SDC) scripts/variant_design.py $(if $(VARIANT_RTL_DIR),$(VARIANT_RTL_DIR)/copied)
+	python3 scripts/variant_design.py design.json $(FUNC_SDC) $(VARIANT_SETTINGS) $@ \
+	  $(if $(VARIANT_RTL_DIR),--rtl-dir $(VARIANT_RTL_DIR) --macro $(SRAM_MASTER))
 
 $(ECO_SHIFT_SDC): $(BUILD)/constraints.sum
 	rm -rf $(TIMED_SDC_DIR)
@@ -477,6 +522,25 @@ $(STATUS_RTL_DIR)/patched: $(STATUS_DIR)/rtl.sum
 	cp $(STATUS_DIR)/rtl.sum $@
 
 status-rtl: $(STATUS_RTL_DIR)/patched
+
+# a variant's RTL copy
+ifneq ($(VARIANT_RTL_DIR),)
+.PHONY: variant-rtl
+$(BUILD)/rtl.sum: $(RELEASED_RTL_FILES) $(STATUS_PATCH) $(wildcard rtl/$(VARIANT)/*.sv) FORCE
+	$(content_sum)
+
+$(VARIANT_RTL_DIR)/copied: $(BUILD)/rtl.sum
+	rm -rf $(VARIANT_RTL_DIR)
+	mkdir -p $(VARIANT_RTL_DIR)
+	cp $(RELEASED_RTL_FILES) $(VARIANT_RTL_DIR)/
+	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch < $(STATUS_PATCH)
+	cp rtl/$(VARIANT)/*.sv $(VARIANT_RTL_DIR)/
+	cp $< $@
+
+$(RTL_FILES): $(VARIANT_RTL_DIR)/copied ;
+
+variant-rtl: $(VARIANT_RTL_DIR)/copied
+endif
 
 $(STATUS_DESIGN): $(DESIGN_FILE) $(STATUS_RTL_DIR)/patched scripts/patched_design.py
 	python3 scripts/patched_design.py $(DESIGN_FILE) $(STATUS_RTL_DIR) $@
@@ -695,6 +759,13 @@ $(METAL_GDS): $(METAL_FLOW_DIR)/gds.sum
 metal-equivalence: $(METAL_FLOW_DIR)/metal_eco.odb
 	$(call metal_equivalence_command)
 
+# registers by distance to the nearest spare island of a layout with spares
+.PHONY: spare-distance
+spare-distance: $(call check_prerequisite,detail_route.odb)
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/spare_distance.py $(CHECK_DIR)/final.def $(CHECK_DIR)/spare_cells.tsv \
+	  $(REPORT_DIR)/spare_distance_$(CHECK_CONFIG).txt
+
 # pictures of the spare layouts with the islands marked, and of the
 # metal-only ECO's with the spares that it uses in a second colour
 .PHONY: spare-picture metal-picture
@@ -716,6 +787,12 @@ $(METAL_PICTURE): $(METAL_FLOW_DIR)/metal_eco.odb scripts/picture.tcl
 .PHONY: spare-bench-netlist metal-bench-netlists
 spare-bench-netlist: $(SPARE_GDS)
 	$(call bench_netlists,$(SPARE_FLOW_DIR)/final.v,$(SPARE_DIR)/bench,$(STATUS_BENCH_CORE_PERIODS))
+
+# the derivative's final netlist (make VARIANT=sram64 sram64-bench-netlist)
+.PHONY: sram64-bench-netlist
+SRAM64_BENCH_CORE_PERIODS ?= 0.9042 2.0
+sram64-bench-netlist: $(GDS)
+	$(call bench_netlists,$(FLOW_DIR)/final.v,$(BUILD)/bench,$(SRAM64_BENCH_CORE_PERIODS))
 
 METAL_BENCH_CORE_PERIODS ?= 0.8138 2.0
 metal-bench-netlists: $(METAL_GDS)

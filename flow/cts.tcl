@@ -65,15 +65,19 @@ proc pin_center {iterm} {
 # placed above the macro at its clock pin, since the pin's 25 fF would slow
 # that net's tree.
 set index 0
-foreach entry $srams {
-  lassign $entry inst pin net
-  $pin connect $net
-  lassign [pin_center $pin] x
-  set y [expr {[[$inst getBBox] yMax] + round(($sram_halo + 0.27) * $dbu)}]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins "[$inst getName]/clk"]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
-  incr index
+if {[info exists srams_per_bank] && $srams_per_bank > 1} {
+  source flow/cts_stacked.tcl
+} else {
+  foreach entry $srams {
+    lassign $entry inst pin net
+    $pin connect $net
+    lassign [pin_center $pin] x
+    set y [expr {[[$inst getBBox] yMax] + round(($sram_halo + 0.27) * $dbu)}]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [get_pins "[$inst getName]/clk"]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+    incr index
+  }
 }
 estimate_parasitics -placement
 

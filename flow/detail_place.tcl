@@ -3,6 +3,11 @@
 source flow/common.tcl
 load_stage scan_stitch
 
+# spare islands placed with the design, where the settings ask for them
+if {[info exists spare_islands] && $spare_islands} {
+  source flow/spare_islands.tcl
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 

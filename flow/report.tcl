@@ -87,10 +87,16 @@ foreach net {VDD VSS} {
 
 # Congestion, from a global route that is not kept
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+# The router writes its report only when some edge is over capacity.
+file delete -force $flow_dir/reports/congestion.rpt
 global_route -allow_congestion -congestion_report_file $flow_dir/reports/congestion.rpt
-set report [open $flow_dir/reports/congestion.rpt]
-set congested [regexp -all {violation type} [read $report]]
-close $report
-report_line $out [format "%-36s %12d" "gcell edges over capacity" $congested]
+if {[file exists $flow_dir/reports/congestion.rpt]} {
+  set report [open $flow_dir/reports/congestion.rpt]
+  set congested [regexp -all {violation type} [read $report]]
+  close $report
+} else {
+  set congested "no report"
+}
+report_line $out [format "%-36s %12s" "gcell edges over capacity" $congested]
 close $out
 file rename -force $flow_dir/reports/summary.txt.part $flow_dir/reports/summary.txt

@@ -1,6 +1,11 @@
 # Constraints of one mode held against a layout stage: every name matches and every endpoint is timed
 
-source flow/settings.tcl
+# a variant's settings read flow/settings.tcl and add their own
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 set summary [open $::env(CHECK_REPORT) w]
 
 proc say {text} {

@@ -108,6 +108,40 @@ foreach inst [$block getInsts] {
   lappend srams [list $bank $inst]
 }
 set srams [lsort -integer -index 0 $srams]
+
+# A bank of two SRAMs: the low half stands where the single SRAM would, and
+# the high half on top of it, flipped north to south, at the same x.
+if {[info exists srams_per_bank] && $srams_per_bank > 1} {
+  set lows {}
+  foreach entry $srams {
+    lassign $entry bank inst
+    if {![string match *u_mem_low* [$inst getName]]} continue
+    lappend lows $entry
+    set low_box [$inst getBBox]
+    set high ""
+    foreach other $srams {
+      if {[lindex $other 0] == $bank && [string match *u_mem_high* [[lindex $other 1] getName]]} {
+        set high [lindex $other 1]
+      }
+    }
+    if {$high eq ""} {
+      check 0 "bank $bank has a high half"
+      continue
+    }
+    set high_box [$high getBBox]
+    set want [expr {$bank % 2 ? "MX" : "R180"}]
+    check [expr {[$high getOrient] eq $want}] "bank $bank high half is $want ([$high getOrient])"
+    check [expr {[$high_box xMin] == [$low_box xMin]}] "bank $bank high half stands over its low half"
+    set seam [microns [expr {[$high_box yMin] - [$low_box yMax]}]]
+    check [expr {$seam >= max($sram_seam, 0.072) && $seam <= $sram_seam + 0.1}] \
+      [format "bank %d halves are %.3f to %.3f um apart, the settings' seam and one step (%.3f)" \
+      $bank [expr {max($sram_seam, 0.072)}] [expr {$sram_seam + 0.1}] $seam]
+    check [expr {[$high getPlacementStatus] in {FIRM LOCKED COVER}}] "bank $bank high half is fixed ([$high getPlacementStatus])"
+  }
+  check [expr {[llength $srams] == 20}] "twenty SRAMs, two a bank ([llength $srams] found)"
+  set all_srams $srams
+  set srams $lows
+}
 check [expr {[lmap entry $srams { lindex $entry 0 }] eq {0 1 2 3 4 5 6 7 8 9}}] \
   "ten SRAMs, banks 0 to 9 ([llength $srams] found)"
 
@@ -132,6 +166,10 @@ foreach entry $srams {
     check [expr {[$box xMin] == [$core xMin]}] "bank 0 stands at the west end of the core"
   }
   set previous $box
+}
+
+if {[info exists all_srams]} {
+  foreach entry $all_srams { set row_top [expr {max($row_top, [[[lindex $entry 1] getBBox] yMax])}] }
 }
 
 # Keep-out: no standard cell comes within the halo of an SRAM.

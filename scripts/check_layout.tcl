@@ -1,6 +1,11 @@
 # Macros and supplies of a layout stage: legal SRAMs, every supply pin on its net and on the grid
 
-source flow/settings.tcl
+# a variant's settings read flow/settings.tcl and add their own
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 set summary [open $::env(CHECK_REPORT) w]
 
 proc say {text} {

@@ -16,6 +16,8 @@ steps=(
   "floorplan and scan plan|make check-floorplan CHECK_DIR=${BUILD:-build}/flow THREADS=$threads"
   "compact floorplan and scan plan|make VARIANT=compact BUILD=${BUILD:-build}/compact check-floorplan THREADS=$threads"
   "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast CHECK_DIR=${BUILD:-build}/fast/flow check-floorplan THREADS=$threads"
+  "sram64 floorplan and scan plan|make VARIANT=sram64 BUILD=${BUILD:-build}/sram64 CHECK_DIR=${BUILD:-build}/sram64/flow check-floorplan THREADS=$threads"
+  "sram64 bank bench and its fault|make sram64-bank-bench sram64-bank-fault"
   "four-state reset check|make reset-check"
   "bench, 800 to 1000 ps|make bench-sweep"
   "bench, planted faults|make bench-faults"

@@ -1,6 +1,11 @@
 # Netlist of a layout stage for the equivalence check, without the scan outputs
 
-source flow/settings.tcl
+# a variant's settings read flow/settings.tcl and add their own
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 foreach lib [concat $slow_libs [list $sram_lib]] { read_liberty $lib }
 read_db $::env(EQUIV_STAGE_DB)
 

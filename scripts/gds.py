@@ -1,5 +1,6 @@
 """Stream the routed DEF out to GDS, with the cells' own layouts as instances."""
 
+import os
 import subprocess
 import sys
 
@@ -7,8 +8,10 @@ import klayout.db as db
 
 
 def settings(*names):
-    """Values of flow/settings.tcl, one list for each name."""
-    script = "source flow/settings.tcl\n" + "".join(
+    """Values of the flow's settings (a variant's, where FLOW_SETTINGS names
+    them), one list for each name."""
+    source = os.environ.get("FLOW_SETTINGS", "flow/settings.tcl")
+    script = f"source {source}\n" + "".join(
         f"puts [join ${name} \\t]\n" for name in names)
     text = subprocess.run(["tclsh"], input=script, capture_output=True,
                           text=True, check=True).stdout

@@ -1,6 +1,11 @@
 # Picture of a layout from its DEF, drawn by OpenROAD's viewer
 
-source flow/settings.tcl
+# a variant's settings read flow/settings.tcl and add their own
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $sram_lef

@@ -1,7 +1,12 @@
 # Power of the routed netlist at the typical corner from one run's activity,
 # or with POWER_EXTRACT_DEF set, typical parasitics of the routed DEF
 
-source flow/settings.tcl
+# a variant's settings read flow/settings.tcl and add their own
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 # technology and cells
 read_lef $tech_lef

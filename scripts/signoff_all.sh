@@ -2,7 +2,8 @@
 # Sign-off of the released layout (1.0), of its scan_en ECO (1.1), of the
 # status ECO (1.5) on 1.1's layout, of the compact derivative, of the speed
 # grade, of the spare layouts of 1.5 and of the speed grade (1.6) and of the
-# speed grade's metal-only ECO, the timing of scan_en before and after the
+# speed grade's metal-only ECO and of the derivative with 256x64 SRAMs, the
+# timing of scan_en before and after the
 # ECOs, and the project's own figures of each layout after 1.0; one line a
 # step
 # Usage: scripts/signoff_all.sh [STEP ...], every step when none is named
@@ -61,6 +62,9 @@ fast_spare_dir="$build/fast/spare/flow"
 on_fast_spare="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$fast_spare_dir CHECK_PARASITICS=$build/signoff/tambour_pmd_fast_spare/parasitics CHECK_OUT=$build/fast/spare"
 metal_dir="$build/fast/metal_eco/flow"
 on_metal="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$metal_dir CHECK_PARASITICS=$build/signoff/tambour_pmd_fast_metal_eco/parasitics CHECK_OUT=$build/fast/metal_eco"
+sram64_dir="$build/sram64/flow"
+sram64_parasitics="$build/signoff/tambour_pmd_sram64/parasitics"
+on_sram64="THREADS=$threads VARIANT=sram64 BUILD=$build/sram64 CHECK_DIR=$sram64_dir CHECK_PARASITICS=$sram64_parasitics"
 
 steps=(
   "power-sources|power_sources $build/flow/final.def signoff/power_sources.toml"
@@ -154,6 +158,24 @@ steps=(
   "metal-scan-shift|make scan-shift $on_metal"
   "metal-scan-shift-cases|make scan-shift-cases $on_metal"
   "metal-views|make views $on_metal"
+  "sram64-power-sources|power_sources $sram64_dir/final.def signoff/power_sources.toml"
+  "sram64-signoff|signoff_run tambour_pmd_sram64"
+  "sram64-bank-bench|make sram64-bank-bench BUILD=$build"
+  "sram64-bank-fault|make sram64-bank-fault BUILD=$build"
+  "sram64-bench-netlist|make sram64-bench-netlist $on_sram64"
+  "sram64-power|make power $on_sram64"
+  "sram64-power-worst|make power-worst $on_sram64"
+  "sram64-check-floorplan|make check-floorplan $on_sram64"
+  "sram64-check-floorplan-case|make check-floorplan-seam-case $on_sram64"
+  "sram64-clock-report|make clock-report $on_sram64 CLOCK_SPEF_DIR=$sram64_parasitics"
+  "sram64-gating-share|make gating-share $on_sram64"
+  "sram64-slvt-share|make slvt-share $on_sram64"
+  "sram64-scan-shift|make scan-shift $on_sram64"
+  "sram64-scan-shift-cases|make scan-shift-cases $on_sram64"
+  "sram64-reset-check|make reset-check THREADS=$threads BUILD=$build RESET_CHECK_RTL=$build/sram64/rtl RESET_CHECK_DIR=$build/sram64/reset_check"
+  "sram64-spare-distance|make spare-distance $on_sram64"
+  "sram64-ir-map|make ir-map THREADS=$threads BUILD=$build IR_CONFIG=tambour_pmd_sram64 IR_DEF=$sram64_dir/final.def IR_AGAINST=tambour_pmd_status_eco IR_AGAINST_DEF=$status_dir/final.def"
+  "sram64-views|make views $on_sram64"
 )
 
 chosen=" $* "

@@ -55,7 +55,7 @@ if [ -f "$rtl" ]; then
       sources+=("$target")
     done
   done
-  sources+=("$root/tb/models/fakeram_256x128.sv" "$rtl" "$root/tb/tambour_pmd_tb_pkg.sv" "$root/tests/tambour_pmd_status_tb.sv")
+  sources+=("$root"/tb/models/fakeram_*.sv "$rtl" "$root/tb/tambour_pmd_tb_pkg.sv" "$root/tests/tambour_pmd_status_tb.sv")
 else
   if [ ! -f "$rtl/tambour_pmd_pkg.sv" ]; then
     echo "$rtl holds no tambour_pmd_pkg.sv"

@@ -1,6 +1,11 @@
 # Hand-off views of the routed tambour_pmd, one session for each view
 
-source flow/settings.tcl
+# a variant's settings read flow/settings.tcl and add their own
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 set flow_dir $::env(FLOW_DIR)
 set views_dir $::env(VIEWS_DIR)
 set view $::env(VIEW)

@@ -1,0 +1,36 @@
+# Layout settings of tambour_pmd_sram64: those of tambour_pmd (the outline,
+# pins and SRAM row of release 1.1), with each bank built from two 256x64
+# SRAMs stacked in the place of one 256x128, and spare islands placed with
+# the design. Its constraints are the patched copy beside the flow's folder
+# (constraints/sram64.patch on top of the shift constraints of release 1.1).
+
+source flow/settings.tcl
+
+# SRAM halves
+set sram_master fakeram_256x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $lib_dir/$sram_master.lib
+set srams_per_bank 2
+set sram_seam 0.144
+set gds_empty_cells [list $sram_master]
+
+# scan_en is timed in shift from the first run, so it meets the scan muxes
+# as logic and gets a port buffer.
+set port_logic_pins {SI SE}
+
+# The shift constraints time scan_en: the patched copy of the constraints
+# beside the flow's folder.
+if {[info exists ::env(FLOW_DIR)]} {
+  set shift_sdc [file join [file dirname $::env(FLOW_DIR)] constraints shift.sdc]
+}
+
+# Spare islands go in after the scan chains are stitched and before the
+# tree: the grid of release 1.6 over the logic strip, and two islands in
+# each channel between the SRAMs of a pair.
+set spare_islands 1
+set spare_channel_islands 2
+set spare_island_width 3.0
+
+# plan figures that the floorplan check holds the layout to: those of 1.1,
+# with the outline's area as the die area goal
+set plan_die_area 36725.5
