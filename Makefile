@@ -62,9 +62,13 @@ ifneq ($(VARIANT),)
 FLOW_COMMON += $(VARIANT_SETTINGS) $(ECO_SHIFT_SDC) $(TIMED_SDC_DIR)/common.tcl
 endif
 # the scripts that the derivative's settings add to the stages: stacked
-# SRAM halves and spare islands placed with the design
+# SRAM halves, spare islands placed with the design and pins copied from
+# the released layout, whose build folder holds the derivative's
 ifeq ($(VARIANT),sram64)
-FLOW_COMMON += flow/macros_stacked.tcl flow/cts_stacked.tcl flow/spare_islands.tcl eco/spare_settings.tcl
+FLOW_COMMON += flow/macros_stacked.tcl flow/cts_stacked.tcl flow/spare_islands.tcl eco/spare_settings.tcl \
+  flow/pins_copied.tcl
+RELEASED_BUILD := $(patsubst %/$(VARIANT),%,$(BUILD))
+export PIN_SOURCE_DEF := $(RELEASED_BUILD)/flow/scan_stitch.def
 endif
 
 # the ECO of release 1.1 on the routed layout of the flow
@@ -108,7 +112,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,macros,$(FLOW_DIR)/scan_swap.odb))
-$(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb))
+$(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb $(PIN_SOURCE_DEF)))
 $(eval $(call layout_stage,taps,$(FLOW_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/taps.odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/pdn.odb))
@@ -522,6 +526,12 @@ $(STATUS_RTL_DIR)/patched: $(STATUS_DIR)/rtl.sum
 	cp $(STATUS_DIR)/rtl.sum $@
 
 status-rtl: $(STATUS_RTL_DIR)/patched
+
+# the released layout's pins, which the derivative copies
+ifeq ($(VARIANT),sram64)
+$(PIN_SOURCE_DEF): FORCE
+	@$(MAKE) --no-print-directory VARIANT= BUILD=$(RELEASED_BUILD) THREADS=$(THREADS) $(RELEASED_BUILD)/flow/scan_stitch.odb
+endif
 
 # a variant's RTL copy
 ifneq ($(VARIANT_RTL_DIR),)

@@ -5,8 +5,7 @@
 # pair of 42 um halves takes the 84 um of the single macro. The high half is
 # flipped north to south, so the two halves' address, enable, write and clock
 # pins meet at the seam and the high half's read data lies nearest the logic.
-# The halves' M4 obstructions are solid, so the seam leaves the 72 nm that
-# wide M4 needs, and more.
+# The seam between the halves comes from the settings (sram_seam).
 
 set halves {}
 foreach entry $srams {

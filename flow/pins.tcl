@@ -56,28 +56,32 @@ proc compare_bits {a b} {
   expr {$i - $j}
 }
 
-# core_clk enters at the middle of the north edge, or, where the settings
-# put it west, at the point of the west pins' span nearest the middle of the
-# die, which is its south end.
-if {[info exists clock_pin_side] && $clock_pin_side eq "west"} {
-  place_pin -pin_name core_clk -layer [lindex $pin_layers_horizontal 0] \
-    -location [list 0 $side_low] -force_to_die_boundary
+if {[info exists pins_from_released] && $pins_from_released} {
+  source flow/pins_copied.tcl
 } else {
-  place_pin -pin_name core_clk -layer [lindex $pin_layers_vertical 0] \
-    -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
-}
+  # core_clk enters at the middle of the north edge, or, where the settings
+  # put it west, at the point of the west pins' span nearest the middle of the
+  # die, which is its south end.
+  if {[info exists clock_pin_side] && $clock_pin_side eq "west"} {
+    place_pin -pin_name core_clk -layer [lindex $pin_layers_horizontal 0] \
+      -location [list 0 $side_low] -force_to_die_boundary
+  } else {
+    place_pin -pin_name core_clk -layer [lindex $pin_layers_vertical 0] \
+      -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
+  }
 
-set west [lsearch -all -inline -not -exact [ports_matching $west_ports] core_clk]
-set east [ports_matching $east_ports]
-set north [ports_matching [lsearch -all -inline -not -exact $north_ports core_clk]]
-set_io_pin_constraint -region left:$side_low-$side_high -pin_names $west
-set_io_pin_constraint -region right:$side_low-$side_high -pin_names $east
-if {[llength $north]} {
-  set_io_pin_constraint -region top:$north_low-$north_high -pin_names $north
-}
-group_buses [concat $west $east $north]
+  set west [lsearch -all -inline -not -exact [ports_matching $west_ports] core_clk]
+  set east [ports_matching $east_ports]
+  set north [ports_matching [lsearch -all -inline -not -exact $north_ports core_clk]]
+  set_io_pin_constraint -region left:$side_low-$side_high -pin_names $west
+  set_io_pin_constraint -region right:$side_low-$side_high -pin_names $east
+  if {[llength $north]} {
+    set_io_pin_constraint -region top:$north_low-$north_high -pin_names $north
+  }
+  group_buses [concat $west $east $north]
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance $core_margin -min_distance $pin_spacing
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -corner_avoidance $core_margin -min_distance $pin_spacing
+}
 
 save_stage pins

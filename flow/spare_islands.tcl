@@ -101,11 +101,11 @@ foreach centre $centres {
   # cells of the island in order: tie cells, then the mix
   set queue {}
   foreach group $spare_tie_groups {
-    lappend queue [list tie $spare_tie_master $group ${name}_tie_$group]
+    lappend queue [list tie $spare_tie_master $group ${name}_tie_$group 0]
   }
   foreach {kind master count group} $spare_island_cells {
     for {set index 0} {$index < $count} {incr index} {
-      lappend queue [list $kind $master $group ${name}_${kind}_$index]
+      lappend queue [list $kind $master $group ${name}_${kind}_$index $index]
     }
   }
 
@@ -118,7 +118,7 @@ foreach centre $centres {
     set limit [expr {min($start + $width_limit, $right)}]
     set x $start
     while {[llength $queue]} {
-      lassign [lindex $queue 0] kind master_name group inst_name
+      lassign [lindex $queue 0] kind master_name group inst_name index
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} { error "spare islands: no master $master_name" }
       set width [$master getWidth]
@@ -134,7 +134,7 @@ foreach centre $centres {
       $inst setPlacementStatus FIRM
       dict lappend taken $bottom [list $x [expr {$x + $width}]]
       lappend new_cells $inst
-      lappend placed [list $kind $group $inst]
+      lappend placed [list $kind $group $inst $index]
       set x [expr {$x + $width}]
       set queue [lrange $queue 1 end]
     }
@@ -144,7 +144,7 @@ foreach centre $centres {
   # tie nets, each input of the mix on its group's net
   set ties [dict create]
   foreach entry $placed {
-    lassign $entry kind group inst
+    lassign $entry kind group inst index
     if {$kind ne "tie"} continue
     set net [odb::dbNet_create $block ${name}_low_$group]
     [$inst findITerm L] connect $net
@@ -153,7 +153,7 @@ foreach centre $centres {
   }
   set counts [dict create]
   foreach entry $placed {
-    lassign $entry kind group inst
+    lassign $entry kind group inst index
     if {$kind eq "tie"} continue
     lassign [dict get $ties $group] net fanout
     foreach iterm [$inst getITerms] {
@@ -163,7 +163,7 @@ foreach centre $centres {
     }
     if {$fanout > $spare_tie_fanout} { error "spare islands: $name tie net of $group drives $fanout inputs" }
     dict set ties $group [list $net $fanout]
-    lappend island_rows [list $name $place $kind [$inst getName] [[$inst getMaster] getName] [$net getName]]
+    lappend island_rows [list $name $kind $index [$inst getName] [[$inst getMaster] getName] [$net getName] $place]
   }
   incr island
 }
@@ -173,14 +173,15 @@ global_connect
 foreach inst $new_cells { $inst setDoNotTouch 1 }
 foreach net $tie_nets { $net setDoNotTouch 1 }
 
-# the spare list, for a later metal-only change
+# the spare list, for a later metal-only change: the columns of release
+# 1.6's list, and where the island stands
 set list_out [open $flow_dir/spare_cells.tsv.part w]
-puts $list_out [join {island place kind instance master tie_net x_um y_um} \t]
+puts $list_out [join {island kind index instance master tie_net x_um y_um place} \t]
 foreach row $island_rows {
   set box [[$block findInst [lindex $row 3]] getBBox]
-  puts $list_out [join [concat $row [list \
+  puts $list_out [join [concat [lrange $row 0 5] [list \
     [format %.3f [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]] \
-    [format %.3f [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]]] \t]
+    [format %.3f [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] [lindex $row 6]]] \t]
 }
 close $list_out
 file rename -force $flow_dir/spare_cells.tsv.part $flow_dir/spare_cells.tsv

@@ -11,8 +11,14 @@ set sram_master fakeram_256x64
 set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $lib_dir/$sram_master.lib
 set srams_per_bank 2
-set sram_seam 0.144
+# The halves' M4 obstructions are solid and wide M4 needs 72 nm, so the
+# halves stand apart: 0.168 um puts the flipped half's pins on M4 tracks.
+set sram_seam 0.168
 set gds_empty_cells [list $sram_master]
+
+# The signal pins are those of release 1.1, copied from its layout
+# (PIN_SOURCE_DEF), so that the derivative takes 1.1's slot in the top.
+set pins_from_released 1
 
 # scan_en is timed in shift from the first run, so it meets the scan muxes
 # as logic and gets a port buffer.

@@ -33,6 +33,13 @@ top = "tambour_pmd_status_tb"
 files = ["tb/tambour_pmd_tb_pkg.sv", "tests/tambour_pmd_status_tb.sv"]
 plusargs = ["+ring_period_ns=10", "+ring_period_ns=40", "+ring_period_ns=100", "+ring_period_ns=10 +period_ns=2.0"]
 
+# The derivative takes 1.1's slot in the top: its pins, their order and
+# the outline are those of the layout of 1.1.
+[frozen]
+start = "build/eco/flow/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the derivative replaces release 1.1 in the same slot of the top, so its pins and outline must be 1.1's; its cells, macros and wires are its own"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
