@@ -68,7 +68,11 @@ ifeq ($(VARIANT),sram64)
 FLOW_COMMON += flow/macros_stacked.tcl flow/cts_stacked.tcl flow/spare_islands.tcl eco/spare_settings.tcl \
   flow/pins_copied.tcl
 RELEASED_BUILD := $(patsubst %/$(VARIANT),%,$(BUILD))
-export PIN_SOURCE_DEF := $(RELEASED_BUILD)/flow/scan_stitch.def
+RELEASED_PINS_DEF := $(RELEASED_BUILD)/flow/scan_stitch.def
+export PIN_SOURCE_DEF := $(RELEASED_PINS_DEF)
+else
+RELEASED_PINS_DEF :=
+unexport PIN_SOURCE_DEF
 endif
 
 # the ECO of release 1.1 on the routed layout of the flow
@@ -80,7 +84,7 @@ ECO_GDS := $(ECO_FLOW_DIR)/final.gds
 include tools/tools.mk
 
 .PHONY: all synth floorplan place picture check-floorplan cts route gds layout routed-picture \
-  clock-report equivalence ci-flow ci-early clean FORCE
+  clock-report read-path equivalence ci-flow ci-early clean FORCE
 all: place
 
 # A stage runs again only when the content of its inputs changes. Each stage
@@ -112,7 +116,7 @@ endef
 $(eval $(call layout_stage,floorplan,$(NETLIST)))
 $(eval $(call layout_stage,scan_swap,$(FLOW_DIR)/floorplan.odb))
 $(eval $(call layout_stage,macros,$(FLOW_DIR)/scan_swap.odb))
-$(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb $(PIN_SOURCE_DEF)))
+$(eval $(call layout_stage,pins,$(FLOW_DIR)/macros.odb $(RELEASED_PINS_DEF)))
 $(eval $(call layout_stage,taps,$(FLOW_DIR)/pins.odb))
 $(eval $(call layout_stage,pdn,$(FLOW_DIR)/taps.odb))
 $(eval $(call layout_stage,global_place,$(FLOW_DIR)/pdn.odb))
@@ -175,6 +179,13 @@ clock-report: $(call check_prerequisite,detail_route.odb)
 	FLOW_DIR=$(CHECK_DIR) SDC_FILE=$(FUNC_SDC) $(if $(CLOCK_SPEF_DIR),CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
 	  $(call check_stage_command,clock_report,$(CHECK_DIR)/clock_report.log)
 	@cat $(CHECK_DIR)/reports/clock_report.txt
+
+# worst slack of each read-path stage and hold at the SRAM inputs, with
+# sign-off's parasitics
+read-path: $(call check_prerequisite,detail_route.odb)
+	FLOW_DIR=$(CHECK_DIR) SDC_FILE=$(FUNC_SDC) STAGES_SPEF_DIR=$(CHECK_PARASITICS) \
+	  $(call check_stage_command,read_path_stages,$(CHECK_DIR)/read_path.log)
+	@cat $(CHECK_DIR)/reports/read_path.txt
 
 # picture of the placed layout
 picture: $(PICTURE)
@@ -529,7 +540,7 @@ status-rtl: $(STATUS_RTL_DIR)/patched
 
 # the released layout's pins, which the derivative copies
 ifeq ($(VARIANT),sram64)
-$(PIN_SOURCE_DEF): FORCE
+$(RELEASED_PINS_DEF): FORCE
 	@$(MAKE) --no-print-directory VARIANT= BUILD=$(RELEASED_BUILD) THREADS=$(THREADS) $(RELEASED_BUILD)/flow/scan_stitch.odb
 endif
 

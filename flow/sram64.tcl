@@ -20,6 +20,12 @@ set gds_empty_cells [list $sram_master]
 # (PIN_SOURCE_DEF), so that the derivative takes 1.1's slot in the top.
 set pins_from_released 1
 
+# One buffer clocks both halves of a bank (50 fF) from the pair gate, 40 um
+# down the channel at the seam. A BUFx6f there left the SRAMs up to 13 ps
+# behind their bank registers at SS, where 1.1's lead them by 8 to 21 ps;
+# a BUFx12f gives that lead back.
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+
 # scan_en is timed in shift from the first run, so it meets the scan muxes
 # as logic and gets a port buffer.
 set port_logic_pins {SI SE}
