@@ -181,6 +181,32 @@ tambour_pmd_spare,synth_cells,27933
 tambour_pmd_spare,throughput_per_planned_rate,1
 tambour_pmd_spare,timed_endpoints,30649
 tambour_pmd_spare,wire_length_um,295094
+tambour_pmd_sram64,bench_between_beats_hold,1
+tambour_pmd_sram64,bench_combiner_lanes,4
+tambour_pmd_sram64,bench_cycles,28800
+tambour_pmd_sram64,bench_idle_end_ns,6367.78
+tambour_pmd_sram64,bench_idle_start_ns,1847.78
+tambour_pmd_sram64,bench_partial_beats_per_cycle,0.25
+tambour_pmd_sram64,bench_partial_end_ns,31014.9
+tambour_pmd_sram64,bench_partial_reads_per_cycle,0.25
+tambour_pmd_sram64,bench_partial_start_ns,9322.5
+tambour_pmd_sram64,bench_subcarriers_per_cycle,1
+tambour_pmd_sram64,bench_workload_end_ns,26676.6
+tambour_pmd_sram64,bench_workload_start_ns,642.292
+tambour_pmd_sram64,cell_area_um2,5090.13
+tambour_pmd_sram64,core_area_um2,35042.3
+tambour_pmd_sram64,die_area_um2,36725.4
+tambour_pmd_sram64,excepted_endpoints,11842
+tambour_pmd_sram64,exceptions,13
+tambour_pmd_sram64,hold_slack_ns,0.004859
+tambour_pmd_sram64,max_delays_ns,10.9042
+tambour_pmd_sram64,period_ns,0.9042
+tambour_pmd_sram64,power_mw,99.2542
+tambour_pmd_sram64,setup_slack_ns,0.046473
+tambour_pmd_sram64,synth_cells,28021
+tambour_pmd_sram64,throughput_per_planned_rate,1
+tambour_pmd_sram64,timed_endpoints,30849
+tambour_pmd_sram64,wire_length_um,284738
 tambour_pmd_status_eco,bench_between_beats_hold,1
 tambour_pmd_status_eco,bench_combiner_lanes,4
 tambour_pmd_status_eco,bench_cycles,28800

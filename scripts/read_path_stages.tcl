@@ -64,5 +64,13 @@ foreach pin $sram_inputs {
 report_line $out ""
 report_line $out [format "%-32s %9d" "SRAM inputs driven by a hold buffer" $padded]
 report_line $out [format "%-32s %9d" "SRAM inputs" [llength $sram_inputs]]
+
+# the worst output port path in full, with its clock
+with_output_to_variable text {
+  report_checks -path_delay max -to [get_ports dec_rd_data*] -format full_clock_expanded -digits 1
+}
+report_line $out ""
+report_line $out "Worst path to dec_rd_data"
+report_line $out $text
 close $out
 if {$missing} { error "read path: $missing stages have no path" }

@@ -168,6 +168,8 @@ steps=(
   "sram64-check-floorplan|make check-floorplan $on_sram64"
   "sram64-check-floorplan-case|make check-floorplan-seam-case $on_sram64"
   "sram64-clock-report|make clock-report $on_sram64 CLOCK_SPEF_DIR=$sram64_parasitics"
+  "sram64-read-path|make read-path $on_sram64"
+  "spare-read-path|make read-path $on_spare"
   "sram64-gating-share|make gating-share $on_sram64"
   "sram64-slvt-share|make slvt-share $on_sram64"
   "sram64-scan-shift|make scan-shift $on_sram64"

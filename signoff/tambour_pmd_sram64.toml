@@ -25,6 +25,12 @@ sdc = ["build/sram64/constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The frozen table's start, 1.1's layout, holds the 256x128, which this
+# layout does not place; its view lets that layout be read.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 # The handshake across short core resets at ring clocks of 10 to 100 ns, as
 # for release 1.5. The last run takes a 2 ns core clock, so that the
 # 64-cycle count and not the four ring edges ends the wait.
