@@ -33,7 +33,17 @@ and R26: a cone that the nearest island cannot map, spares too far for
 setup at SS or too near for hold at FF, a spare flop joining a clock leaf
 and a scan chain in metal, dead gates, tie fanout, spares over the SRAMs
 and in the channels, and the layers that the ECO changes. It recomputed
-the reach with its own timing of the stage's DEFs.
+the reach with its own timing of the stage's DEFs. Rows 55 to 64 come from
+the review of the plan for ``tambour_pmd_sram64`` (run R30), which worked
+pin access on the 42 um edges, the read path from the farthest bank, hold
+at the SRAM inputs at FF, congestion in the channels, tie fanout, and a
+spare flop taken by scan or the clock tree through the requirements, the
+specification's section on the derivative, its layout scripts, the kit's
+views of both SRAMs and the second layout of run R29, read with its own
+timing and geometry scripts. Pin access (556 pins a channel on 278 of
+1,753 M4 tracks), channel routing, tie fanout (13 to 16), the spare flops
+against scan, the tree, hold repair and port buffers, the grid over both
+halves, and the SRAM view and leakage figures held.
 
 .. list-table::
    :header-rows: 1
@@ -609,3 +619,100 @@ the reach with its own timing of the stage's DEFs.
      - Records R25 to R27 are written, the figures are corrected, and the
        ECO's search counts a cell as dead when every load is a dead cell.
      - Runs R25 and R26.
+   * - 55
+     - The derivative's pins were not 1.1's: 501 of 517 signal pins stood
+       elsewhere and 177 on another layer (north pins up to 26.1 um away),
+       because the pin step derives its span from the SRAM top, 0.168 um
+       higher, and orders the pins again. A top routed for 1.1 would not
+       connect, and no check compared the pins.
+     - high
+     - The pin step copies every signal pin from 1.1's layout
+       (``flow/pins_copied.tcl``), and the derivative's sign-off freezes
+       pins, pin order and outline against 1.1's layout.
+     - Sign-off's ``frozen`` (run R31); 517 of 517 pins equal (run R29).
+   * - 56
+     - The plan estimated only the SRAM-to-pair stage of the read path and
+       said the 5:1 stage does not change. Every stage lost margin against
+       1.6, and the select fan-outs bind: the 5:1 select at +121.1 ps and
+       the output port at +128.6 ps on the second layout of R29, with the
+       pair registers up to 122 um from their SRAM pins.
+     - medium
+     - The specification gives each stage's slack from ``make read-path``
+       on the signed-off layout beside 1.6's, and says the derivative is
+       timed at 904.2 ps only.
+     - ``make read-path`` and sign-off's ``slack`` (run R31).
+   * - 57
+     - The plan said each bank's registers sit by their pins and that 22
+       pins and two islands are the only new load in a channel. Pair 0's
+       bank registers stand in pair 1's channel (as in 1.1), pair 4's
+       write data in pair 3's, and channel 2 took 757 write-FIFO flops
+       (59% of its rows, 23% in 1.1). Nothing in the scripts holds a pair's
+       registers to its channel.
+     - medium
+     - The specification states what the placer does. No region per pair
+       is made, since the channels route without overflow and timing
+       closes, so the placement stays the placer's.
+     - Sign-off's ``routing`` and ``slack`` (run R31); the register counts
+       beside the SRAMs (run R29).
+   * - 58
+     - The clock tree is a level deeper than 1.1's and later: mean arrival
+       223.6 ps at SS against 195.3 ps, skew 28.0 against 18.5 ps, and the
+       SRAMs' lead over their bank registers ranged from -4.8 to +33.9 ps,
+       not the plan's "within about 10 ps". A top balanced for 1.1 would
+       see every port path later.
+     - medium
+     - The integration notes give the derivative's arrivals from ``make
+       clock-report`` and the change a top must make; the specification
+       gives the SRAM leads of the final layout.
+     - ``make clock-report`` with sign-off's parasitics (run R31).
+   * - 59
+     - The hold repair put 100 buffers ahead of SRAM inputs (17 in 1.1),
+       96 on write data between 20 and 70 um up the channel, because the
+       SRAM clock no longer led its bank registers; the plan gave no count.
+     - low
+     - One BUFx12f a bank on the two clock pins gives the SRAMs back a lead
+       of 7.8 to 21.2 ps at SS, and 58 buffers stand ahead of SRAM inputs
+       (run R29, trial 4). The specification gives the count and the worst
+       hold at the SRAM inputs.
+     - ``make read-path`` (run R31).
+   * - 60
+     - The plan said a fix of a bank's registers can be made in metal as for
+       the strip. The islands are near enough (26.8 um at most), but every
+       bank-pair register is behind a clock gate, and the metal-only ECO
+       script hangs a new register only on a leaf of a clock port (row 52);
+       no make target runs the ECO on the derivative.
+     - medium
+     - The specification says the channel islands bring a fix's gates within
+       reach, and that a new register behind a gate needs the ECO script
+       extended, which stays a limit.
+     - None; listed as a limit.
+   * - 61
+     - Nothing said what a top must change: twenty 256x64 layouts to merge,
+       power and drop with 80 mW of SRAMs, the later clock arrival and the
+       port margins.
+     - medium
+     - The integration notes have a section on the derivative, and its
+       views come from ``make VARIANT=sram64 views``.
+     - Sign-off's ``ir`` and ``power``, ``make views`` (run R31).
+   * - 62
+     - The drop of 1.35% and 1.33% came from a layout with other settings
+       and fed M7 over its length, and run R29 had no record or row.
+     - low
+     - The specification quotes sign-off's drop with its run, and records
+       R29 to R31 are written with their rows.
+     - Runs R29 and R31.
+   * - 63
+     - Figures that did not follow: twenty halves, not ten, would need 334
+       um side by side; a half has eleven address and control pins, not
+       ten; the shared address pins stand up to 7.8 um apart, not 6; the
+       0.168 um seam came from the placer while the settings said 0.144.
+     - low
+     - The text is corrected, and ``sram_seam`` is 0.168 um, the offset that
+       puts the flipped half's pins on M4 tracks.
+     - The floorplan check's seam items (run R29).
+   * - 64
+     - The derivative's spare list had other columns than 1.6's, and the
+       metal-only ECO script reads the list by position.
+     - low
+     - The list has 1.6's columns, with the island's place last.
+     - The stage's list (run R29).

@@ -95,10 +95,11 @@ each layout supports:
      - ``ring_clk``
    * - ``tambour_pmd_spare`` (release 1.6, handed off),
        ``tambour_pmd_status_eco`` (1.5),
-       ``tambour_pmd_fast_metal_eco`` (the speed grade's fix of 1.6)
+       ``tambour_pmd_fast_metal_eco`` (the speed grade's fix of 1.6),
+       ``tambour_pmd_sram64`` (1.7)
      - 64 ``core_clk`` cycles and four ``ring_clk`` edges
      - 100 MHz or slower, without a lower bound (status bench passes from
-       10 to 100 ns, runs R22, R25 and R27)
+       10 to 100 ns, runs R22, R25, R27 and R31)
    * - ``tambour_pmd_eco`` (1.1), ``tambour_pmd`` (1.0),
        ``tambour_pmd_compact``, ``tambour_pmd_fast``,
        ``tambour_pmd_fast_spare``
@@ -515,3 +516,91 @@ grades come from different windows. ``ERRORS`` events can arrive up to
 96.5 ns after their cause (Register ring, above), and driver software must
 wait that long after the cause ends before it clears them, as the bench
 does.
+
+Derivative with 256x64 SRAMs
+----------------------------
+
+``tambour_pmd_sram64`` (release 1.7) is for a top that can't take the
+256x128 macro. It has the die, pins, ports, budgets, behaviour, register
+map, clocks, resets and test protocol of ``tambour_pmd`` and the status
+handshake of 1.5, so it takes 1.1's slot with the same routes, and its
+``ring_clk`` may run at any period of 10 ns and more, as for 1.5. Its pins
+are copied from 1.1's layout and frozen against it in sign-off. What
+differs for the top is below, from run R31, which signed it off. Its views
+come from ``make VARIANT=sram64 views`` into ``build/sram64/views``, under
+the same file names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tambour_pmd_sram64``
+   * - SRAMs
+     - twenty ``fakeram_256x64``, two a bank, named
+       ``u_softbuf.g_pair[P].u_pair.u_sram_even.u_mem_low`` and
+       ``u_mem_high`` (and ``u_sram_odd``), in the stacks where 1.1 has
+       its ten 256x128. The GDS holds them as references only, and the top
+       merges the memory's own layout. Each stack leaves 0.168 um between
+       its halves, checked against the macro's LEF alone, so the memory's
+       own abutment rule must be checked at the merge.
+   * - SRAM leakage
+     - 20 x 128.9 uW = 2.58 mW, against 1.29 mW, from the kit's Liberty
+   * - Power at TT, SRAMs at the stated 4 mW each
+     - 99.25 mW by sign-off, against 55.27 mW for 1.6
+   * - Static drop with the same M8 straps
+     - 0.56% on VDD and 0.67% on VSS, worst at the low halves' supply pins
+       (1.6: 0.34% and 0.33%)
+   * - ``core_clk`` arrival at the registers, SS / FF
+     - mean 196.9 / 119.4 ps, latest 212.6 / 136.2 ps, skew 29.7 / 28.0 ps
+       (1.6: mean 195.2 / 115.6 ps, skew 18.5 / 15.7 ps)
+   * - ``ring_clk`` arrival at the registers, SS / FF
+     - mean 81.8 / 46.4 ps, latest 82.6 / 47.5 ps
+   * - Setup and hold inside the block
+     - +46.5 ps at SS and +4.9 ps at FF
+   * - Spares
+     - 46 islands of the 1.6 mix, 10 of them in the channels, placed with
+       the design; every register lies within 26.8 um of an island's
+       centre. No metal-only ECO has been run on them.
+
+The ``core_clk`` tree's mean arrival is within 2 ps of 1.1's at SS and 4 ps
+at FF, so a top balanced for ``tambour_pmd`` stays balanced. The port
+timing of the derivative's models stands in its own ``port_timing.txt``.
+Against 1.6's at SS, the ``dec_`` output margin is +134.6 ps (1.6:
++155.6 ps), the ``dec_`` input setup margin +249.9 ps (+285.5 ps), and the
+``rx_`` margins are +169.2 ps on the inputs and +344.3 ps on ``rx_ready``
+(+173.5 and +369.6 ps). The hold margins stay positive at every corner.
+
+.. list-table:: Power of the derivative at TT (mW; SRAM figures and totals are estimates)
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - SRAMs, stated
+     - SRAMs, Liberty
+     - Total, stated
+     - Total, Liberty
+   * - Full load
+     - 12.10
+     - 80.0
+     - 7.69
+     - 92.10
+     - 19.79
+   * - Partial load
+     - 4.42
+     - 80.0
+     - 14.52
+     - 84.42
+     - 18.94
+   * - Idle
+     - 0.58
+     - 80.0
+     - 2.58
+     - 80.58
+     - 3.15
+
+The standard cells come from ``make VARIANT=sram64 power`` with sign-off's
+parasitics (run R31), 36.6% and 4.8% of full load at partial load and idle.
+With random data between transfers (``make power-worst``) they are 12.12,
+4.89 and 1.12 mW, 40.3% and 9.3%. Each access clocks both halves of a bank,
+so the SRAMs' Liberty power doubles against 1.1's table above, and the
+stated figure counts each half at 4 mW, as the derivative's limits do.

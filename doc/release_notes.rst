@@ -9,6 +9,98 @@ bars by its release run. The README gives the tag, commit and run of each
 release, the targets of the layout handed off and the state of every
 configuration. The newest release comes first here.
 
+Release 1.7
+-----------
+
+Release 1.7 adds ``tambour_pmd_sram64``, the function of 1.5 with each bank
+built from two ``fakeram_256x64``, for a top that can't take the 256x128
+macro. It has 1.1's outline and pins, copied from 1.1's layout and frozen
+against it in sign-off, so it takes 1.1's slot in the top, and its spare
+islands are placed with the design, ten of them in the channels. The eight
+earlier layouts are unchanged, ``make signoff`` rebuilds them byte for byte,
+and the hand-off stays ``tambour_pmd_spare``. Run R29 holds the derivative's
+first synthesis and layout trials, R30 the review of its plan (design
+review rows 55 to 64), and R31 its sign-off with ``--record`` in the
+working tree. The README was shortened, and its release history moved
+here.
+
+Against 1.6's hand-off (run R31, and runs R23 and R25 for 1.6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tambour_pmd_sram64``
+     - ``tambour_pmd_spare``
+   * - SRAMs
+     - 20 x ``fakeram_256x64``, stacked in pairs
+     - 10 x ``fakeram_256x128``
+   * - Setup / hold, sign-off
+     - +46.5 / +4.9 ps
+     - +40.1 / +4.1 ps
+   * - Power at TT, sign-off (SRAMs at 4 mW each)
+     - 99.25 mW
+     - 55.27 mW
+   * - Static drop VDD / VSS
+     - 0.56% / 0.67%
+     - 0.34% / 0.33%
+   * - Partial / idle over full load
+     - 36.6% / 4.8%
+     - 36.5% / 4.4%
+   * - Standard cells (area)
+     - 33,229 (5,090.1 um2), 1,012 of them spares
+     - 32,740 (5,045.5 um2), 792 of them spares
+   * - ``core_clk`` skew SS / FF
+     - 29.7 / 28.0 ps
+     - 18.5 / 15.7 ps
+   * - Registers more than 60 um from a spare island
+     - none (26.8 um at most)
+     - 775 of the 1,223 beside the SRAMs
+
+Commands of 1.7
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make VARIANT=sram64 TARGET``
+     - The derivative in ``build/sram64`` with ``flow/sram64.tcl``: its RTL
+       copy (``variant-rtl``), ``layout`` and the own checks (``power``,
+       ``clock-report``, ``check-floorplan``, ``views`` and the rest, with
+       ``CHECK_PARASITICS`` naming sign-off's parasitics). It builds the
+       released flow through the scan stitch first, for the pins.
+   * - ``make sram64-bank-bench``, ``make sram64-bank-fault``
+     - The two-macro bank against a 256x128 reference, and the same bench
+       on the planted swap of the halves, which it must fail.
+   * - ``make VARIANT=sram64 sram64-bench-netlist``
+     - The status bench on the derivative's final netlist.
+   * - ``make read-path``
+     - The worst slack of each read-path stage and hold at the SRAM inputs,
+       with sign-off's parasitics, on ``CHECK_DIR``'s layout.
+   * - ``make spare-distance``
+     - Registers by distance to the nearest spare island.
+   * - ``make check-floorplan-seam-case``
+     - The derivative's floorplan check on settings with abutting halves,
+       which it must refuse.
+
+Weaknesses of 1.7
+~~~~~~~~~~~~~~~~~
+
+- Nothing holds a pair's registers to its own channel. Pair 0's bank
+  registers stand in pair 1's channel (as in 1.1), and the write FIFO
+  spreads into channel 2 (design review row 57).
+- The output port's margin falls from +131.5 to +89.1 ps at SS, and the
+  ``core_clk`` skew rises by about 11 ps, because the registers beside the
+  SRAMs hang lower in the tree.
+- A fix that adds a register to a bank pair can't be made in metal yet,
+  although every register is within 26.8 um of an island: the metal-only
+  ECO script handles no register behind a clock gate, and no make target
+  runs it on the derivative (design review row 60).
+- The 0.168 um seam between the halves is checked against the 256x64's LEF
+  only, since the kit gives the macro no layout.
+
 Release 1.6
 -----------
 

@@ -1607,6 +1607,261 @@ routed, which the stage does not do. The ECO's netlist is proven equal to the
 patched RTL by the equivalence checker (``make VARIANT=fast
 metal-equivalence``) and by sign-off.
 
+Derivative with 256x64 SRAMs
+----------------------------
+
+``tambour_pmd_sram64`` is for a top that can't take the 256x128 macro. It is
+the function of release 1.5 (1.1's RTL with ``eco/status_wait.patch``) with
+each bank built from two ``fakeram_256x64``, in 1.1's outline and with 1.1's
+pins, so that it takes the same slot in the top. It is signed off against
+its own locked limits, which are the block's with each 256x64 counted at
+4 mW for IR, the stated figure per SRAM, since none is given for the
+narrower macro. Its spare islands are placed with the design instead of
+after routing. The eight released layouts and their configurations stay as
+they are, and the hand-off stays ``tambour_pmd_spare``.
+
+Bank wrapper
+~~~~~~~~~~~~
+
+``rtl/sram64/tambour_sram.sv`` is a second ``tambour_sram`` with the same
+ports as the released one, so nothing above it changes. Both halves
+(``u_mem_low``, ``u_mem_high``) take the same address, enable and write.
+The low half holds bits 0 to 63 and the high half bits 64 to 127. The
+256x64 has no write mask, and the bank never needs one, since every write
+is a whole 128-bit word. A read gives the old word one edge after the
+address, as before, so the read latency of five edges is unchanged.
+
+The kit's 256x64 has the same timing as the 256x128 in its Liberty (218 ps
+from clock to read data, 50 ps setup and hold, 25 fF on the clock pin and
+5 fF on the others) and the same leakage, 128.9 uW a macro. The bench's
+model, ``tb/models/fakeram_256x64.sv``, is written from the kit's pin list
+and timing like the 256x128's: a write replaces the word, a read gives the
+old contents one edge later, and the output holds while the enable is low.
+``make sram64-bank-bench`` runs the wrapper with this model against a
+256x128 reference for 8,020 cycles with every address written and read,
+and ``make sram64-bank-fault`` shows that it catches the halves' read data
+swapped.
+
+The build
+~~~~~~~~~
+
+``make VARIANT=sram64`` builds the derivative in ``build/sram64`` with its
+own settings, ``flow/sram64.tcl``. Its RTL is a copy under the build folder:
+the released files of ``rtl/``, then ``eco/status_wait.patch``, then the
+files of ``rtl/sram64`` in place of the released ones. The released RTL
+files are not changed, and the copy is made again only when one of those
+inputs changes. The constraints are 1.1's patched copy with scan_en timed in
+shift, and ``constraints/sram64.patch`` changes only the SRAM master that
+gets the SRAM derate. The design file for sign-off, written by make, names
+the copy and the 256x64. Synthesis uses the block's settings, and the first
+synthesis gave 28,021 standard cells, against 28,020 for 1.1's RTL and
+27,933 for 1.5's patched RTL (run R29).
+
+Floorplan
+~~~~~~~~~
+
+The 256x64 is 16.72 by 42 um, exactly half the height of the 256x128, with
+its 139 signal pins on the west edge on M4 at the same 0.288 um pitch. Two
+halves stacked take the 16.72 by 84 um of one 256x128, so every bank stands
+where 1.1's bank stands, and the outline, the five facing pairs, the 14.2 um
+channels and the logic strip above them stay as derived for 1.0. Twenty
+halves side by side would need 334 um of the 238 um core, and two rows of
+84 um banks would need 168 um of its 147 um height.
+
+In each stack the low half stands on the south edge of the core and the
+high half on top of it, flipped north to south (west member of a pair: MY
+and R180, east member: R0 and MX). The flip puts both halves' address,
+enable, write and clock pins at the seam, where the two pins of a shared
+net stand at most 7.8 um apart, and puts the high half's read data at the
+top of the stack, nearest the logic strip:
+
+.. list-table:: Pins of one bank, height above the core's south edge
+   :header-rows: 1
+
+   * - Pins
+     - 1.1, one 256x128
+     - Derivative, low half
+     - Derivative, high half
+   * - Read data
+     - 0 to 37 um (bits 0 to 127)
+     - 0 to 18 um (bits 0 to 63)
+     - 66 to 84 um (bits 64 to 127)
+   * - Write data
+     - 39 to 76 um
+     - 19 to 37 um
+     - 47 to 65 um
+   * - Address, enable, write, clock
+     - 78 to 84 um
+     - 38 to 42 um
+     - 42 to 46 um
+
+The halves' M4 obstructions are solid, and wide M4 needs 72 nm of space, so
+they can't abut: with them touching, the router left 26 M4 spacing
+violations along the seams (run R29). The high half stands 0.168 um above
+the low one, the offset that puts the flipped half's pins on M4 tracks, and
+the stack is 84.168 um high. The halo of 1.08 um around each stack stays,
+and none is needed inside it, since no pin faces the seam. The floorplan
+check holds each seam between 0.168 and 0.268 um and refuses abutting
+halves.
+
+Each half has eleven address and control pins (eight address bits, write,
+enable and clock), so a channel has 556 SRAM pins against 1.1's 534, on 278
+of the 1,753 M4 tracks along a stack. The placer decides where the bank
+registers go, as in 1.1, and nothing holds a pair's registers to its own
+channel. The address, enable and write registers follow their pins down to
+the seam, the write-FIFO's registers follow the write data, and 1,957
+registers stand beside the SRAMs against 1,223 in 1.6. Pair 0's bank
+registers stand in pair 1's channel, as they do in 1.1. The channels still
+route without overflow, and the global route has no edge over its adjusted
+capacity, against 16 in 1.1 (run R29).
+
+Read path
+~~~~~~~~~
+
+The read path keeps its stages: the bank's address register, the SRAM, the
+pair's data register with its 2:1 mux in the channel, and the east output
+flop behind the 5:1 mux. Each pair register bit now takes one 64-bit half:
+bits 0 to 63 from the low half, as close as 1.1's, and bits 64 to 127 from
+the high half, 48 um nearer the strip than before. The SRAM stage itself is
+not the one that binds: at SS it is the SRAM's 218 ps with its 10% derate,
+about 240 ps, plus the wire to the pair register and the mux, although the
+placer puts some pair registers far from their pins (design review row
+56). What sets the margin is the fan-out of the 5:1 select into the 128
+output flops and the output port. The worst path of each stage with
+sign-off's parasitics (``make read-path``, run R31), against 1.6's layout:
+
+.. list-table:: Read path, worst path of each stage (ps, setup at SS, hold at FF)
+   :header-rows: 1
+
+   * - Stage
+     - Derivative
+     - 1.6
+   * - SRAM to pair register
+     - +405.3
+     - +476.6
+   * - 2:1 select to pair register
+     - +374.5
+     - +290.1
+   * - Pair register through the 5:1 mux
+     - +363.2
+     - +399.7
+   * - 5:1 select to output flop
+     - +144.4
+     - +149.0
+   * - Output flop to ``dec_rd_data``
+     - +89.1
+     - +131.5
+   * - Write data to the SRAMs, setup
+     - +556.5
+     - +566.1
+   * - SRAM inputs, hold
+     - +11.2
+     - +7.0
+   * - SRAM inputs behind a hold buffer
+     - 78 of 1,480
+     - 18 of 1,380
+
+The output port loses the most, 42 ps. Its worst flop is clocked at
+225.3 ps at SS, 54 ps after the register from which the port budget counts,
+and three inverters take 195 ps to the pin (run R31).
+
+The derivative is timed at 904.2 ps only. A faster grade of it would need
+a layout and a sign-off of its own.
+
+Clocks
+~~~~~~
+
+The SRAM clock pins are at the seam, 40 um below the strip, where 1.1's are
+at the top of the macro. Each bank takes one buffer for its two clock pins
+(50 fF), in the channel beside the seam, hung on the pair gate's output as
+in 1.1. With a BUFx6f, as 1.1 has for one pin, the SRAMs' clocks arrived
+up to 12.6 ps after their bank registers' at SS, and the hold repair put
+105 buffers ahead of SRAM inputs. A BUFx12f gives back a lead of 7.8 to
+21.2 ps at SS on the tree stage's estimate (1.1: 7.7 to 20.6 ps), and the
+tree's hold repair adds 2,646 buffers against 3,027 (run R29). The registers
+beside the SRAMs make the ``core_clk`` tree reach further down the
+channels:
+
+.. list-table:: ``core_clk`` at the registers, sign-off's parasitics (``make clock-report``, run R31)
+   :header-rows: 1
+
+   * - Figure
+     - Derivative
+     - 1.6
+   * - Mean arrival, SS / FF
+     - 196.9 / 119.4 ps
+     - 195.2 / 115.6 ps
+   * - Latest arrival, SS / FF
+     - 212.6 / 136.2 ps
+     - 205.6 / 123.5 ps
+   * - Register skew, SS / FF
+     - 29.7 / 28.0 ps
+     - 18.5 / 15.7 ps
+   * - SRAM lead over the registers' mean, SS
+     - -2.1 to +17.6 ps
+     - -1.1 to +17.0 ps
+
+The mean arrival stays within 2 ps of 1.6's at SS and 4 ps at FF, so a top
+balanced for 1.1 stays balanced for the derivative, but the spread is about
+11 ps wider at both corners, against the 45 ps of our clock report.
+
+Pins
+~~~~
+
+Every signal pin is copied from 1.1's layout (``flow/pins_copied.tcl``): its
+layer, box and placement status come from the released flow's DEF, and the
+stage stops if a port has no pin there. Placing the pins again with 1.1's
+script and settings would not give 1.1's pins, since the span starts at the
+SRAM top, now 0.168 um higher, and the pin placer orders the pins against
+the new netlist. The sign-off configuration freezes the pins, their order
+and the outline against 1.1's layout. The timing budgets of the ports are
+those of the block.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is 1.1's: M1 and M2 rails, M5 straps every 1.8 um, M6 every 5.4 um,
+M7 every 10.8 um as the supply pins. The M5 straps over the SRAMs reach the
+M4 supply pins of both halves, 55 a rail in each half. The SRAM leakage
+doubles, to 20 x 128.9 = 2.58 mW from 1.29 mW, since each half leaks as
+much as the 256x128 in the kit's Liberty. For the drop, twenty macros at the
+stated 4 mW draw 80 mW against 40 mW, 127 mA at 0.63 V against 63 mA, so
+the SRAM share of the block's current doubles and about twice 1.1's drop is
+expected over the SRAM row. Sign-off, fed at the top's M8 crossings, gives
+0.56% on VDD and 0.67% on VSS, worst at the low halves' supply pins, against
+0.34% and 0.33% for 1.6 and 2.5% per rail allowed (run R31).
+
+Spare islands
+~~~~~~~~~~~~~
+
+The derivative places its spares with the design
+(``flow/spare_islands.tcl``), at the start of the detailed-placement stage:
+after the first global placement and the scan stitch, before the repairs,
+the detailed placement and the clock tree. The mix, the tie groups and the
+strip grid of 12 by 3 are those of release 1.6 (``eco/spare_settings.tcl``),
+and each of the five channels gets two more islands, at a quarter and three
+quarters of the stack's height. Each island's cells are put into free sites
+in the rows nearest its centre, 3 um wide at most, then fixed and marked
+dont-touch, so that the repairs leave them and the detailed placement
+legalizes the logic around them. The tie cells and tie nets are routed with
+the design. The spare flops stay outside the scan chains, because the chains
+are stitched before they exist, and off the clock tree, because their
+clocks are on a tie cell when the tree is built. 46 islands hold 1,012 cells
+and 111.3 um2, and the spare list has 1.6's columns with the island's place
+last (run R29).
+
+The channel islands bring every register within reach of an island's gates.
+In 1.6, 775 of the 1,223 registers beside the SRAMs lie more than 60 um from
+every island. In the derivative none does: the farthest register beside the
+SRAMs is 26.8 um from an island's centre and the farthest in the strip
+20.2 um (``make spare-distance``, run R29), inside the 30 um at which four
+spare gates keep over 170 ps at the speed grade's clock (Spare cells). A
+fix whose gates feed existing bank registers can therefore be made in metal.
+A fix that adds a register to a bank pair can't yet, because every
+bank-pair register is behind a clock gate and the metal-only ECO script
+hangs a new register only on a leaf of a clock port (design review row 52).
+No make target runs the metal-only ECO on the derivative.
+
 Verification
 ------------
 

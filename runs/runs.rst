@@ -325,3 +325,35 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 5,046 (1.6 spare)
      - :doc:`r28_release_1_6`
+   * - R29
+     - d0c45c3 to 05dd147
+     - ``tambour_pmd_sram64``: first synthesis, four layout trials (seam,
+       pins copied from 1.1, SRAM clock buffer), detailed route
+     - +41.7 (own extraction)
+     - 0
+     - +5.3
+     - none (0 edges over)
+     - 0
+     - 5,090
+     - :doc:`r29_sram64_layout`
+   * - R30
+     - 975e17e
+     - review of the derivative's plan against R29's second layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r30_sram64_review`
+   * - R31
+     - 05dd147, working tree
+     - full sign-off of ``tambour_pmd_sram64`` (``--record``),
+       ``SIGNOFF PASS``; own scripts on its layout
+     - +46.5
+     - 0
+     - +4.9
+     - none
+     - 0
+     - 5,090
+     - :doc:`r31_sram64_signoff`
