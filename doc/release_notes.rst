@@ -24,6 +24,10 @@ review rows 55 to 64), and R31 its sign-off with ``--record`` in the
 working tree. The README was shortened, and its release history moved
 here.
 
+.. image:: images/sram64_routed.png
+   :width: 480
+   :alt: Layout of tambour_pmd_sram64, the twenty SRAM halves in five facing pairs of stacks, with the 46 spare islands marked
+
 Against 1.6's hand-off (run R31, and runs R23 and R25 for 1.6):
 
 .. list-table::
