@@ -1713,7 +1713,7 @@ the seam, the write-FIFO's registers follow the write data, and 1,957
 registers stand beside the SRAMs against 1,223 in 1.6. Pair 0's bank
 registers stand in pair 1's channel, as they do in 1.1. The channels still
 route without overflow, and the global route has no edge over its adjusted
-capacity, against 16 in 1.1 (run R29).
+capacity, against 16 in the flow of 1.0 (run R29).
 
 Read path
 ~~~~~~~~~

@@ -89,4 +89,8 @@ chains (485 and 486 flops on ``core_clk``, 146 on ``ring_clk``), and the
 92 spare flops stay outside them. The views passed 87 checks, and their
 port timing is in the integration notes.
 
+Read from the routed DEFs, pair 0's 18 address, enable and write
+registers stand at x = 69.8 to 73.6 um, in pair 1's channel, as they do in
+1.6 (67.7 to 69.9 um), about 40 um east of their own pins.
+
 Nothing failed or was left out.
