@@ -1481,7 +1481,9 @@ every island and the farthest 105 um from one (the bank pairs' data
 registers), so a fix of the bank address, enable, write-data or read-data
 registers needs new base layers. Islands in the channels would crowd the
 rows that carry the pair logic and the SRAM pin access, so the plan leaves
-them out.
+them out of these layouts. The derivative with 256x64 SRAMs, whose islands
+are placed with the design, has two in each channel, and its channels
+route without overflow (Derivative with 256x64 SRAMs).
 
 Hold is the opposite case: a spare too near its load adds almost no delay.
 At FF a scan link into a spare flop missed hold by 1.8 ps on our
