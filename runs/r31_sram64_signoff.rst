@@ -89,6 +89,13 @@ chains (485 and 486 flops on ``core_clk``, 146 on ``ring_clk``), and the
 92 spare flops stay outside them. The views passed 87 checks, and their
 port timing is in the integration notes.
 
+Besides sign-off's own equivalence check, the equivalence checker of the
+flow proved the routed netlist equal to the derivative's RTL
+(``make VARIANT=sram64 equivalence EQUIV_STAGE=detail_route``, run by hand
+after the steps above and not a step of ``make signoff``): "EQUIVALENT
+(exit 0) ... boxes, compared at their pins alone: 20", with scan_en and
+scan_mode held at 0. The detailed-placement netlist gave the same.
+
 Read from the routed DEFs, pair 0's 18 address, enable and write
 registers stand at x = 69.8 to 73.6 um, in pair 1's channel, as they do in
 1.6 (67.7 to 69.9 um), about 40 um east of their own pins.
