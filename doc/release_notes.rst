@@ -21,8 +21,10 @@ earlier layouts are unchanged, ``make signoff`` rebuilds them byte for byte,
 and the hand-off stays ``tambour_pmd_spare``. Run R29 holds the derivative's
 first synthesis and layout trials, R30 the review of its plan (design
 review rows 55 to 64), and R31 its sign-off with ``--record`` in the
-working tree. The README was shortened, and its release history moved
-here.
+working tree. Release run R32 on the tagged commit 4a91d2e signed off all
+nine configurations from a clean checkout with the release bars, with 111
+of 111 steps of ``make signoff`` passing and every earlier DEF equal to
+R28's. The README was shortened, and its release history moved here.
 
 .. image:: images/sram64_routed.png
    :width: 480

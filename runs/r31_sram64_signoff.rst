@@ -71,7 +71,7 @@ Own scripts
    worst case, random data, partial / idle   40.3 / 9.3       40.5 / 9.1
    SRAMs by Liberty, full / partial / idle  7.69 / 14.52 / 2.58
    core_clk flops behind a gate %            98.69            98.69
-   SLVT share of cells %                      2.59             2.50
+   SLVT share of cells %                      2.22             2.50
    core_clk SS skew / latest ps          29.7 / 212.6     18.5 / 205.6
    core_clk FF skew / latest ps          28.0 / 136.2     15.7 / 123.5
    drop VDD / VSS %                     0.56 / 0.67      0.34 / 0.33

@@ -357,3 +357,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 5,090
      - :doc:`r31_sram64_signoff`
+   * - R32
+     - 4a91d2e
+     - release 1.7: sign-off of all nine configurations with the release
+       bars, own scripts and the drop maps, clean checkout; all nine pass
+     - +40.1 (1.6 spare)
+     - 0
+     - +4.1 (1.6 spare)
+     - none
+     - 0
+     - 5,046 (1.6 spare)
+     - :doc:`r32_release_1_7`
