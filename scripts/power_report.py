@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the routed netlist at full load, partial load and idle."""
+"""Standard-cell power of the routed netlist, or of an unrouted stage, at full load, partial load and idle."""
 import argparse
 import csv
 import glob
@@ -334,9 +334,15 @@ def analyse(options, spef, saif, work):
     for name in REPORTS:
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
-    openroad(1, {"POWER_NETLIST": options.netlist_copy, "POWER_SDC": options.sdc, "POWER_SPEF": spef,
-                 "POWER_SAIF": saif, "POWER_SCOPE": options.scope, "POWER_OUT": work},
-             os.path.join(work, "power.log"))
+    environment = {"POWER_NETLIST": options.netlist_copy, "POWER_SDC": options.sdc,
+                   "POWER_SAIF": saif, "POWER_SCOPE": options.scope, "POWER_OUT": work}
+    if options.estimate:
+        environment["POWER_STAGE_DEF"] = options.def_copy
+        if options.ideal_clocks:
+            environment["POWER_IDEAL_CLOCKS"] = "1"
+    else:
+        environment["POWER_SPEF"] = spef
+    openroad(1, environment, os.path.join(work, "power.log"))
 
 
 def read_analysis(work, loaded, groups):
@@ -402,7 +408,14 @@ def measure(options, notes):
         notes.append("reports of the earlier run in %s read again, without the simulator or the timer"
                      % options.out)
         options.plusarg = state["plusargs"]
+        if state.get("estimate", False) != options.estimate:
+            raise PowerError("the earlier run in %s was made %s --estimate" % (
+                options.out, "with" if state.get("estimate", False) else "without"))
     else:
+        # A stage DEF is written on demand, so its absence gets a message of its own.
+        if options.estimate and not os.path.isfile(options.routed_def):
+            raise PowerError("the stage DEF %s is missing, so the wires have no placement to be estimated "
+                             "from; make power-stage writes it from the stage database" % options.routed_def)
         for path in (options.netlist, options.routed_def, options.sdc, *options.macro_model):
             if not os.path.isfile(path):
                 raise PowerError("%s is missing" % path)
@@ -410,8 +423,9 @@ def measure(options, notes):
             os.remove(state_path)
         (netlist_copy, def_copy), (_, def_stamp), digest = snapshot(
             [options.netlist, options.routed_def], os.path.join(options.out, "layout"))
+        options.def_copy = def_copy
         state = {"netlist": os.path.relpath(netlist_copy, options.out), "windows": options.windows,
-                 "plusargs": options.plusarg,
+                 "plusargs": options.plusarg, "estimate": options.estimate,
                  "layout": "netlist sha256 %s, layout of %s" % (
                      digest, time.strftime("%Y-%m-%d %H:%M:%S", time.localtime(def_stamp)))}
     notes.append(state["layout"])
@@ -427,14 +441,24 @@ def measure(options, notes):
              "nets": connections.outputs, "clocks": design["clocks"]}
     loaded = loaded_drivers(netlist)
 
+    # A stage before the clock tree is timed with ideal clocks, as the flow's
+    # own stages are, because one net from each port to thousands of clock
+    # pins would give the registers absurd clock slews.
+    trees = {"clock tree %s" % clock for clock in design["clocks"]}
+    options.ideal_clocks = options.estimate and not trees & set(groups.values())
+
     if options.reuse:
         runs = {run: read_run(options, netlist, design, run, windows, notes, False) for run in RUNS}
         for run in RUNS:
             runs[run].update(read_analysis(os.path.join(options.out, run), loaded, groups))
         return runs, state["spef"], state["parasitics"], cells
 
-    # parasitics: sign-off's when they are as new as the routed layout
-    if os.path.isfile(options.spef) and os.path.getmtime(options.spef) >= def_stamp:
+    # parasitics: placement estimates of an unrouted stage, else sign-off's
+    # when they are as new as the routed layout
+    if options.estimate:
+        spef = ""
+        parasitics = "placement estimates by estimate_parasitics -placement, not extracted"
+    elif os.path.isfile(options.spef) and os.path.getmtime(options.spef) >= def_stamp:
         spef = options.spef
         parasitics = "sign-off's extraction"
     else:
@@ -601,8 +625,10 @@ def write_csvs(runs, cells, order, breakdown_path, instances_path):
 def main():
     parser = argparse.ArgumentParser(description="Standard-cell power at full load, partial load and idle.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="routed_def", required=True)
-    parser.add_argument("--spef", required=True, help="sign-off's typical parasitics, used when up to date")
+    parser.add_argument("--def", dest="routed_def", required=True, help="routed DEF, or the stage DEF with --estimate")
+    parser.add_argument("--spef", help="sign-off's typical parasitics, used when up to date")
+    parser.add_argument("--estimate", action="store_true",
+                        help="an unrouted stage: the timer reads its DEF and estimates the wires from the placement")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and SRAM views, for the power groups")
     parser.add_argument("--design", default="design.json")
@@ -636,6 +662,8 @@ def main():
     try:
         if options.reuse and (options.window or options.plusarg):
             raise PowerError("--reuse takes the windows and plusargs of the earlier run")
+        if options.estimate == bool(options.spef):
+            raise PowerError("a routed layout takes --spef, and an unrouted stage (--estimate) none")
         options.windows = {}
         for text in options.window:
             match = re.match(r"^(\w+)=([0-9.]+):([0-9.]+)$", text)
@@ -664,10 +692,16 @@ def main():
     def milliwatts(values):
         return ["%.3f" % (value * 1e3) for value in values]
 
-    title = "Standard-cell power of %s at TT, SRAMs excluded (estimates)" % options.netlist
+    if options.estimate:
+        title = "Standard-cell power of the unrouted stage %s at TT, SRAMs excluded (estimates)" % options.netlist
+        wires = ["wires: placement estimates of %s, not extracted" % options.routed_def,
+                 "clocks: %s" % ("ideal, no clock tree yet" if options.ideal_clocks else "propagated through the tree")]
+    else:
+        title = "Standard-cell power of %s at TT, SRAMs excluded (estimates)" % options.netlist
+        wires = ["parasitics: %s, %s" % (parasitics, spef)]
     if options.worst_case:
         title += ", worst case"
-    lines = [title, "", "parasitics: %s, %s" % (parasitics, spef)]
+    lines = [title, ""] + wires
     if options.plusarg:
         lines.append("bench plusargs: %s" % " ".join(options.plusarg))
     lines += ["", row("mW", RUNS),
@@ -695,6 +729,7 @@ def main():
     lines += [""] + textwrap.wrap(legend, 100) + [""]
 
     ratio_limits = [("idle", options.idle_max), ("partial", options.partial_max)]
+    unwired = "estimate" if options.estimate else "parasitics"
     checks = []
     for run, limit in ratio_limits:
         share = runs[run]["share"]
@@ -705,7 +740,7 @@ def main():
     for run in RUNS:
         checks.append(("%s pins with activity %%" % run, "%.2f" % runs[run]["annotated"],
                        ">= %.1f" % options.min_annotated, runs[run]["annotated"] >= options.min_annotated))
-        checks.append(("%s loaded nets, no parasitics" % run, "%d" % len(runs[run]["missing"]), "0",
+        checks.append(("%s loaded nets, no %s" % (run, unwired), "%d" % len(runs[run]["missing"]), "0",
                        not runs[run]["missing"]))
         checks.append(("%s splits off report_power uW" % run, "%.4f" % (runs[run]["off"] * 1e6),
                        "<= %.4f" % (runs[run]["tolerance"] * 1e6), runs[run]["off"] <= runs[run]["tolerance"]))
@@ -717,9 +752,19 @@ def main():
     lines += textwrap.wrap("The figures are estimates. The SRAMs have a typical view only, which sets the loads "
                            "and input slews of the cells around them, and their power (stated as 4 mW each) is "
                            "left out.", 100)
+    if options.estimate:
+        lines += textwrap.wrap("The wires of this stage are estimated by estimate_parasitics -placement from "
+                               "the placed pins with the platform's wire RC. They are not extracted, and cells "
+                               "that later stages add (the clock tree before cts, hold buffers before routing) "
+                               "are missing.", 100)
+    if options.ideal_clocks:
+        lines += textwrap.wrap("Each clock still reaches its sinks by one net from its port, which no cell "
+                               "drives, so that net's switching power is left out. The clocks are ideal (no slew "
+                               "at the clock pins), and their nets keep the wire estimates made before.", 100)
     lines.extend("note: %s" % note for note in notes)
     for run in RUNS:
-        lines.extend("%s: no parasitics on the net of %s" % (run, pin) for pin in runs[run]["missing"][:5])
+        lines.extend("%s: no %s on the net of %s" % (run, "wire estimate" if options.estimate else "parasitics", pin)
+                     for pin in runs[run]["missing"][:5])
     lines.append("run time %.0f s" % (time.time() - started))
     judged = [check for check in checks if check[3] is not None]
     passed = sum(1 for check in judged if check[3])
