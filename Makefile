@@ -23,7 +23,8 @@ RELEASED_RTL_FILES := rtl/tambour_pmd_pkg.sv $(filter-out rtl/tambour_pmd_pkg.sv
 # wrapper of tambour_pmd_sram64) synthesizes a copy under its build folder:
 # the RTL with the status patch of release 1.5, and those files in place of
 # the released ones. The released files stay as they are.
-VARIANT_RTL_DIR := $(if $(VARIANT),$(if $(wildcard rtl/$(VARIANT)/*.sv),$(BUILD)/rtl))
+RTL_COPY_VARIANTS := sram64 lp
+VARIANT_RTL_DIR := $(if $(filter $(RTL_COPY_VARIANTS),$(VARIANT)),$(BUILD)/rtl)
 RTL_FILES ?= $(if $(VARIANT_RTL_DIR),$(patsubst rtl/%,$(VARIANT_RTL_DIR)/%,$(RELEASED_RTL_FILES)),$(RELEASED_RTL_FILES))
 
 # the SRAM of a bank, and the halves of a bank of the derivative
@@ -39,8 +40,10 @@ TIMED_SDC_DIR := $(BUILD)/constraints
 ECO_PATCH := eco/shift_scan_en.patch
 ECO_SHIFT_SDC := $(TIMED_SDC_DIR)/shift.sdc
 VARIANT_SDC_PATCH := $(if $(VARIANT),$(wildcard constraints/$(VARIANT).patch))
+# tambour_pmd_lp is judged under 1.1's copy as it stands.
+TIMED_SDC_VARIANT := $(if $(VARIANT_SDC_PATCH),1,$(if $(filter lp,$(VARIANT)),1))
 
-ifeq ($(VARIANT_SDC_PATCH),)
+ifeq ($(TIMED_SDC_VARIANT),)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/common.tcl
@@ -51,7 +54,7 @@ SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) $(TIMED_SDC_DIR)/common.tcl
 endif
 # such a variant's design file: design.json with its clock (see below)
 VARIANT_DESIGN := $(BUILD)/design.json
-DESIGN_FILE := $(if $(VARIANT_SDC_PATCH),$(VARIANT_DESIGN),design.json)
+DESIGN_FILE := $(if $(TIMED_SDC_VARIANT),$(VARIANT_DESIGN),design.json)
 NETLIST := $(SYNTH_DIR)/tambour_pmd.v
 PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)placed.png
 ROUTED_PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)routed.png
@@ -64,9 +67,9 @@ endif
 # the scripts that the derivative's settings add to the stages: stacked
 # SRAM halves, spare islands placed with the design and pins copied from
 # the released layout, whose build folder holds the derivative's
-ifeq ($(VARIANT),sram64)
-FLOW_COMMON += flow/macros_stacked.tcl flow/cts_stacked.tcl flow/spare_islands.tcl eco/spare_settings.tcl \
-  flow/pins_copied.tcl
+ifneq ($(filter sram64 lp,$(VARIANT)),)
+FLOW_COMMON += flow/spare_islands.tcl eco/spare_settings.tcl flow/pins_copied.tcl \
+  $(if $(filter sram64,$(VARIANT)),flow/macros_stacked.tcl flow/cts_stacked.tcl)
 RELEASED_BUILD := $(patsubst %/$(VARIANT),%,$(BUILD))
 RELEASED_PINS_DEF := $(RELEASED_BUILD)/flow/scan_stitch.def
 export PIN_SOURCE_DEF := $(RELEASED_PINS_DEF)
@@ -152,7 +155,7 @@ $(FLOW_DIR)/gds.sum: $(FLOW_DIR)/final.def scripts/gds.py flow/settings.tcl $(VA
 $(GDS): $(FLOW_DIR)/gds.sum
 	$(gds_command)
 
-layout: $(GDS) $(if $(VARIANT_SDC_PATCH),$(VARIANT_DESIGN))
+layout: $(GDS) $(if $(TIMED_SDC_VARIANT),$(VARIANT_DESIGN))
 
 # The own checks of a routed layout read CHECK_DIR: by default the folder of
 # the layout handed off, release 1.6's spare layout, or with VARIANT=fast the
@@ -200,7 +203,7 @@ routed-picture: $(ROUTED_PICTURE)
 # The derivative's picture marks the spare islands that it places.
 $(ROUTED_PICTURE): $(FLOW_DIR)/detail_route.odb scripts/picture.tcl
 	@mkdir -p $(@D)
-	$(if $(filter sram64,$(VARIANT)),PICTURE_MARK='spare_*') $(call picture_of,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
+	$(if $(filter sram64 lp,$(VARIANT)),PICTURE_MARK='spare_*') $(call picture_of,$(FLOW_DIR)/final.def,$@,$(FLOW_DIR)/routed_picture.log)
 
 # floorplan and scan plan held against the placed design
 CHECK_SETTINGS ?= $(if $(VARIANT),$(VARIANT_SETTINGS),flow/settings.tcl)
@@ -272,6 +275,96 @@ power-worst: $(DESIGN_FILE)
 	@mkdir -p $(REPORT_DIR)
 	$(POWER_REPORT) --plusarg +between_beats=random --worst-case \
 	  --out $(CHECK_OUT)/power_worst --report $(REPORT_DIR)/power_worst.txt
+
+# The same three loads on an unrouted stage of this build's flow (STAGE),
+# so that a layout change can be judged before routing: the layout tool
+# writes the stage's netlist and DEF, and the timer estimates the wires from
+# the placement in place of a SPEF.
+.PHONY: power-stage
+STAGE ?= cts
+POWER_STAGES := detail_place cts
+STAGE_NETLIST_DIR := $(FLOW_DIR)/power_stage
+ifneq ($(filter power-stage,$(MAKECMDGOALS)),)
+ifeq ($(filter $(POWER_STAGES),$(STAGE)),)
+$(error power-stage: STAGE=$(STAGE) is none of $(POWER_STAGES))
+endif
+endif
+
+$(STAGE_NETLIST_DIR)/%.def $(STAGE_NETLIST_DIR)/%.v: $(FLOW_DIR)/%.odb scripts/stage_netlist.tcl
+	FLOW_DIR=$(FLOW_DIR) POWER_STAGE=$* $(call check_stage_command,stage_netlist,$(STAGE_NETLIST_DIR)/$*.log)
+
+power-stage: $(FLOW_DIR)/$(STAGE).odb $(STAGE_NETLIST_DIR)/$(STAGE).def $(STAGE_NETLIST_DIR)/$(STAGE).v $(DESIGN_FILE)
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/power_report.py --estimate --design $(DESIGN_FILE) --netlist $(STAGE_NETLIST_DIR)/$(STAGE).v \
+	  --def $(STAGE_NETLIST_DIR)/$(STAGE).def --sdc $(FUNC_SDC) $(addprefix --lef ,$(CELL_LEFS)) \
+	  --macro-model tb/models/$(SRAM_MASTER).sv --kit-models $(KIT_DIR)/verilog/stdcell \
+	  --simulator $(POWER_SIMULATOR) --threads $(POWER_THREADS) $(POWER_OPTIONS) \
+	  --out $(BUILD)/power_stage/$(STAGE) --report $(BUILD)/reports/power_$(STAGE).txt
+
+# The standard-cell power of the layout split into groups for a power plan:
+# the three loads of `make power` in CHECK_OUT and sign-off's own run of
+# CHECK_CONFIG, with the chains of the hold buffers. POWER_SPLIT_AGAINST_DIR,
+# _OUT and _CONFIG name a second layout in the same way, such as 1.6's
+# (build/spare/flow, build/spare, tambour_pmd_spare), to set beside it.
+.PHONY: power-split power-split-case
+POWER_SPLIT_AGAINST_DIR ?=
+POWER_SPLIT_AGAINST_OUT ?=
+POWER_SPLIT_AGAINST_CONFIG ?=
+POWER_SPLIT_AGAINST := $(POWER_SPLIT_AGAINST_DIR)$(POWER_SPLIT_AGAINST_OUT)$(POWER_SPLIT_AGAINST_CONFIG)
+POWER_SPLIT_LEFS = $(sort $(CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram_256x64.lef)
+POWER_SPLIT_OUT = $(REPORT_DIR)/power_split_$(CHECK_CONFIG)
+# $(1) option prefix, $(2) flow folder, $(3) output folder of its checks, $(4) sign-off folder
+power_split_inputs = --$(1)instances $(3)/reports/power_instances.csv \
+  --$(1)signoff build/signoff/$(4)/power/instances.tsv --$(1)signoff-report build/signoff/$(4)/report.json \
+  --$(1)netlist $(2)/final.v --$(1)def $(2)/final.def \
+  $(if $(wildcard $(2)/spare_cells.tsv),--$(1)spares $(2)/spare_cells.tsv) --$(1)label $(4) \
+  --$(1)saif $(3)/power/workload/pins.saif
+# the workload run's core_clk period, that of the design file
+POWER_SPLIT_PERIOD = $(shell python3 -c "import json; print(json.load(open('$(DESIGN_FILE)'))['clocks'][0]['period_ns'])")
+POWER_SPLIT = python3 scripts/power_split.py $(addprefix --lef ,$(POWER_SPLIT_LEFS)) --period-ns $(POWER_SPLIT_PERIOD) \
+  $(call power_split_inputs,,$(CHECK_DIR),$(CHECK_OUT),$(CHECK_CONFIG))
+
+power-split:
+	$(if $(POWER_SPLIT_AGAINST),$(if $(and $(POWER_SPLIT_AGAINST_DIR),$(POWER_SPLIT_AGAINST_OUT),$(POWER_SPLIT_AGAINST_CONFIG)),,\
+	  $(error power-split: POWER_SPLIT_AGAINST_DIR, _OUT and _CONFIG are given together or not at all)))
+	@mkdir -p $(REPORT_DIR)
+	$(POWER_SPLIT) $(if $(POWER_SPLIT_AGAINST),$(call power_split_inputs,against-,$(POWER_SPLIT_AGAINST_DIR),$(POWER_SPLIT_AGAINST_OUT),$(POWER_SPLIT_AGAINST_CONFIG))) \
+	  --report $(POWER_SPLIT_OUT).txt --csv $(POWER_SPLIT_OUT).csv --hold-csv $(POWER_SPLIT_OUT)_hold.csv
+
+# Damaged copies of the layout's inputs, on each of which the split must
+# fail with its own message: sign-off's list and the instance table, each
+# once without its first hold buffer and once with a line cut short.
+# argparse keeps the last of a repeated option, so the damaged copy given
+# after the inputs stands in for its original.
+POWER_SPLIT_CASES_DIR = $(CHECK_OUT)/power_split_cases
+power-split-case:
+	@rm -rf $(POWER_SPLIT_CASES_DIR); cases=$(POWER_SPLIT_CASES_DIR); \
+	signoff=build/signoff/$(CHECK_CONFIG)/power/instances.tsv; instances=$(REPORT_DIR)/power_instances.csv; \
+	mkdir -p $$cases/signoff_missing $$cases/signoff_unreadable $$cases/instances_missing $$cases/instances_unreadable; \
+	awk -F'\t' '$$1 !~ /^hold[0-9]/ || found++' $$signoff > $$cases/signoff_missing/instances.tsv; \
+	echo 'instances.tsv lacks 1 instance of the netlist, such as hold' > $$cases/signoff_missing/expected; \
+	awk -F'\t' -v OFS='\t' 'NR == 3 { NF = 4 } { print }' $$signoff > $$cases/signoff_unreadable/instances.tsv; \
+	echo 'instances.tsv: cannot read line 3' > $$cases/signoff_unreadable/expected; \
+	awk -F, '$$1 !~ /^hold[0-9]/ || found++' $$instances > $$cases/instances_missing/power_instances.csv; \
+	echo 'power_instances.csv lacks 1 instance of the netlist, such as hold' > $$cases/instances_missing/expected; \
+	awk -F, -v OFS=, 'NR == 3 { NF = 12 } { print }' $$instances > $$cases/instances_unreadable/power_instances.csv; \
+	echo 'power_instances.csv: cannot read line 3' > $$cases/instances_unreadable/expected
+	@passed=0; failed=0; \
+	for case in $(POWER_SPLIT_CASES_DIR)/*/; do \
+	  case=$${case%/}; name=$$(basename $$case); log=$$case/split.log; expected=$$(cat $$case/expected); \
+	  damaged=$$(ls $$case | grep -E '^(instances\.tsv|power_instances\.csv)$$'); \
+	  if [ "$$damaged" = instances.tsv ]; then option=--signoff; else option=--instances; fi; \
+	  if $(POWER_SPLIT) $$option $$case/$$damaged --report $$case/split.txt --csv $$case/split.csv \
+	    --hold-csv $$case/split_hold.csv > $$log 2>&1; then \
+	    echo "$$name: FAIL, the split passed on it"; failed=$$((failed + 1)); \
+	  elif grep -q -F "$$expected" $$log; then \
+	    echo "$$name: PASS, the split failed on it: $$(grep -m 1 -F "$$expected" $$log | cut -c1-140)"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "$$name: FAIL, the split failed for another reason, see $$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 gating-share:
 	@mkdir -p $(REPORT_DIR)
@@ -407,6 +500,7 @@ signoff: layout eco status-eco spare
 	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout
 	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout spare metal-eco
 	$(MAKE) --no-print-directory VARIANT=sram64 BUILD=$(BUILD)/sram64 THREADS=$(THREADS) layout
+	$(MAKE) --no-print-directory VARIANT=lp BUILD=$(BUILD)/lp THREADS=$(THREADS) layout
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
 
 # The bench at other core_clk periods, in a scratch copy of the project:
@@ -444,6 +538,33 @@ sram64-bank-fault:
 	  echo "sram64-bank-fault: FAIL, the bench passed on the planted fault"; exit 1; \
 	else echo "sram64-bank-fault: PASS, the bench caught the planted fault"; fi
 
+# The RTL of tambour_pmd_lp against that of 1.5: each run of the bench on
+# both copies, with every output port traced at each clock edge, and the
+# planted fault of tests/faults that the compare must catch. Both targets
+# run from the released build folder, without VARIANT.
+.PHONY: lp-rtl-compare lp-rtl-compare-fault lp-rtl-copies
+LP_COMPARE_DIR ?= $(BUILD)/lp_rtl_compare
+LP_RTL_DIR := $(BUILD)/lp/rtl
+# two runs side by side, each on the status bench's two threads
+LP_COMPARE = SIMULATOR_CMD="$(STATUS_BENCH_SIMULATOR)" bash scripts/rtl_compare.sh -j 2 $(STATUS_RTL_DIR)
+lp-rtl-copies:
+	@if [ -n "$(VARIANT)" ]; then echo "lp-rtl-compare: run it without VARIANT"; exit 2; fi
+	@$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) status-rtl
+	@$(MAKE) --no-print-directory VARIANT=lp BUILD=$(BUILD)/lp THREADS=$(THREADS) $(LP_RTL_DIR)/copied
+
+lp-rtl-compare: lp-rtl-copies
+	$(LP_COMPARE) $(LP_RTL_DIR) $(LP_COMPARE_DIR)/lp
+
+lp-rtl-compare-fault: lp-rtl-copies
+	rm -rf $(LP_COMPARE_DIR)/fault && mkdir -p $(LP_COMPARE_DIR)/fault/rtl/lp $(LP_COMPARE_DIR)/fault/lp
+	cp rtl/lp/tambour_bank_pair.sv $(LP_COMPARE_DIR)/fault/rtl/lp/
+	cd $(LP_COMPARE_DIR)/fault && patch -p1 -s < $(CURDIR)/tests/faults/lp_sram_gate_late.patch
+	cp $(LP_RTL_DIR)/*.sv $(LP_COMPARE_DIR)/fault/lp/
+	cp $(LP_COMPARE_DIR)/fault/rtl/lp/tambour_bank_pair.sv $(LP_COMPARE_DIR)/fault/lp/
+	@if $(LP_COMPARE) $(LP_COMPARE_DIR)/fault/lp $(LP_COMPARE_DIR)/fault/run; then \
+	  echo "lp-rtl-compare-fault: FAIL, the compare passed on the planted fault"; exit 1; \
+	else echo "lp-rtl-compare-fault: PASS, the compare caught the planted fault"; fi
+
 # model checks of the soft buffer in Murphi
 .PHONY: model
 model:
@@ -477,7 +598,7 @@ ALL_SDC_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
 $(BUILD)/constraints.sum: $(ALL_SDC_FILES) $(ECO_PATCH) $(VARIANT_SDC_PATCH) FORCE
 	$(content_sum)
 
-$(TIMED_SDC_DIR)/common.tcl $(if $(VARIANT_SDC_PATCH),$(TIMED_SDC_DIR)/func.sdc): $(ECO_SHIFT_SDC) ;
+$(TIMED_SDC_DIR)/common.tcl $(if $(TIMED_SDC_VARIANT),$(TIMED_SDC_DIR)/func.sdc): $(ECO_SHIFT_SDC) ;
 
 # A variant with a clock of its own gets a design file of its own, which its
 # sign-off configuration names: design.json with that clock's period.
@@ -538,8 +659,8 @@ $(STATUS_RTL_DIR)/patched: $(STATUS_DIR)/rtl.sum
 
 status-rtl: $(STATUS_RTL_DIR)/patched
 
-# the released layout's pins, which the derivative copies
-ifeq ($(VARIANT),sram64)
+# the released layout's pins, which the derivatives copy
+ifneq ($(filter sram64 lp,$(VARIANT)),)
 $(RELEASED_PINS_DEF): FORCE
 	@$(MAKE) --no-print-directory VARIANT= BUILD=$(RELEASED_BUILD) THREADS=$(THREADS) $(RELEASED_BUILD)/flow/scan_stitch.odb
 endif
@@ -555,7 +676,7 @@ $(VARIANT_RTL_DIR)/copied: $(BUILD)/rtl.sum
 	mkdir -p $(VARIANT_RTL_DIR)
 	cp $(RELEASED_RTL_FILES) $(VARIANT_RTL_DIR)/
 	patch -d $(BUILD) -p1 -s --no-backup-if-mismatch < $(STATUS_PATCH)
-	cp rtl/$(VARIANT)/*.sv $(VARIANT_RTL_DIR)/
+	$(if $(wildcard rtl/$(VARIANT)/*.sv),cp rtl/$(VARIANT)/*.sv $(VARIANT_RTL_DIR)/)
 	cp $< $@
 
 $(RTL_FILES): $(VARIANT_RTL_DIR)/copied ;
@@ -809,10 +930,11 @@ $(METAL_PICTURE): $(METAL_FLOW_DIR)/metal_eco.odb scripts/picture.tcl
 spare-bench-netlist: $(SPARE_GDS)
 	$(call bench_netlists,$(SPARE_FLOW_DIR)/final.v,$(SPARE_DIR)/bench,$(STATUS_BENCH_CORE_PERIODS))
 
-# the derivative's final netlist (make VARIANT=sram64 sram64-bench-netlist)
-.PHONY: sram64-bench-netlist
+# the derivatives' final netlists (make VARIANT=sram64 sram64-bench-netlist,
+# make VARIANT=lp lp-bench-netlist)
+.PHONY: sram64-bench-netlist lp-bench-netlist
 SRAM64_BENCH_CORE_PERIODS ?= 0.9042 2.0
-sram64-bench-netlist: $(GDS)
+sram64-bench-netlist lp-bench-netlist: $(GDS)
 	$(call bench_netlists,$(FLOW_DIR)/final.v,$(BUILD)/bench,$(SRAM64_BENCH_CORE_PERIODS))
 
 METAL_BENCH_CORE_PERIODS ?= 0.8138 2.0

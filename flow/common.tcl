@@ -34,6 +34,13 @@ proc read_constraints {} {
   set_dont_touch [get_cells -hierarchical *u_reset_select]
 }
 
+# The delay cells that the settings free (hold_cells) serve hold repair
+# alone. Left free, setup and design repair take them as buffers.
+proc hold_cells_free {free} {
+  if {![info exists ::hold_cells]} return
+  if {$free} { unset_dont_use $::hold_cells } else { set_dont_use $::hold_cells }
+}
+
 proc load_stage {stage} {
   read_libraries
   read_db $::flow_dir/$stage.odb

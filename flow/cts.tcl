@@ -43,10 +43,15 @@ estimate_parasitics -placement
 # further down their pair's clock, which leaves their inputs no clock lead.
 # They are taken off now and hung on the pair gate's own output once the
 # tree stands.
+# An SRAM with a clock gate of its own (sram_gates) stays on the gate, and
+# the gate's clock pin comes off in its place.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   set pin [$inst findITerm clk]
+  if {[info exists sram_gates] && $sram_gates} {
+    set pin [[[[$pin getNet] getFirstOutput] getInst] findITerm CLK]
+  }
   lappend srams [list $inst $pin [$pin getNet]]
   $pin disconnect
 }
@@ -65,7 +70,20 @@ proc pin_center {iterm} {
 # placed above the macro at its clock pin, since the pin's 25 fF would slow
 # that net's tree.
 set index 0
-if {[info exists srams_per_bank] && $srams_per_bank > 1} {
+if {[info exists sram_gates] && $sram_gates} {
+  # Each SRAM's gate goes back on its pair's unit gate output, moves above
+  # the macro at its clock pin and drives the pin alone, so it needs no
+  # buffer. A strong gate keeps the pin's edge sharp.
+  foreach entry $srams {
+    lassign $entry inst pin net
+    set gate [$pin getInst]
+    $pin connect $net
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_master]
+    lassign [pin_center [$inst findITerm clk]] x
+    set y [expr {[[$inst getBBox] yMax] + round(($sram_halo + 0.27) * $dbu)}]
+    $gate setLocation $x $y
+  }
+} elseif {[info exists srams_per_bank] && $srams_per_bank > 1} {
   source flow/cts_stacked.tcl
 } else {
   foreach entry $srams {
@@ -129,6 +147,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 report_corners $out "setup repaired"
+hold_cells_free 1
 repair_timing -hold -hold_margin $hold_margin
 report_corners $out "hold repaired"
 
@@ -144,6 +163,7 @@ estimate_parasitics -placement
 report_corners $out "shift mode"
 repair_timing -hold -hold_margin $hold_margin
 report_corners $out "shift hold repaired"
+hold_cells_free 0
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 

@@ -18,6 +18,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Hold that the extracted wires still miss is mended in the hook, without
 # buffers against crosstalk, which no limit asks for.
+hold_cells_free 1
 hook after_detail_route $bottom_layer $top_layer
 
 # The chain heads are timed in shift mode alone, so they get a round of
@@ -28,6 +29,7 @@ unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -to [get_ports {scan_out[*]}]
 read_sdc $shift_sdc
 hook after_detail_route $bottom_layer $top_layer
+hold_cells_free 0
 read_sdc $::env(SDC_FILE)
 set violations [detailed_route_num_drvs]
 

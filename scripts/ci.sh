@@ -18,6 +18,8 @@ steps=(
   "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast CHECK_DIR=${BUILD:-build}/fast/flow check-floorplan THREADS=$threads"
   "sram64 floorplan and scan plan|make VARIANT=sram64 BUILD=${BUILD:-build}/sram64 CHECK_DIR=${BUILD:-build}/sram64/flow check-floorplan THREADS=$threads"
   "sram64 bank bench and its fault|make sram64-bank-bench sram64-bank-fault"
+  "lp floorplan and scan plan|make VARIANT=lp BUILD=${BUILD:-build}/lp CHECK_DIR=${BUILD:-build}/lp/flow check-floorplan THREADS=$threads"
+  "lp RTL against 1.5's, and its fault|make lp-rtl-compare lp-rtl-compare-fault THREADS=$threads"
   "four-state reset check|make reset-check"
   "bench, 800 to 1000 ps|make bench-sweep"
   "bench, planted faults|make bench-faults"

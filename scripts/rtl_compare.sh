@@ -1,0 +1,329 @@
+#!/usr/bin/env bash
+# Runs the bench on two RTL copies of tambour_pmd and compares their output ports at every clock edge
+set -u
+
+usage() {
+  echo "usage: SIMULATOR_CMD=... scripts/rtl_compare.sh [-j N] REFERENCE_RTL_DIR DERIVED_RTL_DIR WORK_DIR [RUN...]"
+}
+
+jobs=1
+arguments=()
+while [ $# -gt 0 ]; do
+  case "$1" in
+    -j) jobs="$2"; shift 2 ;;
+    -j*) jobs="${1#-j}"; shift ;;
+    -h|--help) usage; exit 0 ;;
+    *) arguments+=("$1"); shift ;;
+  esac
+done
+if [ ${#arguments[@]} -lt 3 ]; then
+  usage
+  exit 2
+fi
+if ! [[ "$jobs" =~ ^[1-9][0-9]*$ ]]; then
+  echo "-j takes a number of jobs, not $jobs"
+  exit 2
+fi
+if [ "$jobs" -gt 4 ]; then
+  jobs=4
+fi
+if [ -z "${SIMULATOR_CMD:-}" ]; then
+  echo "SIMULATOR_CMD must name the simulator, as tb/run.sh takes it"
+  exit 1
+fi
+simulator=${SIMULATOR_CMD%% *}
+if ! command -v "$simulator" > /dev/null; then
+  echo "the simulator $simulator is not on PATH"
+  exit 1
+fi
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+reference_rtl=$(realpath -m "${arguments[0]}")
+derived_rtl=$(realpath -m "${arguments[1]}")
+work=$(realpath -m "${arguments[2]}")
+selected=("${arguments[@]:3}")
+
+# runs and period of the bench, as tb/run.sh lists them
+runs=()
+while read -r name; do
+  runs+=("$name")
+done < <(sed -n -E 's/^[[:space:]]*"\+test=([a-z_]+)"[[:space:]]*$/\1/p' "$root/tb/run.sh")
+period=$(sed -n -E 's/^period="\+period_ns=([0-9.]+)"$/\1/p' "$root/tb/run.sh")
+if [ ${#runs[@]} -eq 0 ] || [ -z "$period" ]; then
+  echo "no runs or no period found in tb/run.sh"
+  exit 1
+fi
+if [ ${#selected[@]} -gt 0 ]; then
+  for name in "${selected[@]}"; do
+    if ! printf '%s\n' "${runs[@]}" | grep -q -x -F "${name#+test=}"; then
+      echo "$name is none of the bench's runs: ${runs[*]}"
+      exit 2
+    fi
+  done
+  runs=("${selected[@]#+test=}")
+fi
+
+for file in "$root/model/tambour_pmd_model_pkg.sv" "$root/tb/tambour_pmd_tb_pkg.sv" "$root/tb/tambour_pmd_tb.sv" \
+  "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/ICGx2_ASAP7_75t_L.sv"; do
+  if [ ! -f "$file" ]; then
+    echo "missing source $file"
+    exit 1
+  fi
+done
+
+rm -rf "$work"
+mkdir -p "$work"
+
+# A snapshot of each copy, so that a rebuild of its folder during the runs
+# cannot mix two versions of the RTL.
+for side in reference derived; do
+  if [ "$side" = reference ]; then rtl=$reference_rtl; else rtl=$derived_rtl; fi
+  for file in tambour_pmd_pkg.sv tambour_pmd.sv; do
+    if [ ! -f "$rtl/$file" ]; then
+      echo "$rtl holds no $file"
+      exit 1
+    fi
+  done
+  mkdir -p "$work/$side/rtl" "$work/$side/logs" "$work/$side/traces"
+  cp "$rtl"/*.sv "$work/$side/rtl/"
+done
+
+# port list of the top module: direction, packed range or "-", name
+port_list() {
+  awk '
+    /^module tambour_pmd[[:space:]]*$/ || /^module tambour_pmd[[:space:]]*[(#]/ { inside = 1; next }
+    !inside { next }
+    /^\);/ { closed = 1; exit }
+    {
+      line = $0
+      sub(/\/\/.*/, "", line)
+      gsub(/^[[:space:]]+|[[:space:]]+$/, "", line)
+      if (line == "" || line == "(" || line ~ /^import [A-Za-z0-9_:*, ]+;$/) next
+      if (match(line, /^(input|output|inout)[[:space:]]+(logic[[:space:]]+|wire[[:space:]]+)?(\[[^]]+\][[:space:]]*)?[A-Za-z_][A-Za-z0-9_]*,?$/)) {
+        sub(/,$/, "", line)
+        direction = line; sub(/[[:space:]].*/, "", direction)
+        name = line; sub(/.*[^A-Za-z0-9_]/, "", name)
+        range = "-"
+        if (match(line, /\[[^]]+\]/)) { range = substr(line, RSTART, RLENGTH); gsub(/[[:space:]]/, "", range) }
+        print direction, range, name
+        count++
+        next
+      }
+      print "unparsed: " $0 > "/dev/stderr"
+      failed = 1
+    }
+    END { if (!closed || failed || count == 0) exit 1 }
+  ' "$1"
+}
+
+for side in reference derived; do
+  if ! port_list "$work/$side/rtl/tambour_pmd.sv" > "$work/$side/ports.txt"; then
+    echo "the port list of tambour_pmd in the $side copy could not be read"
+    exit 1
+  fi
+done
+if ! cmp -s "$work/reference/ports.txt" "$work/derived/ports.txt"; then
+  echo "the two copies differ in the port list of tambour_pmd:"
+  diff "$work/reference/ports.txt" "$work/derived/ports.txt" | head -n 10
+  exit 1
+fi
+outputs=$(awk '$1 == "output" { n++ } END { print n + 0 }' "$work/reference/ports.txt")
+for clock in core_clk ring_clk; do
+  if ! grep -q -x "input - $clock" "$work/reference/ports.txt"; then
+    echo "tambour_pmd has no input $clock"
+    exit 1
+  fi
+done
+if [ "$outputs" -eq 0 ] || grep -q '^inout ' "$work/reference/ports.txt"; then
+  echo "tambour_pmd has no outputs, or inouts that the trace cannot follow"
+  exit 1
+fi
+
+# Trace module, generated from the port list and bound into tambour_pmd. It
+# writes every output once each clock edge's time step has settled, so the
+# order of events within the step does not matter.
+trace_module="$work/tambour_pmd_trace.sv"
+awk '
+  $1 == "output" { names[++count] = $3; ranges[count] = $2 }
+  END {
+    print "// Generated by scripts/rtl_compare.sh from the port list of tambour_pmd"
+    print "module tambour_pmd_trace"
+    print "  import tambour_pmd_pkg::*;"
+    print "("
+    print "  input logic core_clk,"
+    print "  input logic ring_clk,"
+    for (i = 1; i <= count; i++) {
+      printf "  input logic %s%s%s\n", ranges[i] == "-" ? "" : ranges[i] " ", names[i], i < count ? "," : ""
+    }
+    print ");"
+    print ""
+    print "  int    trace_file;"
+    print "  string trace_path;"
+    print ""
+    print "  initial begin"
+    print "    if (!$value$plusargs(\"trace=%s\", trace_path)) begin"
+    print "      $fatal(1, \"no +trace=FILE given\");"
+    print "    end"
+    print "    trace_file = $fopen(trace_path, \"w\");"
+    print "    if (trace_file == 0) begin"
+    print "      $fatal(1, \"cannot open %s\", trace_path);"
+    print "    end"
+    header = "time_ns clock level"
+    for (i = 1; i <= count; i++) header = header " " names[i]
+    printf "    $fdisplay(trace_file, \"%s\");\n", header
+    print "  end"
+    print ""
+    format = ""
+    values = ""
+    for (i = 1; i <= count; i++) { format = format " %h"; values = values ", " names[i] }
+    print "  always @(core_clk) begin"
+    printf "    $fstrobe(trace_file, \"%%0.3f core_clk %%b%s\", $realtime, core_clk%s);\n", format, values
+    print "  end"
+    print ""
+    print "  always @(ring_clk) begin"
+    printf "    $fstrobe(trace_file, \"%%0.3f ring_clk %%b%s\", $realtime, ring_clk%s);\n", format, values
+    print "  end"
+    print ""
+    print "  final begin"
+    print "    $fclose(trace_file);"
+    print "  end"
+    print ""
+    print "endmodule"
+    print ""
+    print "bind tambour_pmd tambour_pmd_trace u_trace (.*);"
+  }
+' "$work/reference/ports.txt" > "$trace_module"
+
+# sources: package first, then the design, the bench's packages, the models,
+# the bench and the trace
+for side in reference derived; do
+  rtl="$work/$side/rtl"
+  sources=("$rtl/tambour_pmd_pkg.sv")
+  for file in "$rtl"/*.sv; do
+    [ "$file" = "$rtl/tambour_pmd_pkg.sv" ] || sources+=("$file")
+  done
+  sources+=("$root/model/tambour_pmd_model_pkg.sv" "$root/tb/tambour_pmd_tb_pkg.sv" "$root"/tb/models/*.sv
+    "$root/tb/tambour_pmd_tb.sv" "$trace_module")
+  printf '%s\n' --timescale 1ns/1ps "${sources[@]}" > "$work/$side/sources.f"
+done
+
+# One bench run on one copy. It passes as tb/run.sh judges the bench: exit 0,
+# BENCH PASS as the last line other than the simulator's own report, and no
+# failure anywhere in the log.
+run_one() {
+  local side="$1" name="$2"
+  local log="$work/$side/logs/$name.log"
+  local trace="$work/$side/traces/$name.trace"
+  local start end code last verdict
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  (cd "$work/$side" && ${SIMULATOR_CMD} -f "$work/$side/sources.f" --top tambour_pmd_tb --seed 1 \
+    "+test=$name" "+period_ns=$period" "+trace=$trace") > "$log" 2>&1
+  code=$?
+  end=$(date +%s.%N)
+  last=$(grep -v -E '^- |^FIGURE |^[[:space:]]*$' "$log" | tail -n 1)
+  verdict=FAIL
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] \
+     && ! grep -q -E "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log"; then
+    verdict=PASS
+  fi
+  printf '%s %s %.1f\n' "$verdict" "$code" "$(awk -v a="$start" -v b="$end" 'BEGIN { print b - a }')" \
+    > "$log.verdict"
+}
+
+for name in "${runs[@]}"; do
+  for side in reference derived; do
+    run_one "$side" "$name" &
+    while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+      wait -n
+    done
+  done
+done
+wait
+
+# first line that differs, with the ports that differ in it
+first_difference() {
+  awk '
+    FNR == NR { reference[FNR] = $0; next }
+    FNR == 1 { split($0, names, " ") }
+    reference[FNR] != $0 {
+      split(reference[FNR], expected, " ")
+      split($0, found, " ")
+      ports = ""
+      for (i = 1; i <= length(names); i++) {
+        if (expected[i] != found[i]) ports = ports (ports == "" ? "" : " ") names[i] "=" expected[i] "/" found[i]
+      }
+      if (length(ports) > 120) ports = substr(ports, 1, 117) "..."
+      printf "line %d, %s ns %s: %s", FNR, found[1], found[2], ports
+      shown = 1
+      exit
+    }
+    END { if (!shown) printf "the derived trace stops at line %d", FNR }
+  ' "$1" "$2"
+}
+
+bench_state() {
+  local log="$work/$1/logs/$2.log"
+  local verdict code seconds first
+  if [ ! -f "$log.verdict" ]; then
+    echo "FAIL, no verdict"
+    return
+  fi
+  read -r verdict code seconds < "$log.verdict"
+  if [ "$verdict" = PASS ]; then
+    echo "PASS ${seconds} s"
+    return
+  fi
+  first=$(grep -m 1 '^BENCH FAIL' "$log")
+  [ -n "$first" ] || first=$(grep -m 1 -i -E '%Error|%Fatal|Assertion failed|error|fatal' "$log")
+  [ -n "$first" ] || first="last line: $(tail -n 1 "$log")"
+  echo "FAIL, exit $code, ${first:0:80}"
+}
+
+trace_state() {
+  local reference_trace="$work/reference/traces/$1.trace"
+  local derived_trace="$work/derived/traces/$1.trace"
+  local reference_lines derived_lines
+  reference_lines=$(cat "$reference_trace" 2>/dev/null | wc -l)
+  derived_lines=$(cat "$derived_trace" 2>/dev/null | wc -l)
+  if [ "$reference_lines" -le 1 ] || [ "$derived_lines" -le 1 ]; then
+    echo "empty, reference $reference_lines lines, derived $derived_lines lines"
+  elif [ "$reference_lines" -ne "$derived_lines" ]; then
+    echo "reference $reference_lines lines, derived $derived_lines lines, $(first_difference "$reference_trace" "$derived_trace")"
+  elif ! cmp -s "$reference_trace" "$derived_trace"; then
+    echo "differ at $(first_difference "$reference_trace" "$derived_trace")"
+  else
+    echo "identical, $((reference_lines - 1)) edges"
+  fi
+}
+
+summary="$work/summary.txt"
+: > "$summary"
+equal=0
+failed=0
+for name in "${runs[@]}"; do
+  reference_state=$(bench_state reference "$name")
+  derived_state=$(bench_state derived "$name")
+  traces=$(trace_state "$name")
+  result=FAIL
+  if [[ "$reference_state" == PASS* ]] && [[ "$derived_state" == PASS* ]] && [[ "$traces" == identical* ]]; then
+    result=PASS
+  fi
+  printf '%-14s %s  traces %s; bench on reference %s, on derived %s\n' \
+    "$name" "$result" "$traces" "$reference_state" "$derived_state" | tee -a "$summary"
+  # An equal run keeps the reference trace alone, because the traces take
+  # up to about 30 MB each.
+  if [ "$result" = PASS ]; then
+    equal=$((equal + 1))
+    rm -f "$work/derived/traces/$name.trace"
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+if [ "$failed" -eq 0 ] && [ "$equal" -gt 0 ]; then
+  echo "rtl compare: PASS, ${equal} of ${#runs[@]} runs equal at all $outputs output ports" | tee -a "$summary"
+  exit 0
+fi
+echo "rtl compare: FAIL, ${failed} of ${#runs[@]} runs differ or did not pass (work: $work)" | tee -a "$summary"
+exit 1
