@@ -2,7 +2,8 @@
 # Sign-off of the released layout (1.0), of its scan_en ECO (1.1), of the
 # status ECO (1.5) on 1.1's layout, of the compact derivative, of the speed
 # grade, of the spare layouts of 1.5 and of the speed grade (1.6) and of the
-# speed grade's metal-only ECO and of the derivative with 256x64 SRAMs, the
+# speed grade's metal-only ECO, of the derivative with 256x64 SRAMs and of
+# the low-power derivative, the
 # timing of scan_en before and after the
 # ECOs, and the project's own figures of each layout after 1.0; one line a
 # step
@@ -62,6 +63,9 @@ fast_spare_dir="$build/fast/spare/flow"
 on_fast_spare="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$fast_spare_dir CHECK_PARASITICS=$build/signoff/tambour_pmd_fast_spare/parasitics CHECK_OUT=$build/fast/spare"
 metal_dir="$build/fast/metal_eco/flow"
 on_metal="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$metal_dir CHECK_PARASITICS=$build/signoff/tambour_pmd_fast_metal_eco/parasitics CHECK_OUT=$build/fast/metal_eco"
+lp_dir="$build/lp/flow"
+lp_parasitics="$build/signoff/tambour_pmd_lp/parasitics"
+on_lp="THREADS=$threads VARIANT=lp BUILD=$build/lp CHECK_DIR=$lp_dir CHECK_PARASITICS=$lp_parasitics"
 sram64_dir="$build/sram64/flow"
 sram64_parasitics="$build/signoff/tambour_pmd_sram64/parasitics"
 on_sram64="THREADS=$threads VARIANT=sram64 BUILD=$build/sram64 CHECK_DIR=$sram64_dir CHECK_PARASITICS=$sram64_parasitics"
@@ -135,6 +139,7 @@ steps=(
   "spare-scan-shift|make scan-shift $on_spare"
   "spare-scan-shift-cases|make scan-shift-cases $on_spare"
   "spare-views|make views $on_spare"
+  "spare-power-split|make power-split $on_spare CHECK_CONFIG=tambour_pmd_spare"
   "fast-spare-power-sources|power_sources $fast_spare_dir/final.def signoff/power_sources.toml"
   "fast-spare-signoff|signoff_run tambour_pmd_fast_spare"
   "fast-spare-power|make power $on_fast_spare"
@@ -178,33 +183,106 @@ steps=(
   "sram64-spare-distance|make spare-distance $on_sram64"
   "sram64-ir-map|make ir-map THREADS=$threads BUILD=$build IR_CONFIG=tambour_pmd_sram64 IR_DEF=$sram64_dir/final.def IR_AGAINST=tambour_pmd_status_eco IR_AGAINST_DEF=$status_dir/final.def"
   "sram64-views|make views $on_sram64"
+  "lp-power-sources|power_sources $lp_dir/final.def signoff/power_sources.toml"
+  "lp-signoff|signoff_run tambour_pmd_lp"
+  "lp-rtl-compare|make lp-rtl-compare THREADS=$threads BUILD=$build"
+  "lp-rtl-compare-fault|make lp-rtl-compare-fault THREADS=$threads BUILD=$build"
+  "lp-equivalence|make equivalence $on_lp EQUIV_STAGE=detail_route"
+  "lp-bench-netlist|make lp-bench-netlist $on_lp"
+  "lp-power|make power $on_lp"
+  "lp-power-worst|make power-worst $on_lp"
+  "lp-power-split|make power-split $on_lp CHECK_CONFIG=tambour_pmd_lp POWER_SPLIT_AGAINST_DIR=$spare_dir POWER_SPLIT_AGAINST_OUT=$build/spare POWER_SPLIT_AGAINST_CONFIG=tambour_pmd_spare"
+  "lp-power-split-case|make power-split-case $on_lp CHECK_CONFIG=tambour_pmd_lp"
+  "lp-check-floorplan|make check-floorplan $on_lp"
+  "lp-clock-report|make clock-report $on_lp CLOCK_SPEF_DIR=$lp_parasitics"
+  "lp-read-path|make read-path $on_lp"
+  "lp-gating-share|make gating-share $on_lp"
+  "lp-slvt-share|make slvt-share $on_lp"
+  "lp-scan-shift|make scan-shift $on_lp"
+  "lp-scan-shift-cases|make scan-shift-cases $on_lp"
+  "lp-reset-check|make reset-check THREADS=$threads BUILD=$build RESET_CHECK_RTL=$build/lp/rtl RESET_CHECK_DIR=$build/lp/reset_check"
+  "lp-spare-distance|make spare-distance $on_lp"
+  "lp-ir-map|make ir-map THREADS=$threads BUILD=$build IR_CONFIG=tambour_pmd_lp IR_DEF=$lp_dir/final.def IR_AGAINST=tambour_pmd_spare IR_AGAINST_DEF=$spare_dir/final.def"
+  "lp-views|make views $on_lp"
 )
 
+# Two lanes: the sign-off runs one after another, and the other steps in
+# list order beside them. A step waits for the sign-off run above it in the
+# list, whose parasitics and reports it reads, and so for every one before.
 chosen=" $* "
-passed=0
-failed=0
-for step in "${steps[@]}"; do
-  name="${step%%|*}"
-  command="${step#*|}"
-  if [ $# -gt 0 ] && [[ "$chosen" != *" $name "* ]]; then
-    continue
-  fi
-  log="$log_dir/$name.log"
+lane_dir="$log_dir/lanes"
+rm -rf "$lane_dir"
+mkdir -p "$lane_dir"
+
+is_signoff() {
+  [[ "$1" == signoff || "$1" == *-signoff ]]
+}
+
+run_step() {
+  local name="$1" command="$2" log="$log_dir/$1.log" start status
   start=$(date +%s)
-  if $command > "$log" 2>&1; then
-    status=PASS
-    passed=$((passed + 1))
-  else
-    status=FAIL
-    failed=$((failed + 1))
-  fi
-  printf '%-25s %s  %5d s  %s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$log" "$(grep -v -e '^\s*$' -e '^make' "$log" | tail -n 1 | cut -c1-80)"
+  if $command > "$log" 2>&1; then status=PASS; else status=FAIL; fi
+  echo "$status" > "$lane_dir/$name"
+  printf '%-25s %s  %5d s  %s  %s\n' "$name" "$status" $(( $(date +%s) - start )) "$log" \
+    "$(grep -v -e '^\s*$' -e '^make' "$log" | tail -n 1 | cut -c1-80)"
   if [ "$status" = FAIL ]; then
     tail -20 "$log" | sed 's/^/    /'
   fi
+}
+
+selected=()
+for step in "${steps[@]}"; do
+  name="${step%%|*}"
+  if [ $# -gt 0 ] && [[ "$chosen" != *" $name "* ]]; then
+    continue
+  fi
+  selected+=("$step")
 done
 
-if [ $((passed + failed)) -eq 0 ]; then
+# sign-off lane
+(
+  for step in "${selected[@]}"; do
+    name="${step%%|*}"
+    if is_signoff "$name"; then
+      run_step "$name" "${step#*|}"
+    fi
+  done
+) &
+signoff_lane=$!
+
+# the other steps, each after the sign-off run above it
+waiting_for=""
+for step in "${selected[@]}"; do
+  name="${step%%|*}"
+  if is_signoff "$name"; then
+    waiting_for="$name"
+    continue
+  fi
+  if [ -n "$waiting_for" ]; then
+    while [ ! -e "$lane_dir/$waiting_for" ]; do
+      if ! kill -0 "$signoff_lane" 2> /dev/null && [ ! -e "$lane_dir/$waiting_for" ]; then
+        echo "the sign-off lane ended before $waiting_for"
+        break
+      fi
+      sleep 5
+    done
+  fi
+  run_step "$name" "${step#*|}"
+done
+wait "$signoff_lane"
+
+passed=0
+failed=0
+for step in "${selected[@]}"; do
+  name="${step%%|*}"
+  if [ "$(cat "$lane_dir/$name" 2> /dev/null)" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
+
+if [ ${#selected[@]} -eq 0 ]; then
   echo "no step named $*"
   failed=1
 fi
