@@ -163,6 +163,9 @@ layout: $(GDS) $(if $(TIMED_SDC_VARIANT),$(VARIANT_DESIGN))
 # files may be named, such as those of 1.0, 1.1, 1.5 or the speed grade
 # before its spares. Those of make's own layouts are built on demand.
 STATUS_FLOW_DIR := $(BUILD)/status_eco/flow
+# The layout handed off in release 1.8 is tambour_pmd_lp: without VARIANT
+# and CHECK_DIR, make views writes its views.
+HANDOFF_VIEWS := $(if $(VARIANT),,$(if $(filter undefined,$(origin CHECK_DIR)),1))
 CHECK_DIR ?= $(if $(VARIANT),$(if $(filter fast,$(VARIANT)),$(METAL_FLOW_DIR),$(FLOW_DIR)),$(SPARE_FLOW_DIR))
 check_prerequisite = $(if $(filter $(FLOW_DIR),$(CHECK_DIR)),$(FLOW_DIR)/$(1),$(if \
   $(filter $(ECO_FLOW_DIR),$(CHECK_DIR)),$(ECO_GDS),$(if $(filter $(STATUS_FLOW_DIR),$(CHECK_DIR)),status-eco,$(if \
@@ -441,6 +444,10 @@ export SIGNOFF_PARASITICS = $(CHECK_PARASITICS)
 # on the clock and data pins.
 export PORT_TRANSITION ?= 40
 
+ifeq ($(HANDOFF_VIEWS),1)
+views:
+	@$(MAKE) --no-print-directory VARIANT=lp BUILD=$(BUILD)/lp THREADS=$(THREADS) views
+else
 views: $(call check_prerequisite,final.gds)
 	@rm -rf $(VIEWS_DIR)/tambour_pmd* $(VIEWS_DIR)/notes.txt $(VIEWS_DIR)/port_timing.txt \
 	  $(VIEWS_DIR)/logs $(VIEWS_DIR)/work
@@ -453,6 +460,7 @@ views: $(call check_prerequisite,final.gds)
 	cp $(ROUTED_NETLIST) $(VIEWS_DIR)/tambour_pmd.v
 	cp $(CHECK_DIR)/scan_chains.tsv $(VIEWS_DIR)/tambour_pmd_scan_chains.tsv
 	@$(MAKE) --no-print-directory views-check
+endif
 
 # Read-back of the LEF in the layout tool and of each model in the timer,
 # then the checks of every view and the port timing table. A read-back that

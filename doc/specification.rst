@@ -1864,6 +1864,248 @@ bank-pair register is behind a clock gate and the metal-only ECO script
 hangs a new register only on a leaf of a clock port (design review row 52).
 No make target runs the metal-only ECO on the derivative.
 
+Low-power derivative
+--------------------
+
+``tambour_pmd_lp`` is 1.5's function (1.1's RTL with
+``eco/status_wait.patch``) in 1.1's outline and with 1.1's pins, so that it
+takes the same slot in the top, with its spare islands placed with the
+design as in ``tambour_pmd_sram64``. Its locked limits are the block's and
+a goal of at most 54.5 mW for sign-off's power figure, which is 55.27 mW for
+1.6 (run R25). That figure is the standard cells and the SRAMs' own Liberty
+power on the bench's workload at TT, plus 4 mW for each of the ten SRAMs.
+The nine released layouts and their configurations stay as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-split`` splits the standard-cell power of a routed layout by
+group. It reads the three loads of ``make power`` and sign-off's own list of
+instances, and follows each hold buffer's chain back to its source and on to
+its endpoints. For 1.6 it gives (run R33):
+
+.. list-table:: Power of 1.6 by group, uW
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Full load
+     - Partial
+     - Idle
+     - Sign-off
+   * - Clock tree above the gates (``core_clk``, ``ring_clk``)
+     - 64
+     - 322.7
+     - 322.7
+     - 322.7
+     - 323.7
+   * - SRAM clock buffers
+     - 10
+     - 14.7
+     - 34.3
+     - 0.0
+     - 14.8
+   * - Clock gates
+     - 108
+     - 259.9
+     - 155.5
+     - 24.2
+     - 251.5
+   * - Clock tree behind the gates
+     - 202
+     - 1,310.0
+     - 454.3
+     - 0.9
+     - 1,245.7
+   * - Registers, SDFHx1
+     - 5,060
+     - 3,763.5
+     - 1,262.1
+     - 112.6
+     - 3,597.0
+   * - Registers, SDFHx2 to x4 and the reset flops
+     - 431
+     - 725.1
+     - 224.1
+     - 13.0
+     - 691.4
+   * - Hold buffers
+     - 2,287
+     - 300.0
+     - 89.7
+     - 9.7
+     - 285.1
+   * - Setup and design repair buffers
+     - 1,382
+     - 807.6
+     - 312.5
+     - 3.5
+     - 768.5
+   * - Logic, combiner
+     - 9,900
+     - 2,571.3
+     - 690.1
+     - 15.4
+     - 2,439.9
+   * - Logic, demapper
+     - 8,444
+     - 1,454.9
+     - 401.3
+     - 14.8
+     - 1,381.9
+   * - Logic, other units
+     - 4,031
+     - 415.7
+     - 410.3
+     - 5.2
+     - 402.0
+   * - Port buffers and spares
+     - 821
+     - 2.7
+     - 3.0
+     - 0.7
+     - 2.6
+   * - Standard cells
+     - 32,740
+     - 11,948.0
+     - 4,359.8
+     - 522.8
+     - 11,404.3
+   * - SRAMs by Liberty
+     - 10
+     - 3,846.7
+     - 7,261.2
+     - 1,289.0
+     - 3,866.1
+
+Three findings set the plan.
+
+- The SRAMs' Liberty power is 3.87 mW, a third of the standard cells'. Of it,
+  1.29 mW is leakage, and the rest is 2.69 pJ for every clock cycle (1.345 pJ
+  on each edge, rising and falling), whether the SRAM is enabled or not. An SRAM takes its clock from its pair's unit
+  gate, which is open from the cycle in which an access is decided until the
+  read data reaches the pair register, for both banks of the pair. In the
+  workload window only 36.3% of the 24,672 clock cycles at the SRAM clock
+  pins come with the SRAM enabled. The other 63.7% cost about 1.6 mW and do nothing.
+  The layout can't remove them, since that needs a new enable.
+- The 2,287 hold buffers are 7% of the cells but only 285 uW, 2.5% of the
+  standard cells. 180 uW of it is on the 333 buffers in front of the
+  ``rx_y_re`` and ``rx_y_im`` port registers, which the workload drives every
+  cycle. The 544 buffers in front of the SRAM data inputs and the 651 on the
+  scan paths toggle rarely.
+- The registers (4.29 mW), the clock tree behind the gates (1.25 mW) and the
+  combiner and demapper logic (3.82 mW) are most of the rest. The registers'
+  power is nearly all their clock pins on enabled edges, which the function
+  sets, and the tree's switching is mostly the same pins.
+
+Changes
+~~~~~~~
+
+.. list-table:: Changes against 1.6, with the saving that the plan expected and the trial's figure (run R35)
+   :header-rows: 1
+
+   * - Change
+     - Cause
+     - Expected saving
+     - Cost
+   * - Each SRAM gets a clock gate of its own, enabled by its enable
+       register (``rtl/lp/tambour_bank_pair.sv``)
+     - SRAM edges without an access
+     - 1.6 mW of SRAM power at full load, 5 mW at partial load, where the
+       reads keep the pair gates open (trial: 1,623 and 5,100 uW)
+     - ten ICGx8DC, 7 uW at sign-off
+   * - Hold padded with the kit's delay cells (HB1xp67 to HB4xp67)
+     - strings of BUFx2 and BUFx4 on the port paths
+     - about 150 uW (sign-off: 190 uW, 1,658 cells in place of 2,287)
+     - none in setup, since hold cells go on paths with slack
+   * - The SRAM gates' clock pins taken off the tree and put back on the
+       pair's unit gate output, each gate an ICGx8DC beside its SRAM
+     - the SRAM clock lead that hold at the SRAM inputs needs
+     - keeps the hold cells in front of the SRAMs at about 1.6's count
+     - setup at the SRAM inputs, which have over 400 ps
+
+The SRAM gate stands on the pair's unit clock, in the place of 1.6's SRAM
+clock buffer, so the SRAM still sees its clock one gate ahead of the bank
+registers. Left to the tree builder, the gates went to the leaves of the
+unit clock's tree, and an ICGx2 driving the SRAM pin (25 fF) gave it a
+158 ps edge, so the SRAMs came 26 to 65 ps after their bank registers at SS
+and hold repair added about 1,100 cells in front of the SRAMs. Taken off
+the tree and put back on the unit gate's output as an ICGx8DC, the gates
+give the SRAMs a lead of 14 to 51 ps at SS and 9 to 26 ps at FF on the tree
+stage's estimate, against -1.1 to +17.0 ps at SS in 1.6 (``make
+clock-report``, run R25). A gate clocked ahead of
+the unit gate, which is the same clock since an enabled bank keeps the pair
+busy, gave more lead but sees every edge of the free-running clock, and
+cost about 110 uW more than one behind it.
+
+Sign-off's figure is expected near 55.27 - 1.62 - 0.17 = 53.5 mW, with
+about 1 mW in hand on the goal.
+
+The RTL change is made in a copy, as the 256x64 derivative's is: make copies
+the released files, applies the status patch and puts ``rtl/lp`` in place of
+the released file, which is not changed. The SRAM now sees exactly the edges
+at which it is enabled, and those are the only edges at which the model,
+and the macro, do anything, so every output is the same in every cycle.
+``make lp-rtl-compare`` runs each of the bench's twelve runs on 1.5's RTL and
+on the copy, writes every output port at every edge of both clocks, and
+compares the traces. ``make lp-rtl-compare-fault`` shows that it fails when
+the even SRAM's gate opens a cycle late.
+
+These were weighed and left out, each with the trial that judged it (run
+R35):
+
+- Every flop at SDFHx1, with repair sizing up where paths need it: the
+  repair sized many of them to SDFHx4, and full load rose 89 uW.
+- Clock trees without BUFx10, x12f and x16f: 147 more cells and no gain
+  (+32 uW).
+- Slack given back as smaller cells (``repair_timing -recover_power`` after
+  setup repair): the layout came out the same cell for cell. The setup
+  repair already sizes down where paths meet, and leakage, which a swap of
+  threshold would cut, is 51 uW at TT.
+- The delay cells left free for every repair: setup and design repair took
+  667 of them as buffers before the tree, so they are freed for hold repair
+  alone.
+- The layout tool's placement and repair priced by the power of random
+  inputs: +102 uW, since random inputs wake logic that the workload leaves
+  still.
+- A higher placement density (0.68 against 0.62): +60 uW and 7 ps less hold
+  slack at SS.
+- Each pair's bank registers fenced into its own channel: the write data and
+  address nets of the soft buffer are 247 uW in all, so at most a few tens of
+  uW are at stake, and fences move repair buffers up to 135 um.
+
+Ratios
+~~~~~~
+
+The SRAM gates change no standard cell but the gates themselves, and the
+hold cells take about 150 uW from full load and about 50 uW from partial
+load, so the standard-cell ratios were expected to stay near 1.6's 36.5% and
+4.4%. With random data between transfers the partial ratio was expected to
+stay near 40.5%, which has no limit. The layout gives 36.6% and 4.5%, and
+38.5% with random data (``make power`` and ``make power-worst``, run R36).
+The SRAMs' share at partial load falls from 7.26 to about 2.16 mW, which the
+ratios, being of standard cells, do not show.
+
+The load of the ten gates on the unit gates' outputs, 34 to 77 um of wire
+each, slows the pairs' own trees. The bank registers of pair 1 arrive
+29.7 ps later than in 1.6 at SS and those of pair 0 16.4 ps later, which
+widens the register skew to about 35 ps at SS, against the 45 ps of our
+clock report, and moves the mean insertion delay about 8 ps later. A buffer
+between each unit gate and its SRAM gates would take that back at the cost
+of the lead, and was not tried (design review).
+
+Build
+~~~~~
+
+``make VARIANT=lp`` builds the derivative in ``build/lp`` with
+``flow/lp.tcl``: 1.1's settings, pins copied from 1.1's layout, the spare
+islands of the 256x64 derivative (46, ten in the channels), the delay cells
+freed for hold repair and the SRAM gates handled as above. Its constraints
+are 1.1's copy with scan_en timed in shift, unchanged. ``make power-stage
+STAGE=cts`` (or ``detail_place``) gives the three loads on a stage's
+placement with estimated wires, so that a change can be judged before
+routing.
+
 Verification
 ------------
 

@@ -210,10 +210,11 @@ def read_spares(path):
     with open_table(path) as file:
         reader = csv.reader(file, delimiter="\t")
         header = next(reader, None)
-        if header != SPARE_COLUMNS:
+        # Islands placed with the design add their place as a last column.
+        if header not in (SPARE_COLUMNS, SPARE_COLUMNS + ["place"]):
             raise SplitError("%s: the header is not %s" % (path, " ".join(SPARE_COLUMNS)))
         for line, fields in enumerate(reader, 2):
-            if len(fields) != len(SPARE_COLUMNS) or not fields[3] or not fields[5]:
+            if len(fields) != len(header) or not fields[3] or not fields[5]:
                 raise SplitError("%s: cannot read line %d: %r" % (path, line, "\t".join(fields)[:100]))
             spares[fields[3]] = (fields[4], fields[5])
     if not spares:
