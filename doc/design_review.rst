@@ -43,7 +43,21 @@ views of both SRAMs and the second layout of run R29, read with its own
 timing and geometry scripts. Pin access (556 pins a channel on 278 of
 1,753 M4 tracks), channel routing, tie fanout (13 to 16), the spare flops
 against scan, the tree, hold repair and port buffers, the grid over both
-halves, and the SRAM view and leakage figures held.
+halves, and the SRAM view and leakage figures held. Rows 65 to 68 come from
+the review of the plan for ``tambour_pmd_lp`` (run R34), which worked a
+hold fix at FF against setup at SS, the SRAM clock lead, the two power
+ratios and the worst case with random data, hold in scan shift, the spare
+islands against the new placement and the RTL change's equality through the
+requirements, the specification's section on the derivative and its
+layouts, with the timing, netlist and power scripts of
+``scripts/review_lp``. These held: the least SS setup slack through a delay
+cell is 261.3 ps; the SRAM inputs keep 534.3 ps of setup and 68.4 and
+9.5 ps of hold at SS and FF, the SRAM outputs 141.4 ps of hold into the pair
+register, and the SRAM gates' enables 568.8 ps of setup and 71.9 ps of
+hold; the ratios are 36.6% and 4.5% (38.5% and 6.8% with random data);
+shift hold is 10.8 and 4.4 ps at SS and FF; the 46 islands overlap nothing
+and every register is within 21.6 um of one; and the SRAM sees the same
+edges at which its enable is 1 in both RTLs, through resets and scan.
 
 .. list-table::
    :header-rows: 1
@@ -716,3 +730,42 @@ halves, and the SRAM view and leakage figures held.
      - low
      - The list has 1.6's columns, with the island's place last.
      - The stage's list (run R29).
+   * - 65
+     - The ten SRAM gates on the unit gates' outputs, 34 to 77 um of wire
+       each, slow the pairs' trees: the bank registers of pair 1 arrive
+       29.7 ps later than in 1.6 at SS, register skew is 35.5 and 26.0 ps
+       at SS and FF (1.6: 18.5 and 15.7), and the mean insertion delay
+       8.4 and 5.3 ps later than 1.1's. The plan did not say so.
+     - medium
+     - None in this release: skew and insertion stay within the clock
+       report's 45 and 300 ps, and the port budgets count from the mean
+       arrival. The specification and the integration notes state the
+       arrivals. A buffer between each unit gate and its SRAM gates was not
+       tried, since it would cost the lead.
+     - ``make clock-report`` (run R36), ``scripts/review_lp/register_skew.tcl``
+       (run R34).
+   * - 66
+     - The plan quoted figures of a superseded trial (1,976 hold cells and
+       165 uW, 17 uW for the gates, about 40.5% with random data) and 1.1's
+       SRAM lead as 1.6's.
+     - low
+     - The specification gives the signed-off layout's figures: 1,658 hold
+       cells, 190 uW less, 7 uW for the gates, 38.5%, and 1.6's lead of -1.1
+       to +17.0 ps over the registers' mean.
+     - Run R36.
+   * - 67
+     - 1.345 pJ on each of 24,672 counted edges gives 0.81 mW, not 1.6 mW:
+       the count is of clock cycles, and the Liberty charges 1.345 pJ on
+       each rising and each falling edge.
+     - low
+     - The specification says 2.69 pJ a cycle.
+     - Run R33.
+   * - 68
+     - On the first signed-off layout, setup and design repair had taken
+       726 delay cells as ordinary buffers, one of them 77 ps on a combiner
+       path with 59.5 ps of slack, and the floorplan check failed on the
+       scan paths.
+     - medium
+     - The delay cells are freed for hold repair alone
+       (``hold_cells_free``).
+     - ``make check-floorplan`` (runs R35 and R36).

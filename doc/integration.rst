@@ -3,7 +3,10 @@ TAMBOUR-PMD integration notes
 
 These notes are for the chip team that places ``tambour_pmd`` in the modem.
 The block is a flat ASAP7 macro. Its behaviour at the ports is in
-:doc:`interface`, and the views come from ``make views``.
+:doc:`interface`, and the views come from ``make views``. From release 1.8
+the layout handed off is ``tambour_pmd_lp``, with the outline, pins and
+port budgets of the earlier layouts and less power (Low-power derivative,
+below).
 
 Outline and pins
 ----------------
@@ -96,10 +99,10 @@ each layout supports:
    * - ``tambour_pmd_spare`` (release 1.6, handed off),
        ``tambour_pmd_status_eco`` (1.5),
        ``tambour_pmd_fast_metal_eco`` (the speed grade's fix of 1.6),
-       ``tambour_pmd_sram64`` (1.7)
+       ``tambour_pmd_sram64`` (1.7), ``tambour_pmd_lp`` (1.8, handed off)
      - 64 ``core_clk`` cycles and four ``ring_clk`` edges
      - 100 MHz or slower, without a lower bound (status bench passes from
-       10 to 100 ns, runs R22, R25, R27 and R31)
+       10 to 100 ns, runs R22, R25, R27, R31 and R36)
    * - ``tambour_pmd_eco`` (1.1), ``tambour_pmd`` (1.0),
        ``tambour_pmd_compact``, ``tambour_pmd_fast``,
        ``tambour_pmd_fast_spare``
@@ -344,10 +347,12 @@ load. On the layout of 1.5 they are 11.98, 4.85 and 1.10 mW, 40.5% and
 Views
 -----
 
-``make views`` writes the views of the routed layout of release 1.6
-(``tambour_pmd_spare``, 1.5's with the spare islands) into
-``build/views``, and ``make VARIANT=fast views`` those of the speed grade's
-metal-only ECO into ``build/fast/views``. Each checks every view against the layout, the routed netlist and the
+``make views`` writes the views of the layout handed off in release 1.8,
+``tambour_pmd_lp``, into ``build/lp/views``. ``make views
+CHECK_DIR=build/spare/flow CHECK_OUT=build/spare`` writes those of 1.6
+(``tambour_pmd_spare``) into ``build/spare/views``, and ``make VARIANT=fast
+views`` those of the speed grade's metal-only ECO into
+``build/fast/views``. Each checks every view against the layout, the routed netlist and the
 constraints. The views are build results and are not kept in the
 repository.
 
@@ -604,3 +609,112 @@ With random data between transfers (``make power-worst``) they are 12.12,
 4.89 and 1.12 mW, 40.3% and 9.3%. Each access clocks both halves of a bank,
 so the SRAMs' Liberty power doubles against 1.1's table above, and the
 stated figure counts each half at 4 mW, as the derivative's limits do.
+
+Low-power derivative
+--------------------
+
+``tambour_pmd_lp`` is the layout handed off in release 1.8. It has 1.5's
+function, 1.1's outline, pins, port budgets and grid, ten
+``fakeram_256x128`` in the same places, and 46 spare islands placed with
+the design, ten of them in the channels. Each SRAM has a clock gate of its
+own, an ICGx8DC beside its clock pin, so that the SRAM sees a clock edge
+only when it is enabled. Its GDS merges like 1.6's, and its views come
+from ``make views``.
+
+.. list-table:: Power at TT (mW; SRAM figures and totals are estimates; runs R36 and R25)
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - SRAMs, Liberty
+     - Total, Liberty
+     - 1.6, standard cells
+     - 1.6, SRAMs, Liberty
+   * - Full load
+     - 11.79
+     - 2.22
+     - 14.01
+     - 11.95
+     - 3.85
+   * - Partial load
+     - 4.32
+     - 2.16
+     - 6.48
+     - 4.36
+     - 7.26
+   * - Idle
+     - 0.54
+     - 1.29
+     - 1.83
+     - 0.52
+     - 1.29
+
+With the SRAMs at the stated 4 mW each, add 40 mW to each total as for
+1.6. Sign-off's figure on its own workload is 53.43 mW against 55.27 mW for
+1.6. The standard cells take 36.6% and 4.5% of full load at partial load
+and idle, and with random data between transfers 11.79, 4.54 and 0.80 mW,
+38.5% and 6.8%.
+
+The clock arrives later at the registers than in 1.6, because the ten SRAM
+gates load the pairs' unit gates. The ports' budgets count from the mean
+register arrival, so a top that times the block with its models needs no
+change, but a top balanced by hand for 1.1's arrival sees the registers
+later:
+
+.. list-table:: ``core_clk`` at the registers, sign-off's parasitics (``make clock-report``, runs R36 and R25)
+   :header-rows: 1
+
+   * - Figure
+     - ``tambour_pmd_lp``
+     - 1.6
+   * - Mean arrival, SS / FF
+     - 203.6 / 120.9 ps
+     - 195.2 / 115.6 ps
+   * - Latest arrival, SS / FF
+     - 229.8 / 136.0 ps
+     - 205.6 / 123.5 ps
+   * - Register skew, SS / FF
+     - 35.5 / 26.1 ps
+     - 18.5 / 15.7 ps
+   * - SRAM lead over the registers' mean, SS
+     - 3.6 to 28.7 ps
+     - -1.1 to +17.0 ps
+
+.. list-table:: Worst port margins of the models against the budgets, ps (``make views``, runs R36 and R25)
+   :header-rows: 1
+
+   * - Class and check
+     - ``tambour_pmd_lp``, SS / FF
+     - 1.6, SS / FF
+   * - ``rx_`` input setup
+     - 148.6 / 319.6
+     - 173.5 / 326.9
+   * - ``rx_`` input hold
+     - 26.7 / 14.3
+     - 31.5 / 11.8
+   * - ``dec_`` input setup
+     - 281.9 / 343.3
+     - 285.5 / 347.4
+   * - ``dec_`` input hold
+     - 48.0 / 24.0
+     - 48.8 / 22.9
+   * - ``dec_`` output setup
+     - 131.5 / 279.3
+     - 155.6 / 284.1
+   * - ``dec_`` output hold
+     - 110.7 / 62.3
+     - 99.8 / 49.7
+   * - ``ring_in_`` input hold
+     - 41.2 / 19.2
+     - 44.7 / 20.3
+   * - ``ring_out_`` output hold
+     - 79.4 / 38.2
+     - 80.3 / 38.5
+
+Every margin stays positive. The ``dec_`` outputs lose 24 ps of setup
+margin at SS and the ``rx_`` inputs 25 ps, since the registers are clocked
+later, and gain hold margin for the same reason. The static drop is 0.38%
+on VDD and 0.35% on VSS against 0.34% and 0.33% for 1.6 (sign-off, runs R36
+and R25), and the spare list has the columns of 1.6's with the island's
+place last.
+

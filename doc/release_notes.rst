@@ -9,6 +9,80 @@ bars by its release run. The README gives the tag, commit and run of each
 release, the targets of the layout handed off and the state of every
 configuration. The newest release comes first here.
 
+Release 1.8
+-----------
+
+Release 1.8 adds ``tambour_pmd_lp`` and hands it off in place of
+``tambour_pmd_spare``. It is 1.5's function in 1.1's outline and pins, with
+the spare islands placed with the design as in 1.7, and with less power:
+sign-off's figure is 53.432 mW against 55.270 mW for 1.6, inside the locked
+goal of 54.5 mW. Run R33 split 1.6's power by group and found that 63.7% of
+the SRAMs' clock edges came without an access, 1.6 mW at full load that the
+layout can't reach. Each SRAM now has a clock gate of its own in a copy of
+the bank pair's RTL (``rtl/lp``), which ``make lp-rtl-compare`` shows equal
+to 1.5's at every output in every cycle of the bench's twelve runs. Hold is
+padded with the kit's delay cells, 1,658 cells and 95 uW against 2,287
+buffers and 285 uW. Run R34 reviewed the plan (design review rows 65 to
+68), R35 holds the thirteen layout trials and R36 the sign-off with
+``--record``. The nine earlier layouts are unchanged. ``make signoff`` runs
+the sign-off command in a lane of its own, one run at a time, with our own
+scripts beside it.
+
+.. image:: images/lp_routed.png
+   :width: 480
+   :alt: Routed layout of tambour_pmd_lp with its 46 spare islands marked
+
+.. list-table:: ``tambour_pmd_lp`` against 1.6 (runs R36 and R25)
+   :header-rows: 1
+
+   * - Figure
+     - ``tambour_pmd_lp``
+     - 1.6
+   * - Sign-off power
+     - 53.432 mW
+     - 55.270 mW
+   * - Standard cells, full / partial / idle (``make power``)
+     - 11.79 / 4.32 / 0.54 mW
+     - 11.95 / 4.36 / 0.52 mW
+   * - SRAMs by Liberty, full / partial / idle
+     - 2.22 / 2.16 / 1.29 mW
+     - 3.85 / 7.26 / 1.29 mW
+   * - Partial and idle over full load
+     - 36.6%, 4.5% (38.5%, 6.8% with random data)
+     - 36.5%, 4.4% (40.5%, 9.1%)
+   * - Setup, hold
+     - +40.0, +4.4 ps
+     - +40.1, +4.1 ps
+   * - Standard cells placed, area
+     - 32,404, 4,997 um2
+     - 32,740, 5,046 um2
+   * - Register skew SS / FF
+     - 35.5 / 26.1 ps
+     - 18.5 / 15.7 ps
+   * - Drop VDD / VSS
+     - 0.38% / 0.35%
+     - 0.34% / 0.33%
+
+Weaknesses of 1.8:
+
+- The standard cells give back only 163 uW at full load and 44 uW at
+  partial load, and idle rises by 13 uW. Almost all of the saving is the
+  SRAMs' (1.62 mW at full load, 5.10 mW at partial load). The trials found
+  no layout setting that cut the registers, the trees or the logic further
+  (run R35).
+- The SRAM gates load the pairs' unit gates, so the bank registers are
+  clocked up to 30 ps later than in 1.6 and register skew nearly doubles,
+  within our clock report's 45 ps (design review row 65). The ``dec_``
+  outputs lose 24 ps of setup margin at SS and the ``rx_`` inputs 25 ps.
+- ``make lp-rtl-compare`` runs the bench's functional runs and no scan
+  shift. The review read the scan case, and sign-off's ``gatesim`` and our
+  scan shift run the final netlist.
+- The figures of 1.6's views in the integration notes come from the same
+  scripts as the derivative's, run on 1.6's layout in the working build, not
+  in the release run.
+- Weaknesses of 1.7 and 1.6 carry over, except that the hand-off now has
+  islands in the channels.
+
 Release 1.7
 -----------
 

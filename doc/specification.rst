@@ -2031,9 +2031,10 @@ unit clock's tree, and an ICGx2 driving the SRAM pin (25 fF) gave it a
 158 ps edge, so the SRAMs came 26 to 65 ps after their bank registers at SS
 and hold repair added about 1,100 cells in front of the SRAMs. Taken off
 the tree and put back on the unit gate's output as an ICGx8DC, the gates
-give the SRAMs a lead of 14 to 51 ps at SS and 9 to 26 ps at FF on the tree
-stage's estimate, against -1.1 to +17.0 ps at SS in 1.6 (``make
-clock-report``, run R25). A gate clocked ahead of
+give the SRAMs a lead over their bank registers of 14 to 51 ps at SS and 9
+to 26 ps at FF on the tree stage's estimate. Over the mean of all
+registers, with sign-off's parasitics, the lead is 3.6 to 28.7 ps at SS,
+against -1.1 to +17.0 ps in 1.6 (``make clock-report``, runs R36 and R25). A gate clocked ahead of
 the unit gate, which is the same clock since an enabled bank keeps the pair
 busy, gave more lead but sees every edge of the free-running clock, and
 cost about 110 uW more than one behind it.

@@ -368,3 +368,46 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 5,046 (1.6 spare)
      - :doc:`r32_release_1_7`
+   * - R33
+     - a152698
+     - power of 1.6 split by group, hold chains and SRAM clock edges; no
+       layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,046 (1.6 spare)
+     - :doc:`r33_power_breakdown`
+   * - R34
+     - 5a44c8a
+     - review of the low-power derivative's plan against its layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r34_lp_review`
+   * - R35
+     - 5a44c8a, working trees
+     - thirteen layout trials of ``tambour_pmd_lp``, routed, with power;
+       T12 kept
+     - +33.2 (flow, T12)
+     - 0
+     - +5.0 (flow, FF)
+     - none
+     - 0
+     - 4,997 (T12)
+     - :doc:`r35_lp_trials`
+   * - R36
+     - 5a44c8a
+     - full sign-off of ``tambour_pmd_lp`` (``--record``), ``SIGNOFF PASS``
+       at 53.432 mW; own scripts on its layout
+     - +40.0
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 4,997
+     - :doc:`r36_lp_signoff`
