@@ -2022,7 +2022,7 @@ Changes
        pair's unit gate output, each gate an ICGx8DC beside its SRAM
      - the SRAM clock lead that hold at the SRAM inputs needs
      - keeps the hold cells in front of the SRAMs at about 1.6's count
-     - setup at the SRAM inputs, which have over 400 ps
+     - setup at the SRAM inputs, which keep 534 ps at SS
 
 The SRAM gate stands on the pair's unit clock, in the place of 1.6's SRAM
 clock buffer, so the SRAM still sees its clock one gate ahead of the bank
@@ -2034,13 +2034,13 @@ the tree and put back on the unit gate's output as an ICGx8DC, the gates
 give the SRAMs a lead over their bank registers of 14 to 51 ps at SS and 9
 to 26 ps at FF on the tree stage's estimate. Over the mean of all
 registers, with sign-off's parasitics, the lead is 3.6 to 28.7 ps at SS,
-against -1.1 to +17.0 ps in 1.6 (``make clock-report``, runs R36 and R25). A gate clocked ahead of
-the unit gate, which is the same clock since an enabled bank keeps the pair
-busy, gave more lead but sees every edge of the free-running clock, and
-cost about 110 uW more than one behind it.
+against -1.1 to +17.0 ps in 1.6 (``make clock-report``, runs R36 and R25).
+A gate clocked ahead of the unit gate, which is the same clock since an
+enabled bank keeps the pair busy, gave more lead but sees every edge of the
+free-running clock, and cost about 110 uW more than one behind it.
 
-Sign-off's figure is expected near 55.27 - 1.62 - 0.17 = 53.5 mW, with
-about 1 mW in hand on the goal.
+Sign-off's figure was expected near 55.27 - 1.62 - 0.17 = 53.5 mW, with
+about 1 mW in hand on the goal, and sign-off gives 53.432 mW (run R36).
 
 The RTL change is made in a copy, as the 256x64 derivative's is: make copies
 the released files, applies the status patch and puts ``rtl/lp`` in place of
