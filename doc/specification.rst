@@ -2057,8 +2057,12 @@ R35):
 
 - Every flop at SDFHx1, with repair sizing up where paths need it: the
   repair sized many of them to SDFHx4, and full load rose 89 uW.
-- Clock trees without BUFx10, x12f and x16f: 147 more cells and no gain
-  (+32 uW).
+- Clock trees without BUFx10, x12f and x16f, for smaller leaves and less
+  insertion: 147 more cells and no gain (+32 uW). The free-running tree
+  above the gates (317 uW, 61% of idle power) feeds 114 gates and 70 free
+  registers across the die, and its leaves went to smaller buffers in that
+  trial too. Most of a tree's power is the registers' clock pins, which no
+  tree setting changes.
 - Slack given back as smaller cells (``repair_timing -recover_power`` after
   setup repair): the layout came out the same cell for cell. The setup
   repair already sizes down where paths meet, and leakage, which a swap of
