@@ -24,7 +24,10 @@ to 1.5's at every output in every cycle of the bench's twelve runs. Hold is
 padded with the kit's delay cells, 1,658 cells and 95 uW against 2,287
 buffers and 285 uW. Run R34 reviewed the plan (design review rows 65 to
 68), R35 holds the thirteen layout trials and R36 the sign-off with
-``--record``. The nine earlier layouts are unchanged. ``make signoff`` runs
+``--record``. Release run R37 on the tagged commit d2d7626 signed off all
+ten configurations from a clean checkout with the release bars, 133 of 133
+steps passing in 7,683 s, with every earlier DEF equal to R32's. The nine
+earlier layouts are unchanged. ``make signoff`` runs
 the sign-off command in a lane of its own, one run at a time, with our own
 scripts beside it.
 

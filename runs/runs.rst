@@ -411,3 +411,14 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,997
      - :doc:`r36_lp_signoff`
+   * - R37
+     - d2d7626
+     - release 1.8: sign-off of all ten configurations with the release
+       bars, own scripts and the drop maps, clean checkout; all ten pass
+     - +40.0 (lp)
+     - 0
+     - +4.4 (lp)
+     - none
+     - 0
+     - 4,997 (lp)
+     - :doc:`r37_release_1_8`
