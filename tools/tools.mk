@@ -62,16 +62,24 @@ eco_gds_command = $(GDS_PYTHON) scripts/gds.py $(ECO_FLOW_DIR)/final.def $(ECO_G
 BENCH_SIMULATOR := poppy sim
 
 # The status ECO of release 1.5: the cones of the patched netlist, then
-# eco/status_wait.tcl on the routed database of 1.1
-status_cones_command = ECO_NETLIST=$(STATUS_NETLIST) ECO_START_NETLIST=$(ECO_FLOW_DIR)/final.v \
+# eco/status_wait.tcl on the routed database of 1.1, or of the compact
+# derivative with VARIANT=compact (STATUS_START_DIR, STATUS_START_DB)
+status_cones_command = ECO_NETLIST=$(STATUS_NETLIST) ECO_START_NETLIST=$(STATUS_START_DIR)/final.v \
   ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl FLOW_DIR=$(STATUS_FLOW_DIR) \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_cones.tcl \
   > $(STATUS_FLOW_DIR)/cones.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/cones.log; exit 1; }
 
-status_eco_command = FLOW_DIR=$(STATUS_FLOW_DIR) ECO_START=$(ECO_FLOW_DIR)/eco.odb ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl \
-  ECO_CHAINS=$(ECO_FLOW_DIR)/scan_chains.tsv SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+status_eco_command = FLOW_DIR=$(STATUS_FLOW_DIR) ECO_START=$(STATUS_START_DB) ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl \
+  ECO_CHAINS=$(STATUS_START_DIR)/scan_chains.tsv ECO_LAYOUT="$(STATUS_LAYOUT)" SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_wait.tcl \
   > $(STATUS_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/eco.log; exit 1; }
+
+# the same script up to its decisions, with ECO_PLAN, in a log of its own
+status_plan_command = FLOW_DIR=$(STATUS_FLOW_DIR) ECO_START=$(STATUS_START_DB) ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl \
+  ECO_CHAINS=$(STATUS_START_DIR)/scan_chains.tsv ECO_LAYOUT="$(STATUS_LAYOUT)" SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  ECO_PLAN=$(STATUS_FLOW_DIR)/reports/eco_plan.txt \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_wait.tcl \
+  > $(STATUS_FLOW_DIR)/plan.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/plan.log; exit 1; }
 
 status_gds_command = $(GDS_PYTHON) scripts/gds.py $(STATUS_FLOW_DIR)/final.def $(STATUS_GDS) tambour_pmd \
   > $(STATUS_FLOW_DIR)/gds.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/gds.log; exit 1; }
