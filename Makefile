@@ -644,8 +644,22 @@ $(ECO_GDS): $(ECO_FLOW_DIR)/gds.sum
 # The status ECO of release 1.5 on the routed layout of 1.1: the RTL with
 # eco/status_wait.patch, in a copy that is synthesized, and the cones of the
 # registers that it adds or changes, built into 1.1's routed database. The
-# RTL and scripts of 1.0 and 1.1 stay as they are.
-.PHONY: status-eco status-rtl status-synth status-equivalence
+# RTL and scripts of 1.0 and 1.1 stay as they are. With VARIANT=compact the
+# same fix goes into the compact derivative's routed database of 1.2
+# (tambour_pmd_compact_status_eco of release 1.9), the patched RTL
+# synthesized with the compact's settings.
+.PHONY: status-eco status-rtl status-synth status-equivalence status-plan
+STATUS_ECO_VARIANTS := compact
+STATUS_START_DIR := $(if $(VARIANT),$(FLOW_DIR),$(ECO_FLOW_DIR))
+STATUS_START_DB := $(if $(VARIANT),$(FLOW_DIR)/detail_route.odb,$(ECO_FLOW_DIR)/eco.odb)
+STATUS_LAYOUT := $(if $(VARIANT),the compact derivative of 1.2,1.1)
+ifneq ($(filter status-eco status-plan status-equivalence status-bench-netlists,$(MAKECMDGOALS)),)
+ifneq ($(VARIANT),)
+ifeq ($(filter $(STATUS_ECO_VARIANTS),$(VARIANT)),)
+$(error the status ECO is built on 1.1's layout or with VARIANT=$(STATUS_ECO_VARIANTS), not VARIANT=$(VARIANT))
+endif
+endif
+endif
 STATUS_DIR := $(BUILD)/status_eco
 STATUS_PATCH := eco/status_wait.patch
 STATUS_RTL_DIR := $(STATUS_DIR)/rtl
@@ -701,16 +715,24 @@ $(STATUS_NETLIST): $(STATUS_RTL_DIR)/patched FORCE
 
 status-synth: $(STATUS_NETLIST)
 
-$(STATUS_FLOW_DIR)/cones.sum: $(STATUS_NETLIST) $(ECO_FLOW_DIR)/eco.odb eco/status_cones.tcl eco/status_settings.tcl \
+$(STATUS_FLOW_DIR)/cones.sum: $(STATUS_NETLIST) $(STATUS_START_DB) eco/status_cones.tcl eco/status_settings.tcl \
   flow/settings.tcl tools/tools.mk FORCE
 	$(content_sum)
 
 $(STATUS_FLOW_DIR)/cones.tcl: $(STATUS_FLOW_DIR)/cones.sum
 	$(status_cones_command)
 
+# The ECO's decisions and the free sites around its new cells, written
+# before it places or routes anything (reports/eco_plan.txt)
+status-plan: $(STATUS_FLOW_DIR)/cones.tcl $(STATUS_START_DB)
+	@mkdir -p $(STATUS_FLOW_DIR)/reports
+	$(status_plan_command)
+	@cat $(STATUS_FLOW_DIR)/reports/eco_plan.txt
+
 # As for 1.1, the ECO's folder holds the files that the own checks read,
-# under the flow's names; the floorplan before placement is that of 1.0.
-$(STATUS_FLOW_DIR)/eco.sum: $(STATUS_FLOW_DIR)/cones.tcl $(ECO_FLOW_DIR)/eco.odb eco/status_wait.tcl eco/status_settings.tcl \
+# under the flow's names; the floorplan before placement is that of the
+# start layout's flow (1.0, or the compact derivative).
+$(STATUS_FLOW_DIR)/eco.sum: $(STATUS_FLOW_DIR)/cones.tcl $(STATUS_START_DB) eco/status_wait.tcl eco/status_settings.tcl \
   $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
 	$(content_sum)
 
@@ -764,6 +786,28 @@ endef
 
 status-bench-netlists: $(STATUS_GDS)
 	$(call bench_netlists,$(STATUS_NETLIST) $(STATUS_FLOW_DIR)/final.v,$(STATUS_BENCH_DIR)/netlists,$(STATUS_BENCH_CORE_PERIODS))
+
+# The compact derivative (make VARIANT=compact): the status bench at every
+# ring period on its final netlist of 1.2, which keeps 1.1's wait and must
+# fail, and on the status ECO's final netlist, which must pass. Its core
+# clock is the 904.2 ps of 1.1, and the 2 ns run ends the wait by the count.
+.PHONY: status-case-released status-bench-final
+STATUS_COMPACT_CORE_PERIODS ?= 0.9042 2.0
+status-case-released: $(GDS)
+	@rm -rf $(STATUS_BENCH_DIR)/released; status=0; \
+	for core in $(STATUS_COMPACT_CORE_PERIODS); do \
+	  echo "$(FLOW_DIR)/final.v, core_clk $$core ns:"; \
+	  $(STATUS_BENCH) $(FLOW_DIR)/final.v $(STATUS_BENCH_DIR)/released/final_$$core "$(STATUS_BENCH_PERIODS)" $$core || status=1; \
+	done; \
+	cat $(STATUS_BENCH_DIR)/released/*/summary.txt; \
+	if [ $$status -eq 0 ]; then echo "$@: FAIL, the bench passed on the final netlist of the released layout"; exit 1; \
+	elif grep -q "FAIL BENCH FAIL" $(STATUS_BENCH_DIR)/released/*/summary.txt; then \
+	  echo "$@: PASS, the bench fails on the final netlist of the released layout"; \
+	else echo "$@: FAIL, the bench stopped without a verdict of its own"; exit 1; fi
+
+status-bench-final: STATUS_BENCH_NETLIST_PERIODS = $(STATUS_BENCH_PERIODS)
+status-bench-final: $(STATUS_GDS)
+	$(call bench_netlists,$(STATUS_FLOW_DIR)/final.v,$(STATUS_BENCH_DIR)/final,$(STATUS_COMPACT_CORE_PERIODS))
 
 # the ECO's final netlist against the patched RTL
 status-equivalence: $(STATUS_FLOW_DIR)/eco.odb

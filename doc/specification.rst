@@ -1358,6 +1358,62 @@ the nine removed gates and the seven new flops as the exceptions. The
 ECO's netlist is proven equal to the patched RTL by the equivalence checker
 (``make status-equivalence``) and by sign-off.
 
+On the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.9 makes the same fix on the routed layout of the compact
+derivative of 1.2 (``tambour_pmd_compact_status_eco``), which kept 1.1's
+64-cycle wait. The status bench on its final netlist of 1.2 fails from a
+40 ns ring period at the 904.2 ps core clock and from 80 ns in the 2 ns
+core run, as on 1.1's RTL (run R38, ``make VARIANT=compact
+status-case-released``). ``make VARIANT=compact status-eco`` takes the same
+patch and the same two scripts. What differs from the ECO of 1.5:
+
+- The start is the compact's routed database
+  (``build/compact/flow/detail_route.odb``) and its chain file, and the
+  patched RTL is synthesized again with the compact's settings in
+  ``build/compact/status_eco``. Its limits are the compact's, with the die
+  at most 28,700 um2; the outline and pins stay those of 1.2.
+- ``make VARIANT=compact status-plan`` runs ``eco/status_wait.tcl`` up to
+  its decisions and writes them, with the free sites around each new cell,
+  to ``reports/eco_plan.txt`` before anything is placed or routed (run
+  R39). The same plan on 1.1's layout gives the decisions that the ECO of
+  1.5 made, link for link.
+- Cones: ``eco/status_cones.tcl`` on the compact's netlist finds the same
+  seven new registers, the same 15 pins to trace and the same 22 gates
+  from 36 starts; six starts need an inverter, so 35 cells are added.
+- Ten gates go, not nine: the nine of 1.5 and ``rebuffer2878``, an
+  inverter that the compact's setup repair put between the old ``pending``
+  cone and its load, which drives nothing once the cone is replaced.
+- Free sites: the fill window of ``eco/status_settings.tcl`` (3 um either
+  side, two rows below and three above, 555 sites) around each new cell's
+  first place holds 271 to 540 free sites on the compact, against 174 to
+  410 on 1.1, and the nearest free site is at most 0.6 um away. The compact's
+  rows are denser on the whole (68.3% against 54.6%), but its register
+  ring stands at the east end of the strip, where the rows are thin, so
+  the new cells are expected to land within a few um of their first
+  places.
+- Clock leaves: the six new ``core_clk`` flops join
+  ``clknet_leaf_23_core_clk`` (a BUFx3, 12 sinks before and 18 after, the
+  most on any ``core_clk`` leaf after the ECO), and ``ring_tick`` joins
+  ``clknet_leaf_3_ring_clk`` (a BUFx4, 7 sinks before and 8 after). Both
+  leaves are nearer their fan-out than in 1.5 (11 to 17 and 4 to 5), so
+  the review works the slew and arrival at that leaf through.
+- Scan: the ``core_clk`` flops join chains 8, 5, 2 and 0 (twice 0 and 2),
+  ``ring_tick`` chain 11. Afterwards the ``core_clk`` chains hold 485 or
+  486 flops and chain 11 holds 146, so chains stay within one flop of each
+  other. Three links are long (66, 88 and 100 um), since the shortest
+  chains' nearest flops lie in the soft buffer; 1.5 had links of 32, 49 and
+  132 um.
+
+The ECO's own goals, set from the plan before it runs: 35 cells added, no
+start cell moved, 10 cells removed, and at most 85 nets routed again (the
+70 nets that the ECO touches, 35 of them new; the 10 nets of the removed
+gates; and up to five that the router moves aside, where 1.5 needed two).
+The ECO reports each new cell's place, its distance to the farthest of its
+loads and the worst setup and hold slack through it at SS and FF
+(``reports/eco_cells.tsv``).
+
 Spare cells
 -----------
 

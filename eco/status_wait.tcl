@@ -13,8 +13,13 @@
 # filled.
 #
 # Settings from the environment: FLOW_DIR (the ECO's folder), ECO_START (the
-# routed database of 1.1), ECO_CONES (the cones), ECO_CHAINS (the chain file
-# of 1.1), SDC_FILE (the functional constraints).
+# routed database of 1.1, or of the compact derivative), ECO_CONES (the
+# cones), ECO_CHAINS (the chain file of that layout), SDC_FILE (the
+# functional constraints), ECO_LAYOUT (the layout's name in the report,
+# "1.1" unless given). With ECO_PLAN set, the script makes every decision of
+# the ECO (new cells' first places, clock leaves, scan links, removed gates),
+# writes them with the free sites around each new cell to ECO_PLAN, and
+# stops before it places, routes or saves anything.
 
 source flow/common.tcl
 source eco/status_settings.tcl
@@ -36,7 +41,8 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 lassign [split $signal_layers -] bottom_layer top_layer
 
 set out [open $flow_dir/reports/eco.txt.part w]
-report_line $out "Status ECO of tambour_pmd on the routed layout of 1.1"
+set eco_layout [expr {[info exists ::env(ECO_LAYOUT)] ? $::env(ECO_LAYOUT) : "1.1"}]
+report_line $out "Status ECO of tambour_pmd on the routed layout of $eco_layout"
 report_line $out "start: $block_start"
 report_line $out "cones: $::env(ECO_CONES)"
 report_line $out ""
@@ -434,6 +440,126 @@ dict for {name entry} $new_registers {
   report_line $out [format "scan: %-48s chain %2d after %s (%.1f um)" $plain_name $chain [$before getName] [expr {double($gap) / $dbu}]]
 }
 
+# The plan: every decision above, with the free sites around each new cell
+# and the loads that it serves, written before anything is placed or routed
+proc loads_of_cell {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+  }
+  return $loads
+}
+proc free_sites_near {place} {
+  set half [expr {round($::eco_fill_window * $::dbu)}]
+  set row_height [[[lindex [$::block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  lassign $place x y
+  set x0 [expr {$x - $half}]
+  set x1 [expr {$x + $half}]
+  set y0 [expr {$y - 2 * $row_height}]
+  set y1 [expr {$y + 3 * $row_height}]
+  set sites 0
+  set nearest ""
+  foreach filler $::fillers {
+    set box [$filler getBBox]
+    set gap [distance [center $filler] $place]
+    if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
+    if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+    incr sites [expr {[$box dx] / $site_width}]
+  }
+  return [list $sites [expr {$nearest eq "" ? "none" : [format %.1f [expr {double($nearest) / $::dbu}]]}]]
+}
+if {[info exists ::env(ECO_PLAN)]} {
+  set fillers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} { lappend fillers $inst }
+  }
+  set plan [open $::env(ECO_PLAN).part w]
+  puts $plan "Plan of the status ECO on the routed layout of $eco_layout, before placement and routing"
+  puts $plan "start: $block_start"
+  puts $plan "cones: $::env(ECO_CONES)"
+  puts $plan [format "%-44s %6d" "cone gates" [llength $cone_cells]]
+  puts $plan [format "%-44s %6d" "new registers" [dict size $new_registers]]
+  puts $plan [format "%-44s %6d" "inverters at starts" $inverters_added]
+  puts $plan [format "%-44s %6d" "cells added" [llength $new_cells]]
+  puts $plan [format "%-44s %6d" "gates removed" [llength $removed]]
+  puts $plan [format "%-44s %6d" "nets touched before routing" [dict size $touched_nets]]
+  puts $plan [format "%-44s %6d" "  of which new" $net_number]
+  puts $plan [format "%-44s %6.1f" "fill window, um either side" $eco_fill_window]
+  puts $plan ""
+  puts $plan "new cells: first place (um), free filler sites in its window, nearest free site (um), loads and the farthest (um)"
+  foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    lassign [free_sites_near [list $x $y]] sites nearest
+    set loads [loads_of_cell $inst]
+    set farthest 0
+    foreach load $loads {
+      set gap [distance [list $x $y] [center [$load getInst]]]
+      if {$gap > $farthest} { set farthest $gap }
+    }
+    puts $plan [format "  %-52s %-22s at %7.2f %7.2f  free sites %4d  nearest %5s  loads %3d farthest %6.1f" \
+      [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      $sites $nearest [llength $loads] [expr {double($farthest) / $dbu}]]
+  }
+  puts $plan ""
+  puts $plan "clock leaves that the new registers join: sinks before, sinks after, the driver, and the most sinks on a leaf of that clock"
+  set leaf_sinks [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr sinks }
+    }
+    dict set leaf_sinks [$net getName] $sinks
+  }
+  set joined [dict create]
+  dict for {name entry} $new_registers {
+    lassign $entry inst clock_port place nearest
+    dict lappend joined [[[$inst findITerm CLK] getNet] getName] $clock_port
+  }
+  dict for {leaf clocks} $joined {
+    set net [$block findNet $leaf]
+    set driver [driver_of $net]
+    set clock [lindex $clocks 0]
+    set most 0
+    dict for {other sinks} $leaf_sinks {
+      if {[string match "clknet_leaf_*_[string range $clock 5 end]" $other] && $sinks > $most} { set most $sinks }
+    }
+    set after [dict get $leaf_sinks $leaf]
+    puts $plan [format "  %-36s %-9s sinks %3d before, %3d after, driver %s, most on a %s leaf %d" $leaf \
+      [string range $clock 5 end] [expr {$after - [llength $clocks]}] $after \
+      [expr {$driver eq "NULL" ? "none" : [[[$driver getInst] getMaster] getName]}] [string range $clock 5 end] $most]
+  }
+  puts $plan ""
+  puts $plan "scan: each new register's link, and the chains' lengths after the joins"
+  foreach row $stitched {
+    lassign $row name chain position before gap
+    puts $plan [format "  %-52s chain %2d position %4d after %s (%s um)" $name $chain $position $before $gap]
+  }
+  foreach clock {core_clk ring_clk} {
+    set lengths {}
+    foreach chain [lsort -integer [dict keys $chain_rows]] {
+      if {[dict get $chain_clock $chain] eq $clock} { lappend lengths [llength [dict get $chain_rows $chain]] }
+    }
+    if {[llength $lengths]} {
+      puts $plan [format "  %-8s chains %s, longest minus shortest %d" $clock [join $lengths " "] \
+        [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]]
+    }
+  }
+  puts $plan ""
+  puts $plan "removed gates:"
+  foreach name $removed { puts $plan "  $name" }
+  close $plan
+  file rename -force $::env(ECO_PLAN).part $::env(ECO_PLAN)
+  close $out
+  file delete $flow_dir/reports/eco.txt.part
+  puts "status eco: plan written to $::env(ECO_PLAN); nothing placed, routed or saved"
+  exit 0
+}
+
 # new cells into free sites: the fillers around them go, every other cell
 # is locked while they are legalized
 global_route -start_incremental
@@ -510,6 +636,54 @@ foreach corner {ss ff} {
   }
   report_line $out [format "  %s whole block: setup worst %.1f ps, hold worst %.1f ps" [string toupper $corner] \
     [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+# Each new cell: its distance to the farthest of its loads, and the worst
+# setup and hold slack of the paths through its output at SS and FF
+set cells_out [open $flow_dir/reports/eco_cells.tsv w]
+puts $cells_out [join {cell master x_um y_um loads farthest_load_um setup_ss_ps hold_ss_ps setup_ff_ps hold_ff_ps} \t]
+set worst_cell_slack [dict create setup_ss "" hold_ss "" setup_ff "" hold_ff ""]
+set farthest_any 0
+foreach inst $new_cells {
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output [[$iterm getMTerm] getName] }
+  }
+  set loads [loads_of_cell $inst]
+  set farthest 0
+  foreach load $loads {
+    set gap [distance [center $inst] [center [$load getInst]]]
+    if {$gap > $farthest} { set farthest $gap }
+  }
+  if {$farthest > $farthest_any} { set farthest_any $farthest }
+  set row [list [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName] \
+    [format %.2f [expr {double([lindex [$inst getLocation] 0]) / $dbu}]] \
+    [format %.2f [expr {double([lindex [$inst getLocation] 1]) / $dbu}]] [llength $loads] \
+    [format %.1f [expr {double($farthest) / $dbu}]]]
+  foreach corner {ss ff} {
+    foreach {kind delay} {setup max hold min} {
+      set slack untimed
+      if {$output ne ""} {
+        set pin [get_pins [$inst getName]/$output]
+        foreach path [find_timing_paths -through $pin -path_delay $delay -scene $corner -group_path_count 1] {
+          set slack [format %.1f [get_property $path slack]]
+        }
+      }
+      lappend row $slack
+      set key ${kind}_$corner
+      if {$slack ne "untimed" && ([dict get $worst_cell_slack $key] eq "" || $slack < [dict get $worst_cell_slack $key])} {
+        dict set worst_cell_slack $key $slack
+      }
+    }
+  }
+  puts $cells_out [join $row \t]
+}
+close $cells_out
+report_line $out ""
+report_line $out "paths through the new cells (reports/eco_cells.tsv, one row a cell):"
+report_line $out [format "  farthest load of a new cell %.1f um" [expr {double($farthest_any) / $dbu}]]
+dict for {key slack} $worst_cell_slack {
+  report_line $out [format "  worst %-9s %8s ps" $key [expr {$slack eq "" ? "untimed" : $slack}]]
 }
 
 report_line $out ""
