@@ -498,14 +498,15 @@ views-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Sign-off of the layouts of 1.0, of its ECOs, of the compact derivative,
+# Sign-off of the layouts of 1.0, of its ECOs, of the compact derivative and
+# its status ECO,
 # of the speed grade and of the spare layouts and metal-only ECO of 1.6,
 # then the figures that sign-off does not measure and the views;
 # SIGNOFF_STEPS names some steps alone
 .PHONY: signoff
 SIGNOFF_STEPS ?=
 signoff: layout eco status-eco spare
-	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout
+	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout status-eco
 	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout spare metal-eco
 	$(MAKE) --no-print-directory VARIANT=sram64 BUILD=$(BUILD)/sram64 THREADS=$(THREADS) layout
 	$(MAKE) --no-print-directory VARIANT=lp BUILD=$(BUILD)/lp THREADS=$(THREADS) layout
@@ -860,6 +861,19 @@ eco-timing-case:
 	elif grep -q "^FAIL: ECO layout, shift, scan_en timed, SS hold: [1-9]" $(ECO_TIMING_DIR)_case/table.txt; then \
 	  echo "eco-timing-case: PASS, the table failed the layout of 1.0: $$(grep -m 1 '^FAIL' $(ECO_TIMING_DIR)_case/table.txt)"; \
 	else echo "eco-timing-case: FAIL, the table failed for another reason, see $(ECO_TIMING_DIR)_case/table.log"; exit 1; fi
+
+# The table's verdict on the same reports with the ECO's new scan flops
+# left out of the count, which must fail on the scan enables that scan_en
+# reaches
+.PHONY: eco-timing-flops-case
+eco-timing-flops-case:
+	@if [ "$(ECO_ADDED_SCAN_FLOPS)" -le 0 ]; then echo "eco-timing-flops-case: the ECO adds no scan flop"; exit 1; fi
+	@if python3 scripts/scan_en_table.py $(ECO_TIMING_DIR) --report $(ECO_TIMING_DIR)/flops_case.txt \
+	    --added-flops 0 > $(ECO_TIMING_DIR)/flops_case.log 2>&1; then \
+	  echo "eco-timing-flops-case: FAIL, the table passed without the ECO's $(ECO_ADDED_SCAN_FLOPS) flops"; exit 1; \
+	elif grep -q "^FAIL: scan_en reaches .* scan enables of flops" $(ECO_TIMING_DIR)/flops_case.txt; then \
+	  echo "eco-timing-flops-case: PASS, the table failed without the ECO's flops: $$(grep -m 1 '^FAIL' $(ECO_TIMING_DIR)/flops_case.txt)"; \
+	else echo "eco-timing-flops-case: FAIL, the table failed for another reason, see $(ECO_TIMING_DIR)/flops_case.log"; exit 1; fi
 
 # Setup timing of the layout of release 1.1 at a variant's clock, for the
 # variant's plan: make VARIANT=fast speed-grade-timing reads the ECO's

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off of the released layout (1.0), of its scan_en ECO (1.1), of the
-# status ECO (1.5) on 1.1's layout, of the compact derivative, of the speed
+# status ECO (1.5) on 1.1's layout, of the compact derivative and its status
+# ECO (1.9), of the speed
 # grade, of the spare layouts of 1.5 and of the speed grade (1.6) and of the
 # speed grade's metal-only ECO, of the derivative with 256x64 SRAMs and of
 # the low-power derivative, the
@@ -55,6 +56,11 @@ status_parasitics="$build/signoff/tambour_pmd_status_eco/parasitics"
 # the status ECO's new scan flops, one row each after the header
 status_flops=$(( $(wc -l < "$build/status_eco/flow/reports/eco_scan.tsv" 2>/dev/null || echo 0) - 1 ))
 on_status="THREADS=$threads BUILD=$build CHECK_DIR=$status_dir CHECK_PARASITICS=$status_parasitics CHECK_OUT=$build/status_eco"
+compact_status_dir="$build/compact/status_eco/flow"
+compact_status_parasitics="$build/signoff/tambour_pmd_compact_status_eco/parasitics"
+compact_status_flops=$(( $(wc -l < "$compact_status_dir/reports/eco_scan.tsv" 2>/dev/null || echo 0) - 1 ))
+on_compact_status="THREADS=$threads VARIANT=compact BUILD=$build/compact CHECK_DIR=$compact_status_dir CHECK_PARASITICS=$compact_status_parasitics CHECK_OUT=$build/compact/status_eco"
+compact_status_timing="THREADS=$threads VARIANT=compact BUILD=$build/compact ECO_TIMING_DB=$compact_status_dir/eco.odb ECO_TIMING_DIR=$build/compact/status_eco/timing RELEASED_PARASITICS=$build/signoff/tambour_pmd_compact/parasitics ECO_PARASITICS=$compact_status_parasitics"
 fast_def="$build/fast/flow/final.def"
 on_fast="THREADS=$threads VARIANT=fast BUILD=$build/fast CHECK_DIR=$build/fast/flow CHECK_PARASITICS=$build/signoff/tambour_pmd_fast/parasitics"
 spare_dir="$build/spare/flow"
@@ -115,6 +121,26 @@ steps=(
   "compact-scan-shift|make scan-shift $on_compact"
   "compact-scan-shift-cases|make scan-shift-cases $on_compact"
   "compact-views|make views $on_compact"
+  "compact-status-power-sources|power_sources $compact_status_dir/final.def signoff/power_sources_compact.toml"
+  "compact-status-signoff|signoff_run tambour_pmd_compact_status_eco"
+  "compact-status-case|make status-case-released THREADS=$threads VARIANT=compact BUILD=$build/compact"
+  "compact-status-equivalence|make status-equivalence THREADS=$threads VARIANT=compact BUILD=$build/compact"
+  "compact-status-bench|make status-bench THREADS=$threads VARIANT=compact BUILD=$build/compact"
+  "compact-status-bench-final|make status-bench-final THREADS=$threads VARIANT=compact BUILD=$build/compact"
+  "compact-status-eco-timing|make eco-timing $compact_status_timing ECO_ADDED_SCAN_FLOPS=$compact_status_flops"
+  "compact-status-eco-timing-case|make eco-timing-flops-case $compact_status_timing ECO_ADDED_SCAN_FLOPS=$compact_status_flops"
+  "compact-status-power|make power $on_compact_status"
+  "compact-status-power-worst|make power-worst $on_compact_status"
+  "compact-status-check-floorplan|make check-floorplan $on_compact_status"
+  "compact-status-clock-report|make clock-report $on_compact_status CLOCK_SPEF_DIR=$compact_status_parasitics"
+  "compact-status-gating-share|make gating-share $on_compact_status"
+  "compact-status-slvt-share|make slvt-share $on_compact_status"
+  "compact-status-scan-shift|make scan-shift $on_compact_status"
+  "compact-status-scan-shift-cases|make scan-shift-cases $on_compact_status"
+  "compact-status-reset-check|make reset-check THREADS=$threads BUILD=$build RESET_CHECK_RTL=$build/compact/status_eco/rtl RESET_CHECK_DIR=$build/compact/status_eco/reset_check"
+  "compact-status-ir-map|make ir-map THREADS=$threads BUILD=$build IR_CONFIG=tambour_pmd_compact_status_eco IR_DEF=$compact_status_dir/final.def IR_AGAINST=tambour_pmd_compact IR_AGAINST_DEF=$compact_def"
+  "compact-status-views|make views $on_compact_status"
+  "compact-status-views-cases|make views-cases $on_compact_status"
   "fast-power-sources|power_sources $fast_def signoff/power_sources.toml"
   "fast-signoff|signoff_run tambour_pmd_fast"
   "fast-power|make power $on_fast"
