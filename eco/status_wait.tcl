@@ -620,6 +620,15 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+# one path comes back for each path group, so the worst is the smallest
+proc worst_path_slack {paths} {
+  set worst ""
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
 report_line $out ""
 report_line $out "timing at the new registers (own extraction):"
 foreach corner {ss ff} {
@@ -627,8 +636,8 @@ foreach corner {ss ff} {
     set pin [get_pins $name/D]
     set hold ""
     set setup ""
-    foreach path [find_timing_paths -to $pin -path_delay min -scene $corner -group_path_count 1] { set hold [get_property $path slack] }
-    foreach path [find_timing_paths -to $pin -path_delay max -scene $corner -group_path_count 1] { set setup [get_property $path slack] }
+    set hold [worst_path_slack [find_timing_paths -to $pin -path_delay min -scene $corner -group_path_count 1]]
+    set setup [worst_path_slack [find_timing_paths -to $pin -path_delay max -scene $corner -group_path_count 1]]
     if {[catch {format %.1f [get_property [get_pins $name/CLK] arrival_max_rise]} arrival]} { set arrival "not read" }
     report_line $out [format "  %s %-48s setup %8s ps, hold %8s ps, clock arrival %s" [string toupper $corner] \
       [string map {\\ {}} $name] [expr {$setup eq "" ? "untimed" : [format %.1f $setup]}] \
@@ -665,9 +674,8 @@ foreach inst $new_cells {
       set slack untimed
       if {$output ne ""} {
         set pin [get_pins [$inst getName]/$output]
-        foreach path [find_timing_paths -through $pin -path_delay $delay -scene $corner -group_path_count 1] {
-          set slack [format %.1f [get_property $path slack]]
-        }
+        set worst [worst_path_slack [find_timing_paths -through $pin -path_delay $delay -scene $corner -group_path_count 1]]
+        if {$worst ne ""} { set slack [format %.1f $worst] }
       }
       lappend row $slack
       set key ${kind}_$corner
@@ -679,10 +687,39 @@ foreach inst $new_cells {
   puts $cells_out [join $row \t]
 }
 close $cells_out
+# The layout's own nets whose pins changed: a scan link or a cone start
+# adds wire to a functional net, which slows the paths through it.
+set nets_out [open $flow_dir/reports/eco_nets.tsv w]
+puts $nets_out [join {net setup_ss_ps hold_ss_ps setup_ff_ps hold_ff_ps} \t]
+set worst_net_slack [dict create setup_ss "" hold_ss "" setup_ff "" hold_ff ""]
+foreach name [lsort [dict keys $touched_nets]] {
+  if {[string match eco_status_net_* $name]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set row [list $name]
+  foreach corner {ss ff} {
+    foreach {kind delay} {setup max hold min} {
+      set worst [worst_path_slack [find_timing_paths -through [get_nets $name] -path_delay $delay -scene $corner -group_path_count 1]]
+      set slack [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]
+      lappend row $slack
+      set key ${kind}_$corner
+      if {$slack ne "untimed" && ([dict get $worst_net_slack $key] eq "" || $slack < [dict get $worst_net_slack $key])} {
+        dict set worst_net_slack $key $slack
+      }
+    }
+  }
+  puts $nets_out [join $row \t]
+}
+close $nets_out
+
 report_line $out ""
 report_line $out "paths through the new cells (reports/eco_cells.tsv, one row a cell):"
 report_line $out [format "  farthest load of a new cell %.1f um" [expr {double($farthest_any) / $dbu}]]
 dict for {key slack} $worst_cell_slack {
+  report_line $out [format "  worst %-9s %8s ps" $key [expr {$slack eq "" ? "untimed" : $slack}]]
+}
+report_line $out "paths through the layout's nets whose pins changed (reports/eco_nets.tsv):"
+dict for {key slack} $worst_net_slack {
   report_line $out [format "  worst %-9s %8s ps" $key [expr {$slack eq "" ? "untimed" : $slack}]]
 }
 
