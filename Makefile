@@ -749,6 +749,15 @@ $(STATUS_FLOW_DIR)/gds.sum: $(STATUS_FLOW_DIR)/eco.odb scripts/gds.py flow/setti
 $(STATUS_GDS): $(STATUS_FLOW_DIR)/gds.sum
 	$(status_gds_command)
 
+# picture of the status ECO's layout with its new cells marked
+.PHONY: status-picture
+STATUS_PICTURE := doc/images/$(if $(VARIANT),$(VARIANT)_)status_eco.png
+status-picture: $(STATUS_PICTURE)
+
+$(STATUS_PICTURE): $(STATUS_FLOW_DIR)/eco.odb scripts/picture.tcl
+	PICTURE_MARK='eco_status_*' PICTURE_MARK_FILE=$(STATUS_FLOW_DIR)/reports/eco_cells.tsv \
+	  $(call picture_of,$(STATUS_FLOW_DIR)/final.def,$@,$(STATUS_FLOW_DIR)/picture.log)
+
 # The status bench at ring_clk periods of 10 to 100 ns, at both core
 # grades and at a 2 ns core clock, where the 64-cycle count ends the wait:
 # it must pass on the patched RTL and fail on the RTL of 1.1, and then pass
