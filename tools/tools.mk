@@ -70,13 +70,13 @@ status_cones_command = ECO_NETLIST=$(STATUS_NETLIST) ECO_START_NETLIST=$(STATUS_
   > $(STATUS_FLOW_DIR)/cones.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/cones.log; exit 1; }
 
 status_eco_command = FLOW_DIR=$(STATUS_FLOW_DIR) ECO_START=$(STATUS_START_DB) ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl \
-  ECO_CHAINS=$(STATUS_START_DIR)/scan_chains.tsv ECO_LAYOUT="$(STATUS_LAYOUT)" SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  ECO_CHAINS=$(STATUS_START_DIR)/scan_chains.tsv ECO_LAYOUT="$(STATUS_LAYOUT)" ECO_SETTINGS=$(STATUS_ECO_SETTINGS) SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_wait.tcl \
   > $(STATUS_FLOW_DIR)/eco.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/eco.log; exit 1; }
 
 # the same script up to its decisions, with ECO_PLAN, in a log of its own
 status_plan_command = FLOW_DIR=$(STATUS_FLOW_DIR) ECO_START=$(STATUS_START_DB) ECO_CONES=$(STATUS_FLOW_DIR)/cones.tcl \
-  ECO_CHAINS=$(STATUS_START_DIR)/scan_chains.tsv ECO_LAYOUT="$(STATUS_LAYOUT)" SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  ECO_CHAINS=$(STATUS_START_DIR)/scan_chains.tsv ECO_LAYOUT="$(STATUS_LAYOUT)" ECO_SETTINGS=$(STATUS_ECO_SETTINGS) SDC_FILE=$(FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
   ECO_PLAN=$(STATUS_FLOW_DIR)/reports/eco_plan.txt \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/status_wait.tcl \
   > $(STATUS_FLOW_DIR)/plan.log 2>&1 || { tail -30 $(STATUS_FLOW_DIR)/plan.log; exit 1; }
