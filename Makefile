@@ -654,6 +654,8 @@ STATUS_ECO_VARIANTS := compact
 STATUS_START_DIR := $(if $(VARIANT),$(FLOW_DIR),$(ECO_FLOW_DIR))
 STATUS_START_DB := $(if $(VARIANT),$(FLOW_DIR)/detail_route.odb,$(ECO_FLOW_DIR)/eco.odb)
 STATUS_LAYOUT := $(if $(VARIANT),the compact derivative of 1.2,1.1)
+# the layout's own stitching and start choice (eco/status_VARIANT.tcl)
+STATUS_ECO_SETTINGS := $(if $(VARIANT),eco/status_$(VARIANT).tcl)
 ifneq ($(filter status-eco status-plan status-equivalence status-bench-netlists,$(MAKECMDGOALS)),)
 ifneq ($(VARIANT),)
 ifeq ($(filter $(STATUS_ECO_VARIANTS),$(VARIANT)),)
@@ -725,7 +727,7 @@ $(STATUS_FLOW_DIR)/cones.tcl: $(STATUS_FLOW_DIR)/cones.sum
 
 # The ECO's decisions and the free sites around its new cells, written
 # before it places or routes anything (reports/eco_plan.txt)
-status-plan: $(STATUS_FLOW_DIR)/cones.tcl $(STATUS_START_DB)
+status-plan: $(STATUS_FLOW_DIR)/cones.tcl $(STATUS_START_DB) $(STATUS_ECO_SETTINGS)
 	@mkdir -p $(STATUS_FLOW_DIR)/reports
 	$(status_plan_command)
 	@cat $(STATUS_FLOW_DIR)/reports/eco_plan.txt
@@ -734,6 +736,7 @@ status-plan: $(STATUS_FLOW_DIR)/cones.tcl $(STATUS_START_DB)
 # under the flow's names; the floorplan before placement is that of the
 # start layout's flow (1.0, or the compact derivative).
 $(STATUS_FLOW_DIR)/eco.sum: $(STATUS_FLOW_DIR)/cones.tcl $(STATUS_START_DB) eco/status_wait.tcl eco/status_settings.tcl \
+  $(STATUS_ECO_SETTINGS) \
   $(FLOW_COMMON) tools/tools.mk $(LAYOUT_HOOKS) FORCE
 	$(content_sum)
 

@@ -1376,43 +1376,63 @@ patch and the same two scripts. What differs from the ECO of 1.5:
   at most 28,700 um2; the outline and pins stay those of 1.2.
 - ``make VARIANT=compact status-plan`` runs ``eco/status_wait.tcl`` up to
   its decisions and writes them, with the free sites around each new cell,
-  to ``reports/eco_plan.txt`` before anything is placed or routed (run
-  R39). The same plan on 1.1's layout gives the decisions that the ECO of
+  to ``reports/eco_plan.txt`` before anything is placed or routed (runs
+  R39 and R41). The same plan on 1.1's layout gives the decisions that the ECO of
   1.5 made, link for link.
 - Cones: ``eco/status_cones.tcl`` on the compact's netlist finds the same
   seven new registers, the same 15 pins to trace and the same 22 gates
-  from 36 starts; six starts need an inverter, so 35 cells are added.
-- Ten gates go, not nine: the nine of 1.5 and ``rebuffer2878``, an
-  inverter that the compact's setup repair put between the old ``pending``
-  cone and its load, which drives nothing once the cone is replaced.
+  from 36 starts. Six starts need an inverter, so 35 cells are added, and
+  the nine gates of 1.5's old cones go.
 - Free sites: the fill window of ``eco/status_settings.tcl`` (3 um either
   side, two rows below and three above, 555 sites) around each new cell's
   first place holds 271 to 540 free sites on the compact, against 174 to
-  410 on 1.1, and the nearest free site is at most 0.6 um away. The compact's
-  rows are denser on the whole (68.3% against 54.6%), but its register
-  ring stands at the east end of the strip, where the rows are thin, so
-  the new cells are expected to land within a few um of their first
-  places.
+  410 on 1.1, and the nearest free site is at most 0.6 um away. The
+  compact's rows are denser on the whole (68.3% against 54.6%), but its
+  register ring stands at the east end of the strip, where the rows are
+  thin, so the new cells are expected to land within a few um of their
+  first places.
 - Clock leaves: the six new ``core_clk`` flops join
-  ``clknet_leaf_23_core_clk`` (a BUFx3, 12 sinks before and 18 after, the
-  most on any ``core_clk`` leaf after the ECO), and ``ring_tick`` joins
-  ``clknet_leaf_3_ring_clk`` (a BUFx4, 7 sinks before and 8 after). Both
-  leaves are nearer their fan-out than in 1.5 (11 to 17 and 4 to 5), so
-  the review works the slew and arrival at that leaf through.
-- Scan: the ``core_clk`` flops join chains 8, 5, 2 and 0 (twice 0 and 2),
-  ``ring_tick`` chain 11. Afterwards the ``core_clk`` chains hold 485 or
-  486 flops and chain 11 holds 146, so chains stay within one flop of each
-  other. Three links are long (66, 88 and 100 um), since the shortest
-  chains' nearest flops lie in the soft buffer; 1.5 had links of 32, 49 and
-  132 um.
+  ``clknet_leaf_23_core_clk`` (a BUFx3, 12 sinks before and 18 after), and
+  ``ring_tick`` joins ``clknet_leaf_3_ring_clk`` (a BUFx4, 7 sinks before
+  and 8 after). Neither the kit nor our constraints set a fan-out limit,
+  and the gated leaves of ``core_clk`` carry up to 47 sinks on a BUFx10, so
+  the leaf's slew and the later arrival at its old sinks are what count
+  (design review row 72).
+- Scan and starts: the compact's own settings (``eco/status_compact.tcl``)
+  change two rules of 1.5's ECO, which the review of the first ECO run
+  showed to matter here (design review rows 69 and 70, run R40).
+
+  The chains of a clock must end within one flop of each other, so the
+  four ``core_clk`` chains of 484 flops (0, 2, 5 and 8) must each take a
+  new flop. Where 1.5 put each new flop after the nearest flop of the
+  shortest chain, the compact's ECO puts it where the link in and the link
+  out are shortest together, among the chains that keep that balance. The
+  synchronizer's two stages (``u_tick_sync.stage1`` and ``q``) go in
+  together, so that the first stage drives only the second's scan input,
+  and no link follows a synchronizer's first stage or a register whose
+  output reaches a port. The pair joins chain 8 after ``pending[0]``
+  (1.3 um), ``ring_edges[0]`` chain 6 and ``ring_tick`` chain 11, each
+  within 3 um. Chains 0, 2 and 5 have no flop near the register ring, so
+  ``tick_seen``, ``ring_edges[2]`` and ``ring_edges[1]`` join them after
+  flops of the soft buffer, with links in and out of 68 to 104 um.
+  Afterwards chains 6 and 8 hold 486 flops, the other ``core_clk`` chains
+  485 and chain 11 146. ``scan_out`` changes polarity on chains 0, 2, 5, 6
+  and 11, which take one flop each.
+
+  A start takes the nearest net of its polarity in its buffer and inverter
+  tree, as in 1.5, but a deeper net whose driver stands within 3 um of
+  that one wins. On the compact the core reset's root inverter and its
+  first buffer (``rebuffer764``) stand 0.7 um apart, and 1.5's rule would
+  have hung 16 new pins on the root.
 
 The ECO's own goals, set from the plan before it runs: 35 cells added, no
-start cell moved, 10 cells removed, and at most 85 nets routed again (the
-70 nets that the ECO touches, 35 of them new; the 10 nets of the removed
-gates; and up to five that the router moves aside, where 1.5 needed two).
-The ECO reports each new cell's place, its distance to the farthest of its
-loads and the worst setup and hold slack through it at SS and FF
-(``reports/eco_cells.tsv``).
+start cell moved, 9 cells removed, and at most 85 nets routed again (the
+70 nets that the ECO touches, 35 of them new; the 9 nets of the removed
+gates; and a few that the router moves aside, where 1.5 needed two and the
+first run here three). The ECO reports each new cell's place, its distance
+to the farthest of its loads and the worst setup and hold slack through it
+at SS and FF (``reports/eco_cells.tsv``), and the slack through each of the
+layout's own nets whose pins it changes (``reports/eco_nets.tsv``).
 
 Spare cells
 -----------

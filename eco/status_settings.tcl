@@ -15,3 +15,14 @@ set eco_inverter INVx1_ASAP7_75t_L
 # (um, either side, two rows below and three above), so that the legalizer
 # finds free sites beside its loads and every other filler stays.
 set eco_fill_window 3.0
+
+# Stitching and start choice of 1.5's ECO: each new register after the
+# nearest flop of the shortest chain, each start on the nearest net. A
+# layout's own settings (ECO_SETTINGS) may choose the balanced stitching,
+# with groups of new flops that go in together and flops to avoid, and a
+# tie distance (um) within which a deeper net of a start's tree wins.
+set eco_scan_balanced 0
+set eco_scan_groups {}
+set eco_scan_avoid {}
+set eco_start_tie 0
+if {[info exists ::env(ECO_SETTINGS)] && $::env(ECO_SETTINGS) ne ""} { source $::env(ECO_SETTINGS) }

@@ -255,6 +255,7 @@ proc net_place {net} {
   error "status eco: net [$net getName] has no driver and no pin"
 }
 set inverters_added 0
+set start_choice [dict create]
 proc start_net {root pin parity place} {
   set key $root,$pin,$parity
   if {[string match port:* $root]} {
@@ -275,8 +276,19 @@ proc start_net {root pin parity place} {
     if {$net_parity != $parity} continue
     if {$best eq "" || [distance [net_place $net] $place] < [distance [net_place $best] $place]} { set best $net }
   }
+  # A net whose driver stands within the tie distance of the nearest one,
+  # deeper in the tree, is taken in its place: the deeper net has a buffer
+  # of its own, where the nearer one may be the tree's root.
+  if {$best ne "" && $::eco_start_tie > 0} {
+    set reach [expr {[distance [net_place $best] $place] + round($::eco_start_tie * $::dbu)}]
+    foreach candidate [tree_nets $root_net] {
+      lassign $candidate net net_parity
+      if {$net_parity == $parity && [distance [net_place $net] $place] <= $reach} { set best $net }
+    }
+  }
   if {$best ne ""} {
     touch $best
+    dict set ::start_choice $key [$best getName]
     return $best
   }
   # none of that polarity: one inverter for each start, beside the first use
@@ -390,6 +402,13 @@ foreach line $chain_lines {
   dict set chain_clock $chain $clock
 }
 set stitched {}
+proc find_flop {name} {
+  set flop [$::block findInst $name]
+  if {$flop eq "NULL"} { set flop [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+  if {$flop eq "NULL"} { error "status eco: chain flop $name is not in the layout" }
+  return $flop
+}
+if {!$eco_scan_balanced} {
 dict for {name entry} $new_registers {
   lassign $entry inst clock_port place nearest
   set clock [string range $clock_port 5 end]
@@ -438,6 +457,115 @@ dict for {name entry} $new_registers {
   dict set chain_rows $chain $rows
   lappend stitched [list $plain_name $chain [expr {$index + 1}] [string map {\\ {}} [$before getName]] [format %.1f [expr {double($gap) / $dbu}]]]
   report_line $out [format "scan: %-48s chain %2d after %s (%.1f um)" $plain_name $chain [$before getName] [expr {double($gap) / $dbu}]]
+}
+} else {
+
+# Balanced stitching: the chains of a clock end up within one flop of each
+# other, and each insertion goes where the link in and the link out are
+# shortest together. The flops of a group (a synchronizer's two stages)
+# go in one after the other, so that its first stage drives only the next
+# stage's scan input. No insertion follows a synchronizer's first stage or
+# a flop whose output reaches a port, since the link would load that net.
+proc reaches_port {flop} {
+  set output [$flop findITerm QN]
+  if {$output eq "NULL"} { set output [$flop findITerm Q] }
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  foreach candidate [tree_nets [$output getNet]] {
+    if {[llength [[lindex $candidate 0] getBTerms]]} { return 1 }
+  }
+  return 0
+}
+proc avoided {flop} {
+  foreach pattern $::eco_scan_avoid {
+    if {[string match $pattern [string map {\\ {}} [$flop getName]]]} { return 1 }
+  }
+  return [reaches_port $flop]
+}
+set groups {}
+set grouped {}
+foreach patterns $eco_scan_groups {
+  set group {}
+  foreach pattern $patterns {
+    foreach name [dict keys $new_registers] {
+      if {[string match $pattern [string map {\\ {}} $name]]} { lappend group $name }
+    }
+  }
+  if {[llength $group] != [llength $patterns]} { error "status eco: scan group $patterns matches [llength $group] new registers" }
+  lappend groups $group
+  lappend grouped {*}$group
+}
+foreach name [dict keys $new_registers] {
+  if {$name ni $grouped} { lappend groups [list $name] }
+}
+set new_of_clock [dict create]
+dict for {name entry} $new_registers {
+  dict incr new_of_clock [string range [lindex $entry 1] 5 end]
+}
+set placed_of_clock [dict create]
+foreach group $groups {
+  set first [dict get $new_registers [lindex $group 0]]
+  set clock [string range [lindex $first 1] 5 end]
+  set place [lindex $first 2]
+  set size [llength $group]
+  set chains {}
+  set total 0
+  foreach chain [dict keys $chain_rows] {
+    if {[dict get $chain_clock $chain] ne $clock} continue
+    lappend chains $chain
+    incr total [llength [dict get $chain_rows $chain]]
+  }
+  if {![llength $chains]} { error "status eco: no chain on $clock for $group" }
+  set placed [expr {[dict exists $placed_of_clock $clock] ? [dict get $placed_of_clock $clock] : 0}]
+  set remaining [expr {[dict get $new_of_clock $clock] - $placed - $size}]
+  set final [expr {$total - $placed + [dict get $new_of_clock $clock]}]
+  set floor [expr {$final / [llength $chains]}]
+  set cap [expr {$floor + ($final % [llength $chains] ? 1 : 0)}]
+  set best ""
+  foreach chain $chains {
+    set rows [dict get $chain_rows $chain]
+    if {[llength $rows] + $size > $cap} continue
+    # the flops left after this group must still lift every short chain
+    set deficit 0
+    foreach other $chains {
+      set length [llength [dict get $chain_rows $other]]
+      if {$other eq $chain} { incr length $size }
+      if {$length < $floor} { incr deficit [expr {$floor - $length}] }
+    }
+    if {$deficit > $remaining} continue
+    for {set index 0} {$index < [llength $rows] - 1} {incr index} {
+      set before [find_flop [lindex $rows $index 0]]
+      if {[avoided $before]} continue
+      set after [find_flop [lindex $rows [expr {$index + 1}] 0]]
+      set cost [expr {[distance [center $before] $place] + [distance $place [center $after]]}]
+      if {$best eq "" || $cost < [lindex $best 2]} { set best [list $chain $index $cost $before] }
+    }
+  }
+  if {$best eq ""} { error "status eco: no chain of $clock can take $group" }
+  lassign $best chain index cost before
+  foreach name $group {
+    set inst [lindex [dict get $new_registers $name] 0]
+    set rows [dict get $chain_rows $chain]
+    set previous [find_flop [lindex $rows $index 0]]
+    set after [find_flop [lindex $rows [expr {$index + 1}] 0]]
+    set scan_in [[$after findITerm SI] getNet]
+    touch $scan_in
+    [$after findITerm SI] disconnect
+    connect $inst SI $scan_in
+    connect $after SI [[$inst findITerm QN] getNet]
+    set parity [expr {1 - [lindex $rows $index 1]}]
+    set plain_name [string map {\\ {}} $name]
+    set rows [linsert $rows [expr {$index + 1}] [list $plain_name $parity]]
+    for {set later [expr {$index + 2}]} {$later < [llength $rows]} {incr later} {
+      lset rows $later 1 [expr {1 - [lindex $rows $later 1]}]
+    }
+    dict set chain_rows $chain $rows
+    set gap [distance [center $previous] [center $inst]]
+    lappend stitched [list $plain_name $chain [expr {$index + 1}] [string map {\\ {}} [$previous getName]] [format %.1f [expr {double($gap) / $dbu}]]]
+    report_line $out [format "scan: %-48s chain %2d after %s (%.1f um)" $plain_name $chain [$previous getName] [expr {double($gap) / $dbu}]]
+    incr index
+  }
+  dict incr placed_of_clock $clock $size
+}
 }
 
 # The plan: every decision above, with the free sites around each new cell
@@ -548,6 +676,13 @@ if {[info exists ::env(ECO_PLAN)]} {
       puts $plan [format "  %-8s chains %s, longest minus shortest %d" $clock [join $lengths " "] \
         [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]]
     }
+  }
+  puts $plan ""
+  puts $plan "starts: the layout's net that each start of the cones takes, with its driver"
+  dict for {key name} $start_choice {
+    set driver [driver_of [$block findNet $name]]
+    puts $plan [format "  %-60s %-16s %s" [string map {\\ {}} $key] $name \
+      [expr {$driver eq "NULL" ? "port" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]]
   }
   puts $plan ""
   puts $plan "removed gates:"

@@ -178,10 +178,10 @@ def netlist_changed(text):
 # name: (file, damage, start of the FAIL line)
 TEXT_CASES = {
     "lef_m8_shape": ("{design}.lef", lef_m8_shape, "{design}.lef has nothing on M8 and M9"),
-    "lef_pin_on_wrong_layer": ("{design}.lef", lef_pin_on_wrong_layer, "{design}.lef: 219 west pins"),
-    "lef_pin_off_edge": ("{design}.lef", lef_pin_off_edge, "{design}.lef: 166 east pins"),
+    "lef_pin_on_wrong_layer": ("{design}.lef", lef_pin_on_wrong_layer, "{design}.lef: {west} west pins"),
+    "lef_pin_off_edge": ("{design}.lef", lef_pin_off_edge, "{design}.lef: {east} east pins"),
     "lef_ground_as_signal": ("{design}.lef", lef_ground_as_signal, "{design}.lef: VSS is USE SIGNAL"),
-    "lef_strap_missing": ("{design}.lef", lef_strap_missing, "{design}.lef: VDD is USE POWER with 21 M7 shapes"),
+    "lef_strap_missing": ("{design}.lef", lef_strap_missing, "{design}.lef: VDD is USE POWER with {straps_left} M7 shapes"),
     "lef_obstruction_hole": ("{design}.lef", lef_obstruction_hole, "{design}.lef: M5 obstruction covers"),
     "lef_cut_short": ("{design}.lef", lef_cut_short, "read-back of {design}.lef did not load"),
     "lef_of_the_tool": ("{design}.lef", lef_of_the_tool, "{design}.lef: M4 obstruction covers 100.00%"),
@@ -246,12 +246,42 @@ def populate(source, target, damaged):
                 os.symlink(os.path.abspath(os.path.join(folder, name)), os.path.join(target, path))
 
 
+def lef_counts(text):
+    """Signal pins on the west and east edges of the intact abstract, and
+    VDD's M7 shapes once the strap case has taken one, as the FAIL lines of
+    those cases give them."""
+    width = float(re.search(r"^\s*SIZE\s+([\d.]+)\s+BY", text, re.M).group(1))
+    counts = {"west": 0, "east": 0, "straps": 0}
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.S | re.M):
+        body = pin.group(2)
+        rects = [[float(value) for value in rect.split()]
+                 for rect in re.findall(r"RECT\s+([-\d.\s]+?)\s*;", body)]
+        if pin.group(1) == "VDD":
+            layer = None
+            for line in body.splitlines():
+                found = re.match(r"\s*LAYER (\S+) ;", line)
+                if found:
+                    layer = found.group(1)
+                elif layer == "M7" and line.strip().startswith("RECT"):
+                    counts["straps"] += 1
+        if "USE SIGNAL" not in body and "USE CLOCK" not in body:
+            continue
+        if any(abs(rect[0]) < 1e-6 for rect in rects):
+            counts["west"] += 1
+        elif any(abs(rect[2] - width) < 1e-6 for rect in rects):
+            counts["east"] += 1
+    counts["straps_left"] = counts.pop("straps") - 1
+    return counts
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
     global SOURCE
     source, cases, design = sys.argv[1:]
     SOURCE = source
+    with open(os.path.join(source, "%s.lef" % design), errors="replace") as handle:
+        counts = lef_counts(handle.read())
     for name, (view, damage, expected) in TEXT_CASES.items():
         view = view.format(design=design)
         folder = os.path.join(cases, name)
@@ -264,7 +294,7 @@ def main():
         with open(os.path.join(folder, view), "w") as handle:
             handle.write(damaged)
         with open(os.path.join(folder, "expected"), "w") as handle:
-            handle.write(expected.format(design=design))
+            handle.write(expected.format(design=design, **counts))
     view = "%s.gds" % design
     for name, (damage, expected) in GDS_CASES.items():
         folder = os.path.join(cases, name)

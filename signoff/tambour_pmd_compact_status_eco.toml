@@ -41,12 +41,11 @@ plusargs = ["+ring_period_ns=10", "+ring_period_ns=40", "+ring_period_ns=100", "
 [frozen]
 start = "build/compact/flow/final.def"
 keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
-# the ten gates of the old cones that the ECO removes, and its seven new flops
+# the nine gates of the old cones that the ECO removes, and its seven new flops
 except = ["_33339_", "_33767_", "_33769_", "_33771_", "_33773_", "_33775_", "_33777_", "_54641_", "_54647_",
-  "rebuffer2878",
   "u_regring.u_core_link.ring_edges*", "u_regring.u_core_link.tick_seen*", "u_regring.u_core_link.u_tick_sync.*",
   "u_regring.u_node.ring_tick*"]
-reason = "a functional ECO on the compact's routed layout: the new cells sit in free sites and no start cell moves; the ten gates that the new cones replace are removed, and the seven new flops hang on existing clock leaves, so these are the exceptions; pins and outline are as released in 1.2"
+reason = "a functional ECO on the compact's routed layout: the new cells sit in free sites and no start cell moves; the nine gates that the new cones replace are removed, and the seven new flops hang on existing clock leaves, so these are the exceptions; pins and outline are as released in 1.2"
 
 # The ECO's own targets, set from its plan (make VARIANT=compact
 # status-plan) before it runs
@@ -59,16 +58,15 @@ max = 35
 [[goal]]
 figure = "cells_moved"
 max = 0
-# cells_removed: the nine gates of the old cones of 1.5 and the inverter
-# that the compact's setup repair put behind one of them, which nothing
+# cells_removed: the nine gates of the old cones, as in 1.5, which nothing
 # else reads.
 [[goal]]
 figure = "cells_removed"
-max = 10
+max = 9
 # nets_rerouted: the 70 nets that the ECO touches (35 of them new: the
 # starts of the cones, the old D and enable nets, the removed gates' inputs,
 # the scan links and scan enables of the seven insertions and the two clock
-# leaves), the 10 nets of the removed gates, and up to five that the router
+# leaves), the 9 nets of the removed gates, and up to six that the router
 # moves aside.
 [[goal]]
 figure = "nets_rerouted"
