@@ -57,7 +57,15 @@ register, and the SRAM gates' enables 568.8 ps of setup and 71.9 ps of
 hold; the ratios are 36.6% and 4.5% (38.5% and 6.8% with random data);
 shift hold is 10.8 and 4.4 ps at SS and FF; the 46 islands overlap nothing
 and every register is within 21.6 um of one; and the SRAM sees the same
-edges at which its enable is 1 in both RTLs, through resets and scan.
+edges at which its enable is 1 in both RTLs, through resets and scan. Rows 69 to 73 come
+from the review of the status ECO on the compact derivative (run R40),
+which worked a new cell far from its loads, a new flop on a clock leaf,
+the chains after the joins, a rerouted net across an SRAM channel and the
+status bench at 10 and 100 ns through the requirements, the
+specification's section and the first ECO run's layout, with the timer
+scripts of ``scripts/review_compact_status`` on sign-off's parasitics. The
+leaves' slew (48.6 ps at SS against 320 ps), the chains, the shift timing
+of every new link and the bench held.
 
 .. list-table::
    :header-rows: 1
@@ -769,3 +777,54 @@ edges at which its enable is 1 in both RTLs, through resets and scan.
      - The delay cells are freed for hold repair alone
        (``hold_cells_free``).
      - ``make check-floorplan`` (runs R35 and R36).
+   * - 69
+     - In the first ECO run on the compact, ``u_tick_sync.stage1`` joined
+       chain 2 and drove a 92.7 um scan link through an SRAM channel: 11.7 fF,
+       122 ps slew and 120.5 ps clock-to-output at SS against 71.4 ps for
+       the other first stages, so about 60 ps less settling time.
+     - medium
+     - The compact's ECO stitches the synchronizer's two stages together
+       and hangs no link on a synchronizer's first stage
+       (``eco/status_compact.tcl``): 1.5 fF, 32.7 ps, 72.4 ps.
+     - Run R41, ``scripts/review_compact_status/sync.tcl``.
+   * - 70
+     - The core reset's 16 new pins hung on the reset tree's root inverter
+       (``_07658_``), whose slew rose from 82 to 155 ps at SS, and a path
+       through it to a unit gate enable lost 29.9 ps. 1.5's rule takes the
+       nearest driver, and the root stood 0.7 um nearer than its buffer.
+     - medium
+     - A deeper net whose driver stands within 3 um of the nearest wins
+       (``eco_start_tie``): the new pins hang on ``net764``, and the path
+       keeps 170.0 ps against 175.6 ps on 1.2.
+     - Run R41, ``reports/eco_plan.txt`` (starts),
+       ``reports/eco_nets.tsv``.
+   * - 71
+     - The plan counted three long scan links where there were six (in and
+       out of each far insertion), and the link into ``tick_seen`` loaded
+       the decoder port register ``dec_rd_data[23]``, whose output path fell
+       from 210.6 to 139.4 ps at SS.
+     - medium
+     - No link follows a register whose output reaches a port, and the
+       insertion is chosen by the link in and out together. The
+       specification counts the links in and out. The output path is back
+       at 210.6 ps.
+     - Run R41, ``scripts/review_compact_status/nets.tcl``.
+   * - 72
+     - The six new sinks on ``clknet_leaf_23_core_clk`` delay its old sinks
+       by 6.6 to 7.0 ps at SS and 2.6 to 3.8 ps at FF, which takes hold on
+       ``pointers_ready/SI`` at FF from 7.2 to 2.7 ps, the block's worst.
+       The plan's "most sinks on a leaf" named no limit, since none is set.
+     - low
+     - None: hold is met, and a hold cell would be one more change. The
+       specification says the leaf's slew and arrival count, not fan-out.
+     - Sign-off (run R41), ``scripts/review_compact_status/leaf_hold.tcl``.
+   * - 73
+     - The ECO's report kept the last path group's slack (``ring_tick``'s
+       crossing path, 781.6 ps, shown as 9,562.6), left scan-in paths out of
+       the new registers' hold (``u_tick_sync.q`` 53.3 against 18.6 ps at
+       FF) and counted 70 rerouted nets where the router moved 73.
+     - low
+     - The report takes the worst group and both the D and SI pins of a
+       new register. Sign-off's ``nets_rerouted`` counts the nets that the
+       router moves aside.
+     - ``reports/eco.txt`` of run R41.

@@ -768,9 +768,8 @@ report_line $out ""
 report_line $out "timing at the new registers (own extraction):"
 foreach corner {ss ff} {
   foreach name [dict keys $new_registers] {
-    set pin [get_pins $name/D]
-    set hold ""
-    set setup ""
+    # the data pin and the scan link into the flop
+    set pin [get_pins [list $name/D $name/SI]]
     set hold [worst_path_slack [find_timing_paths -to $pin -path_delay min -scene $corner -group_path_count 1]]
     set setup [worst_path_slack [find_timing_paths -to $pin -path_delay max -scene $corner -group_path_count 1]]
     if {[catch {format %.1f [get_property [get_pins $name/CLK] arrival_max_rise]} arrival]} { set arrival "not read" }

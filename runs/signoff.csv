@@ -63,20 +63,20 @@ tambour_pmd_compact_status_eco,bench_partial_start_ns,9322.5
 tambour_pmd_compact_status_eco,bench_subcarriers_per_cycle,1
 tambour_pmd_compact_status_eco,bench_workload_end_ns,26676.6
 tambour_pmd_compact_status_eco,bench_workload_start_ns,642.292
-tambour_pmd_compact_status_eco,cell_area_um2,4987.44
+tambour_pmd_compact_status_eco,cell_area_um2,4987.48
 tambour_pmd_compact_status_eco,core_area_um2,27179.2
 tambour_pmd_compact_status_eco,die_area_um2,28696.2
 tambour_pmd_compact_status_eco,excepted_endpoints,11842
 tambour_pmd_compact_status_eco,exceptions,21
-tambour_pmd_compact_status_eco,hold_slack_ns,0.003119
+tambour_pmd_compact_status_eco,hold_slack_ns,0.002701
 tambour_pmd_compact_status_eco,max_delays_ns,10.9042
 tambour_pmd_compact_status_eco,period_ns,0.9042
-tambour_pmd_compact_status_eco,power_mw,55.6869
-tambour_pmd_compact_status_eco,setup_slack_ns,0.06535
+tambour_pmd_compact_status_eco,power_mw,55.6861
+tambour_pmd_compact_status_eco,setup_slack_ns,0.065364
 tambour_pmd_compact_status_eco,synth_cells,27933
 tambour_pmd_compact_status_eco,throughput_per_planned_rate,1
 tambour_pmd_compact_status_eco,timed_endpoints,30649
-tambour_pmd_compact_status_eco,wire_length_um,306038
+tambour_pmd_compact_status_eco,wire_length_um,306024
 tambour_pmd_eco,bench_between_beats_hold,1
 tambour_pmd_eco,bench_combiner_lanes,4
 tambour_pmd_eco,bench_cycles,28800
