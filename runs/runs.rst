@@ -422,3 +422,47 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,997 (lp)
      - :doc:`r37_release_1_8`
+   * - R38
+     - 96acd88
+     - status bench at every ring period on the compact's final netlist
+       of 1.2; no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,983 (compact)
+     - :doc:`r38_compact_status_case`
+   * - R39
+     - 96acd88, 6ff80de
+     - first status ECO on the compact's routed layout, to GDS, and its
+       sign-off (``--record``); replaced by R41
+     - +65.4
+     - 0
+     - +3.1
+     - none
+     - 0
+     - 4,987
+     - :doc:`r39_compact_status_eco`
+   * - R40
+     - 6ff80de
+     - review of the compact's status ECO against its first run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`r40_compact_status_review`
+   * - R41
+     - f23cb0d, ecb3793
+     - second status ECO on the compact's layout, full sign-off of
+       ``tambour_pmd_compact_status_eco`` (``--record``), ``SIGNOFF PASS``;
+       own scripts on its layout
+     - +65.4
+     - 0
+     - +2.7
+     - none
+     - 0
+     - 4,987
+     - :doc:`r41_compact_status_signoff`
