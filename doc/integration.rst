@@ -99,12 +99,13 @@ each layout supports:
    * - ``tambour_pmd_spare`` (release 1.6, handed off),
        ``tambour_pmd_status_eco`` (1.5),
        ``tambour_pmd_fast_metal_eco`` (the speed grade's fix of 1.6),
-       ``tambour_pmd_sram64`` (1.7), ``tambour_pmd_lp`` (1.8, handed off)
+       ``tambour_pmd_sram64`` (1.7), ``tambour_pmd_lp`` (1.8, handed off),
+       ``tambour_pmd_compact_status_eco`` (1.9)
      - 64 ``core_clk`` cycles and four ``ring_clk`` edges
      - 100 MHz or slower, without a lower bound (status bench passes from
-       10 to 100 ns, runs R22, R25, R27, R31 and R36)
+       10 to 100 ns, runs R22, R25, R27, R31, R36 and R41)
    * - ``tambour_pmd_eco`` (1.1), ``tambour_pmd`` (1.0),
-       ``tambour_pmd_compact``, ``tambour_pmd_fast``,
+       ``tambour_pmd_compact`` (1.2), ``tambour_pmd_fast``,
        ``tambour_pmd_fast_spare``
      - 64 ``core_clk`` cycles
      - 33.3 to 100 MHz (period up to 30 ns)
@@ -117,8 +118,8 @@ passes on that RTL up to 30 ns and fails from 40 ns at both core clocks,
 and by analysis the limit is about 35 ns at 904.2 ps and 31 ns at
 813.8 ps.
 
-In a four-state simulation of the netlist of release 1.5 or 1.6, or of the
-speed grade's metal-only ECO, let the ring
+In a four-state simulation of the netlist of release 1.5 or 1.6, of the
+speed grade's metal-only ECO or of the compact's status ECO, let the ring
 reset take effect before ``core_rst_n`` rises, or start the registers at
 random values. With the core out of reset first, ``ring_tick`` is still
 unknown when the core counts its changes, and ``STATUS`` and ``ERRORS`` read
@@ -460,6 +461,44 @@ SS). The port timing of the derivative's models stands in its own
 ``port_timing.txt``; its ``scan_en`` hold margin is +66.2, +41.0 and
 +30.5 ps at SS, TT and FF.
 
+With the status ECO
+~~~~~~~~~~~~~~~~~~~
+
+``tambour_pmd_compact_status_eco`` (release 1.9) is the compact's routed
+layout with the status fix of 1.5, so that the status handshake after a
+short core reset holds at any ``ring_clk`` period from 10 to 100 ns. Its
+outline, pins, pin order, abstract, grid and port budgets are the
+compact's, and a top built for the compact takes it in the same place. Its
+views come from ``make VARIANT=compact BUILD=build/compact
+CHECK_DIR=build/compact/status_eco/flow CHECK_OUT=build/compact/status_eco
+CHECK_PARASITICS=build/signoff/tambour_pmd_compact_status_eco/parasitics
+views`` into ``build/compact/status_eco/views``. What changes against 1.2:
+
+- Cells: 35 added in free sites of the register ring's corner at the east
+  end (seven scan flops, 22 gates and six inverters, named
+  ``u_regring.u_core_link.ring_edges*``, ``tick_seen``, ``u_tick_sync.*``,
+  ``u_regring.u_node.ring_tick`` and ``eco_status_*``), and nine removed
+  (``_33339_``, ``_33767_``, ``_33769_``, ``_33771_``, ``_33773_``,
+  ``_33775_``, ``_33777_``, ``_54641_`` and ``_54647_``). No other cell
+  moved, and 81 nets were routed again.
+- Scan: the chain file (``tambour_pmd_scan_chains.tsv``) changes. Chains 0,
+  2 and 5 grow to 485 flops, 6 and 8 to 486, and chain 11 to 146, and
+  ``scan_out`` changes polarity on chains 0, 2, 5, 6 and 11. A tester
+  program written for 1.2's chains must be regenerated from the new file.
+- Clocks: the ``core_clk`` registers arrive at a mean of 239.6 / 147.7 ps
+  at SS / FF, latest 251.4 / 160.8 ps and skew 24.0 / 21.9 ps, against
+  239.5 / 147.6, 250.1 / 160.8 and 22.8 / 22.0 ps (run R41, sign-off's
+  parasitics). ``ring_clk`` is within 2 ps of 1.2's.
+- Port timing: in the models' port table (``port_timing.txt``), the
+  largest move is the setup margin of ``scan_en`` against ``ring_clk`` at
+  SS, 4,266.2 to 4,260.0 ps. The functional ports move by 0.3 ps at most,
+  and the mean ``core_clk`` register arrival that the budgets count from
+  is 244.1 ps at SS against 244.0 ps (release run R42, sign-off's
+  parasitics of both layouts).
+- Hold at FF inside the block is +2.7 ps against +4.7 ps, and setup is
+  unchanged at +65.4 ps. Sign-off's power is 55.686 mW against 55.674 mW,
+  and the static drop is the same 0.535% and 0.425%.
+
 Speed grade
 -----------
 
@@ -621,7 +660,7 @@ own, an ICGx8DC beside its clock pin, so that the SRAM sees a clock edge
 only when it is enabled. Its GDS merges like 1.6's, and its views come
 from ``make views``.
 
-.. list-table:: Power at TT (mW; SRAM figures and totals are estimates; runs R36 and R25)
+.. list-table:: Power at TT (mW; SRAM figures and totals are estimates; runs R36 and, for 1.6, release run R42)
    :header-rows: 1
 
    * - Load
@@ -634,13 +673,13 @@ from ``make views``.
      - 11.79
      - 2.22
      - 14.01
-     - 11.95
+     - 11.97
      - 3.85
    * - Partial load
      - 4.32
      - 2.16
      - 6.48
-     - 4.36
+     - 4.37
      - 7.26
    * - Idle
      - 0.54
@@ -661,7 +700,7 @@ register arrival, so a top that times the block with its models needs no
 change, but a top balanced by hand for 1.1's arrival sees the registers
 later:
 
-.. list-table:: ``core_clk`` at the registers, sign-off's parasitics (``make clock-report``, runs R36 and R25)
+.. list-table:: ``core_clk`` at the registers, sign-off's parasitics (``make clock-report``, runs R36 and R42)
    :header-rows: 1
 
    * - Figure
@@ -680,7 +719,7 @@ later:
      - 3.6 to 28.7 ps
      - -1.1 to +17.0 ps
 
-.. list-table:: Worst port margins of the models against the budgets, ps (``make views``, runs R36 and R25)
+.. list-table:: Worst port margins of the models against the budgets, ps (``make views``, runs R36 and R42)
    :header-rows: 1
 
    * - Class and check
@@ -688,32 +727,36 @@ later:
      - 1.6, SS / FF
    * - ``rx_`` input setup
      - 148.6 / 319.6
-     - 173.5 / 326.9
+     - 173.5 / 326.0
    * - ``rx_`` input hold
      - 26.7 / 14.3
-     - 31.5 / 11.8
+     - 30.3 / 11.1
    * - ``dec_`` input setup
      - 281.9 / 343.3
-     - 285.5 / 347.4
+     - 287.6 / 348.2
    * - ``dec_`` input hold
      - 48.0 / 24.0
-     - 48.8 / 22.9
+     - 48.0 / 22.4
    * - ``dec_`` output setup
      - 131.5 / 279.3
-     - 155.6 / 284.1
+     - 161.0 / 286.7
    * - ``dec_`` output hold
      - 110.7 / 62.3
-     - 99.8 / 49.7
+     - 100.1 / 50.1
    * - ``ring_in_`` input hold
      - 41.2 / 19.2
-     - 44.7 / 20.3
+     - 44.9 / 20.3
    * - ``ring_out_`` output hold
      - 79.4 / 38.2
-     - 80.3 / 38.5
+     - 79.7 / 38.2
 
-Every margin stays positive. The ``dec_`` outputs lose 24 ps of setup
+Every margin stays positive. The ``dec_`` outputs lose 30 ps of setup
 margin at SS and the ``rx_`` inputs 25 ps, since the registers are clocked
-later, and gain hold margin for the same reason. The static drop is 0.38%
+later, and gain hold margin for the same reason. The 1.6 figures are those
+of the release run R42 on 1.6's layout. Release 1.8 had given them from the
+working build, whose views differ by up to 5.4 ps (the ``dec_`` output
+setup margin read 155.6 ps there against 161.0 ps here); which extraction
+those views read was not kept. The static drop is 0.38%
 on VDD and 0.35% on VSS against 0.34% and 0.33% for 1.6 (sign-off, runs R36
 and R25), and the spare list has the columns of 1.6's with the island's
 place last.

@@ -422,7 +422,8 @@ copy of a new word, which also sets ``CORE_RESET``, comes no earlier than 64
 ``core_clk`` cycles later, and no later than ``4 Tr`` after the later of
 those 64 cycles and ``5 Tr`` (``Tr`` is the ``ring_clk`` period), at any
 ``ring_clk`` period of 10 ns or longer. Release 1.1, the compact derivative
-and the speed grade end the wait after the 64 cycles alone, so they need a
+of 1.2 and the speed grade before its metal-only ECO end the wait after the
+64 cycles alone, so they need a
 ``ring_clk`` period of 30 ns or shorter (see :doc:`specification`, Register
 ring and crossings). A ring reset clears
 ``STATUS`` to 0 until the next copy.

@@ -9,6 +9,146 @@ bars by its release run. The README gives the tag, commit and run of each
 release, the targets of the layout handed off and the state of every
 configuration. The newest release comes first here.
 
+Release 1.9
+-----------
+
+Release 1.9 adds ``tambour_pmd_compact_status_eco``: the compact
+derivative's routed layout of 1.2 with the status fix of 1.5, as a
+functional ECO in its outline and pins. The hand-off stays
+``tambour_pmd_lp``, and the ten earlier layouts are unchanged. The compact
+had kept 1.1's 64-cycle settling wait, and the status bench on its final
+netlist of 1.2 fails from a 40 ns ring period at 904.2 ps and from 80 ns at
+a 2 ns core clock (run R38). ``make VARIANT=compact status-eco`` applies
+``eco/status_wait.patch`` to a copy of the RTL, synthesizes it with the
+compact's settings and builds the changed cones into the compact's routed
+database with the scripts of 1.5 (specification, Status ECO, On the
+compact derivative). ``make VARIANT=compact status-plan`` writes the ECO's
+decisions before it runs, and the goals were set from them.
+
+The first ECO run (R39) signed off, but its review (R40, design review rows
+69 to 73) found a synchronizer's first stage driving a 93 um scan link, the
+core reset's new pins on the reset tree's root and a scan link on a
+decoder port register that cost its output path 71 ps. The second run
+(R41) stitches by the link in and out together, keeps the synchronizer's
+stages together, hangs no link on a first stage or a port register and
+takes a deeper start net within 3 um (``eco/status_compact.tcl``). 1.5's
+ECO keeps its own rules and DEF. R41 signed the layout off with
+``--record``, and release run R42 signed off all eleven configurations
+from a clean checkout of the tagged commit.
+
+.. image:: images/compact_status_eco.png
+   :width: 480
+   :alt: Routed layout of tambour_pmd_compact_status_eco with the ECO's new cells marked
+
+.. list-table:: ``tambour_pmd_compact_status_eco`` against the compact of 1.2 (runs R38, R41 and R42)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.9
+   * - Status bench, ring 10 to 100 ns, core 904.2 ps and 2 ns
+     - fails from 40 ns (80 ns at 2 ns)
+     - passes at every period, on the RTL and the final netlist
+   * - First ``STATUS`` copy after a core reset
+     - 64 ``core_clk`` cycles after the reset ends
+     - 64 cycles and four ring edges
+   * - Cells placed; synthesized
+     - 32,427; 28,020
+     - 32,453 (35 added, 9 removed, 0 moved); 27,933 from the patched RTL
+   * - Chain lengths
+     - 484 to 485 and 145
+     - 485 to 486 and 146
+   * - Nets routed again
+     - none
+     - 81
+   * - Setup, SS; hold, FF
+     - +65.4 ps; +4.7 ps
+     - +65.4 ps; +2.7 ps
+   * - Sign-off power
+     - 55.674 mW
+     - 55.686 mW
+   * - ``core_clk`` register skew and insertion, SS
+     - 22.8 ps, 250.1 ps
+     - 24.0 ps, 251.4 ps
+   * - Partial and idle over full load (with random data)
+     - 36.40%, 4.41% (40.66%, 9.50%)
+     - 36.47%, 4.51% (40.72%, 9.58%)
+   * - ``core_clk`` flops behind clock gates; SLVT share
+     - 98.80%; 6.40%
+     - 98.69%; 6.39%
+   * - Static drop, VDD and VSS
+     - 0.535%, 0.425%
+     - 0.535%, 0.425%
+
+.. list-table:: Status bench on the compact's final netlists (``make VARIANT=compact status-case-released`` and ``status-bench-final``, runs R38 and R41)
+   :header-rows: 1
+
+   * - ``core_clk``
+     - 1.2, passes
+     - 1.2, fails
+     - 1.9, passes
+     - 1.9, fails
+   * - 904.2 ps
+     - 10 to 30 ns
+     - 40 to 100 ns
+     - 10 to 100 ns
+     - none
+   * - 2 ns
+     - 10 to 70 ns
+     - 80 to 100 ns
+     - 10 to 100 ns
+     - none
+
+The integration notes (Compact derivative) give what a top sees change.
+
+Weaknesses of 1.9:
+
+- Hold at FF is +2.7 ps against +4.7 ps on 1.2. The six new flops on
+  ``clknet_leaf_23_core_clk`` delay its other sinks by up to 7 ps at SS
+  and 3.8 ps at FF, and ``pointers_ready``'s scan input loses the most
+  (design review row 72). No hold cell was added.
+- Three new scan links run 68 to 104 um from the register ring into the
+  soft buffer, since the chains that must grow to stay within one flop of
+  each other have no flop near the ring. Their shift timing holds.
+- The ECO's report counts the nets that it routes (70) and not those that
+  the router moves aside; sign-off counts 81 in all.
+- The ECO's own settings for the compact are a second rule set beside
+  1.5's. 1.5's layout would take other links and starts under them, so its
+  ECO keeps the first set.
+- Five layouts keep the 64-cycle wait as released (README, Closed and
+  open), and their ``ring_clk`` must stay at 30 ns or less.
+- Weaknesses of 1.8 carry over, except that the 1.6 figures in the
+  integration notes now come from the release run.
+
+Commands of 1.9
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make VARIANT=compact status-eco``
+     - The status ECO on the compact's routed layout, to GDS, in
+       ``build/compact/status_eco/flow`` (reports ``eco.txt``,
+       ``eco_cells.tsv``, ``eco_nets.tsv`` and ``eco_scan.tsv``).
+       ``make VARIANT=compact status-equivalence`` proves its netlist equal
+       to the patched RTL.
+   * - ``make status-plan``, ``make VARIANT=compact status-plan``
+     - The ECO's decisions on 1.1's or the compact's layout, with the free
+       sites around each new cell, before anything is placed
+       (``reports/eco_plan.txt``).
+   * - ``make VARIANT=compact status-case-released``,
+       ``make VARIANT=compact status-bench-final``
+     - The status bench at every ring period on the compact's final netlist
+       of 1.2, where it must fail, and on the ECO's final netlist, where it
+       must pass.
+   * - ``make eco-timing-flops-case``
+     - The ``scan_en`` table's verdict with the ECO's new flops left out of
+       the count, which must fail.
+   * - ``make VARIANT=compact status-picture``
+     - The picture of the ECO's layout with its new cells marked.
+
 Release 1.8
 -----------
 

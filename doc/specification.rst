@@ -464,7 +464,8 @@ again. The toggle costs one ``ring_clk`` flop and six ``core_clk`` flops on
 the free clock.
 
 Release 1.1 and the two layouts built from its RTL, the compact derivative
-and the speed grade, wait for the 64 cycles alone. From the core edge at
+and the speed grade, wait for the 64 cycles alone, as released; their
+status ECOs (Status ECO) add the four ring edges. From the core edge at
 which the shortest reset takes effect to the edge that latches the first
 new word there are 81 core cycles (17 of reset, 64 of wait). The last stale
 copy lands up to two ring periods after the request falls, and its

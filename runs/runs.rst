@@ -466,3 +466,15 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,987
      - :doc:`r41_compact_status_signoff`
+   * - R42
+     - 2e4748e
+     - release 1.9: sign-off of all eleven configurations with the
+       release bars, own scripts and the drop maps, clean checkout; all
+       eleven pass
+     - +65.4 (compact status ECO)
+     - 0
+     - +2.7 (compact status ECO)
+     - none
+     - 0
+     - 4,987 (compact status ECO)
+     - :doc:`r42_release_1_9`
