@@ -245,17 +245,27 @@ The equalized symbol and the MMSE gain carry 10 fractional bits:
    T4 = 2 * T2
 
 1264 is ``2/sqrt(42)`` in 12 fractional bits. The standard's 64QAM mapping
-(section 7.1.4) puts bits ``b0, b2, b4`` on the I axis and ``b1, b3, b5`` on
-the Q axis. The max-log distance terms are, for the I axis with
-``A = |XI|``:
+(3GPP TS 36.211, section 7.1.4) puts bits ``b0, b2, b4`` on the I axis and
+``b1, b3, b5`` on the Q axis, and the points of one axis lie at odd
+multiples of ``u = T2 / 2``. A max-log term is the squared distance from
+``XI`` to the nearest point whose bit is 1, less that to the nearest point
+whose bit is 0, divided by ``4u``. With ``A = |XI|`` and ``S = sign(XI)``
+the I axis gives:
 
 .. code-block:: text
 
-   D0 = XI
-   D2 = T4 - A
-   D4 = T2 - |T4 - A|
+   A in              D0                  D2            D4
+   0 to T2           XI                  3*T2 - 2*A    T2 - |T4 - A|
+   T2 to T4          2*XI - T2*S         T4 - A        T2 - |T4 - A|
+   T4 to 3*T2        3*XI - 3*T2*S       T4 - A        T2 - |T4 - A|
+   above 3*T2        4*XI - 6*T2*S       5*T2 - 2*A    T2 - |T4 - A|
 
-and likewise ``D1, D3, D5`` from ``XQ``. A positive term favours a 0 bit.
+``D1, D3, D5`` come from ``XQ`` in the same way. A positive term favours a
+0 bit. The pieces meet at the thresholds, so a value on a threshold takes
+either row. Every term is exact in integers: ``D0`` lies within ``+-2^17``
+(19 bits signed), ``D2`` within ``+-2^16`` and ``D4`` within ``+-2^15``. For
+example, ``XI = 948`` with ``T2 = 271`` gives ``D0 = 2166``, ``D2 = -541``
+and ``D4 = -135``.
 
 The LLR scale is ``s = d * q = 1 + SINR`` times the constant ``4/sqrt(42)``
 held in ``G``. It is never formed as ``1 - mu``, because a rounded ``R`` can
@@ -267,7 +277,9 @@ change sign. With ``SM = (dm * G) >> 12`` (632 to 2527) and
 
    LLRb = sat(rha(Db * SM, sh), -7, 7)           b = 0 to 5
 
-``sh`` lies between 4 and 36, and for ``sh`` of 28 or more the result is 0.
+``sh`` lies between 4 and 21 when ``noise_var > 0``, since ``d >= 256 *
+noise_var``. A term of ``2^15`` or more gives +7 or -7, because ``SM`` is at
+least 632, so the RTL carries each term's magnitude clamped to ``2^15``.
 Two special cases come first:
 
 - ``d = 0`` gives all six LLRs 0;

@@ -119,6 +119,34 @@ package tambour_pmd_model_pkg;
     else $error("reciprocal exponent %0d of %0d out of range", exp, x);
   endfunction
 
+  // Max-log distance terms of one axis (3GPP TS 36.211, section 7.1.4): the
+  // squared distance to the nearest point whose bit is 1 less that to the
+  // nearest point whose bit is 0, over 4u, where the points lie at odd
+  // multiples of u = T2 / 2. A positive term favours a 0 bit. The pieces
+  // meet at the thresholds T2, T4 and 3*T2.
+  function automatic void model_distances(input longint x, input longint t2,
+                                          output longint d_sign, output longint d_middle,
+                                          output longint d_inner);
+    longint a;
+    longint s;
+    a = (x < 0) ? -x : x;
+    s = (x < 0) ? -1 : 1;
+    if (a <= t2) begin
+      d_sign = x;
+      d_middle = 3 * t2 - 2 * a;
+    end else if (a <= 2 * t2) begin
+      d_sign = 2 * x - s * t2;
+      d_middle = 2 * t2 - a;
+    end else if (a <= 3 * t2) begin
+      d_sign = 3 * x - s * 3 * t2;
+      d_middle = 2 * t2 - a;
+    end else begin
+      d_sign = 4 * x - s * 6 * t2;
+      d_middle = 5 * t2 - 2 * a;
+    end
+    d_inner = t2 - ((2 * t2 - a < 0) ? a - 2 * t2 : 2 * t2 - a);
+  endfunction
+
   // demapper, with the six distance terms
   function automatic void model_llrs_detail(input logic [47:0] y_re, input logic [47:0] y_im,
                                             input logic [47:0] h_re, input logic [47:0] h_im,
@@ -137,7 +165,6 @@ package tambour_pmd_model_pkg;
     longint xq;
     longint mu;
     longint t2;
-    longint t4;
     longint gain;
     longint scale;
     int shift;
@@ -168,15 +195,10 @@ package tambour_pmd_model_pkg;
       mu = 2047;
     end
     t2 = (mu * 1264 + 2048) >> 12;
-    t4 = 2 * t2;
 
-    // max-log distance terms
-    distance[0] = xi;
-    distance[2] = t4 - ((xi < 0) ? -xi : xi);
-    distance[4] = t2 - ((distance[2] < 0) ? -distance[2] : distance[2]);
-    distance[1] = xq;
-    distance[3] = t4 - ((xq < 0) ? -xq : xq);
-    distance[5] = t2 - ((distance[3] < 0) ? -distance[3] : distance[3]);
+    // max-log distance terms: bit b0 from XI, b1 from XQ, and so on
+    model_distances(xi, t2, distance[0], distance[2], distance[4]);
+    model_distances(xq, t2, distance[1], distance[3], distance[5]);
 
     // zero noise saturates by sign
     if (noise_var == 0) begin
@@ -198,13 +220,11 @@ package tambour_pmd_model_pkg;
     assert (scale >= 632 && scale <= 2527)
     else $error("scale SM %0d out of range", scale);
     shift = 29 + int'(q_exp) - int'(r_exp);
-    assert (shift >= 4 && shift <= 36)
+    assert (shift >= 4 && shift <= 21)
     else $error("LLR shift %0d out of range", shift);
 
     for (int b = 0; b < 6; b++) begin
       llr = model_sat(model_rha(distance[b] * scale, shift), -7, 7);
-      assert (shift < 28 || llr == 0)
-      else $error("LLR %0d is %0d with shift %0d", b, llr, shift);
       llrs[4*b+:4] = llr[3:0];
     end
   endfunction

@@ -1,6 +1,6 @@
 // Soft demapper: equalized symbol z*R and MMSE gain p*R, the max-log distance
-// terms of 64QAM against thresholds scaled by mu, and six LLRs D*SM rounded half
-// away from zero and saturated to +-7. The axes are carried as magnitude and
+// terms of 64QAM (the nearest point with each bit value, thresholds scaled by
+// mu), and six LLRs D*SM rounded half away from zero and saturated to +-7. The axes are carried as magnitude and
 // sign from the first stage on, because every later step works on |XI| and |XQ|.
 // A zero noise variance selects a shift of 0, and because SM is at least 632
 // every nonzero term then saturates. A zero d clears the scale, which gives
@@ -296,39 +296,64 @@ module tambour_demapper
     subframe_3 <= subframe_2;
   end
 
-  // stage 4: distance terms as magnitude and sign
-  // D0 = X, D2 = T4 - A and D4 = T2 - |T4 - A|, where D4 is 3*T2 - A above T4
-  // and A - T2 below it.
+  // stage 4: max-log distance terms as magnitude and sign, with A = |X|
+  //   D0 = X for A <= T2, 2X - T2 up to T4, 3X - 3*T2 up to 3*T2, 4X - 6*T2 above,
+  //        each of the sign of X;
+  //   D2 = 3*T2 - 2A for A <= T2, T4 - A up to 3*T2, 5*T2 - 2A above;
+  //   D4 = T2 - |T4 - A|, which is 3*T2 - A above T4 and A - T2 below it.
+  // The terms meet at the thresholds, so a level on one takes either side.
+  // A magnitude above 2^15 is clamped to 2^15: with SM at least 632 and a
+  // shift of at most 21 such a term gives +-7 either way.
+  localparam logic [17:0] MAGNITUDE_LIMIT = 18'd32768;
+
   logic [5:0][15:0] magnitude;
   logic [5:0]       negative;
-  logic [15:0]      threshold_two;
-  logic [15:0]      threshold_four;
-  logic [15:0]      threshold_six;
+  logic [17:0]      threshold_two;
+  logic [17:0]      threshold_four;
+  logic [17:0]      threshold_six;
 
-  assign threshold_two = 16'(threshold_two_3);
-  assign threshold_four = 16'({threshold_two_3, 1'b0});
-  assign threshold_six = 16'(threshold_six_3);
+  assign threshold_two = 18'(threshold_two_3);
+  assign threshold_four = 18'({threshold_two_3, 1'b0});
+  assign threshold_six = 18'(threshold_six_3);
+
+  function automatic logic [15:0] clamp(input logic [17:0] value);
+    return value > MAGNITUDE_LIMIT ? MAGNITUDE_LIMIT[15:0] : value[15:0];
+  endfunction
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_distance
-    logic [15:0] level;
+    logic [17:0] level;
+    logic [17:0] level_two;
+    logic        above_two;
     logic        above_four;
-    logic        below_two;
     logic        above_six;
+    logic [17:0] sign_term;
+    logic [17:0] middle_term;
 
-    assign level = amplitude_3[axis];
+    assign level = 18'(amplitude_3[axis]);
+    assign level_two = {level[16:0], 1'b0};
+    assign above_two = level > threshold_two;
     assign above_four = level > threshold_four;
-    assign below_two = level < threshold_two;
     assign above_six = level > threshold_six;
 
-    assign magnitude[axis] = level;
+    assign sign_term = above_six  ? {level[15:0], 2'b00} - {threshold_six[16:0], 1'b0}
+                     : above_four ? level + level_two - threshold_six
+                     : above_two  ? level_two - threshold_two
+                     :              level;
+    assign magnitude[axis] = clamp(sign_term);
     assign negative[axis] = negative_3[axis];
 
-    assign magnitude[axis+2] = above_four ? level - threshold_four : threshold_four - level;
+    assign middle_term = above_six  ? level_two - threshold_four - threshold_six
+                       : above_four ? level - threshold_four
+                       : above_two  ? threshold_four - level
+                       :              threshold_six - level_two;
+    assign magnitude[axis+2] = clamp(middle_term);
     assign negative[axis+2] = above_four;
 
-    assign magnitude[axis+4] = above_four ? (above_six ? level - threshold_six : threshold_six - level)
-                                          : (below_two ? threshold_two - level : level - threshold_two);
-    assign negative[axis+4] = above_four ? above_six : below_two;
+    assign magnitude[axis+4] = above_four ? (above_six ? level[15:0] - threshold_six[15:0]
+                                                       : threshold_six[15:0] - level[15:0])
+                                          : (above_two ? level[15:0] - threshold_two[15:0]
+                                                       : threshold_two[15:0] - level[15:0]);
+    assign negative[axis+4] = above_four ? above_six : !above_two;
   end
 
   logic [5:0][15:0] magnitude_4;

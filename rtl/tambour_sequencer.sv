@@ -232,7 +232,7 @@ module tambour_sequencer
       out_flush <= flush_now | close_word;
       event_short_symbol <= pop & head_first & counting & !symbol_full;
       event_long_symbol <= pop & !head_first & counting & symbol_full;
-      event_index_range <= pop & head_first & !index_ok;
+      event_index_range <= pop & head_first & running & !index_ok;
     end
   end
 

@@ -389,14 +389,14 @@ module model_checks;
       mismatch("y = h, noise 0");
     end
     model_llrs_detail(full, full, full, full, 16'd1, llrs, distance);
-    if (llrs != six_llrs(7, 0, -7, 7, -7, -7) || distance[0] != 1024 || distance[2] != -392 ||
-        distance[4] != -76 || distance[1] != 0 || distance[3] != 632 || distance[5] != -316) begin
+    if (llrs != six_llrs(7, 0, -7, 7, -7, -7) || distance[0] != 2200 || distance[2] != -468 ||
+        distance[4] != -76 || distance[1] != 0 || distance[3] != 948 || distance[5] != -316) begin
       mismatch($sformatf("y = h, noise 1: LLRs %s", llr_text(llrs)));
     end
-    if (model_llrs(full, full, full, full, 16'd65535) != six_llrs(1, 0, 0, 1, 0, 0)) begin
+    if (model_llrs(full, full, full, full, 16'd65535) != six_llrs(3, 0, -1, 1, 0, 0)) begin
       mismatch("y = h, noise 65535");
     end
-    if (model_llrs(plus, plus, full, full, 16'd65535) != six_llrs(-1, 0, 0, 1, 0, 0)) begin
+    if (model_llrs(plus, plus, full, full, 16'd65535) != six_llrs(-3, 0, -1, 1, 0, 0)) begin
       mismatch("y = -h, noise 65535");
     end
     model_llrs_detail(plus, zero, full, full, 16'd0, llrs, distance);
@@ -409,7 +409,8 @@ module model_checks;
   endtask
 
   // Noisy 64QAM points at -3 to 30 dB on one to four antennas. The expected
-  // values were worked out separately from the formulas of the specification.
+  // values come from the specification's formulas by known_answers.py, which
+  // model/tests/run.sh runs against this file first.
   function automatic void known_llrs(input logic [47:0] y_re, input logic [47:0] y_im,
                                      input logic [47:0] h_re, input logic [47:0] h_im,
                                      input logic [15:0] noise_var, input logic [23:0] expected,
@@ -425,68 +426,78 @@ module model_checks;
 
   task automatic check_known_llrs();
     known_llrs(48'hffff26031ce8, 48'h074feff97f6f, 48'h000000000c0f, 48'h000000000e35, 16'd84, 24'hb77da7,
-               '{709, -178, -89, 442, 221, -132});
-    known_llrs(48'h9ae292ea9654, 48'h041430af1e27, 48'h0001cec9bde5, 48'h000bd23d9c16, 16'd5621, 24'h00f02f,
-               '{-391, 799, 85, -323, 153, -85});
-    known_llrs(48'hf96fed01403e, 48'hff1fee04ffff, 48'h000000f6e07a, 48'h000000f8e00b, 16'd14, 24'hfe44ef,
-               '{-85, -195, 505, 395, -210, -100});
-    known_llrs(48'h0c3d1f188ef3, 48'hf2a36de87f3a, 48'h000da82d5fb2, 48'h000d1d1c5ff8, 16'd730, 24'h0fe3b0,
-               '{-39, -844, 529, -276, -245, 8});
-    known_llrs(48'h00dfec00dfc3, 48'hfeefd8fcf031, 48'h00001eff2025, 48'h00001900bfeb, 16'd3, 24'hfe2d0b,
-               '{-1299, 87, -777, 435, -516, -174});
-    known_llrs(48'h1f701addaef5, 48'hfb4f2bfeed58, 48'h000082ff7fd8, 48'h0000701a815c, 16'd323, 24'h00f02e,
-               '{-615, 797, -109, -291, 144, -38});
-    known_llrs(48'h00ffebffa062, 48'h005004ffa0bd, 48'h000000000f89, 48'h000000000064, 16'd7, 24'hd0a392,
-               '{286, -1274, 302, -686, -8, -392});
-    known_llrs(48'hfe7fdb05c00e, 48'h01003bf7ffa1, 48'h00000c05002f, 48'h000026f4af9b, 16'd29, 24'hf12f04,
-               '{721, 92, -167, 462, 110, -185});
-    known_llrs(48'h00affa02cffc, 48'h00cfdb009ffd, 48'h000fe9fea00a, 48'h000009fd0012, 16'd1, 24'h21f27c,
-               '{-424, 718, 168, -126, 128, 170});
-    known_llrs(48'hf17033f77fbc, 48'h001f8f01810f, 48'hffb08af66f7c, 48'hf6ff38feb06f, 16'd88, 24'h1100e2,
-               '{591, -484, -49, 58, 222, 213});
-    known_llrs(48'h001ff1012fc7, 48'h001fdf003020, 48'h000000000025, 48'h000000000fd4, 16'd3, 24'h001ffd,
-               '{-884, -333, -372, 179, -116, 77});
-    known_llrs(48'hfeb01efb0010, 48'hfbd015017f90, 48'h027fc5009035, 48'h02bffafdc01b, 16'd4, 24'hf1df9a,
-               '{-744, -943, -162, -361, 129, -70});
-    known_llrs(48'hfeefe9fe5fda, 48'hff5fe8ff4022, 48'h000fe8ffb01c, 48'h00001600e027, 16'd1, 24'heec571,
-               '{67, 1054, 523, -464, -228, -169});
-    known_llrs(48'h010ffefdbffb, 48'h00601300200c, 48'h000ff7fd300d, 48'h00003402300d, 16'd1, 24'hf26337,
-               '{437, 210, 171, 398, 133, -94});
-    known_llrs(48'hfe0039dee3be, 48'he8624300f488, 48'h000000f6b218, 48'h000000fc320e, 16'd2845, 24'h0f0f01,
-               '{933, 65, -651, 217, -510, -76});
-    known_llrs(48'he4e7ff4c0f7b, 48'h5d712c0c93d7, 48'hbe411b00cd7e, 48'h47c39723f10b, 16'd6340, 24'h00f0e1,
-               '{620, -737, -166, -283, 61, -56});
-    known_llrs(48'hfc003504605c, 48'h012008ff2fe6, 48'h000fe8fd8fe7, 48'h00001a02402c, 16'd9, 24'h00ffee,
-               '{-888, -787, -418, -317, -183, -82});
-    known_llrs(48'hfe7001fdb03e, 48'h012005ff8ff5, 48'h000000fed028, 48'h000000fe9019, 16'd1, 24'h00eda7,
-               '{939, -817, -355, -233, -63, 59});
-    known_llrs(48'he5aef129009d, 48'h0671b2011320, 48'h000e3008cf21, 48'h000166feb166, 16'd1220, 24'h000ff1,
-               '{748, -387, -348, 13, -148, 187});
-    known_llrs(48'h31eda8f3713a, 48'h05ffdae0e1fa, 48'hf68059050f4f, 48'h0a6feb041f49, 16'd610, 24'h0fffff,
-               '{-1250, -781, -958, -489, -812, -343});
-    known_llrs(48'h0f51fd0d5274, 48'h06c20b2a9e96, 48'h000482fe3435, 48'h000bc3d6ab50, 16'd1502, 24'h0e3431,
-               '{116, 283, 476, 309, -180, -13});
-    known_llrs(48'h0f4dff22f05a, 48'hdc5239bc02f3, 48'h0000002bd0fb, 48'h000000ec3198, 16'd1386, 24'h0f0ff2,
-               '{929, -377, -487, 65, -266, 156});
+               '{1197, -178, -89, 574, 221, -132});
+    known_llrs(48'h9ae292ea9654, 48'h041430af1e27, 48'h0001cec9bde5, 48'h000bd23d9c16, 16'd5621, 24'h00f04f,
+               '{-544, 1768, 85, -408, 153, -85});
+    known_llrs(48'hf96fed01403e, 48'hff1fee04ffff, 48'h000000f6e07a, 48'h000000f8e00b, 16'd14, 24'hfe46ef,
+               '{-85, -195, 715, 495, -210, -100});
+    known_llrs(48'h0c3d1f188ef3, 48'hf2a36de87f3a, 48'h000da82d5fb2, 48'h000d1d1c5ff8, 16'd730, 24'h0fe590,
+               '{-39, -1680, 774, -276, -245, 8});
+    known_llrs(48'h00dfec00dfc3, 48'hfeefd8fcf031, 48'h00001eff2025, 48'h00001900bfeb, 16'd3, 24'hfe2c09,
+               '{-3630, 87, -1293, 609, -516, -174});
+    known_llrs(48'h1f701addaef5, 48'hfb4f2bfeed58, 48'h000082ff7fd8, 48'h0000701a815c, 16'd323, 24'h00f05d,
+               '{-1086, 1670, -109, -329, 144, -38});
+    known_llrs(48'h00ffebffa062, 48'h005004ffa0bd, 48'h000000000f89, 48'h000000000064, 16'd7, 24'hd09392,
+               '{286, -3332, 310, -1078, -8, -392});
+    known_llrs(48'hfe7fdb05c00e, 48'h01003bf7ffa1, 48'h00000c05002f, 48'h000026f4af9b, 16'd29, 24'hf13f07,
+               '{1332, 92, -167, 647, 110, -185});
+    known_llrs(48'h00affa02cffc, 48'h00cfdb009ffd, 48'h000fe9fea00a, 48'h000009fd0012, 16'd1, 24'h21f27b,
+               '{-552, 1266, 168, -126, 128, 170});
+    known_llrs(48'hf17033f77fbc, 48'h001f8f01810f, 48'hffb08af66f7c, 48'hf6ff38feb06f, 16'd88, 24'h1100d4,
+               '{960, -697, -49, 58, 222, 213});
+    known_llrs(48'h001ff1012fc7, 48'h001fdf003020, 48'h000000000025, 48'h000000000fd4, 16'd3, 24'h001efa,
+               '{-2000, -410, -488, 179, -116, 77});
+    known_llrs(48'hfeb01efb0010, 48'hfbd015017f90, 48'h027fc5009035, 48'h02bffafdc01b, 16'd4, 24'hf1df99,
+               '{-1359, -2026, -162, -431, 129, -70});
+    known_llrs(48'hfeefe9fe5fda, 48'hff5fe8ff4022, 48'h000fe8ffb01c, 48'h00001600e027, 16'd1, 24'heea771,
+               '{67, 2446, 751, -633, -228, -169});
+    known_llrs(48'h010ffefdbffb, 48'h00601300200c, 48'h000ff7fd300d, 48'h00003402300d, 16'd1, 24'hf27337,
+               '{570, 210, 171, 492, 133, -94});
+    known_llrs(48'hfe0039dee3be, 48'he8624300f488, 48'h000000f6b218, 48'h000000fc320e, 16'd2845, 24'h0f0f03,
+               '{2886, 65, -1161, 293, -510, -76});
+    known_llrs(48'he4e7ff4c0f7b, 48'h5d712c0c93d7, 48'hbe411b00cd7e, 48'h47c39723f10b, 16'd6340, 24'h00f0d3,
+               '{1179, -1586, -166, -339, 61, -56});
+    known_llrs(48'hfc003504605c, 48'h012008ff2fe6, 48'h000fe8fd8fe7, 48'h00001a02402c, 16'd9, 24'h00ffcb,
+               '{-2142, -1738, -601, -399, -183, -82});
+    known_llrs(48'hfe7001fdb03e, 48'h012005ff8ff5, 48'h000000fed028, 48'h000000fe9019, 16'd1, 24'h00ed97,
+               '{2004, -1575, -418, -233, -63, 59});
+    known_llrs(48'he5aef129009d, 48'h0671b2011320, 48'h000e3008cf21, 48'h000166feb166, 16'd1220, 24'h000ff3,
+               '{1792, -574, -496, 13, -148, 187});
+    known_llrs(48'h31eda8f3713a, 48'h05ffdae0e1fa, 48'hf68059050f4f, 48'h0a6feb041f49, 16'd610, 24'h0ffedb,
+               '{-4124, -2248, -1770, -832, -812, -343});
+    known_llrs(48'h0f51fd0d5274, 48'h06c20b2a9e96, 48'h000482fe3435, 48'h000bc3d6ab50, 16'd1502, 24'h0e3631,
+               '{116, 283, 656, 322, -180, -13});
+    known_llrs(48'h0f4dff22f05a, 48'hdc5239bc02f3, 48'h0000002bd0fb, 48'h000000ec3198, 16'd1386, 24'h0f0ef5,
+               '{2390, -533, -753, 65, -266, 156});
     known_llrs(48'hfcbfe7033ff4, 48'h02d00dfebfd3, 48'hfc6ff202a008, 48'h01a00fff9fd6, 16'd1, 24'h0d69a7,
-               '{1087, -297, -475, 315, -169, -9});
-    known_llrs(48'hf2b15e1eedda, 48'hf4edcbe8ca89, 48'h000000000f88, 48'h000000000e3b, 16'd1284, 24'h0f0f01,
-               '{1307, -152, -1053, 102, -926, 25});
+               '{2512, -297, -644, 324, -169, -9});
+    known_llrs(48'hf2b15e1eedda, 48'hf4edcbe8ca89, 48'h000000000f88, 48'h000000000e3b, 16'd1284, 24'h0f0e04,
+               '{4466, -177, -1979, 102, -926, 25});
 
-    // points where the rounding of G shows in the LLRs
+    // points chosen for the rounding of G, which shows in the LLRs of all but the second and the last
     known_llrs(48'h1c2fe34c54e2, 48'hfdb1dec6b0b5, 48'h000121b5fda4, 48'h000f2afeed46, 16'd284, 24'h2eb979,
-               '{-1009, 835, -395, -221, -88, 86});
+               '{-2194, 1584, -483, -221, -88, 86});
     known_llrs(48'hfbf044ff6181, 48'hfc1048fbe03d, 48'h00000000018d, 48'h000000000157, 16'd40, 24'h154097,
-               '{623, -387, -13, 223, 292, 82});
+               '{954, -469, -13, 223, 292, 82});
     known_llrs(48'hfef003fc4171, 48'h01afc50513d3, 48'h000000000eba, 48'h0000000002f4, 16'd29, 24'h319997,
-               '{926, -894, -300, -268, 13, 45});
+               '{1839, -1743, -300, -268, 13, 45});
     known_llrs(48'h0660a302d0eb, 48'h12a0cdeeed90, 48'h448111d39cc6, 48'he93f430adf1c, 16'd206, 24'h49677f,
-               '{-45, 446, 575, 174, -265, 136});
+               '{-45, 582, 840, 174, -265, 136});
     known_llrs(48'h012fdc032069, 48'h009002f73fa0, 48'h000000083089, 48'h000000fbafef, 16'd3, 24'h75fa97,
-               '{793, -644, -173, -24, 137, 286});
-    known_llrs(48'hfe9004f97fa0, 48'hfe7fd1faeee8, 48'h000000000f5a, 48'h000000000fef, 16'd24, 24'he1d052,
-               '{624, 1351, -106, -833, 153, -574});
+               '{1449, -1002, -173, -24, 137, 286});
+    known_llrs(48'hfe9004f97fa0, 48'hfe7fd1faeee8, 48'h000000000f5a, 48'h000000000fef, 16'd24, 24'he1b074,
+               '{1095, 3850, -106, -1407, 153, -574});
     finish_check("llr_known_answers");
+  endtask
+
+  // One point on antenna 0 with h = 1024: I = +7, Q = +1 at SINR 6 (the specification's example,
+  // XI = 948 with T2 = 271), and I = +1, Q = +1 at SINR 20, where b2 and b3 saturate
+  task automatic check_demapper_points();
+    known_llrs(antennas(1106, 0, 0, 0), antennas(158, 0, 0, 0), antennas(1024, 0, 0, 0), '0, 16'd683,
+               24'hff2e17, '{2166, 135, -541, 543, -135, -136});
+    known_llrs(antennas(158, 0, 0, 0), antennas(158, 0, 0, 0), antennas(1024, 0, 0, 0), '0, 16'd205,
+               24'hee7722, '{150, 150, 603, 603, -151, -151});
+    finish_check("llr_outer_and_inner_points");
   endtask
 
   task automatic check_zero_noise();
@@ -571,6 +582,155 @@ module model_checks;
       end
     end
     finish_check("sinr_sweep_0_to_41_db");
+  endtask
+
+  // Max-log against floating point, over the 64 points of the standard's mapping in the plane
+  real gaussian_spare = 0.0;
+  bit  gaussian_held = 1'b0;
+
+  function automatic real random_unit();
+    return (real'(random64() >> 11) + 0.5) / 9007199254740992.0;
+  endfunction
+
+  function automatic real gaussian();
+    real radius;
+    real angle;
+    if (gaussian_held) begin
+      gaussian_held = 1'b0;
+      return gaussian_spare;
+    end
+    radius = $sqrt(-2.0 * $ln(random_unit()));
+    angle = 6.283185307179586 * random_unit();
+    gaussian_spare = radius * $sin(angle);
+    gaussian_held = 1'b1;
+    return radius * $cos(angle);
+  endfunction
+
+  function automatic int clamp_sample(input real value);
+    longint rounded;
+    rounded = round_real(value);
+    return int'(rounded > 2047 ? 2047 : (rounded < -2048 ? -2048 : rounded));
+  endfunction
+
+  // The MMSE output is mu * x plus noise of variance mu * (1 - mu), so a bit's LLR is the
+  // squared distance to the nearest point mu * x with the bit at 1, less that with the bit at 0,
+  // over mu * (1 - mu), rounded half away from zero and saturated to +-7.
+  function automatic void float_llrs(input int yr[4], input int yi[4], input int hr[4], input int hi[4],
+                                     input int noise, output int llrs[6]);
+    real power;
+    real z_re;
+    real z_im;
+    real mu;
+    real x_re;
+    real x_im;
+    real distance;
+    real nearest[6][2];
+    real llr;
+    power = 0.0;
+    z_re = 0.0;
+    z_im = 0.0;
+    for (int a = 0; a < 4; a++) begin
+      power += real'(hr[a]) * real'(hr[a]) + real'(hi[a]) * real'(hi[a]);
+      z_re += real'(hr[a]) * real'(yr[a]) + real'(hi[a]) * real'(yi[a]);
+      z_im += real'(hr[a]) * real'(yi[a]) - real'(hi[a]) * real'(yr[a]);
+    end
+    mu = power / (power + 256.0 * real'(noise));
+    x_re = z_re / (power + 256.0 * real'(noise));
+    x_im = z_im / (power + 256.0 * real'(noise));
+    for (int b = 0; b < 6; b++) begin
+      nearest[b][0] = 1.0e30;
+      nearest[b][1] = 1.0e30;
+    end
+    for (int index = 0; index < 64; index++) begin
+      distance = (x_re - mu * real'(qam_i[index]) / $sqrt(42.0)) ** 2
+                 + (x_im - mu * real'(qam_q[index]) / $sqrt(42.0)) ** 2;
+      for (int b = 0; b < 6; b++) begin
+        if (distance < nearest[b][qam_bit(index, b)]) begin
+          nearest[b][qam_bit(index, b)] = distance;
+        end
+      end
+    end
+    for (int b = 0; b < 6; b++) begin
+      llr = (nearest[b][1] - nearest[b][0]) / (mu * (1.0 - mu));
+      llrs[b] = int'(round_real(llr > 7.0 ? 7.0 : (llr < -7.0 ? -7.0 : llr)));
+    end
+  endfunction
+
+  // Random points through four antennas of up to 600 per component at 4 to 20 dB. With the
+  // max-log terms the fixed point stays within about a tenth of a unit of the float LLR before
+  // rounding, so the two rounded values can differ by one at most, and no LLR may be more than one
+  // unit off. The linear terms put about 7% of the LLRs past that.
+  localparam int MAXLOG_POINTS = 20000;
+  localparam int MAXLOG_FAR_LIMIT = 0;
+
+  task automatic check_maxlog_float();
+    int hr[4];
+    int hi[4];
+    int yr[4];
+    int yi[4];
+    int index;
+    longint power;
+    real sinr_db;
+    int noise;
+    real sigma;
+    real x_re;
+    real x_im;
+    logic [23:0] llrs;
+    int expected[6];
+    int difference;
+    int one_off;
+    int far;
+    int worst;
+    one_off = 0;
+    far = 0;
+    worst = 0;
+    for (int n = 0; n < MAXLOG_POINTS; n++) begin
+      power = 0;
+      for (int a = 0; a < 4; a++) begin
+        hr[a] = random_range(-600, 600);
+        hi[a] = random_range(-600, 600);
+        power += longint'(hr[a]) * hr[a] + longint'(hi[a]) * hi[a];
+      end
+      if (power == 0) begin
+        continue;
+      end
+      sinr_db = 4.0 + 16.0 * random_unit();
+      noise = int'(round_real(real'(power) / 256.0 / (10.0 ** (sinr_db / 10.0))));
+      noise = noise < 1 ? 1 : noise;
+      sigma = $sqrt(128.0 * real'(noise));
+      index = random_range(0, 63);
+      x_re = real'(qam_i[index]) / $sqrt(42.0);
+      x_im = real'(qam_q[index]) / $sqrt(42.0);
+      for (int a = 0; a < 4; a++) begin
+        yr[a] = clamp_sample(real'(hr[a]) * x_re - real'(hi[a]) * x_im + sigma * gaussian());
+        yi[a] = clamp_sample(real'(hr[a]) * x_im + real'(hi[a]) * x_re + sigma * gaussian());
+      end
+      llrs = model_llrs(antennas(yr[0], yr[1], yr[2], yr[3]), antennas(yi[0], yi[1], yi[2], yi[3]),
+                        antennas(hr[0], hr[1], hr[2], hr[3]), antennas(hi[0], hi[1], hi[2], hi[3]), 16'(noise));
+      float_llrs(yr, yi, hr, hi, noise, expected);
+      for (int b = 0; b < 6; b++) begin
+        difference = llr_of(llrs, b) - expected[b];
+        difference = difference < 0 ? -difference : difference;
+        worst = difference > worst ? difference : worst;
+        if (difference == 1) begin
+          one_off++;
+        end else if (difference > 1) begin
+          far++;
+          if (far <= 4) begin
+            $display("  %0.1f dB, point %0d, noise %0d: LLRs %s, float max-log %0d %0d %0d %0d %0d %0d",
+                     sinr_db, index, noise, llr_text(llrs), expected[0], expected[1], expected[2],
+                     expected[3], expected[4], expected[5]);
+          end
+        end
+      end
+    end
+    $display("  %0d LLRs: %0d one unit off, %0d more than one unit off, worst %0d", 6 * MAXLOG_POINTS,
+             one_off, far, worst);
+    if (far > MAXLOG_FAR_LIMIT) begin
+      mismatch($sformatf("%0d LLRs more than one unit off the float max-log, at most %0d allowed", far,
+                         MAXLOG_FAR_LIMIT));
+    end
+    finish_check("maxlog_float");
   endtask
 
   // signs
@@ -906,6 +1066,7 @@ module model_checks;
     check_recip_accuracy();
     check_full_scale();
     check_known_llrs();
+    check_demapper_points();
     check_zero_noise();
     check_zero_d();
     check_sinr_sweep();
@@ -917,6 +1078,7 @@ module model_checks;
     check_stream_sequence();
     check_stream_errors();
     check_stream_stop_restart();
+    check_maxlog_float();
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -6,6 +6,9 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=$root/build/model_checks
 mkdir -p "$build"
 
+# the known answers against the specification's formulas
+python3 "$root/model/tests/known_answers.py" "$root/model/tests/model_checks.sv"
+
 verilator --binary --timing -j 4 --assert -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
   --top-module model_checks --Mdir "$build" -o model_checks \
   "$root/model/tambour_pmd_model_pkg.sv" "$root/model/tests/model_checks.sv"
