@@ -531,6 +531,38 @@ bench-sweep:
 bench-faults:
 	SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/bench_faults.sh $(BUILD)/bench_faults
 
+# The directed cases of tests/tambour_pmd_cases_tb.sv on the RTL and on the
+# low-power derivative's copy, and the planted faults of tests/faults, each
+# of which must fail the cases named after it
+.PHONY: cases-bench cases-bench-faults
+CASES_BENCH_DIR ?= $(BUILD)/cases_bench
+CASES_BENCH = SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/cases_bench.sh
+CASES_FAULTS := cases_index_range_discard:index_range_discard,index_range_after_core_reset \
+  cases_demapper_linear:demapper_outer_point,demapper_inner_sinr20
+
+cases-bench: lp-rtl-copies
+	@status=0; \
+	$(CASES_BENCH) rtl $(CASES_BENCH_DIR)/rtl || status=1; \
+	$(CASES_BENCH) $(LP_RTL_DIR) $(CASES_BENCH_DIR)/lp || status=1; \
+	if [ $$status -eq 0 ]; then echo "cases-bench: PASS"; else echo "cases-bench: FAIL"; fi; exit $$status
+
+cases-bench-faults:
+	@status=0; \
+	for entry in $(CASES_FAULTS); do \
+	  fault=$${entry%%:*}; \
+	  rm -rf $(CASES_BENCH_DIR)/$$fault && mkdir -p $(CASES_BENCH_DIR)/$$fault && \
+	  cp -r rtl $(CASES_BENCH_DIR)/$$fault/rtl && \
+	  (cd $(CASES_BENCH_DIR)/$$fault && patch -p1 -s < $(CURDIR)/tests/faults/$$fault.patch) \
+	  || { echo "$$fault: FAIL, the patch does not apply"; status=1; continue; }; \
+	  $(CASES_BENCH) $(CASES_BENCH_DIR)/$$fault/rtl $(CASES_BENCH_DIR)/$$fault/run > /dev/null; \
+	  for case in $$(echo $${entry#*:} | tr , ' '); do \
+	    if grep -q "^$$case: FAIL" $(CASES_BENCH_DIR)/$$fault/run/summary.txt; then \
+	      echo "$$fault, $$case: caught"; \
+	    else echo "$$fault, $$case: not caught"; status=1; fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "cases-bench-faults: PASS"; else echo "cases-bench-faults: FAIL"; fi; exit $$status
+
 # The two-macro bank of tambour_pmd_sram64 against a 256x128 reference, and
 # the planted fault of tests/faults that it must catch
 .PHONY: sram64-bank-bench sram64-bank-fault
