@@ -66,12 +66,14 @@ FLOW_COMMON += $(VARIANT_SETTINGS) $(ECO_SHIFT_SDC) $(TIMED_SDC_DIR)/common.tcl
 endif
 # the scripts that the derivative's settings add to the stages: stacked
 # SRAM halves, spare islands placed with the design and pins copied from
-# the released layout, whose build folder holds the derivative's
+# the layout of release 1.1. tambour_pmd_lp reads them from the committed
+# frame of that layout, tambour_pmd_sram64 from the released build folder,
+# which holds the derivative's.
 ifneq ($(filter sram64 lp,$(VARIANT)),)
 FLOW_COMMON += flow/spare_islands.tcl eco/spare_settings.tcl flow/pins_copied.tcl \
   $(if $(filter sram64,$(VARIANT)),flow/macros_stacked.tcl flow/cts_stacked.tcl)
 RELEASED_BUILD := $(patsubst %/$(VARIANT),%,$(BUILD))
-RELEASED_PINS_DEF := $(RELEASED_BUILD)/flow/scan_stitch.def
+RELEASED_PINS_DEF := $(if $(filter lp,$(VARIANT)),flow/release_1_1_frame.def,$(RELEASED_BUILD)/flow/scan_stitch.def)
 export PIN_SOURCE_DEF := $(RELEASED_PINS_DEF)
 else
 RELEASED_PINS_DEF :=
@@ -228,6 +230,12 @@ EQUIV_STAGE ?= detail_place
 equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 	$(call equivalence_command,$(EQUIV_STAGE))
 
+# CI: function sign-off of the RTL that the configuration names
+SIGNOFF_CONFIG := signoff/tambour_pmd$(if $(VARIANT),_$(VARIANT)).toml
+.PHONY: ci-function
+ci-function: $(DESIGN_FILE)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/ci_function
+
 # CI: the stitched global placement against the constraints of both modes,
 # with legal macros and connected supplies
 CI_STAGE := scan_stitch
@@ -245,7 +253,7 @@ ci-flow: $(FLOW_DIR)/$(CI_STAGE).odb
 
 # The early sign-off run reads the same stage as DEF.
 ci-early: $(FLOW_DIR)/$(CI_STAGE).odb
-	signoff run signoff/tambour_pmd.toml --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/$(CI_STAGE).def --out $(BUILD)/signoff/early
 
 # Figures of the routed netlist that sign-off does not measure: standard-cell
 # power at three loads, the gated share of core_clk flops and the SLVT share.
@@ -498,19 +506,33 @@ views-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
-# Sign-off of the layouts of 1.0, of its ECOs, of the compact derivative and
-# its status ECO,
-# of the speed grade and of the spare layouts and metal-only ECO of 1.6,
-# then the figures that sign-off does not measure and the views;
-# SIGNOFF_STEPS names some steps alone
+# Sign-off of tambour_pmd_lp, the layout handed off, then the figures that
+# sign-off does not measure and the views; SIGNOFF_STEPS names some steps
+# alone. The earlier layouts are built at the commit of release 1.9
+# (README, Configurations).
 .PHONY: signoff
 SIGNOFF_STEPS ?=
-signoff: layout eco status-eco spare
-	$(MAKE) --no-print-directory VARIANT=compact BUILD=$(BUILD)/compact THREADS=$(THREADS) layout status-eco
-	$(MAKE) --no-print-directory VARIANT=fast BUILD=$(BUILD)/fast THREADS=$(THREADS) layout spare metal-eco
-	$(MAKE) --no-print-directory VARIANT=sram64 BUILD=$(BUILD)/sram64 THREADS=$(THREADS) layout
+signoff:
 	$(MAKE) --no-print-directory VARIANT=lp BUILD=$(BUILD)/lp THREADS=$(THREADS) layout
+	$(MAKE) --no-print-directory BUILD=$(BUILD) THREADS=$(THREADS) release-1-1
 	THREADS=$(THREADS) BUILD=$(BUILD) bash scripts/signoff_all.sh $(SIGNOFF_STEPS)
+
+# The routed layout of release 1.1, rebuilt from the commit of release 1.9,
+# against which sign-off holds the pins and outline of tambour_pmd_lp, and
+# its frame, which must equal the committed one that the flow copies pins from
+RELEASE_COMMIT := 2e4748e45e9a3c2e6adcbeb1031edf90ad779d0d
+RELEASE_1_1_DIR := $(BUILD)/release_1_1
+.PHONY: release-1-1
+release-1-1: $(RELEASE_1_1_DIR)/frame.def
+
+$(RELEASE_1_1_DIR)/frame.def: flow/release_1_1_frame.def scripts/pin_frame.py
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)/source
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_1_1_DIR)/source
+	MAKEFLAGS= $(MAKE) --no-print-directory -C $(RELEASE_1_1_DIR)/source BUILD=build VARIANT= THREADS=$(THREADS) eco \
+	  > $(RELEASE_1_1_DIR)/build.log 2>&1 \
+	  || { tail -30 $(RELEASE_1_1_DIR)/build.log; exit 1; }
+	python3 scripts/pin_frame.py $(RELEASE_1_1_DIR)/source/build/eco/flow/final.def $@ \
+	  --source "the routed layout of release 1.1, build/eco/flow/final.def at commit $(RELEASE_COMMIT)"
 
 # The bench at other core_clk periods, in a scratch copy of the project:
 # its twelve runs in the simulator of tools/tools.mk, at 904.2 ps by the
@@ -716,8 +738,8 @@ $(STATUS_RTL_DIR)/patched: $(STATUS_DIR)/rtl.sum
 
 status-rtl: $(STATUS_RTL_DIR)/patched
 
-# the released layout's pins, which the derivatives copy
-ifneq ($(filter sram64 lp,$(VARIANT)),)
+# the released layout's pins, which the 256x64 derivative copies
+ifneq ($(filter sram64,$(VARIANT)),)
 $(RELEASED_PINS_DEF): FORCE
 	@$(MAKE) --no-print-directory VARIANT= BUILD=$(RELEASED_BUILD) THREADS=$(THREADS) $(RELEASED_BUILD)/flow/scan_stitch.odb
 endif

@@ -7,23 +7,22 @@ threads="${THREADS:-8}"
 log_dir="${BUILD:-build}/ci"
 mkdir -p "$log_dir"
 
+# The steps judge tambour_pmd_lp, the layout handed off: its RTL copy,
+# constraints and placed netlist under build/lp.
+lp="VARIANT=lp BUILD=${BUILD:-build}/lp THREADS=$threads"
 steps=(
   "model checks|bash model/tests/run.sh"
-  "function sign-off|signoff run signoff/tambour_pmd.toml --only lock,design,bench,mutants,coverage -j $threads --out ${BUILD:-build}/signoff/ci_function"
-  "flow through global placement|make ci-flow THREADS=$threads"
-  "equivalence of that netlist|make equivalence EQUIV_STAGE=scan_stitch THREADS=$threads"
-  "early sign-off|make ci-early THREADS=$threads"
-  "floorplan and scan plan|make check-floorplan CHECK_DIR=${BUILD:-build}/flow THREADS=$threads"
-  "compact floorplan and scan plan|make VARIANT=compact BUILD=${BUILD:-build}/compact check-floorplan THREADS=$threads"
-  "speed grade floorplan and scan plan|make VARIANT=fast BUILD=${BUILD:-build}/fast CHECK_DIR=${BUILD:-build}/fast/flow check-floorplan THREADS=$threads"
-  "sram64 floorplan and scan plan|make VARIANT=sram64 BUILD=${BUILD:-build}/sram64 CHECK_DIR=${BUILD:-build}/sram64/flow check-floorplan THREADS=$threads"
-  "sram64 bank bench and its fault|make sram64-bank-bench sram64-bank-fault"
-  "lp floorplan and scan plan|make VARIANT=lp BUILD=${BUILD:-build}/lp CHECK_DIR=${BUILD:-build}/lp/flow check-floorplan THREADS=$threads"
+  "function sign-off|make ci-function $lp"
+  "flow through global placement|make ci-flow $lp"
+  "equivalence of that netlist|make equivalence EQUIV_STAGE=scan_stitch $lp"
+  "early sign-off|make ci-early $lp"
+  "floorplan and scan plan|make check-floorplan CHECK_DIR=${BUILD:-build}/lp/flow $lp"
   "lp RTL against 1.5's, and its fault|make lp-rtl-compare lp-rtl-compare-fault THREADS=$threads"
-  "four-state reset check|make reset-check"
+  "four-state reset check|make reset-check RESET_CHECK_RTL=${BUILD:-build}/lp/rtl RESET_CHECK_DIR=${BUILD:-build}/lp/reset_check"
   "bench, 800 to 1000 ps|make bench-sweep"
   "bench, planted faults|make bench-faults"
   "status bench, patched and 1.1 RTL|make status-bench"
+  "directed cases, and their faults|make cases-bench cases-bench-faults THREADS=$threads"
 )
 
 passed=0

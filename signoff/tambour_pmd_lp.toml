@@ -32,12 +32,25 @@ top = "tambour_pmd_status_tb"
 files = ["tb/tambour_pmd_tb_pkg.sv", "tests/tambour_pmd_status_tb.sv"]
 plusargs = ["+ring_period_ns=10", "+ring_period_ns=40", "+ring_period_ns=100", "+ring_period_ns=10 +period_ns=2.0"]
 
+# The directed cases of the input stage's discard and of the demapper's
+# max-log terms
+[[extra_bench]]
+top = "tambour_pmd_cases_tb"
+files = ["model/tambour_pmd_model_pkg.sv", "tb/tambour_pmd_tb_pkg.sv", "tests/tambour_pmd_cases_tb.sv"]
+plusargs = ["+case=index_range_discard", "+case=index_range_after_core_reset", "+case=index_range_running", "+case=demapper_outer_point", "+case=demapper_inner_sinr20"]
+
 # The derivative takes 1.1's slot in the top: its pins, their order and
-# the outline are those of the layout of 1.1.
+# the outline are those of the layout of 1.1, rebuilt from the commit of
+# release 1.9 (make release-1-1). The flow copies the pins from the
+# committed frame of that layout, which must equal the rebuilt one.
 [frozen]
-start = "build/eco/flow/final.def"
+start = "build/release_1_1/source/build/eco/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the derivative replaces release 1.1 in the same slot of the top, so its pins and outline must be 1.1's; its cells and wires are its own"
+
+[[rebuilt]]
+committed = "flow/release_1_1_frame.def"
+built = "build/release_1_1/frame.def"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
