@@ -63,8 +63,9 @@ if [ -z "${SIMULATOR_CMD:-}" ]; then
   fi
 fi
 
-# A case passes on exit 0, "BENCH PASS NAME" as the last line other than the simulator's own
-# report, and no failure anywhere in the log. A run that stops without its verdict fails.
+# A case passes on exit 0, "CASE PASS NAME" and then "BENCH PASS" as the last lines other than
+# the simulator's own report, and no failure anywhere in the log. A run that stops without its
+# verdict fails.
 failed=0
 for name in $cases; do
   log="$work/logs/$name.log"
@@ -83,13 +84,14 @@ for name in $cases; do
   code=$?
   seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
   last=$(grep -v -E '^- |^[[:space:]]*$' "$log" | tail -n 1)
-  if [ $code -eq 0 ] && [[ "$last" == "BENCH PASS $name:"* ]] \
+  verdict=$(grep -v -E '^- |^[[:space:]]*$' "$log" | tail -n 2 | head -n 1)
+  if [ $code -eq 0 ] && [ "$last" = "BENCH PASS" ] && [[ "$verdict" == "CASE PASS $name:"* ]] \
      && ! grep -q -E "BENCH FAIL|%Error|%Fatal|Assertion failed" "$log"; then
-    echo "$name: PASS in $seconds s, ${last#BENCH PASS $name: }" >> "$summary"
+    echo "$name: PASS in $seconds s, ${verdict#CASE PASS $name: }" >> "$summary"
   else
     first=$(grep -m 1 -E '^BENCH FAIL .|%Error|%Fatal|Assertion failed' "$log")
-    if [[ "$last" == "BENCH FAIL $name:"* ]]; then
-      first=${last#BENCH FAIL $name: }
+    if [[ "$verdict" == "CASE FAIL $name:"* ]]; then
+      first=${verdict#CASE FAIL $name: }
     fi
     echo "$name: FAIL in $seconds s, ${first:-exit $code, no verdict, last line: $last}" >> "$summary"
     failed=$((failed + 1))

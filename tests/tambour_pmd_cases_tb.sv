@@ -676,10 +676,13 @@ module tambour_pmd_cases_tb;
       fail($sformatf("%0d words differ from the model after the last step, the first: %s", step_mismatches,
                      first_mismatch));
     end
+    // Sign-off reads the last line, which must be BENCH PASS alone.
     if (failures == 0) begin
-      $display("BENCH PASS %s: %s", case_name, summary);
+      $display("CASE PASS %s: %s", case_name, summary);
+      $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d failures, the first: %s", case_name, failures, first_failure);
+      $display("CASE FAIL %s: %0d failures, the first: %s", case_name, failures, first_failure);
+      $display("BENCH FAIL");
     end
     $finish;
   endtask
