@@ -2192,7 +2192,9 @@ Build
 ~~~~~
 
 ``make VARIANT=lp`` builds the derivative in ``build/lp`` with
-``flow/lp.tcl``: 1.1's settings, pins copied from 1.1's layout, the spare
+``flow/lp.tcl``: 1.1's settings, pins copied from the frame of 1.1's routed
+layout (``flow/release_1_1_frame.def``, which sign-off holds equal to the
+frame of that layout rebuilt by ``make release-1-1``), the spare
 islands of the 256x64 derivative (46, ten in the channels), the delay cells
 freed for hold repair and the SRAM gates handled as above. Its constraints
 are 1.1's copy with scan_en timed in shift, unchanged. ``make power-stage
@@ -2225,3 +2227,13 @@ mid-traffic, the error cases and enable changes. The ``errors`` run also
 covers words left open by a cut subframe, and a stream that pauses right
 after a subframe start. The power runs hold the data inputs between
 transfers unless given ``+between_beats=random``.
+
+Directed cases in ``tests/tambour_pmd_cases_tb.sv`` (``make cases-bench``)
+send an out-of-range first beat while the input stage discards, after the
+resets, an enable rise and a core reset, and inside a running subframe,
+where it must raise ``INDEX_RANGE``. Two more put one 64QAM point on one
+antenna (I = +7 at an SINR of 6, and I = Q = +1 at 20) and compare slot 0
+of word 0 with LLRs worked out by hand from the Demapper section. The
+model's known answers come from the same formulas by
+``model/tests/known_answers.py``, and ``maxlog_float`` holds the model's
+LLRs of random points within one unit of the floating-point max-log value.
