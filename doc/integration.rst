@@ -39,9 +39,9 @@ Outline and pins
      - M1 to M7 inside the block; M8 and M9 are free for the top
 
 The west pins face the FFT and channel-estimate buffer, which abuts. The east
-pins face the decoder across a channel. Every port except the two resets is
-registered right at its edge, so a port's timing does not depend on the
-block's placement inside.
+pins face the decoder across a channel. Every port except the resets,
+``scan_en`` and ``scan_mode`` is registered right at its edge, so a port's
+timing does not depend on the block's placement inside.
 
 The abstract obstructs M1 to M7 over the whole outline, except for a gap of
 the wide-metal spacing around each pin shape, so the top routes to the pins
@@ -198,8 +198,10 @@ Each domain resets alone, and neither reset needs the other clock.
   resolves late). ``rx_ready`` is 0 and reads are ignored from then until the
   pointer start-up is done. The decoder must answer each new value of
   ``dec_wr_ptr`` during the start-up within 8 ``core_clk`` edges (first
-  4095, then 0), so the start-up takes at most about 20 edges after the
-  reset ends. ``STATUS.READY`` shows when it is done.
+  4095, then 0). With ``ENABLE`` at 1, ``rx_ready`` then rises at the
+  latest at the 16th edge after ``core_rst_n`` rises, 11 edges after the
+  reset ends (one more when the synchronizer resolves late).
+  ``STATUS.READY`` shows when it is done.
 - ``ring_rst_n``: hold it low for at least 3 rising edges of ``ring_clk``
   with the clock running. It clears the registers, so ``ENABLE`` falls and
   the core drains and stops accepting; ``ring_out_valid`` is 0 and arriving

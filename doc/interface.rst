@@ -92,7 +92,7 @@ Ports
      - out
      - 128
      - Read data, valid with ``dec_rd_data_valid``; holds its last value
-       otherwise
+       otherwise, also through a core reset
    * - ``dec_rd_data_valid``
      - out
      - 1
@@ -161,8 +161,10 @@ Ports
      - 12
      - Chain outputs
 
-Every port except the two resets is registered right at its edge, so each
-input is sampled by a flop and each output comes from a flop.
+Every port except the resets, ``scan_en`` and ``scan_mode`` is registered
+right at its edge, so each input is sampled by a flop and each output comes
+from a flop. ``scan_en`` drives the clock gates' test enables and
+``scan_mode`` selects the resets.
 
 Sample stream
 -------------
@@ -170,8 +172,9 @@ Sample stream
 The stream carries every subcarrier of every symbol, ``12 * N_RB`` beats per
 symbol, symbol after symbol. ``rx_first`` marks the first beat of a symbol,
 and ``rx_symbol``, ``rx_subframe`` and ``rx_noise_var`` are read only with it.
-Beats may come with gaps of any length. Which beats are data, and what is
-done with errors, is in :doc:`specification` (Input stage).
+Beats may come with gaps of any length. ``rx_valid`` may fall before its
+beat is accepted; that beat is then not taken. Which beats are data, and
+what is done with errors, is in :doc:`specification` (Input stage).
 
 ``rx_ready`` is 0 while the core is in reset, during the pointer start-up,
 and while ``ENABLE`` is 0. It is 1 otherwise, unless the ring or the write
@@ -217,11 +220,12 @@ After every core reset, the power-on reset included:
 
 #. ``dec_wr_ptr`` is 4095 from the edge at which the reset takes effect. The
    decoder discards every word it holds and drives ``dec_release_ptr = 4095``.
-#. Once the block has seen 4095 on ``dec_release_ptr`` (at the earliest two
-   edges after it is driven), ``dec_wr_ptr`` becomes 0. The decoder then
+#. ``dec_wr_ptr`` becomes 0 at the second edge after 4095 is driven on
+   ``dec_release_ptr``, but not before the reset ends. The decoder then
    drives ``dec_release_ptr = 0``.
 #. Once the block has seen 0, the ring is empty and the input stage may
-   accept beats.
+   accept beats. With ``ENABLE`` at 1, ``rx_ready`` rises at the third edge
+   after 0 is driven.
 
 Two timing rules make the start-up safe. ``core_rst_n`` must stay low for
 at least 16 rising edges of ``core_clk``, and during the start-up the decoder
@@ -230,7 +234,12 @@ values came. The decoder has then answered 4095, after any older answer,
 before the reset ends, and the block, which looks at ``dec_release_ptr`` only
 once it is out of reset, never mistakes a late answer to an earlier start-up
 for a new one. A release that was in flight when the reset came is harmless,
-because only 4095 ends the first step.
+because only 4095 ends the first step. Under these rules ``dec_wr_ptr``
+becomes 0 at the edge at which the reset ends, the fifth after
+``core_rst_n`` rises, and a decoder that drives 0 at the eighth edge after
+that sees ``rx_ready`` rise at the 16th edge after ``core_rst_n`` rises, the
+longest start-up. Each of these comes one edge later when the reset
+synchronizer resolves late.
 
 Requests that meet
 ------------------
@@ -253,7 +262,7 @@ Requests that meet
      - Writing resumes once the new value has been sampled; credits come back
        one per word and ``rx_ready`` rises a few cycles later. No word at or
        after the new ``dec_release_ptr - 1`` is written.
-   * - ``dec_release_ptr`` of 2560 to 4094 outside the start-up
+   * - ``dec_release_ptr`` of 2560 or more (4095 too) outside the start-up
      - Taken as a full ring and ``RELEASE_RANGE`` is set; writing resumes when
        it returns to a valid address.
    * - A read during a core reset
@@ -285,13 +294,15 @@ Register ring
 -------------
 
 A packet is sampled from ``ring_in_*`` at an edge of ``ring_clk`` and leaves
-on ``ring_out_*`` two edges later, changed if this node served it. A packet
+on ``ring_out_*`` two edges later, changed if this node served it. The
+register is read or written at the first ``ring_clk`` edge after the packet
+enters. A packet
 with ``ring_in_valid = 1``, ``ring_in_done = 0`` and ``ring_in_addr[15:4] =
 0x500`` is addressed to this block: register ``ring_in_addr[3:0]`` is read
 (``ring_out_data`` becomes the value) or written, and ``ring_out_done`` is 1.
 Addresses in the window with no register read as 0 and ignore writes, with
 ``done`` set. A packet with ``done`` already 1 passes unchanged. Packets with
-``valid = 0`` pass as idle.
+``valid = 0`` pass as idle, with the other fields undefined.
 
 The window is ``0x5000`` to ``0x500F``. Data is 32 bits, and bits that the
 table does not list read as 0 and are ignored on a write.
@@ -382,7 +393,8 @@ table does not list read as 0 and are ignored on a write.
      - 17
      - RO
      - 0
-     - The core accepts beats (enabled, start-up done, no flush pending)
+     - The core accepts beats: ``ENABLED`` and ``READY``, and the beats
+       taken before the last enable fall have left the input buffer
    * -
      -
      - ``READY``
@@ -426,7 +438,9 @@ of 1.2 and the speed grade before its metal-only ECO end the wait after the
 64 cycles alone, so they need a
 ``ring_clk`` period of 30 ns or shorter (see :doc:`specification`, Register
 ring and crossings). A ring reset clears
-``STATUS`` to 0 until the next copy.
+``STATUS`` to 0 until the next copy. That copy comes at most ``9 Tr + 6 Tc``
+after the reset ends, and it may set again events that ``ERRORS`` held
+before the reset.
 
 .. list-table:: ``ERRORS`` bits
    :header-rows: 1

@@ -106,7 +106,8 @@ Input stage
 A beat is accepted when ``rx_valid`` and ``rx_ready`` are both 1 at a rising
 edge of ``core_clk``. ``rx_first`` marks ``k = 0`` of a symbol, and
 ``rx_symbol``, ``rx_subframe`` and ``rx_noise_var`` are taken on that beat
-only. A subframe starts with a first beat whose ``rx_symbol`` is 0.
+only. A subframe starts with a first beat whose ``rx_symbol`` is 0 and
+``rx_subframe`` is 0 to 9.
 
 The sequencer counts beats within the symbol and classifies each one:
 
@@ -120,9 +121,7 @@ The sequencer counts beats within the symbol and classifies each one:
 After a core reset, and whenever enable rises, the input stage accepts and
 discards beats until a subframe starts, and writes nothing to the ring before
 then. An upstream buffer that was stopped in the middle of a subframe can
-therefore always drain. While discarding, nothing is checked or counted, and
-a first beat with ``rx_symbol = 0`` but ``rx_subframe`` above 9 does not start
-a subframe.
+therefore always drain. While discarding, nothing is checked or counted.
 
 Errors do not stop the stream. Each sets an event bit (see
 :doc:`interface`) and is handled as follows.
@@ -150,7 +149,7 @@ symbol index given. Only the first beat of symbol 0 starts a subframe and
 gives its number to the word tags and to ``c_init``; the subframe field of
 later symbols is only range-checked. Data that follows the last subcarrier of
 symbol 11 without a new subframe start continues the subframe's numbering and
-scrambling, and opens a word without the subframe-start flag. An error in a
+scrambling, and opens a word at slot 0 without the subframe-start flag. An error in a
 dropped, out-of-range symbol is still counted, and a long symbol is counted at
 every extra beat (the event bit is sticky either way).
 
@@ -270,7 +269,7 @@ and ``D4 = -135``.
 The LLR scale is ``s = d * q = 1 + SINR`` times the constant ``4/sqrt(42)``
 held in ``G``. It is never formed as ``1 - mu``, because a rounded ``R`` can
 push ``mu`` to or past 1 at high SINR, and ``1 - mu`` would then vanish or
-change sign. With ``SM = (dm * G) >> 12`` (632 to 2527) and
+change sign. With ``SM = (dm * G) >> 12`` (632 to 2526) and
 ``sh = 29 + eq - e``:
 
 .. code-block:: text
@@ -326,8 +325,9 @@ The ring holds 2,560 words of 128 bits, 12,800 subcarriers.
    * - 127 to 124
      - Subframe number, 0 to 9
 
-Packing is continuous within a subframe: data subcarrier ``j`` goes to slot
-``j mod 5`` of the subframe's word ``floor(j / 5)``. The last word of a
+Packing is continuous within a subframe: up to the last subcarrier of
+symbol 11, data subcarrier ``j`` goes to slot ``j mod 5`` of the subframe's
+word ``floor(j / 5)``. The last word of a
 subframe is padded with zeros, tagged and written as soon as the subframe's
 last data subcarrier is packed, and the next subframe starts a new word. When
 enable falls the open word is closed the same way.
@@ -398,6 +398,13 @@ only while ``free - W >= 1`` and ``FIFO_WORDS - W >= 1``, where
 ``free = (release - wr_ptr - 1) mod 2560``. The first data subcarrier of a
 word waits at the head of the input stage until then, and ``rx_ready`` falls
 once the skid buffer fills.
+
+A closed word is written, and ``dec_wr_ptr`` passes it, at most 17
+``core_clk`` cycles after the beat that closes it is accepted (its last
+data subcarrier, or the first beat of the next subframe) or the core sees
+enable fall, and one more cycle for each read of its bank and each word
+ahead of it in the FIFO. A word closed by a beat takes 15 cycles, and the
+word that an enable fall closes takes 17 after the core sees the fall.
 
 Read path
 ~~~~~~~~~
@@ -606,7 +613,8 @@ synchronizer resolves late).
    * - Enable falls
      - Acceptance stops at once. The datapath drains, the open word is
        closed and written, and ``rx_ready`` stays 0. The read port goes on
-       serving.
+       serving. Beats accepted before the core sees enable fall are still
+       processed, also when enable rises again before they have left.
    * - Enable rises
      - The core copies the configuration and accepts and discards beats
        until a subframe starts.
