@@ -90,6 +90,9 @@ status_equivalence_command = tools/eqcheck.sh eco $(STATUS_FLOW_DIR) $(STATUS_SY
 # The status bench, one small simulation at a time
 STATUS_BENCH_SIMULATOR := poppy sim --threads 2 --build-threads 2
 
+# The directed cases, the same way
+CASES_BENCH_SIMULATOR := poppy sim --threads 2 --build-threads 2
+
 # Spare cells of release 1.6: eco/spare_cells.tcl on a routed database
 spare_cells_command = FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_START=$(SPARE_START_DB) SDC_FILE=$(FUNC_SDC) \
   LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit eco/spare_cells.tcl \
