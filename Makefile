@@ -558,9 +558,10 @@ bench-faults:
 # of which must fail the cases named after it
 .PHONY: cases-bench cases-bench-faults
 CASES_BENCH_DIR ?= $(BUILD)/cases_bench
-CASES_BENCH = SIMULATOR_CMD="$(BENCH_SIMULATOR)" bash scripts/cases_bench.sh
+CASES_BENCH = SIMULATOR_CMD="$(CASES_BENCH_SIMULATOR)" bash scripts/cases_bench.sh
 CASES_FAULTS := cases_index_range_discard:index_range_discard,index_range_after_core_reset \
-  cases_demapper_linear:demapper_outer_point,demapper_inner_sinr20
+  cases_demapper_linear:demapper_outer_point,demapper_inner_sinr20 \
+  cases_demapper_no_saturation:demapper_large_amplitude
 
 cases-bench: lp-rtl-copies
 	@status=0; \

@@ -2241,7 +2241,9 @@ send an out-of-range first beat while the input stage discards, after the
 resets, an enable rise and a core reset, and inside a running subframe,
 where it must raise ``INDEX_RANGE``. Two more put one 64QAM point on one
 antenna (I = +7 at an SINR of 6, and I = Q = +1 at 20) and compare slot 0
-of word 0 with LLRs worked out by hand from the Demapper section. The
+of word 0 with LLRs worked out by hand from the Demapper section. A sixth
+drives a weak channel and full-scale samples on all four antennas, so that
+``XI`` and ``XQ`` reach 65,540 to 104,813 before their saturation. The
 model's known answers come from the same formulas by
 ``model/tests/known_answers.py``, and ``maxlog_float`` holds the model's
 LLRs of random points within one unit of the floating-point max-log value.

@@ -13,7 +13,8 @@ fi
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=$(realpath -m "$1")
 work=$(realpath -m "$2")
-cases="index_range_discard index_range_after_core_reset index_range_running demapper_outer_point demapper_inner_sinr20"
+cases="index_range_discard index_range_after_core_reset index_range_running demapper_outer_point demapper_inner_sinr20
+       demapper_large_amplitude"
 core_period=0.9042
 ring_period=10
 

@@ -37,7 +37,7 @@ plusargs = ["+ring_period_ns=10", "+ring_period_ns=40", "+ring_period_ns=100", "
 [[extra_bench]]
 top = "tambour_pmd_cases_tb"
 files = ["model/tambour_pmd_model_pkg.sv", "tb/tambour_pmd_tb_pkg.sv", "tests/tambour_pmd_cases_tb.sv"]
-plusargs = ["+case=index_range_discard", "+case=index_range_after_core_reset", "+case=index_range_running", "+case=demapper_outer_point", "+case=demapper_inner_sinr20"]
+plusargs = ["+case=index_range_discard", "+case=index_range_after_core_reset", "+case=index_range_running", "+case=demapper_outer_point", "+case=demapper_inner_sinr20", "+case=demapper_large_amplitude"]
 
 # The derivative takes 1.1's slot in the top: its pins, their order and
 # the outline are those of the layout of 1.1, rebuilt from the commit of

@@ -671,6 +671,105 @@ module tambour_pmd_cases_tb;
                                   llr_text(ring_words[0][23:0]), model.words[0][23:0])};
   endtask
 
+  // large-amplitude points
+  typedef struct packed {
+    int gain;
+    int y_i;
+    int y_q;
+  } point_t;
+
+  // With h = gain + 0j and the same y on all four antennas, and noise_var 1, both axes reach 2^16
+  // or more before saturation. Most of them pass 2^16 by less than 4*T2, so that an amplitude cut
+  // to its low 16 bits would fall among the thresholds and give other LLRs.
+  localparam int POINTS = 12;
+  localparam point_t LARGE_POINTS[POINTS] = '{
+    '{24, 1707, -1724}, '{24, -1716, 1733}, '{24, 2047, -1711}, '{24, -1721, -2048},
+    '{16, 1280, 1293},  '{16, -1288, -1298}, '{16, -1283, 2047}, '{20, 1485, -1499},
+    '{20, -1494, 1505}, '{28, 1939, 1957},  '{28, -1950, -1969}, '{28, 1945, -1939}
+  };
+
+  function automatic beat_t point_beat(bit first, int symbol, point_t point);
+    beat_t beat;
+    beat.first = first;
+    beat.symbol = symbol;
+    beat.subframe = 0;
+    beat.noise_var = 16'd1;
+    beat.y_re = {4{12'(point.y_i)}};
+    beat.y_im = {4{12'(point.y_q)}};
+    beat.h_re = {4{12'(point.gain)}};
+    beat.h_im = '0;
+    return beat;
+  endfunction
+
+  // saturated answer: b0 and b1 at 7 by the sign of the axis, the other four at -7
+  function automatic logic [23:0] saturated_llrs(point_t point);
+    return {16'h9999, point.y_q < 0 ? 4'h9 : 4'h7, point.y_i < 0 ? 4'h9 : 4'h7};
+  endfunction
+
+  // Every point of the subframe from symbol 1 on, in turn, so that data subcarrier 0 (slot 0 of
+  // word 0, where c(0) to c(5) are 0) holds point 0.
+  task automatic case_demapper_large_amplitude();
+    beat_t beat;
+    longint z_re;
+    longint z_im;
+    longint power;
+    int unsigned r_mant;
+    int unsigned r_exp;
+    longint amplitude;
+    longint smallest;
+    longint largest;
+    logic [23:0] model_value;
+    int index;
+
+    // stimulus checks
+    smallest = longint'(1) << 40;
+    largest = 0;
+    for (int n = 0; n < POINTS; n++) begin
+      beat = point_beat(1'b0, 1, LARGE_POINTS[n]);
+      model_combine(beat.y_re, beat.y_im, beat.h_re, beat.h_im, z_re, z_im, power);
+      model_recip(64'(power) + 64'd256, r_mant, r_exp);
+      for (int axis = 0; axis < 2; axis++) begin
+        amplitude = model_rha((axis == 0 ? z_re : z_im) * longint'(r_mant), int'(r_exp) + 2);
+        amplitude = amplitude < 0 ? -amplitude : amplitude;
+        if (amplitude < 65536) begin
+          fail($sformatf("point %0d: |%s| is %0d before saturation, below 65536", n, axis == 0 ? "XI" : "XQ",
+                         amplitude));
+        end
+        smallest = amplitude < smallest ? amplitude : smallest;
+        largest = amplitude > largest ? amplitude : largest;
+      end
+      model_value = model_llrs(beat.y_re, beat.y_im, beat.h_re, beat.h_im, beat.noise_var);
+      if (model_value !== saturated_llrs(LARGE_POINTS[n])) begin
+        fail($sformatf("point %0d: the model's LLRs are %h (%s), the saturated answer %h (%s)", n, model_value,
+                       llr_text(model_value), saturated_llrs(LARGE_POINTS[n]),
+                       llr_text(saturated_llrs(LARGE_POINTS[n]))));
+      end
+    end
+
+    slot_zero_known = 1'b1;
+    slot_zero_value = saturated_llrs(LARGE_POINTS[0]);
+    power_on(0);
+    queue_symbol(0, 0);
+    index = 0;
+    for (int symbol = 1; symbol < 12; symbol++) begin
+      for (int k = 0; k < BEATS_PER_SYMBOL; k++) begin
+        beats.push_back(point_beat(k == 0, symbol, LARGE_POINTS[index % POINTS]));
+        index++;
+      end
+    end
+    queue_closing_beat(1);
+    finish_step("subframe 0 with the large points", 32'h0, WORDS_PER_SUBFRAME);
+
+    if (ring_words.size() == 0) begin
+      fail("no word was read back");
+      return;
+    end
+    summary = {summary, $sformatf(", %0d points on %0d data subcarriers, |XI| and |XQ| %0d to %0d before saturation",
+                                  POINTS, model.data_subcarriers, smallest, largest),
+               $sformatf(", word 0 slot 0 %h (LLRs %s), the model's %h", ring_words[0][23:0],
+                         llr_text(ring_words[0][23:0]), model.words[0][23:0])};
+  endtask
+
   task automatic conclude();
     if (step_mismatches > 0) begin
       fail($sformatf("%0d words differ from the model after the last step, the first: %s", step_mismatches,
@@ -702,6 +801,8 @@ module tambour_pmd_cases_tb;
       "demapper_outer_point": case_demapper(1106, 158, 16'd683, 24'hFF2E17);
       // I = +1, Q = +1 at a gain of 1024, SINR 20
       "demapper_inner_sinr20": case_demapper(158, 158, 16'd205, 24'hEE7722);
+      // |XI| and |XQ| of 65,540 to 104,813 before saturation, at SINR 4 to 12.25
+      "demapper_large_amplitude": case_demapper_large_amplitude();
       default: fail($sformatf("no case named '%s' (+case=NAME)", case_name));
     endcase
     conclude();
