@@ -3,10 +3,12 @@ TAMBOUR-PMD integration notes
 
 These notes are for the chip team that places ``tambour_pmd`` in the modem.
 The block is a flat ASAP7 macro. Its behaviour at the ports is in
-:doc:`interface`, and the views come from ``make views``. From release 1.8
-the layout handed off is ``tambour_pmd_lp``, with the outline, pins and
-port budgets of the earlier layouts and less power (Low-power derivative,
-below).
+:doc:`interface`, and the views come from ``make views``. The layout
+handed off is ``tambour_pmd_lp``, laid out again in release 1.10 with the
+outline, pins and port budgets of the earlier layouts and less power
+(Low-power derivative, below). The earlier layouts are built only at the
+commit of release 1.9, and they keep the input stage's and the demapper's
+faults that 1.10 mends.
 
 Outline and pins
 ----------------
@@ -99,11 +101,11 @@ each layout supports:
    * - ``tambour_pmd_spare`` (release 1.6, handed off),
        ``tambour_pmd_status_eco`` (1.5),
        ``tambour_pmd_fast_metal_eco`` (the speed grade's fix of 1.6),
-       ``tambour_pmd_sram64`` (1.7), ``tambour_pmd_lp`` (1.8, handed off),
-       ``tambour_pmd_compact_status_eco`` (1.9)
+       ``tambour_pmd_sram64`` (1.7), ``tambour_pmd_lp`` (1.8 and 1.10,
+       handed off), ``tambour_pmd_compact_status_eco`` (1.9)
      - 64 ``core_clk`` cycles and four ``ring_clk`` edges
      - 100 MHz or slower, without a lower bound (status bench passes from
-       10 to 100 ns, runs R22, R25, R27, R31, R36 and R41)
+       10 to 100 ns, runs R22, R25, R27, R31, R41 and R43)
    * - ``tambour_pmd_eco`` (1.1), ``tambour_pmd`` (1.0),
        ``tambour_pmd_compact`` (1.2), ``tambour_pmd_fast``,
        ``tambour_pmd_fast_spare``
@@ -350,11 +352,11 @@ load. On the layout of 1.5 they are 11.98, 4.85 and 1.10 mW, 40.5% and
 Views
 -----
 
-``make views`` writes the views of the layout handed off in release 1.8,
-``tambour_pmd_lp``, into ``build/lp/views``. ``make views
-CHECK_DIR=build/spare/flow CHECK_OUT=build/spare`` writes those of 1.6
-(``tambour_pmd_spare``) into ``build/spare/views``, and ``make VARIANT=fast
-views`` those of the speed grade's metal-only ECO into
+``make views`` writes the views of the layout handed off,
+``tambour_pmd_lp``, into ``build/lp/views``. At the commit of release 1.9,
+``make views CHECK_DIR=build/spare/flow CHECK_OUT=build/spare`` writes
+those of 1.6 (``tambour_pmd_spare``) into ``build/spare/views``, and ``make
+VARIANT=fast views`` those of the speed grade's metal-only ECO into
 ``build/fast/views``. Each checks every view against the layout, the routed netlist and the
 constraints. The views are build results and are not kept in the
 repository.
@@ -654,15 +656,23 @@ stated figure counts each half at 4 mW, as the derivative's limits do.
 Low-power derivative
 --------------------
 
-``tambour_pmd_lp`` is the layout handed off in release 1.8. It has 1.5's
-function, 1.1's outline, pins, port budgets and grid, ten
-``fakeram_256x128`` in the same places, and 46 spare islands placed with
-the design, ten of them in the channels. Each SRAM has a clock gate of its
-own, an ICGx8DC beside its clock pin, so that the SRAM sees a clock edge
-only when it is enabled. Its GDS merges like 1.6's, and its views come
-from ``make views``.
+``tambour_pmd_lp`` is the layout handed off. It has 1.5's function, with
+the input stage and demapper of release 1.10, 1.1's outline, pins, port
+budgets and grid, ten ``fakeram_256x128`` in the same places, and 46 spare
+islands placed with the design, ten of them in the channels. Each SRAM has
+a clock gate of its own, an ICGx8DC beside its clock pin, so that the SRAM
+sees a clock edge only when it is enabled. Its GDS merges like 1.6's, and
+its views come from ``make views``.
 
-.. list-table:: Power at TT (mW; SRAM figures and totals are estimates; runs R36 and, for 1.6, release run R42)
+Release 1.10 laid the block out again from its RTL, so every cell and wire
+is new while the pins, outline and grid are those of 1.8. Two things change
+at the ports. ``INDEX_RANGE`` is no longer raised by an out-of-range first
+beat that the block discards after a reset or a rise of enable. The LLRs
+are max-log throughout, so a decoder sees larger magnitudes on the outer
+points of the constellation than 1.8 and 1.9 gave (the point I = +7 at an
+SINR of 6 gives b0 = +7 against +4 before), and never a smaller one.
+
+.. list-table:: Power at TT (mW; SRAM figures and totals are estimates; runs R43 and, for 1.6, release run R42)
    :header-rows: 1
 
    * - Load
@@ -672,29 +682,29 @@ from ``make views``.
      - 1.6, standard cells
      - 1.6, SRAMs, Liberty
    * - Full load
-     - 11.79
+     - 12.15
      - 2.22
-     - 14.01
+     - 14.37
      - 11.97
      - 3.85
    * - Partial load
-     - 4.32
+     - 4.40
      - 2.16
-     - 6.48
+     - 6.56
      - 4.37
      - 7.26
    * - Idle
-     - 0.54
+     - 0.52
      - 1.29
-     - 1.83
+     - 1.81
      - 0.52
      - 1.29
 
 With the SRAMs at the stated 4 mW each, add 40 mW to each total as for
-1.6. Sign-off's figure on its own workload is 53.43 mW against 55.27 mW for
-1.6. The standard cells take 36.6% and 4.5% of full load at partial load
-and idle, and with random data between transfers 11.79, 4.54 and 0.80 mW,
-38.5% and 6.8%.
+1.6. Sign-off's figure on its own workload is 53.77 mW against 55.27 mW for
+1.6. The standard cells take 36.3% and 4.3% of full load at partial load
+and idle, and with random data between transfers 12.15, 4.63 and 0.79 mW,
+38.1% and 6.5%.
 
 The clock arrives later at the registers than in 1.6, because the ten SRAM
 gates load the pairs' unit gates. The ports' budgets count from the mean
@@ -702,64 +712,61 @@ register arrival, so a top that times the block with its models needs no
 change, but a top balanced by hand for 1.1's arrival sees the registers
 later:
 
-.. list-table:: ``core_clk`` at the registers, sign-off's parasitics (``make clock-report``, runs R36 and R42)
+.. list-table:: ``core_clk`` at the registers, sign-off's parasitics (``make clock-report``, runs R43 and R42)
    :header-rows: 1
 
    * - Figure
      - ``tambour_pmd_lp``
      - 1.6
    * - Mean arrival, SS / FF
-     - 203.6 / 120.9 ps
+     - 199.9 / 118.8 ps
      - 195.2 / 115.6 ps
    * - Latest arrival, SS / FF
-     - 229.8 / 136.0 ps
+     - 218.0 / 130.9 ps
      - 205.6 / 123.5 ps
    * - Register skew, SS / FF
-     - 35.5 / 26.1 ps
+     - 27.3 / 23.9 ps
      - 18.5 / 15.7 ps
    * - SRAM lead over the registers' mean, SS
-     - 3.6 to 28.7 ps
+     - 2.8 to 23.4 ps
      - -1.1 to +17.0 ps
 
-.. list-table:: Worst port margins of the models against the budgets, ps (``make views``, runs R36 and R42)
+.. list-table:: Worst port margins of the models against the budgets, ps (``make views``, runs R43 and R42)
    :header-rows: 1
 
    * - Class and check
      - ``tambour_pmd_lp``, SS / FF
      - 1.6, SS / FF
    * - ``rx_`` input setup
-     - 148.6 / 319.6
+     - 137.3 / 293.7
      - 173.5 / 326.0
    * - ``rx_`` input hold
-     - 26.7 / 14.3
+     - 40.6 / 18.6
      - 30.3 / 11.1
    * - ``dec_`` input setup
-     - 281.9 / 343.3
+     - 281.5 / 347.3
      - 287.6 / 348.2
    * - ``dec_`` input hold
-     - 48.0 / 24.0
+     - 44.4 / 21.0
      - 48.0 / 22.4
    * - ``dec_`` output setup
-     - 131.5 / 279.3
+     - 137.1 / 268.8
      - 161.0 / 286.7
    * - ``dec_`` output hold
-     - 110.7 / 62.3
+     - 113.2 / 60.4
      - 100.1 / 50.1
    * - ``ring_in_`` input hold
-     - 41.2 / 19.2
+     - 39.3 / 18.6
      - 44.9 / 20.3
    * - ``ring_out_`` output hold
-     - 79.4 / 38.2
+     - 76.0 / 34.3
      - 79.7 / 38.2
 
-Every margin stays positive. The ``dec_`` outputs lose 30 ps of setup
-margin at SS and the ``rx_`` inputs 25 ps, since the registers are clocked
-later, and gain hold margin for the same reason. The 1.6 figures are those
-of the release run R42 on 1.6's layout. Release 1.8 had given them from the
-working build, whose views differ by up to 5.4 ps (the ``dec_`` output
-setup margin read 155.6 ps there against 161.0 ps here); which extraction
-those views read was not kept. The static drop is 0.38%
-on VDD and 0.35% on VSS against 0.34% and 0.33% for 1.6 (sign-off, runs R36
-and R25), and the spare list has the columns of 1.6's with the island's
-place last.
+Every margin stays positive. The ``rx_`` inputs lose 36 ps of setup margin
+at SS and the ``dec_`` outputs 24 ps, since the registers are clocked
+later, and the ``rx_`` inputs gain hold margin for the same reason. The 1.6
+figures are those of the release run R42 on 1.6's layout. The static drop
+is 0.37% on VDD and 0.31% on VSS against 0.34% and 0.33% for 1.6
+(sign-off, runs R43 and R25), and the spare list has the columns of 1.6's
+with the island's place last.
 

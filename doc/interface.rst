@@ -459,7 +459,8 @@ before the reset.
      - A beat after ``12 * N_RB`` beats without a first beat
    * - 3
      - ``INDEX_RANGE``
-     - A first beat with ``rx_symbol`` above 11 or ``rx_subframe`` above 9
+     - A first beat with ``rx_symbol`` above 11 or ``rx_subframe`` above 9,
+       outside the discard after a reset or a rise of enable
    * - 4
      - ``RELEASE_RANGE``
      - ``dec_release_ptr`` of 2560 or more outside the pointer start-up

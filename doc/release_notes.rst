@@ -1,13 +1,94 @@
 TAMBOUR-PMD release notes
 =========================
 
-TAMBOUR-PMD is hardened as one flat ASAP7 macro. Each release after 1.0
-kept the earlier layouts unchanged and added an ECO, a derivative or a speed
-grade beside them, or in 1.4 the speed grade's sign-off. Every release is
-tagged on ``main`` and signed off from a clean checkout with the release
-bars by its release run. The README gives the tag, commit and run of each
-release, the targets of the layout handed off and the state of every
-configuration. The newest release comes first here.
+TAMBOUR-PMD is hardened as one flat ASAP7 macro. Releases 1.1 to 1.9 kept
+the earlier layouts unchanged and added an ECO, a derivative or a speed
+grade beside them, or in 1.4 the speed grade's sign-off. Release 1.10
+mends two faults of the function in the layout handed off and builds no
+other. Every release is tagged on ``main`` and signed off from a clean
+checkout with the release bars by its release run. The README gives the
+tag, commit and run of each release, the targets of the layout handed off
+and the state of every configuration. The newest release comes first here.
+
+Release 1.10
+------------
+
+Release 1.10 lays out ``tambour_pmd_lp`` again from its RTL with two mends
+of the function. The input stage no longer raises ``INDEX_RANGE`` for an
+out-of-range first beat that it discards after a reset or a rise of
+enable, as the specification (Input stage) checks nothing while
+discarding. The soft demapper uses the max-log terms of the standard's
+64QAM mapping in every region (specification, Demapper), where the sign
+and middle bits had linear terms that gave the outer points LLRs that were
+too small. The RTL, the reference model, the model's known answers and the
+specification changed together, and every configuration that shares the
+demapper takes the same RTL. The pins, outline and grid are those of 1.8.
+
+The ten earlier configurations are no longer built, signed off or checked
+by CI. Their scripts, ECOs and patches stay in the tree and build them at
+commit 2e4748e (release 1.9), and they carry both faults. ``make signoff``
+rebuilds release 1.1's layout from that commit only to hold the
+derivative's pins and outline to it. CI now runs on the hand-off's own
+RTL copy, constraints and placed netlist.
+
+.. list-table:: ``tambour_pmd_lp`` in 1.9 and 1.10 (runs R42 and R43)
+   :header-rows: 1
+
+   * - Figure
+     - 1.9
+     - 1.10
+   * - Setup, func SS; hold, FF
+     - +40.0 ps; +4.4 ps
+     - +51.1 ps; +4.6 ps
+   * - Power, sign-off
+     - 53.432 mW
+     - 53.772 mW (goal 54.5 mW)
+   * - Placed cells
+     - 32,404
+     - 33,231
+   * - Partial load and idle over full load
+     - 36.6%, 4.5%
+     - 36.3%, 4.3%
+   * - SLVT share
+     - 2.61%
+     - 9.12%
+   * - Register skew SS / FF
+     - 35.5 / 26.1 ps
+     - 27.3 / 23.9 ps
+   * - Static drop VDD / VSS
+     - 0.38% / 0.35%
+     - 0.37% / 0.31%
+   * - The point I = +7, Q = +1 at SINR 6, slot 0
+     - ``0xFF2E14`` (b0 = 4)
+     - ``0xFF2E17`` (b0 = 7)
+   * - ``ERRORS`` after an out-of-range symbol discarded after enable
+     - 0x08
+     - 0x00
+
+New commands: ``make cases-bench`` and ``make cases-bench-faults`` run the
+directed cases of both mends and their planted faults, ``make
+release-1-1`` rebuilds release 1.1's layout from commit 2e4748e, and
+``make VARIANT=lp ci-function`` runs function sign-off of the hand-off's
+RTL as CI does.
+
+Weaknesses:
+
+- The SLVT share rose from 2.61% to 9.12%. Before timing repair the
+  combiner's first stage from the input registers started 14 ps short
+  (+0.5 ps in 1.9), and repair swapped 1,635 cells of its fan-in to SLVT
+  (run R43).
+- The ten earlier configurations carry both faults, and at this commit
+  their targets would build them from the mended RTL, which their frozen
+  tables and ECO scripts do not expect.
+- Two mutants of the demapper survive the bench in ``tb/`` (run R43). One
+  changes no output (run R43 gives the reason). The other removes the
+  16-bit saturation of the equalized symbol, which matters once its
+  unsaturated value reaches 65,536. The bench in ``tb/`` never drives the
+  block there, and only the directed case ``demapper_large_amplitude``
+  does, which sign-off does not count at a release.
+- The directed cases compare every word with the project's own model;
+  only the demapper points, the ``ERRORS`` values and the word counts are
+  worked out apart from it.
 
 Release 1.9
 -----------
@@ -1125,8 +1206,9 @@ Weaknesses
 Each of these is also in the records of runs R8 and R11.
 
 - One mutant survives: the 16-bit saturation of the equalized value in the
-  demapper, which never changes an LLR, because the scale shift is at most
-  21 whenever the noise is nonzero.
+  demapper. It changes the LLRs once the unsaturated value reaches 65,536,
+  which no run of the bench reaches (Release 1.10 adds a directed case
+  that does).
 - The SRAM clocks lead their bank registers by 5.5 to 11.1 ps at FF, short
   of the 25 ps that hold without buffers needs. 13 SRAM input nets carry a
   hold buffer, and hold there is +7.0 ps at FF.

@@ -478,3 +478,15 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 4,987 (compact status ECO)
      - :doc:`r42_release_1_9`
+   * - R43
+     - 3acf5a4
+     - ``tambour_pmd_lp`` laid out again with the input stage and
+       demapper mends, clean checkout, sign-off (``--record``),
+       ``SIGNOFF PASS``; own scripts on its layout, 22 of 22
+     - +51.1
+     - 0
+     - +4.6
+     - none
+     - 0
+     - 5,069
+     - :doc:`r43_lp_mends`

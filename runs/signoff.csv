@@ -193,20 +193,20 @@ tambour_pmd_lp,bench_partial_start_ns,9322.5
 tambour_pmd_lp,bench_subcarriers_per_cycle,1
 tambour_pmd_lp,bench_workload_end_ns,26676.6
 tambour_pmd_lp,bench_workload_start_ns,642.292
-tambour_pmd_lp,cell_area_um2,4997.15
+tambour_pmd_lp,cell_area_um2,5068.94
 tambour_pmd_lp,core_area_um2,35042.3
 tambour_pmd_lp,die_area_um2,36725.4
 tambour_pmd_lp,excepted_endpoints,11862
 tambour_pmd_lp,exceptions,13
-tambour_pmd_lp,hold_slack_ns,0.004387
+tambour_pmd_lp,hold_slack_ns,0.004621
 tambour_pmd_lp,max_delays_ns,10.9042
 tambour_pmd_lp,period_ns,0.9042
-tambour_pmd_lp,power_mw,53.4317
-tambour_pmd_lp,setup_slack_ns,0.039997
-tambour_pmd_lp,synth_cells,28026
+tambour_pmd_lp,power_mw,53.772
+tambour_pmd_lp,setup_slack_ns,0.051055
+tambour_pmd_lp,synth_cells,28572
 tambour_pmd_lp,throughput_per_planned_rate,1
 tambour_pmd_lp,timed_endpoints,30679
-tambour_pmd_lp,wire_length_um,294303
+tambour_pmd_lp,wire_length_um,295879
 tambour_pmd_spare,bench_between_beats_hold,1
 tambour_pmd_spare,bench_combiner_lanes,4
 tambour_pmd_spare,bench_cycles,28800
