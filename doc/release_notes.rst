@@ -29,7 +29,9 @@ by CI. Their scripts, ECOs and patches stay in the tree and build them at
 commit 2e4748e (release 1.9), and they carry both faults. ``make signoff``
 rebuilds release 1.1's layout from that commit only to hold the
 derivative's pins and outline to it. CI now runs on the hand-off's own
-RTL copy, constraints and placed netlist.
+RTL copy, constraints and placed netlist. Run R43 signed the layout off
+with ``--record``, and release run R44 signed it off with the release bars
+from a clean checkout of the tagged commit, with the same DEF.
 
 .. list-table:: ``tambour_pmd_lp`` in 1.9 and 1.10 (runs R42 and R43)
    :header-rows: 1

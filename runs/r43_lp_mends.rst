@@ -1,5 +1,5 @@
 R43: the two function mends, and ``tambour_pmd_lp`` laid out again
-=================================================================
+==================================================================
 
 Two faults of the function and one gap in CI, mended in one job, with the
 hand-off laid out once with both RTL mends. The run is ``make signoff
@@ -77,7 +77,7 @@ SLVT share rose from 2.61% to 9.12% against the limit of 32%.
    rebuilt       flow/release_1_1_frame.def equals build/release_1_1/frame.def
    frozen        pins, pin_order, outline: 0 changes against release 1.1's layout (DEF 16b48419)
    ir            VDD 0.371%, VSS 0.314% (at most 2.5)
-   mutants       28 of 30 caught by the bench alone, control 20 of 20
+   mutants       28 of 30 (93.3%) and 19 of 20 in control logic (95.0%) by the bench in tb/ alone
 
 .. list-table:: ``tambour_pmd_lp`` before and after (sign-off and own scripts, runs R42 and R43)
    :header-rows: 1

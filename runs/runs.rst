@@ -490,3 +490,15 @@ of SS and FF. Area is standard-cell area without taps and fill.
      - 0
      - 5,069
      - :doc:`r43_lp_mends`
+   * - R44
+     - 5c98071
+     - release 1.10: ``tambour_pmd_lp`` from a clean checkout, sign-off
+       with the release bars and own scripts; ``SIGNOFF PASS``, the same
+       DEF as R43
+     - +51.1
+     - 0
+     - +4.6
+     - none
+     - 0
+     - 5,069
+     - :doc:`r44_release_1_10`
