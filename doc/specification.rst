@@ -402,9 +402,12 @@ once the skid buffer fills.
 A closed word is written, and ``dec_wr_ptr`` passes it, at most 17
 ``core_clk`` cycles after the beat that closes it is accepted (its last
 data subcarrier, or the first beat of the next subframe) or the core sees
-enable fall, and one more cycle for each read of its bank and each word
-ahead of it in the FIFO. A word closed by a beat takes 15 cycles, and the
-word that an enable fall closes takes 17 after the core sees the fall.
+enable fall, or 18 cycles after the block samples a ``dec_release_ptr``
+that gives it room in the ring, whichever is later. One more cycle is
+added for each word ahead of it in the FIFO and for each read of its bank
+or of the bank of a word ahead of it. A word closed by a beat takes 15
+cycles, and the word that an enable fall closes takes 17 after the core
+sees the fall.
 
 Read path
 ~~~~~~~~~
